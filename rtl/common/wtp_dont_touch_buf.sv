@@ -1,0 +1,13 @@
+// Dont-touch buffer
+
+module wtp_dont_touch_buf (
+    input  logic a,
+    output logic y
+);
+
+    BUFx2_ASAP7_75t_R u_buf (
+        .A (a),
+        .Y (y)
+    );
+
+endmodule
