@@ -1,0 +1,96 @@
+# Slice constraints
+
+# Pick the mode
+# The layout mode is the functional clock with scan_en and test_mode left
+# free, so that the flow buffers the scan enable and repairs shift hold.
+set mode layout
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SDC_MODE)]} {
+    set mode $::env(SDC_MODE)
+}
+if {$mode ni {layout func shift capture mbist}} {
+    error "wtp_slice.sdc: unknown mode $mode"
+}
+
+set_units -time ps -capacitance fF
+
+# Core clock
+set clock_period 941
+if {$mode eq "shift"} {
+    set clock_period 10000
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold the test pins per mode
+# In shift mode every scan flop takes SI and every clock gate is open; in
+# capture mode the SRAM read data is blocked, as on the tester.
+switch $mode {
+    func -
+    mbist {
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    shift {
+        set_case_analysis 1 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+    capture {
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 1 [get_ports test_mode]
+    }
+}
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derate cells and wires
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs twice as much
+# The SRAM models have a typical view only, so their delays get 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells -quiet */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells -quiet */fakeram*]
+
+# Count port delays from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Ingress from the top's south pins
+# The top has no register here: 518 ps outside the top, then 120 ps of the
+# top's wire and repeaters across the lower slice row.
+set ingress [get_ports -filter "direction == input" in_*]
+set_input_delay {*}$outside -max 638 $ingress
+set_input_delay {*}$outside -min 0 $ingress
+set_output_delay {*}$outside -max 638 [get_ports in_ready]
+set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+# Ports to and from the top's registers
+# The top's side takes 120 ps of wire and 100 ps at its register.
+set from_top [get_ports -filter "direction == input" {rst_n out_ready atsreq_* atscpl_* inv_* cfg_* mbist_*}]
+set to_top [get_ports -filter "direction == output" {out_* atsreq_* inv_* evt_* mbist_*}]
+set_input_delay {*}$outside -max 220 $from_top
+set_input_delay {*}$outside -min 0 $from_top
+set_output_delay {*}$outside -max 220 $to_top
+set_output_delay {*}$outside -min 0 $to_top
+
+# Scan enable and test mode
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 220 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+
+# Scan chains
+# A chain enters from a lockup latch upstream, which passes data while clk is
+# low, so scan_in counts from the falling edge.
+set_input_delay {*}$outside -clock_fall -max 200 [get_ports scan_in*]
+set_input_delay {*}$outside -clock_fall -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

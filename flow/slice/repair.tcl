@@ -1,0 +1,26 @@
+# Slice repair
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+read_db $build_dir/stitched.odb
+read_sdc $sdc_file
+set_dont_use $::env(DONT_USE_CELLS)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+estimate_parasitics -placement
+
+# Buffer the ports
+# Every switching port gets a buffer of its own, so that the top sees one
+# known load and drive at each slice pin.
+buffer_ports -inputs -outputs
+
+# Repair slew, load and fanout
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Repair setup on ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+set stage repaired
+source $flow_dir/report.tcl
+write_db $build_dir/repaired.odb

@@ -1,0 +1,18 @@
+# Slice stage setup
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+set design $::env(DESIGN_NAME)
+set sdc_file $::env(SDC_FILE)
+set_thread_count $::env(THREADS)
+
+# Read the slow corner in three threshold flavours
+set lib_dir $platform/lib/NLDM
+foreach flavour {R L SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_64x256.lib
