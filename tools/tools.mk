@@ -1,0 +1,16 @@
+# Tool command lines
+
+# Synthesis: $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,THREADS,BLACKBOXES)
+SYNTH_SCRIPT = $(ROOT)/tools/synth.tcl
+synthesize = gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) "$(6)"
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Place and route: $(call place_and_route,SCRIPT)
+place_and_route = laypnr -exit $(1)
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# Simulation: $(call simulate,FILE_LIST,TOP,SEED,OPTIONS)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# Equivalence: $(call prove_equal,JOB)
+prove_equal = eqcheck --config $(1)
