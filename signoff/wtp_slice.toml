@@ -1,0 +1,40 @@
+include = "signoff/wtp_slice.limits.toml"
+design = "designs/wtp_slice.json"
+
+[files]
+synth = "build/wtp_slice/synth/wtp_slice.v"
+def = "build/wtp_slice/final/wtp_slice.def"
+gds = "build/wtp_slice/final/wtp_slice.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/wtp_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/wtp_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/wtp_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/wtp_slice.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
