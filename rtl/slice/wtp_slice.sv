@@ -88,6 +88,8 @@ module wtp_slice
     logic ats_enable;
     logic ready;
     logic ready_next;
+    logic mid_write;
+    logic mid_write_next;
     logic pipeline_empty;
     logic pipeline_quiet;
 
@@ -291,6 +293,8 @@ module wtp_slice
         .ats_enable        (ats_enable),
         .ready             (ready),
         .ready_next        (ready_next),
+        .mid_write         (mid_write),
+        .mid_write_next    (mid_write_next),
         .valid0            (valid0),
         .sop0              (sop0),
         .beat0             (beat0),
@@ -337,6 +341,8 @@ module wtp_slice
         .in_sop     (in_sop),
         .in_eop     (in_eop),
         .in_header  (in_header),
+        .mid_write  (mid_write),
+        .mid_write_next (mid_write_next),
         .valid0     (valid0),
         .sop0       (sop0),
         .eop0       (eop0),
@@ -778,7 +784,7 @@ module wtp_slice
     assign out_ro = out_beat.header.ro;
 
     // MBIST
-    assign slice_idle = !valid0 && !valid1 && !valid2 && !valid3 && entries_idle && park_empty
+    assign slice_idle = !mid_write && !valid0 && !valid1 && !valid2 && !valid3 && entries_idle && park_empty
         && !release_busy && maintenance_idle && queue_held == 32'd0
         && atsreq_pending == 16'd0 && !atsreq_valid_q;
 

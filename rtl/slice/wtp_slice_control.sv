@@ -11,6 +11,8 @@ module wtp_slice_control
 
     input  logic       ready,
     output logic       ready_next,
+    input  logic       mid_write,
+    input  logic       mid_write_next,
 
     input  logic       valid0,
     input  logic       sop0,
@@ -39,6 +41,7 @@ module wtp_slice_control
     logic [4:0] chunks_needed;
     logic       credit_ok;
     logic       chunks_ok;
+    logic       boundary_ok;
 
     // Pipeline the reset once inside the slice
     always_ff @(posedge clk) begin
@@ -72,10 +75,12 @@ module wtp_slice_control
     assign credit_ok = output_count + in_flight + 4'(ready) < 4'(OUTPUT_DEPTH);
     assign chunks_ok = fresh_count >= chunks_needed;
 
-    assign ready_next = core_rst_n && !mbist_busy && !release_block && !maintenance_block
-        && !gap_request && park_empty && credit_ok && chunks_ok;
+    // Stalls for releases, the park queue, invalidations and MBIST wait for the
+    // end of the write at ingress, because each of them needs the whole write.
+    assign boundary_ok = !mbist_busy && !release_block && !maintenance_block && !gap_request && park_empty;
+    assign ready_next = core_rst_n && credit_ok && chunks_ok && (mid_write_next || boundary_ok);
 
-    assign pipeline_empty = !ready && !valid0 && !valid1 && !valid2 && !valid3;
+    assign pipeline_empty = !ready && !mid_write && !valid0 && !valid1 && !valid2 && !valid3;
     assign pipeline_quiet = !valid2 && !valid3;
 
 endmodule

@@ -16,6 +16,8 @@ module wtp_slice_ingress
     input  logic         in_eop,
     input  header_t      in_header,
 
+    output logic         mid_write,
+    output logic         mid_write_next,
     output logic         valid0,
     output logic         sop0,
     output logic         eop0,
@@ -38,6 +40,17 @@ module wtp_slice_ingress
             ready <= 1'b0;
         end else begin
             ready <= ready_next;
+        end
+    end
+
+    // Track a write whose last beat is still to come
+    assign mid_write_next = accept ? !in_eop : mid_write;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            mid_write <= 1'b0;
+        end else begin
+            mid_write <= mid_write_next;
         end
     end
 
