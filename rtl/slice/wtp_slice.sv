@@ -145,13 +145,13 @@ module wtp_slice
     logic [1:0]   chunk_pop;
 
     // Miss table and park queue
-    key_t         search_key;
     key_t         park_key;
     logic         entry_found;
     translation_t entry_translation;
     logic [MISS_ENTRIES-1:0] entry_waiting;
     logic [MISS_ENTRIES-1:0] entry_loaded;
     logic [MISS_ENTRIES-1:0] entry_free;
+    logic [MISS_ENTRIES-1:0] park_waiting;
     logic [MISS_ENTRIES-1:0] entry_ready;
     logic [MISS_ENTRIES-1:0] entry_untranslated;
     key_t         entry_key [MISS_ENTRIES];
@@ -223,6 +223,7 @@ module wtp_slice
     logic [7:0]   release_seq;
     logic         release_block;
     logic         release_busy;
+    logic         release_ready;
     logic         release_push;
     beat_t        release_beat;
     logic         atsreq_valid_q;
@@ -234,6 +235,7 @@ module wtp_slice
     beat_t        out_beat;
     logic         out_valid_q;
     logic [3:0]   output_count;
+    logic         output_pop;
 
     // Maintenance
     logic         tag_slot_free;
@@ -306,6 +308,7 @@ module wtp_slice
         .beat2             (beat2),
         .valid3            (valid3),
         .output_count      (output_count),
+        .output_pop        (output_pop),
         .fresh_count       (fresh_count),
         .park_empty        (park_empty),
         .mbist_busy        (mbist_busy),
@@ -327,12 +330,12 @@ module wtp_slice
     assign in_header.last_be = in_last_be;
     assign in_header.ro = in_ro;
 
-    // A reset at the pin closes ingress in the same cycle
-    assign in_ready = ready && rst_n;
+    assign in_ready = ready;
 
     wtp_slice_ingress u_ingress (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .pin_rst_n  (rst_n),
         .scan_en    (scan_en),
         .ready_next (ready_next),
         .ready      (ready),
@@ -478,22 +481,24 @@ module wtp_slice
         .evt_held           (evt_held)
     );
 
-    // Search for the write in cycle 3, else for the park-queue head
-    assign search_key = (valid2 && sop2) ? key_of(header2) : park_key;
-
     wtp_slice_miss_table #(
         .MISS_ENTRIES (MISS_ENTRIES)
     ) u_miss_table (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .pin_rst_n          (rst_n),
         .scan_en            (scan_en),
         .clear_tables       (clear_tables),
-        .search_key         (search_key),
+        .search             (valid1 && sop1),
+        .search_key         (key_of(header1)),
+        .park_key           (park_key),
+        .search_decided_key (decide_key),
         .entry_found        (entry_found),
         .entry_translation  (entry_translation),
         .entry_waiting      (entry_waiting),
         .entry_loaded       (entry_loaded),
         .entry_free         (entry_free),
+        .park_waiting       (park_waiting),
         .join_allocate      (join_allocate),
         .join_merge         (join_merge),
         .join_loaded        (join_loaded),
@@ -545,7 +550,7 @@ module wtp_slice
         .entries_idle       (entries_idle)
     );
 
-    assign atsreq_valid = atsreq_valid_q && rst_n;
+    assign atsreq_valid = atsreq_valid_q;
 
     wtp_slice_park_queue #(
         .MISS_ENTRIES (MISS_ENTRIES)
@@ -565,9 +570,9 @@ module wtp_slice
         .decide_next        (decide_next),
         .decide_queue       (header2.queue),
         .decide_seq         (decide_seq),
-        .quiet              (pipeline_quiet && !release_busy),
+        .quiet              (pipeline_quiet && !release_busy && !release_ready),
         .park_key           (park_key),
-        .entry_waiting      (entry_waiting),
+        .park_waiting       (park_waiting),
         .entry_free         (entry_free),
         .entry_reserved     (entry_reserved),
         .park_empty         (park_empty),
@@ -669,9 +674,9 @@ module wtp_slice
         .release_queue      (release_queue),
         .release_seq        (release_seq),
         .pipeline_empty     (pipeline_empty),
-        .unparking          (unparking),
         .block_ingress      (release_block),
         .busy               (release_busy),
+        .ready              (release_ready),
         .header_read        (header_read),
         .header_read_row    (header_read_row),
         .header_rdata       (header_rdata),
@@ -684,6 +689,7 @@ module wtp_slice
         .forward_free       (forward_free),
         .forward_free_index (forward_free_index),
         .output_count       (output_count),
+        .output_pop         (output_pop),
         .push               (release_push),
         .push_beat          (release_beat)
     );
@@ -759,16 +765,18 @@ module wtp_slice
     wtp_slice_output_queue u_output_queue (
         .clk       (clk),
         .rst_n     (core_rst_n),
+        .pin_rst_n (rst_n),
         .scan_en   (scan_en),
         .push      (output_push),
         .push_beat (output_beat),
         .out_valid (out_valid_q),
         .out_ready (out_ready),
         .out_beat  (out_beat),
-        .count     (output_count)
+        .count     (output_count),
+        .pop       (output_pop)
     );
 
-    assign out_valid = out_valid_q && rst_n;
+    assign out_valid = out_valid_q;
     assign out_data = out_beat.data;
     assign out_sop = out_beat.sop;
     assign out_eop = out_beat.eop;

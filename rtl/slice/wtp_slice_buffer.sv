@@ -64,20 +64,20 @@ module wtp_slice_buffer
 
     always_comb begin
         row = '0;
-        row.offset = header3.va[11:0];
-        row.queue = header3.queue;
-        row.pasid_valid = header3.pasid_valid;
-        row.pasid = header3.pasid;
-        row.priv = header3.priv;
-        row.len = header3.len;
-        row.first_be = header3.first_be;
-        row.last_be = header3.last_be;
-        row.ro = header3.ro;
-        row.seq = seq3;
+        row.write.offset = header3.va[11:0];
+        row.write.queue = header3.queue;
+        row.write.pasid_valid = header3.pasid_valid;
+        row.write.pasid = header3.pasid;
+        row.write.priv = header3.priv;
+        row.write.len = header3.len;
+        row.write.first_be = header3.first_be;
+        row.write.last_be = header3.last_be;
+        row.write.ro = header3.ro;
+        row.write.seq = seq3;
+        row.write.chunk1 = chunks3[1];
+        row.write.chunk2 = chunks3[2];
+        row.write.chunk3 = chunks3[3];
         row.next = next3;
-        row.chunk1 = chunks3[1];
-        row.chunk2 = chunks3[2];
-        row.chunk3 = chunks3[3];
         forward = '0;
         forward.forward = 1'b1;
         forward.next = forward_target;

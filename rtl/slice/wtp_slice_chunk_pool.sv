@@ -21,10 +21,12 @@ module wtp_slice_chunk_pool #(
 
     logic [255:0] free_bits;
     logic [3:0]   group;
-    logic [15:0]  group_bits;
-    logic         group_any;
-    logic         group_more;
-    logic [3:0]   group_first;
+    logic [15:0]  window;
+    logic [15:0]  next_window;
+    logic [3:0]   window_group;
+    logic [15:0]  window_first;
+    logic [15:0]  window_left;
+    logic [3:0]   first_index;
     logic         take;
     logic [255:0] take_bit;
     logic [255:0] give_bits;
@@ -33,33 +35,55 @@ module wtp_slice_chunk_pool #(
     logic [3:0]   read_slot;
     logic [3:0]   write_slot;
 
-    // Search one 16-chunk group per cycle
-    assign group_bits = free_bits[16*group +: 16];
-    assign group_any = |group_bits;
-    assign group_more = |(group_bits & (group_bits - 16'd1));
+    // Take free chunks from a registered 16-chunk window, one per cycle, and
+    // load the next group into the window once it is empty
+    assign window_first = window & -window;
+    assign take = window != 16'd0 && fresh_count != 5'(PREFETCH);
+    assign window_left = take ? window & ~window_first : window;
 
     always_comb begin
-        group_first = 4'd0;
-        for (int bit_index = 15; bit_index >= 0; bit_index--) begin
-            if (group_bits[bit_index]) begin
-                group_first = 4'(bit_index);
+        first_index = 4'd0;
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            if (window_first[bit_index]) begin
+                first_index = 4'(bit_index);
             end
         end
     end
 
-    assign take = group_any && fresh_count != 5'(PREFETCH);
-    assign take_bit = take ? (256'd1 << {group, group_first}) : 256'd0;
-    assign give_bits = (free_a ? (256'd1 << free_a_chunk) : 256'd0) | (free_b ? (256'd1 << free_b_chunk) : 256'd0);
+    always_comb begin
+        take_bit = 256'd0;
+        take_bit[16*window_group +: 16] = take ? window_first : 16'd0;
+    end
 
-    // Entries own chunks 0 up as their first reserved chunks
+    always_comb begin
+        give_bits = 256'd0;
+        if (free_a) begin
+            give_bits[free_a_chunk] = 1'b1;
+        end
+        if (free_b) begin
+            give_bits[free_b_chunk] = 1'b1;
+        end
+    end
+
+    // Entries own chunks 0 up as their first reserved chunks. The next group is
+    // read a cycle before it is loaded; chunks freed into a group after its read
+    // wait in the bitmap for its next visit.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             free_bits <= {{(256 - MISS_ENTRIES){1'b1}}, {MISS_ENTRIES{1'b0}}};
             group <= 4'd0;
+            window <= 16'd0;
+            next_window <= 16'd0;
+            window_group <= 4'd0;
         end else begin
             free_bits <= (free_bits & ~take_bit) | give_bits;
-            if (!group_any || (take && !group_more)) begin
+            next_window <= free_bits[16*group +: 16];
+            if (window == 16'd0) begin
+                window <= next_window;
+                window_group <= group;
                 group <= group + 4'd1;
+            end else begin
+                window <= window_left;
             end
         end
     end
@@ -81,7 +105,7 @@ module wtp_slice_chunk_pool #(
 
     always_ff @(posedge clk) begin
         if (take) begin
-            prefetch[write_slot] <= {group, group_first};
+            prefetch[write_slot] <= {window_group, first_index};
         end
     end
 

@@ -26,6 +26,7 @@ module wtp_slice_control
     input  logic       valid3,
 
     input  logic [3:0] output_count,
+    input  logic       output_pop,
     input  logic [4:0] fresh_count,
     input  logic       park_empty,
     input  logic       mbist_busy,
@@ -72,7 +73,7 @@ module wtp_slice_control
         + chunk_need(valid2, sop2, beat2) + (ready ? 5'd2 : 5'd0) + 5'd2;
 
     // Room for every beat in flight and the next one
-    assign credit_ok = output_count + in_flight + 4'(ready) < 4'(OUTPUT_DEPTH);
+    assign credit_ok = output_count - 4'(output_pop) + in_flight + 4'(ready) < 4'(OUTPUT_DEPTH);
     assign chunks_ok = fresh_count >= chunks_needed;
 
     // Stalls for releases, the park queue, invalidations and MBIST wait for the

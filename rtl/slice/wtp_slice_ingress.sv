@@ -5,6 +5,7 @@ module wtp_slice_ingress
 (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         pin_rst_n,
     input  logic         scan_en,
 
     input  logic         ready_next,
@@ -34,9 +35,9 @@ module wtp_slice_ingress
     assign accept = in_valid && ready;
     assign header_load = accept && in_sop;
 
-    // Register in_ready
+    // Register in_ready, cleared in the first cycle of a reset
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !pin_rst_n) begin
             ready <= 1'b0;
         end else begin
             ready <= ready_next;

@@ -99,11 +99,14 @@ module wtp_slice_lookup
                 valid_bits[set] <= 4'd0;
             end
         end else begin
-            if (valid_set) begin
-                valid_bits[valid_set_index][valid_set_way] <= 1'b1;
-            end
-            if (valid_clear) begin
-                valid_bits[valid_clear_index] <= valid_bits[valid_clear_index] & ~valid_clear_ways;
+            for (int set = 0; set < SETS; set++) begin
+                for (int way = 0; way < WAYS; way++) begin
+                    if (valid_set && valid_set_index == 6'(set) && valid_set_way == 2'(way)) begin
+                        valid_bits[set][way] <= 1'b1;
+                    end else if (valid_clear && valid_clear_index == 6'(set) && valid_clear_ways[way]) begin
+                        valid_bits[set][way] <= 1'b0;
+                    end
+                end
             end
         end
     end

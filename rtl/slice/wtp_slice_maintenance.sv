@@ -208,13 +208,13 @@ module wtp_slice_maintenance
     assign fill_written = fill_state == FILL_TRANSLATION ? fill_entry : '0;
 
     assign inv_mask = size_mask({4'd0, inv_addr}, inv_s);
+    assign mark_key.priv = 1'b0;
 
     // Register the invalidation
     always_ff @(posedge clk) begin
         if (inv_valid) begin
             mark_key.pasid_valid <= inv_pasid_valid;
             mark_key.pasid <= inv_pasid;
-            mark_key.priv <= 1'b0;
             mark_key.page <= inv_addr;
             mark_mask <= inv_mask[35:0];
         end
@@ -316,12 +316,28 @@ module wtp_slice_maintenance
     end
 
     assign valid_index = fill_set;
-    assign valid_set = fill_write;
-    assign valid_set_index = fill_set;
-    assign valid_set_way = fill_way_index;
-    assign valid_clear = compare_valid;
-    assign valid_clear_index = compare_set;
-    assign valid_clear_ways = sweep_match;
+
+    // Update the valid bits a cycle after the tag access, off the SRAM output path
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_set <= 1'b0;
+            valid_clear <= 1'b0;
+        end else begin
+            valid_set <= fill_write;
+            valid_clear <= compare_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fill_write) begin
+            valid_set_index <= fill_set;
+            valid_set_way <= fill_way_index;
+        end
+        if (compare_valid) begin
+            valid_clear_index <= compare_set;
+            valid_clear_ways <= sweep_match;
+        end
+    end
 
     // Open a gap in ingress when a slot has been wanted for too long
     assign slot_wanted = fill_state == FILL_READ || fill_state == FILL_MERGE || (inv_state == INV_SWEEP && !sweep_finished);

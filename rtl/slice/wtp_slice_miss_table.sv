@@ -7,16 +7,21 @@ module wtp_slice_miss_table
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         pin_rst_n,
     input  logic         scan_en,
     input  logic         clear_tables,
 
-    // Search for a write in cycle 3 or for the park-queue head
+    // Search for the write in stage 1, used in cycle 3, and for the park-queue head
+    input  logic                    search,
     input  key_t                    search_key,
+    input  key_t                    park_key,
+    input  key_t                    search_decided_key,
     output logic                    entry_found,
     output translation_t            entry_translation,
     output logic [MISS_ENTRIES-1:0] entry_waiting,
     output logic [MISS_ENTRIES-1:0] entry_loaded,
     output logic [MISS_ENTRIES-1:0] entry_free,
+    output logic [MISS_ENTRIES-1:0] park_waiting,
 
     // Join a held write to an entry
     input  logic [MISS_ENTRIES-1:0] join_allocate,
@@ -112,6 +117,9 @@ module wtp_slice_miss_table
     translation_t cpl_translation;
 
     logic [MISS_ENTRIES-1:0] search_match;
+    logic [MISS_ENTRIES-1:0] park_match;
+    logic                    join_search_match;
+    logic                    join_park_match;
     logic [MISS_ENTRIES-1:0] found_match;
     logic [MISS_ENTRIES-1:0] list_empty;
     logic [MISS_ENTRIES-1:0] range_match;
@@ -122,12 +130,27 @@ module wtp_slice_miss_table
     logic                    request_any;
     logic                    request_load;
 
+    // Compare keys a cycle ahead, taking an entry that is joined now from the join.
+    // The park head is compared only while the head stays, when no unpark joins,
+    // so its bypass takes the key of cycle 3.
+    assign join_search_match = keys_match(join_key, search_key);
+    assign join_park_match = keys_match(search_decided_key, park_key);
+
+    always_ff @(posedge clk) begin
+        for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+            if (search) begin
+                search_match[entry] <= join_allocate[entry] ? join_search_match : keys_match(entry_key[entry], search_key);
+            end
+            park_match[entry] <= join_allocate[entry] ? join_park_match : keys_match(entry_key[entry], park_key);
+        end
+    end
+
     // Search every entry with the same key
     always_comb begin
         entry_translation = '0;
         for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-            search_match[entry] = keys_match(entry_key[entry], search_key);
             found_match[entry] = search_match[entry] && state[entry] == RETURNED && !cleared[entry];
+            park_waiting[entry] = park_match[entry] && state[entry] == WAITING;
             entry_waiting[entry] = search_match[entry] && state[entry] == WAITING;
             entry_loaded[entry] = found_match[entry] && !releasing[entry];
             entry_free[entry] = state[entry] == FREE && !atsreq_pending[entry] && !pending_q[entry];
@@ -361,7 +384,7 @@ module wtp_slice_miss_table
     assign request_load = request_any && (!atsreq_valid || atsreq_ready);
 
     always_ff @(posedge clk) begin
-        if (!rst_n || clear_tables) begin
+        if (!rst_n || !pin_rst_n || clear_tables) begin
             atsreq_valid <= 1'b0;
         end else if (request_load) begin
             atsreq_valid <= 1'b1;

@@ -5,6 +5,7 @@ module wtp_slice_output_queue
 (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       pin_rst_n,
     input  logic       scan_en,
 
     input  logic       push,
@@ -14,7 +15,8 @@ module wtp_slice_output_queue
     input  logic       out_ready,
     output beat_t      out_beat,
 
-    output logic [3:0] count
+    output logic [3:0] count,
+    output logic       pop
 );
 
     localparam int SLOTS = OUTPUT_DEPTH - 1;
@@ -24,7 +26,6 @@ module wtp_slice_output_queue
     logic [2:0] read_slot;
     logic [2:0] slot_count;
     logic       slot_empty;
-    logic       pop;
     logic       head_open;
     logic       head_from_push;
     logic       head_from_slot;
@@ -39,9 +40,9 @@ module wtp_slice_output_queue
     assign slot_push = push && !head_from_push;
     assign count = {1'b0, slot_count} + {3'd0, out_valid};
 
-    // Output register at the pins
+    // Output register at the pins, cleared in the first cycle of a reset
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !pin_rst_n) begin
             out_valid <= 1'b0;
         end else begin
             out_valid <= head_from_push || head_from_slot || !head_open;

@@ -26,7 +26,7 @@ module wtp_slice_park_queue
     // Unpark while the pipeline and the buffer are quiet
     input  logic         quiet,
     output key_t         park_key,
-    input  logic [MISS_ENTRIES-1:0] entry_waiting,
+    input  logic [MISS_ENTRIES-1:0] park_waiting,
     input  logic [MISS_ENTRIES-1:0] entry_free,
     input  logic [7:0]   entry_reserved [MISS_ENTRIES],
     output logic         park_empty,
@@ -77,10 +77,12 @@ module wtp_slice_park_queue
     logic       marked [PARK_DEPTH];
     logic [2:0] write_slot;
     logic [2:0] read_slot;
+    logic [2:0] next_slot;
     logic [2:0] slot_count;
     slot_t      head;
     logic       head_cleared;
     logic       head_marked;
+    logic       head_settled;
     logic       waiting_any;
     logic       free_any;
     logic [MISS_ENTRIES-1:0] waiting_pick;
@@ -95,14 +97,23 @@ module wtp_slice_park_queue
     assign head = slots[read_slot];
     assign head_cleared = cleared[read_slot];
     assign head_marked = marked[read_slot];
-    assign park_key = head.key;
+    assign next_slot = read_slot == 3'(PARK_DEPTH - 1) ? 3'd0 : read_slot + 3'd1;
+
+    // Keep the head's key in a register for the miss-table compare
+    always_ff @(posedge clk) begin
+        if (unparking) begin
+            park_key <= slots[next_slot].key;
+        end else if (park_push && park_empty) begin
+            park_key <= decide_key;
+        end
+    end
 
     // Pick the lowest waiting or free entry for the head
     always_comb begin
         waiting_pick = '0;
         free_pick = '0;
         for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
-            if (entry_waiting[entry]) begin
+            if (park_waiting[entry]) begin
                 waiting_pick = '0;
                 waiting_pick[entry] = 1'b1;
             end
@@ -113,14 +124,14 @@ module wtp_slice_park_queue
         end
     end
 
-    assign waiting_any = |entry_waiting;
+    assign waiting_any = |park_waiting;
     assign free_any = |entry_free;
 
     // A parked miss merges into a waiting entry of its key, anything else allocates
     always_comb begin
         unpark_allocate = '0;
         unpark_merge = '0;
-        if (quiet && !park_empty) begin
+        if (quiet && head_settled && !park_empty) begin
             if (!head.found && waiting_any) begin
                 unpark_merge = waiting_pick;
             end else if (free_any) begin
@@ -175,6 +186,15 @@ module wtp_slice_park_queue
         end
     end
 
+    // The miss table compares the head a cycle late, so wait for a new head
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            head_settled <= 1'b0;
+        end else begin
+            head_settled <= !unparking && !(park_push && park_empty);
+        end
+    end
+
     // Queue pointers
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -186,7 +206,7 @@ module wtp_slice_park_queue
                 write_slot <= write_slot == 3'(PARK_DEPTH - 1) ? 3'd0 : write_slot + 3'd1;
             end
             if (unparking) begin
-                read_slot <= read_slot == 3'(PARK_DEPTH - 1) ? 3'd0 : read_slot + 3'd1;
+                read_slot <= next_slot;
             end
             slot_count <= slot_count + 3'(park_push) - 3'(unparking);
         end

@@ -5,7 +5,7 @@ package wtp_slice_pkg;
     localparam int QUEUES = 32;
     localparam int SETS = 64;
     localparam int WAYS = 4;
-    localparam int OUTPUT_DEPTH = 7;
+    localparam int OUTPUT_DEPTH = 6;
     localparam int PARK_DEPTH = 5;
 
     // Write header as it entered
@@ -59,14 +59,11 @@ package wtp_slice_pkg;
         out_header_t  header;
     } beat_t;
 
-    // Header-store row of a held write
+    // Held write as its header-store row keeps it
     typedef struct packed {
-        logic [29:0] unused;
-        logic        forward;
         logic [7:0]  chunk3;
         logic [7:0]  chunk2;
         logic [7:0]  chunk1;
-        logic [7:0]  next;
         logic [7:0]  seq;
         logic        ro;
         logic [3:0]  last_be;
@@ -77,6 +74,14 @@ package wtp_slice_pkg;
         logic        pasid_valid;
         logic [4:0]  queue;
         logic [11:0] offset;
+    } held_write_t;
+
+    // Header-store row: a held write and the link to the next one, or a forward
+    typedef struct packed {
+        logic [29:0] unused;
+        logic        forward;
+        logic [7:0]  next;
+        held_write_t write;
     } row_t;
 
     function automatic key_t key_of(header_t header);
@@ -123,13 +128,6 @@ package wtp_slice_pkg;
     // Mask of the low page bits that a size-encoded address spans
     function automatic logic [39:0] size_mask(logic [39:0] addr, logic size);
         return size ? (addr ^ (addr + 40'd1)) : 40'd0;
-    endfunction
-
-    // Chunks of a write of len bytes, less one
-    function automatic logic [1:0] last_chunk(logic [8:0] len);
-        logic [8:0] last_byte;
-        last_byte = len - 9'd1;
-        return last_byte[7:6];
     endfunction
 
     // Beats of a write of len bytes, less one

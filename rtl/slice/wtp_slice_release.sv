@@ -35,9 +35,9 @@ module wtp_slice_release
 
     // Start only with the ingress pipeline empty and closed
     input  logic         pipeline_empty,
-    input  logic         unparking,
     output logic         block_ingress,
     output logic         busy,
+    output logic         ready,
 
     // Header store and banks
     output logic         header_read,
@@ -54,6 +54,7 @@ module wtp_slice_release
 
     // Output queue
     input  logic [3:0]   output_count,
+    input  logic         output_pop,
     output logic         push,
     output beat_t        push_beat
 );
@@ -63,6 +64,9 @@ module wtp_slice_release
     logic        priority_valid;
     logic [4:0]  priority_queue;
     logic        candidate_valid;
+    logic        oldest_valid;
+    logic [4:0]  oldest_queue;
+    logic [7:0]  oldest_seq;
     logic [31:0] upper_held;
     logic [4:0]  upper_first;
     logic [4:0]  any_first;
@@ -93,7 +97,7 @@ module wtp_slice_release
     logic        finishing;
 
     logic        check_valid;
-    row_t        check_row;
+    held_write_t check_row;
     logic [7:0]  check_chunk;
     logic        check_pass;
     logic        check_fail;
@@ -103,7 +107,7 @@ module wtp_slice_release
     logic [7:0]  last_seq;
 
     logic        issue_valid;
-    row_t        issue_row;
+    held_write_t issue_row;
     logic [7:0]  issue_first;
     logic [3:0]  issue_beat;
     logic [3:0]  issue_last;
@@ -121,6 +125,7 @@ module wtp_slice_release
     out_header_t issue_header;
 
     assign busy = |owner;
+    assign ready = found;
 
     // Find a queue with held writes, the last released queue first
     always_comb begin
@@ -158,12 +163,26 @@ module wtp_slice_release
         end
     end
 
+    // Read the oldest sequence number of the candidate
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            oldest_valid <= 1'b0;
+        end else begin
+            oldest_valid <= candidate_valid && !busy;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        oldest_queue <= scan_queue;
+        oldest_seq <= scan_oldest;
+    end
+
     // Match the oldest write of the candidate queue with a list head
     always_comb begin
         scan_pick = '0;
         for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
-            scan_match[entry] = candidate_valid && entry_ready[entry]
-                && entry_queue[entry] == scan_queue && entry_seq[entry] == scan_oldest;
+            scan_match[entry] = oldest_valid && entry_ready[entry]
+                && entry_queue[entry] == oldest_queue && entry_seq[entry] == oldest_seq;
             if (scan_match[entry]) begin
                 scan_pick = '0;
                 scan_pick[entry] = 1'b1;
@@ -184,7 +203,7 @@ module wtp_slice_release
         end
     end
 
-    assign start = found && !busy && pipeline_empty && !unparking;
+    assign start = found && !busy && pipeline_empty;
     assign release_start = start ? found_entry : '0;
     assign block_ingress = found || busy || hold_count != 2'd0;
 
@@ -195,7 +214,7 @@ module wtp_slice_release
             priority_valid <= 1'b0;
             priority_queue <= 5'd0;
         end else if (finishing) begin
-            hold_count <= 2'd2;
+            hold_count <= 2'd3;
             priority_valid <= last_valid;
             priority_queue <= last_queue;
         end else begin
@@ -291,7 +310,7 @@ module wtp_slice_release
 
     always_ff @(posedge clk) begin
         if (consume && !fetched.forward) begin
-            check_row <= fetched;
+            check_row <= fetched.write;
             check_chunk <= fetched_chunk;
         end
     end
@@ -321,7 +340,7 @@ module wtp_slice_release
         endcase
     end
 
-    assign issue_go = issue_valid && output_count + 4'(read_valid) < 4'(OUTPUT_DEPTH);
+    assign issue_go = issue_valid && output_count - 4'(output_pop) + 4'(read_valid) < 4'(OUTPUT_DEPTH);
     assign issue_done = issue_go && issue_beat == issue_last;
     assign bank_read = issue_go;
     assign bank_read_bank = issue_chunk[1:0] + issue_beat[1:0];

@@ -38,11 +38,13 @@ module wtp_slice_scoreboard
                 oldest_seq[queue] <= 8'd0;
             end
         end else begin
-            if (hold) begin
-                next_seq[hold_queue] <= next_seq[hold_queue] + 8'd1;
-            end
-            if (leave) begin
-                oldest_seq[leave_queue] <= oldest_seq[leave_queue] + 8'd1;
+            for (int queue = 0; queue < QUEUES; queue++) begin
+                if (hold && hold_queue == 5'(queue)) begin
+                    next_seq[queue] <= next_seq[queue] + 8'd1;
+                end
+                if (leave && leave_queue == 5'(queue)) begin
+                    oldest_seq[queue] <= oldest_seq[queue] + 8'd1;
+                end
             end
         end
     end
