@@ -1,0 +1,23 @@
+# IKARIA-WTP build
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+CHECK_BUILD = $(ROOT)/build/checks
+
+include $(ROOT)/flow/slice/slice.mk
+-include $(ROOT)/flow/top/top.mk
+-include $(ROOT)/model/murphi/model.mk
+
+.PHONY: all test test-slice test-top ci
+
+all: slice-place
+
+# Run the lock, design and bench checks of both levels
+test: test-slice test-top
+
+test-slice:
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CHECK_BUILD)/wtp_slice.function
+
+test-top:
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CHECK_BUILD)/wtp_top.function
