@@ -77,12 +77,12 @@ module wtp_ats_arbiter (
     logic              cpl_stale;
     logic              cpl_route;
 
-    // Request handshakes
+    // Detect the request handshakes
     assign ats_req_valid = request_valid & core_rst_n;
     assign request_transfer = ats_req_valid & ats_req_ready;
     assign request_take = (slice_req_valid & slice_req_ready) != 6'd0;
 
-    // Grant one slice at a time, only when the output register is free in the next cycle.
+    // Grant one slice at a time, and only when the output register is free in the next cycle.
     assign output_free_next = (!request_valid | request_transfer) & !request_take & (slice_req_ready == 6'd0);
     assign masked_request = slice_req_valid & priority_mask;
     assign pick_from = (masked_request != 6'd0) ? masked_request : slice_req_valid;
@@ -120,7 +120,7 @@ module wtp_ats_arbiter (
         end
     end
 
-    // Request output register
+    // Load the request output register
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
             request_valid <= 1'b0;
@@ -141,7 +141,7 @@ module wtp_ats_arbiter (
         end
     end
 
-    // Completion input register
+    // Register the completion at the port
     always_ff @(posedge clk) begin
         if (!link_rst_n) begin
             cpl_valid <= 1'b0;
@@ -160,7 +160,7 @@ module wtp_ats_arbiter (
         cpl_u <= ats_cpl_u;
     end
 
-    // Tag-outstanding bits, indexed by the tag itself
+    // Match the completion against the tag-outstanding bits
     always_comb begin
         cpl_known = 1'b0;
         cpl_stale = 1'b0;
@@ -174,7 +174,7 @@ module wtp_ats_arbiter (
 
     assign cpl_route = cpl_known & !cpl_stale & core_rst_n;
 
-    // Requests sent before a core reset turn stale, so their completions are dropped.
+    // Mark every tag outstanding during a core reset as stale, so that its completion is dropped.
     always_ff @(posedge clk) begin
         if (!link_rst_n) begin
             outstanding <= 96'd0;
@@ -187,7 +187,7 @@ module wtp_ats_arbiter (
 
     assign slice_req_pending = outstanding;
 
-    // Completion routing register
+    // Route the completion to its slice
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
             slice_cpl_valid <= 6'd0;

@@ -50,6 +50,11 @@ module wtp_axil_regs (
     } axil_state_t;
 
     axil_state_t state;
+    logic        awready_q;
+    logic        wready_q;
+    logic        arready_q;
+    logic        bvalid_q;
+    logic        rvalid_q;
     logic        aw_taken;
     logic        w_taken;
     logic        aw_transfer;
@@ -64,21 +69,27 @@ module wtp_axil_regs (
     logic [2:0]  count_slice;
     logic [1:0]  count_event;
 
+    // Close the handshakes at once when the reset is asserted
+    assign s_axil_awready = awready_q & rst_n;
+    assign s_axil_wready = wready_q & rst_n;
+    assign s_axil_arready = arready_q & rst_n;
+    assign s_axil_bvalid = bvalid_q & rst_n;
+    assign s_axil_rvalid = rvalid_q & rst_n;
     assign s_axil_bresp = 2'b00;
     assign s_axil_rresp = 2'b00;
 
     assign aw_transfer = s_axil_awvalid & s_axil_awready;
     assign w_transfer = s_axil_wvalid & s_axil_wready;
 
-    // One transfer at a time
+    // Serve one transfer at a time
     always_ff @(posedge axil_aclk) begin
         if (!rst_n) begin
             state <= IDLE;
-            s_axil_awready <= 1'b0;
-            s_axil_wready <= 1'b0;
-            s_axil_arready <= 1'b0;
-            s_axil_bvalid <= 1'b0;
-            s_axil_rvalid <= 1'b0;
+            awready_q <= 1'b0;
+            wready_q <= 1'b0;
+            arready_q <= 1'b0;
+            bvalid_q <= 1'b0;
+            rvalid_q <= 1'b0;
             aw_taken <= 1'b0;
             w_taken <= 1'b0;
         end else begin
@@ -87,21 +98,21 @@ module wtp_axil_regs (
                     aw_taken <= 1'b0;
                     w_taken <= 1'b0;
                     if (s_axil_awvalid || s_axil_wvalid) begin
-                        s_axil_awready <= 1'b1;
-                        s_axil_wready <= 1'b1;
+                        awready_q <= 1'b1;
+                        wready_q <= 1'b1;
                         state <= WRITE_ACCEPT;
                     end else if (s_axil_arvalid) begin
-                        s_axil_arready <= 1'b1;
+                        arready_q <= 1'b1;
                         state <= READ_ACCEPT;
                     end
                 end
                 WRITE_ACCEPT: begin
                     if (aw_transfer) begin
-                        s_axil_awready <= 1'b0;
+                        awready_q <= 1'b0;
                         aw_taken <= 1'b1;
                     end
                     if (w_transfer) begin
-                        s_axil_wready <= 1'b0;
+                        wready_q <= 1'b0;
                         w_taken <= 1'b1;
                     end
                     if ((aw_taken || aw_transfer) && (w_taken || w_transfer)) begin
@@ -109,28 +120,28 @@ module wtp_axil_regs (
                     end
                 end
                 WRITE_APPLY: begin
-                    s_axil_bvalid <= 1'b1;
+                    bvalid_q <= 1'b1;
                     state <= WRITE_RESPOND;
                 end
                 WRITE_RESPOND: begin
                     if (s_axil_bready) begin
-                        s_axil_bvalid <= 1'b0;
+                        bvalid_q <= 1'b0;
                         state <= IDLE;
                     end
                 end
                 READ_ACCEPT: begin
                     if (s_axil_arvalid) begin
-                        s_axil_arready <= 1'b0;
+                        arready_q <= 1'b0;
                         state <= READ_FETCH;
                     end
                 end
                 READ_FETCH: begin
-                    s_axil_rvalid <= 1'b1;
+                    rvalid_q <= 1'b1;
                     state <= READ_RESPOND;
                 end
                 default: begin
                     if (s_axil_rready) begin
-                        s_axil_rvalid <= 1'b0;
+                        rvalid_q <= 1'b0;
                         state <= IDLE;
                     end
                 end
@@ -138,7 +149,7 @@ module wtp_axil_regs (
         end
     end
 
-    // Address and data capture
+    // Capture address and data
     always_ff @(posedge axil_aclk) begin
         if (aw_transfer) begin
             write_addr <= s_axil_awaddr[11:2];
@@ -153,7 +164,7 @@ module wtp_axil_regs (
         end
     end
 
-    // Register writes; the strobes last one axil_aclk cycle
+    // Apply register writes and strobes
     always_ff @(posedge axil_aclk) begin
         if (!rst_n) begin
             ats_enable <= 1'b1;
@@ -188,7 +199,7 @@ module wtp_axil_regs (
         end
     end
 
-    // Read data, taken from the clk registers directly
+    // Select read data straight from the clk registers
     assign count_slice = read_addr[6:4];
     assign count_event = read_addr[3:2];
 

@@ -34,7 +34,7 @@ module wtp_event_counters (
         end
     end
 
-    // Count
+    // Count the events
     always_ff @(posedge clk) begin
         if (!rst_n || clear) begin
             count <= '0;

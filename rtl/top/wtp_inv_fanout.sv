@@ -67,7 +67,7 @@ module wtp_inv_fanout
         end
     end
 
-    // Chunks of each slice that are still in the merge
+    // Count the chunks of each slice that are still in the merge
     for (genvar slice = 0; slice < 6; slice++) begin : g_drain
         assign in_merge_next[slice] = in_merge[slice] + {2'd0, chunk_entered[slice]} - {2'd0, chunk_left[slice]};
 
@@ -79,7 +79,7 @@ module wtp_inv_fanout
             end
         end
 
-        // Count down the chunks that were in the merge when the slice reported done; they leave in order.
+        // Count down the chunks that were in the merge when the slice reported done. They leave in order, so the count reaches zero when the last of them has left.
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 drain_count[slice] <= 3'd0;
@@ -93,7 +93,7 @@ module wtp_inv_fanout
 
     assign drained = drain_count == '0;
 
-    // Fan-out sequence
+    // Step through fan-out, collection and completion
     assign ats_invcpl_valid = respond_valid & rst_n;
     assign pop = ats_invcpl_valid & ats_invcpl_ready;
 
@@ -130,7 +130,7 @@ module wtp_inv_fanout
         end
     end
 
-    // Fields for the slices, held until the next fan-out
+    // Hold the fields for the slices until the next fan-out
     always_ff @(posedge clk) begin
         if (state == IDLE && head_valid && settled) begin
             inv_pasid_valid <= head.pasid_valid;
@@ -140,7 +140,7 @@ module wtp_inv_fanout
         end
     end
 
-    // Completion output register
+    // Load the completion output register
     always_ff @(posedge clk) begin
         if (state == COLLECT && done_seen == 6'b111111 && drained) begin
             ats_invcpl_itag <= head.itag;

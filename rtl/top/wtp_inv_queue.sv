@@ -30,7 +30,7 @@ module wtp_inv_queue
     logic [3:0]         count;
     logic [3:0]         count_next;
 
-    // Input register
+    // Register the request at the port
     assign ats_inv_ready = ready_q & rst_n;
     assign take = ats_inv_valid & ats_inv_ready;
 
@@ -53,7 +53,7 @@ module wtp_inv_queue
         end
     end
 
-    // Ready counts the request still in the input register, so at most eight are ever accepted.
+    // Count the request still in the input register when computing ready, so that at most eight are accepted.
     assign count_next = count + {3'd0, push} - {3'd0, pop};
 
     always_ff @(posedge clk) begin
@@ -70,7 +70,7 @@ module wtp_inv_queue
         end
     end
 
-    // Entry storage
+    // Store the entries
     always_ff @(posedge clk) begin
         if (push) begin
             entries[write_pointer] <= incoming;

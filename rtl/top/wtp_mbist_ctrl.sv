@@ -48,7 +48,7 @@ module wtp_mbist_ctrl (
 
     assign axil_pulse = axil_start & !axil_start_q & rst_n;
 
-    // Synchronize the TAP request. The synchronizer is never reset, and the detector follows it during a core reset, so a request that crosses during the reset is dropped.
+    // Synchronize the TAP request. The synchronizer is never reset and the detector follows it during a core reset, so a request that crosses during the reset is dropped.
     wtp_sync u_tap_request_sync (
         .clk   (clk),
         .rst_n (1'b1),
@@ -90,7 +90,7 @@ module wtp_mbist_ctrl (
 
     assign axil_start_ignored = ignored_first | ignored_second;
 
-    // Status registers
+    // Register the status for AXI4-Lite and the TAP
     always_ff @(posedge clk) begin
         status_busy <= mbist_busy;
         status_done <= mbist_done;

@@ -60,7 +60,7 @@ module wtp_tap (
     logic [2:0]      selected_ram;
     logic [7:0]      selected_addr;
 
-    // Controller
+    // Step the controller
     always_comb begin
         case (state)
             TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
@@ -90,7 +90,7 @@ module wtp_tap (
         end
     end
 
-    // Instruction register
+    // Capture, shift and update the instruction
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             ir_shift <= 4'd0;
@@ -107,7 +107,7 @@ module wtp_tap (
         end
     end
 
-    // MBIST status, quasi-static while read
+    // Synchronize the MBIST status, which is quasi-static while read
     wtp_sync #(
         .WIDTH (84)
     ) u_status_sync (
@@ -128,7 +128,7 @@ module wtp_tap (
         end
     end
 
-    // Data registers share one shift register, LSB first
+    // Capture and shift the data registers through one shift register, LSB first
     always_comb begin
         case (instruction)
             IDCODE: begin
@@ -160,7 +160,7 @@ module wtp_tap (
         end
     end
 
-    // Update. The start request stays high for exactly one tck period, and clk is at least four times faster than tck in every mode, so the synchronizer on clk always sees it.
+    // Update the data registers. The start request stays high for one tck period, which the synchronizer on clk always sees because clk is at least four times faster than tck in every mode.
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             test_mode <= 1'b0;

@@ -292,7 +292,7 @@ module wtp_top
     assign in4_ready = slice_in_ready[4] & core_rst_n;
     assign in5_ready = slice_in_ready[5] & core_rst_n;
 
-    // Slices
+    // Instantiate the slices
     wtp_slice u_slice0 (
         .clk                (clk),
         .rst_n              (slice_rst_n[0]),
@@ -712,7 +712,7 @@ module wtp_top
         .scan_in            (slice_scan_out[2]),
         .scan_out           (slice_scan_out[5])
     );
-    // TX merge
+    // Merge the slice outputs onto TX
     wtp_tx_merge u_merge (
         .clk           (clk),
         .rst_n         (core_rst_n),
@@ -747,7 +747,7 @@ module wtp_top
     assign tx_last_be = tx_header.last_be;
     assign tx_ro = tx_header.ro;
 
-    // ATS requests and completions
+    // Arbitrate the requests and route the completions
     wtp_ats_arbiter u_ats (
         .clk                   (clk),
         .core_rst_n            (core_rst_n),
@@ -785,7 +785,7 @@ module wtp_top
         .ats_cpl_u             (ats_cpl_u)
     );
 
-    // Invalidation queue, kept through a core reset
+    // Queue the invalidations through a core reset
     wtp_inv_queue u_inv_queue (
         .clk                 (clk),
         .rst_n               (link_rst_n),
@@ -802,7 +802,7 @@ module wtp_top
         .pop                 (inv_pop)
     );
 
-    // Invalidation fan-out
+    // Fan the invalidations out to the slices
     wtp_inv_fanout u_inv_fanout (
         .clk              (clk),
         .rst_n            (core_rst_n),
@@ -823,7 +823,7 @@ module wtp_top
         .ats_invcpl_reqid (ats_invcpl_reqid)
     );
 
-    // AXI4-Lite registers
+    // Serve the AXI4-Lite registers
     wtp_axil_regs u_axil (
         .axil_aclk           (axil_aclk),
         .rst_n               (axil_rst_n),
@@ -861,7 +861,7 @@ module wtp_top
         cfg_ats_enable <= ats_enable_axil;
     end
 
-    // Event counters
+    // Count the slice events
     wtp_event_counters u_counters (
         .clk          (clk),
         .rst_n        (core_rst_n),
@@ -872,7 +872,7 @@ module wtp_top
         .count        (event_count)
     );
 
-    // MBIST start and status
+    // Start MBIST and collect its status
     wtp_mbist_ctrl u_mbist (
         .clk                (clk),
         .rst_n              (core_rst_n),
@@ -894,7 +894,7 @@ module wtp_top
         .status_fail_addr   (status_fail_addr)
     );
 
-    // JTAG TAP
+    // Run the JTAG TAP
     wtp_tap u_tap (
         .tck              (tck),
         .trst_n           (trst_n),
@@ -916,7 +916,7 @@ module wtp_top
         .y (test_mode)
     );
 
-    // Scan chains enter the slices through a lockup latch
+    // Enter the slice chains through a lockup latch
     for (genvar chain = 0; chain < 8; chain++) begin : g_chain
         wtp_lockup u_lockup (
             .clk (clk),

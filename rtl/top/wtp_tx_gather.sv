@@ -43,12 +43,12 @@ module wtp_tx_gather
     logic [1:0]            slot_eop;
     logic [1:0][3:0][127:0] slot_data;
 
-    // Beat and chunk events
+    // Detect beat and chunk events
     assign beat_taken = beat_valid & beat_ready;
     assign chunk_start = beat_taken & (beat_index == 2'd0);
     assign chunk_done = beat_taken & (beat_eop | (beat_index == 2'd3));
 
-    // Byte count of the chunk that this beat starts
+    // Count the bytes of the chunk that this beat starts
     assign chunk_remaining = beat_sop ? beat_header.len : remaining;
     assign chunk_first_bytes = (chunk_remaining > 9'd64) ? 7'd64 : chunk_remaining[6:0];
 
@@ -58,7 +58,7 @@ module wtp_tx_gather
         end
     end
 
-    // Slot occupancy
+    // Track slot occupancy
     always_comb begin
         slot_full_next = slot_full;
         if (chunk_pop) begin
@@ -89,14 +89,14 @@ module wtp_tx_gather
         end
     end
 
-    // Last-chunk flag
+    // Mark the last chunk of a write
     always_ff @(posedge clk) begin
         if (chunk_done) begin
             slot_eop[write_slot] <= beat_eop;
         end
     end
 
-    // Slot storage
+    // Store the slots behind clock gates
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
         logic       header_load;
         logic       header_clk;
@@ -146,7 +146,7 @@ module wtp_tx_gather
         end
     end
 
-    // Head chunk
+    // Present the head chunk
     assign chunk_valid = slot_full[read_slot];
     assign chunk_data = slot_data[read_slot];
     assign chunk_bytes = slot_bytes[read_slot];

@@ -66,7 +66,7 @@ module wtp_tx_merge
     logic                   skid_eop;
     tx_header_t             skid_header;
 
-    // Per-slice gathers
+    // Gather the beats of each slice
     for (genvar slice = 0; slice < 6; slice++) begin : g_gather
         wtp_tx_gather u_gather (
             .clk          (clk),
@@ -89,7 +89,7 @@ module wtp_tx_merge
         );
     end
 
-    // Round-robin over complete chunks, starting above the last grant
+    // Pick a complete chunk round-robin, starting above the last grant
     assign masked_request = chunk_valid & priority_mask;
     assign pick_from = (masked_request != 6'd0) ? masked_request : chunk_valid;
     assign grant = pick_from & (~pick_from + 6'd1);
@@ -132,7 +132,7 @@ module wtp_tx_merge
         end
     end
 
-    // Output register and skid stage
+    // Load the output register and the skid stage
     assign tx_transfer = tx_valid & tx_ready;
     assign main_free = !main_valid | tx_ready;
     assign main_load = main_free & (skid_valid | incoming_valid);
@@ -182,7 +182,7 @@ module wtp_tx_merge
         tx_header <= skid_valid ? skid_header : incoming_header;
     end
 
-    // Framing fields are reset so that no control output is unknown after reset.
+    // Reset the framing fields, so that no control output is unknown after reset.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tx_bytes <= 7'd0;
@@ -199,7 +199,7 @@ module wtp_tx_merge
 
     assign tx_valid = main_valid & port_enable;
 
-    // Chunks leaving per slice
+    // Report the chunks leaving per slice
     for (genvar slice = 0; slice < 6; slice++) begin : g_left
         assign chunk_left[slice] = tx_transfer & (tx_src == 3'(slice));
     end
