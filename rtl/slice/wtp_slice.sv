@@ -239,22 +239,22 @@ module wtp_slice
 
     // Maintenance
     logic         tag_slot_free;
-    logic         maint_tag_ce;
-    logic         maint_tag_we;
-    logic [5:0]   maint_tag_addr;
-    logic [255:0] maint_tag_wdata;
-    logic         maint_translation_ce;
-    logic         maint_translation_we;
-    logic [5:0]   maint_translation_addr;
-    logic [255:0] maint_translation_wdata;
+    logic         maintenance_tag_ce;
+    logic         maintenance_tag_we;
+    logic [5:0]   maintenance_tag_addr;
+    logic [255:0] maintenance_tag_wdata;
+    logic         maintenance_translation_ce;
+    logic         maintenance_translation_we;
+    logic [5:0]   maintenance_translation_addr;
+    logic [255:0] maintenance_translation_wdata;
     logic         valid_set;
     logic [5:0]   valid_set_index;
     logic [1:0]   valid_set_way;
     logic         valid_clear;
     logic [5:0]   valid_clear_index;
     logic [3:0]   valid_clear_ways;
-    logic [5:0]   maint_valid_index;
-    logic [3:0]   maint_valid_bits;
+    logic [5:0]   maintenance_valid_index;
+    logic [3:0]   maintenance_valid_bits;
     logic         gap_request;
     logic         mark_all;
     logic         mark_cached;
@@ -378,22 +378,22 @@ module wtp_slice
         .hit2                    (hit2),
         .way2                    (way2),
         .tag_slot_free           (tag_slot_free),
-        .maint_tag_ce            (maint_tag_ce),
-        .maint_tag_we            (maint_tag_we),
-        .maint_tag_addr          (maint_tag_addr),
-        .maint_tag_wdata         (maint_tag_wdata),
-        .maint_translation_ce    (maint_translation_ce),
-        .maint_translation_we    (maint_translation_we),
-        .maint_translation_addr  (maint_translation_addr),
-        .maint_translation_wdata (maint_translation_wdata),
+        .maintenance_tag_ce            (maintenance_tag_ce),
+        .maintenance_tag_we            (maintenance_tag_we),
+        .maintenance_tag_addr          (maintenance_tag_addr),
+        .maintenance_tag_wdata         (maintenance_tag_wdata),
+        .maintenance_translation_ce    (maintenance_translation_ce),
+        .maintenance_translation_we    (maintenance_translation_we),
+        .maintenance_translation_addr  (maintenance_translation_addr),
+        .maintenance_translation_wdata (maintenance_translation_wdata),
         .valid_set               (valid_set),
         .valid_set_index         (valid_set_index),
         .valid_set_way           (valid_set_way),
         .valid_clear             (valid_clear),
         .valid_clear_index       (valid_clear_index),
         .valid_clear_ways        (valid_clear_ways),
-        .maint_valid_index       (maint_valid_index),
-        .maint_valid_bits        (maint_valid_bits),
+        .maintenance_valid_index       (maintenance_valid_index),
+        .maintenance_valid_bits        (maintenance_valid_bits),
         .tag_ce                  (tag_ce),
         .tag_we                  (tag_we),
         .tag_addr                (tag_addr),
@@ -492,7 +492,7 @@ module wtp_slice
         .search             (valid1 && sop1),
         .search_key         (key_of(header1)),
         .park_key           (park_key),
-        .search_decided_key (decide_key),
+        .decide_key         (decide_key),
         .entry_found        (entry_found),
         .entry_translation  (entry_translation),
         .entry_waiting      (entry_waiting),
@@ -707,22 +707,22 @@ module wtp_slice
         .tag_slot_free      (tag_slot_free),
         .tag_rdata          (tag_rdata),
         .translation_rdata  (translation_rdata),
-        .tag_ce             (maint_tag_ce),
-        .tag_we             (maint_tag_we),
-        .tag_addr           (maint_tag_addr),
-        .tag_wdata          (maint_tag_wdata),
-        .translation_ce     (maint_translation_ce),
-        .translation_we     (maint_translation_we),
-        .translation_addr   (maint_translation_addr),
-        .translation_wdata  (maint_translation_wdata),
+        .tag_ce             (maintenance_tag_ce),
+        .tag_we             (maintenance_tag_we),
+        .tag_addr           (maintenance_tag_addr),
+        .tag_wdata          (maintenance_tag_wdata),
+        .translation_ce     (maintenance_translation_ce),
+        .translation_we     (maintenance_translation_we),
+        .translation_addr   (maintenance_translation_addr),
+        .translation_wdata  (maintenance_translation_wdata),
         .valid_set          (valid_set),
         .valid_set_index    (valid_set_index),
         .valid_set_way      (valid_set_way),
         .valid_clear        (valid_clear),
         .valid_clear_index  (valid_clear_index),
         .valid_clear_ways   (valid_clear_ways),
-        .valid_index        (maint_valid_index),
-        .valid_bits         (maint_valid_bits),
+        .valid_index        (maintenance_valid_index),
+        .valid_bits         (maintenance_valid_bits),
         .gap_request        (gap_request),
         .inv_valid          (inv_valid && core_rst_n),
         .inv_pasid_valid    (inv_pasid_valid),
@@ -929,7 +929,7 @@ module wtp_slice
         .mbist_wdata ({256{mbist_ram_wdata_bit}})
     );
 
-    // Scan chain ends; the stitcher puts each chain's flops in front of its latch
+    // End each scan chain in a lockup latch, behind which the stitcher puts the chain's flops
     for (genvar chain = 0; chain < 8; chain++) begin : g_chain
         wtp_lockup u_lockup (
             .clk (clk),

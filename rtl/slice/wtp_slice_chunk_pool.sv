@@ -66,8 +66,8 @@ module wtp_slice_chunk_pool #(
     end
 
     // Entries own chunks 0 up as their first reserved chunks. The next group is
-    // read a cycle before it is loaded; chunks freed into a group after its read
-    // wait in the bitmap for its next visit.
+    // read a cycle before it is loaded, so a chunk freed into it after the read
+    // waits in the bitmap for the group's next visit.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             free_bits <= {{(256 - MISS_ENTRIES){1'b1}}, {MISS_ENTRIES{1'b0}}};

@@ -31,22 +31,22 @@ module wtp_slice_lookup
 
     // Maintenance access in cycles with no header lookup
     output logic         tag_slot_free,
-    input  logic         maint_tag_ce,
-    input  logic         maint_tag_we,
-    input  logic [5:0]   maint_tag_addr,
-    input  logic [255:0] maint_tag_wdata,
-    input  logic         maint_translation_ce,
-    input  logic         maint_translation_we,
-    input  logic [5:0]   maint_translation_addr,
-    input  logic [255:0] maint_translation_wdata,
+    input  logic         maintenance_tag_ce,
+    input  logic         maintenance_tag_we,
+    input  logic [5:0]   maintenance_tag_addr,
+    input  logic [255:0] maintenance_tag_wdata,
+    input  logic         maintenance_translation_ce,
+    input  logic         maintenance_translation_we,
+    input  logic [5:0]   maintenance_translation_addr,
+    input  logic [255:0] maintenance_translation_wdata,
     input  logic         valid_set,
     input  logic [5:0]   valid_set_index,
     input  logic [1:0]   valid_set_way,
     input  logic         valid_clear,
     input  logic [5:0]   valid_clear_index,
     input  logic [3:0]   valid_clear_ways,
-    input  logic [5:0]   maint_valid_index,
-    output logic [3:0]   maint_valid_bits,
+    input  logic [5:0]   maintenance_valid_index,
+    output logic [3:0]   maintenance_valid_bits,
 
     // Functional ports of the tag and translation SRAM wrappers
     output logic         tag_ce,
@@ -83,14 +83,14 @@ module wtp_slice_lookup
     assign set0 = header0.va[17:12];
 
     // Share the SRAM ports with maintenance
-    assign tag_ce = lookup_tag || maint_tag_ce;
-    assign tag_we = maint_tag_we;
-    assign tag_addr = lookup_tag ? set0 : maint_tag_addr;
-    assign tag_wdata = maint_tag_wdata;
-    assign translation_ce = lookup_translation || maint_translation_ce;
-    assign translation_we = maint_translation_we;
-    assign translation_addr = lookup_translation ? header1.va[17:12] : maint_translation_addr;
-    assign translation_wdata = maint_translation_wdata;
+    assign tag_ce = lookup_tag || maintenance_tag_ce;
+    assign tag_we = maintenance_tag_we;
+    assign tag_addr = lookup_tag ? set0 : maintenance_tag_addr;
+    assign tag_wdata = maintenance_tag_wdata;
+    assign translation_ce = lookup_translation || maintenance_translation_ce;
+    assign translation_we = maintenance_translation_we;
+    assign translation_addr = lookup_translation ? header1.va[17:12] : maintenance_translation_addr;
+    assign translation_wdata = maintenance_translation_wdata;
 
     // Update the valid bits
     always_ff @(posedge clk) begin
@@ -111,7 +111,7 @@ module wtp_slice_lookup
         end
     end
 
-    assign maint_valid_bits = valid_bits[maint_valid_index];
+    assign maintenance_valid_bits = valid_bits[maintenance_valid_index];
 
     // Let a sweep that clears this set in the same cycle win
     assign clear_bypass = (valid_clear && valid_clear_index == set0) ? valid_clear_ways : 4'd0;

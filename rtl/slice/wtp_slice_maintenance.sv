@@ -128,7 +128,10 @@ module wtp_slice_maintenance
 
     assign fill_still_wanted = |(fill_entry & fill_wanted);
     assign fill_set = fill_key.page[5:0];
-    assign fill_start = fill_state == FILL_IDLE && |fill_wanted && inv_state == INV_IDLE && !mbist_active;
+    // Fills wait only for the marking and the sweep. Holding them while an
+    // invalidation waits for its writes could deadlock: a write held behind a
+    // parked write needs an entry that frees only after its fill.
+    assign fill_start = fill_state == FILL_IDLE && |fill_wanted && inv_state != INV_MARK && inv_state != INV_SWEEP && !mbist_active;
     assign fill_read = fill_state == FILL_READ && tag_slot_free;
     assign fill_write = fill_state == FILL_MERGE && tag_slot_free && fill_still_wanted;
 
@@ -158,8 +161,8 @@ module wtp_slice_maintenance
         end
     end
 
-    // Fill: read the tag line, write it back merged with the translation read,
-    // then write the translation line in the next free slot.
+    // Read the tag line, write it back merged in the next slot together with the
+    // translation read, then write the translation line merged in the slot after.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             fill_state <= FILL_IDLE;
@@ -231,7 +234,7 @@ module wtp_slice_maintenance
 
     assign sweep_read = inv_state == INV_SWEEP && !sweep_finished && tag_slot_free && fill_state == FILL_IDLE;
 
-    // Invalidation: mark the tables, sweep the sets, then wait for the writes
+    // Mark the tables, sweep the sets, then wait for the writes
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             inv_state <= INV_IDLE;

@@ -15,7 +15,7 @@ module wtp_slice_miss_table
     input  logic                    search,
     input  key_t                    search_key,
     input  key_t                    park_key,
-    input  key_t                    search_decided_key,
+    input  key_t                    decide_key,
     output logic                    entry_found,
     output translation_t            entry_translation,
     output logic [MISS_ENTRIES-1:0] entry_waiting,
@@ -134,7 +134,7 @@ module wtp_slice_miss_table
     // The park head is compared only while the head stays, when no unpark joins,
     // so its bypass takes the key of cycle 3.
     assign join_search_match = keys_match(join_key, search_key);
-    assign join_park_match = keys_match(search_decided_key, park_key);
+    assign join_park_match = keys_match(decide_key, park_key);
 
     always_ff @(posedge clk) begin
         for (int entry = 0; entry < MISS_ENTRIES; entry++) begin

@@ -76,7 +76,7 @@ package wtp_slice_pkg;
         logic [11:0] offset;
     } held_write_t;
 
-    // Header-store row: a held write and the link to the next one, or a forward
+    // Header-store row with a held write and the link to the next one, or a forward
     typedef struct packed {
         logic [29:0] unused;
         logic        forward;

@@ -190,7 +190,7 @@ module wtp_slice_release
         end
     end
 
-    // Keep a found entry until it starts; results from busy cycles are stale
+    // Keep a found entry until it starts, and ignore results from busy cycles
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             found <= 1'b0;
