@@ -4,6 +4,8 @@ module wtp_ats_arbiter (
     input  logic             clk,
     input  logic             core_rst_n,
     input  logic             link_rst_n,
+    input  logic             port_enable,
+    input  logic             scan_en,
 
     // Requests from the slices
     input  logic [5:0]       slice_req_valid,
@@ -59,6 +61,7 @@ module wtp_ats_arbiter (
     logic [19:0]       take_pasid;
     logic              take_priv;
     logic [2:0]        take_slice;
+    logic              request_clk;
 
     logic [95:0]       outstanding;
     logic [95:0]       stale;
@@ -78,12 +81,14 @@ module wtp_ats_arbiter (
     logic              cpl_route;
 
     // Detect the request handshakes
-    assign ats_req_valid = request_valid & core_rst_n;
+    assign ats_req_valid = request_valid & port_enable;
     assign request_transfer = ats_req_valid & ats_req_ready;
-    assign request_take = (slice_req_valid & slice_req_ready) != 6'd0;
+
+    // Load the granted request without waiting for the slice's valid, which is held until the transfer and was seen before the grant.
+    assign request_take = slice_req_ready != 6'd0;
 
     // Grant one slice at a time, and only when the output register is free in the next cycle.
-    assign output_free_next = (!request_valid | request_transfer) & !request_take & (slice_req_ready == 6'd0);
+    assign output_free_next = (!request_valid | request_transfer) & !request_take;
     assign masked_request = slice_req_valid & priority_mask;
     assign pick_from = (masked_request != 6'd0) ? masked_request : slice_req_valid;
     assign grant = pick_from & (~pick_from + 6'd1);
@@ -100,7 +105,7 @@ module wtp_ats_arbiter (
         end
     end
 
-    // Select the taken request
+    // Select the taken request by its one-hot grant
     always_comb begin
         take_entry = 4'd0;
         take_va = 36'd0;
@@ -109,14 +114,12 @@ module wtp_ats_arbiter (
         take_priv = 1'b0;
         take_slice = 3'd0;
         for (int slice = 0; slice < 6; slice++) begin
-            if (slice_req_ready[slice]) begin
-                take_entry = slice_req_entry[slice];
-                take_va = slice_req_va[slice];
-                take_pasid_valid = slice_req_pasid_valid[slice];
-                take_pasid = slice_req_pasid[slice];
-                take_priv = slice_req_priv[slice];
-                take_slice = 3'(slice);
-            end
+            take_entry = take_entry | (slice_req_entry[slice] & {4{slice_req_ready[slice]}});
+            take_va = take_va | (slice_req_va[slice] & {36{slice_req_ready[slice]}});
+            take_pasid_valid = take_pasid_valid | (slice_req_pasid_valid[slice] & slice_req_ready[slice]);
+            take_pasid = take_pasid | (slice_req_pasid[slice] & {20{slice_req_ready[slice]}});
+            take_priv = take_priv | (slice_req_priv[slice] & slice_req_ready[slice]);
+            take_slice = take_slice | (3'(slice) & {3{slice_req_ready[slice]}});
         end
     end
 
@@ -131,14 +134,19 @@ module wtp_ats_arbiter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (request_take) begin
-            ats_req_tag <= {take_slice, take_entry};
-            ats_req_va <= take_va;
-            ats_req_pasid_valid <= take_pasid_valid;
-            ats_req_pasid <= take_pasid;
-            ats_req_priv <= take_priv;
-        end
+    wtp_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (request_take),
+        .test_enable (scan_en),
+        .gclk        (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        ats_req_tag <= {take_slice, take_entry};
+        ats_req_va <= take_va;
+        ats_req_pasid_valid <= take_pasid_valid;
+        ats_req_pasid <= take_pasid;
+        ats_req_priv <= take_priv;
     end
 
     // Register the completion at the port

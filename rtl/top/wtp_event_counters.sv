@@ -34,13 +34,30 @@ module wtp_event_counters (
         end
     end
 
-    // Count the events
-    always_ff @(posedge clk) begin
-        if (!rst_n || clear) begin
-            count <= '0;
-        end else begin
-            for (int index = 0; index < 18; index++) begin
-                count[index] <= count[index] + {31'd0, event_q[index]};
+    // Count the events. Each byte takes its carry from registered all-ones flags of the bytes below, so no carry ripples through 32 bits.
+    for (genvar index = 0; index < 18; index++) begin : g_counter
+        logic [2:0]  byte_full;
+        logic [3:0]  byte_carry;
+        logic [31:0] count_next;
+
+        assign byte_carry[0] = event_q[index];
+        assign byte_carry[1] = event_q[index] & byte_full[0];
+        assign byte_carry[2] = event_q[index] & byte_full[0] & byte_full[1];
+        assign byte_carry[3] = event_q[index] & byte_full[0] & byte_full[1] & byte_full[2];
+
+        for (genvar part = 0; part < 4; part++) begin : g_byte
+            assign count_next[8 * part +: 8] = count[index][8 * part +: 8] + {7'd0, byte_carry[part]};
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n || clear) begin
+                count[index] <= 32'd0;
+                byte_full <= 3'd0;
+            end else begin
+                count[index] <= count_next;
+                for (int part = 0; part < 3; part++) begin
+                    byte_full[part] <= &count_next[8 * part +: 8];
+                end
             end
         end
     end

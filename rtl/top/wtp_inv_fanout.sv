@@ -5,6 +5,7 @@ module wtp_inv_fanout
 (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            port_enable,
 
     // Queue head
     input  logic            head_valid,
@@ -94,7 +95,7 @@ module wtp_inv_fanout
     assign drained = drain_count == '0;
 
     // Step through fan-out, collection and completion
-    assign ats_invcpl_valid = respond_valid & rst_n;
+    assign ats_invcpl_valid = respond_valid & port_enable;
     assign pop = ats_invcpl_valid & ats_invcpl_ready;
 
     always_ff @(posedge clk) begin

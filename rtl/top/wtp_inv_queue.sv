@@ -5,6 +5,8 @@ module wtp_inv_queue
 (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         port_enable,
+    input  logic         scan_en,
 
     input  logic         ats_inv_valid,
     output logic         ats_inv_ready,
@@ -29,9 +31,11 @@ module wtp_inv_queue
     logic [2:0]         read_pointer;
     logic [3:0]         count;
     logic [3:0]         count_next;
+    logic               room_after_take;
+    logic               room_without_take;
 
     // Register the request at the port
-    assign ats_inv_ready = ready_q & rst_n;
+    assign ats_inv_ready = ready_q & port_enable;
     assign take = ats_inv_valid & ats_inv_ready;
 
     always_ff @(posedge clk) begin
@@ -53,8 +57,10 @@ module wtp_inv_queue
         end
     end
 
-    // Count the request still in the input register when computing ready, so that at most eight are accepted.
+    // Count the request still in the input register when computing ready, so that at most eight are accepted. The port's handshake only selects between two precomputed outcomes.
     assign count_next = count + {3'd0, push} - {3'd0, pop};
+    assign room_after_take = count_next < 4'd7;
+    assign room_without_take = count_next < 4'd8;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -66,15 +72,30 @@ module wtp_inv_queue
             count <= count_next;
             write_pointer <= write_pointer + {2'd0, push};
             read_pointer <= read_pointer + {2'd0, pop};
-            ready_q <= (count_next + {3'd0, take}) < 4'd8;
+            ready_q <= take ? room_after_take : room_without_take;
         end
     end
 
-    // Store the entries
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entries[write_pointer] <= incoming;
+    // Store the entries behind clock gates
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+        logic         entry_load;
+        logic         entry_clk;
+        inv_request_t entry_q;
+
+        assign entry_load = push & (write_pointer == 3'(entry));
+
+        wtp_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_load),
+            .test_enable (scan_en),
+            .gclk        (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_q <= incoming;
         end
+
+        assign entries[entry] = entry_q;
     end
 
     assign head_valid = count != 4'd0;

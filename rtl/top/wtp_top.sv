@@ -183,6 +183,8 @@ module wtp_top
     logic                link_rst_n;
     logic                core_request_rst_n;
     logic                core_rst_n;
+    logic                link_state_rst_n;
+    logic                core_state_rst_n;
     logic                axil_rst_n;
     logic [5:0]          slice_rst_n;
 
@@ -279,8 +281,10 @@ module wtp_top
 
     assign core_rst_n = link_rst_n & core_request_rst_n;
 
-    // Pipeline the core reset to each slice
+    // Pipeline the resets to the top's own logic and to each slice. The direct synchronizer outputs only close the ports, so that no port waits behind the wide reset fan-out.
     always_ff @(posedge clk) begin
+        link_state_rst_n <= link_rst_n;
+        core_state_rst_n <= core_rst_n;
         slice_rst_n <= {6{core_rst_n}};
     end
 
@@ -715,7 +719,7 @@ module wtp_top
     // Merge the slice outputs onto TX
     wtp_tx_merge u_merge (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (core_state_rst_n),
         .port_enable   (core_rst_n),
         .scan_en       (scan_en),
         .beat_valid    (out_valid),
@@ -750,8 +754,10 @@ module wtp_top
     // Arbitrate the requests and route the completions
     wtp_ats_arbiter u_ats (
         .clk                   (clk),
-        .core_rst_n            (core_rst_n),
-        .link_rst_n            (link_rst_n),
+        .core_rst_n            (core_state_rst_n),
+        .link_rst_n            (link_state_rst_n),
+        .port_enable           (core_rst_n),
+        .scan_en               (scan_en),
         .slice_req_valid       (atsreq_valid),
         .slice_req_ready       (atsreq_ready),
         .slice_req_entry       (atsreq_entry),
@@ -788,7 +794,9 @@ module wtp_top
     // Queue the invalidations through a core reset
     wtp_inv_queue u_inv_queue (
         .clk                 (clk),
-        .rst_n               (link_rst_n),
+        .rst_n               (link_state_rst_n),
+        .port_enable         (link_rst_n),
+        .scan_en             (scan_en),
         .ats_inv_valid       (ats_inv_valid),
         .ats_inv_ready       (ats_inv_ready),
         .ats_inv_itag        (ats_inv_itag),
@@ -805,7 +813,8 @@ module wtp_top
     // Fan the invalidations out to the slices
     wtp_inv_fanout u_inv_fanout (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (core_state_rst_n),
+        .port_enable      (core_rst_n),
         .head_valid       (inv_head_valid),
         .head             (inv_head),
         .pop              (inv_pop),
@@ -864,7 +873,7 @@ module wtp_top
     // Count the slice events
     wtp_event_counters u_counters (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (core_state_rst_n),
         .clear_strobe (count_clear),
         .evt_hit      (evt_hit),
         .evt_miss     (evt_miss),
@@ -875,7 +884,7 @@ module wtp_top
     // Start MBIST and collect its status
     wtp_mbist_ctrl u_mbist (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (core_state_rst_n),
         .axil_start         (axil_mbist_start),
         .axil_mask          (axil_mbist_mask),
         .axil_start_ignored (mbist_start_ignored),

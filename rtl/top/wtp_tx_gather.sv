@@ -36,6 +36,8 @@ module wtp_tx_gather
     logic                  write_slot;
     logic                  write_slot_next;
     logic                  read_slot;
+    logic                  read_slot_next;
+    logic                  head_full;
 
     tx_header_t [1:0]      slot_header;
     logic [1:0][6:0]       slot_bytes;
@@ -70,18 +72,21 @@ module wtp_tx_gather
     end
 
     assign write_slot_next = write_slot ^ chunk_done;
+    assign read_slot_next = read_slot ^ chunk_pop;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             slot_full <= 2'b00;
+            head_full <= 1'b0;
             write_slot <= 1'b0;
             read_slot <= 1'b0;
             beat_index <= 2'd0;
             beat_ready <= 1'b0;
         end else begin
             slot_full <= slot_full_next;
+            head_full <= slot_full_next[read_slot_next];
             write_slot <= write_slot_next;
-            read_slot <= read_slot ^ chunk_pop;
+            read_slot <= read_slot_next;
             if (beat_taken) begin
                 beat_index <= chunk_done ? 2'd0 : beat_index + 2'd1;
             end
@@ -113,9 +118,9 @@ module wtp_tx_gather
             .gclk        (header_clk)
         );
 
-        // A later chunk of a write copies the header from the other slot, which took the previous chunk.
+        // Take the header with the first beat of every chunk, since the slice holds it for every beat of a write.
         always_ff @(posedge header_clk) begin
-            header_q <= beat_sop ? beat_header : slot_header[1 - slot];
+            header_q <= beat_header;
             bytes_q <= chunk_first_bytes;
             sop_q <= beat_sop;
         end
@@ -146,8 +151,8 @@ module wtp_tx_gather
         end
     end
 
-    // Present the head chunk
-    assign chunk_valid = slot_full[read_slot];
+    // Present the head chunk, with its valid from a register of its own for the arbiter
+    assign chunk_valid = head_full;
     assign chunk_data = slot_data[read_slot];
     assign chunk_bytes = slot_bytes[read_slot];
     assign chunk_sop = slot_sop[read_slot];
