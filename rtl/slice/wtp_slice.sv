@@ -90,6 +90,7 @@ module wtp_slice
     logic ready_next;
     logic mid_write;
     logic mid_write_next;
+    logic header_accept;
     logic pipeline_empty;
     logic pipeline_quiet;
 
@@ -143,6 +144,7 @@ module wtp_slice
     logic         park_push;
     logic         hold;
     logic [1:0]   chunk_pop;
+    logic [2:0]   chunk_unused;
 
     // Miss table and park queue
     key_t         park_key;
@@ -195,6 +197,7 @@ module wtp_slice
     logic [7:0]   fresh0;
     logic [7:0]   fresh1;
     logic [4:0]   fresh_count;
+    logic [8:0]   free_count;
     logic         header_read;
     logic [7:0]   header_read_row;
     logic         bank_read;
@@ -297,6 +300,11 @@ module wtp_slice
         .ready_next        (ready_next),
         .mid_write         (mid_write),
         .mid_write_next    (mid_write_next),
+        .header_accept     (header_accept),
+        .len0              (header0.len),
+        .chunk_pop         (chunk_pop),
+        .chunk_unused      (chunk_unused),
+        .free_count        (free_count),
         .valid0            (valid0),
         .sop0              (sop0),
         .beat0             (beat0),
@@ -346,6 +354,7 @@ module wtp_slice
         .in_header  (in_header),
         .mid_write  (mid_write),
         .mid_write_next (mid_write_next),
+        .header_accept  (header_accept),
         .valid0     (valid0),
         .sop0       (sop0),
         .eop0       (eop0),
@@ -451,6 +460,7 @@ module wtp_slice
         .fresh0             (fresh0),
         .fresh1             (fresh1),
         .chunk_pop          (chunk_pop),
+        .chunk_unused       (chunk_unused),
         .table_allocate     (decide_allocate),
         .table_merge        (decide_merge),
         .allocate_cleared   (decide_cleared),
@@ -611,6 +621,7 @@ module wtp_slice
         .fresh0       (fresh0),
         .fresh1       (fresh1),
         .fresh_count  (fresh_count),
+        .free_count   (free_count),
         .free_a       (chunk_free),
         .free_a_chunk (chunk_free_index),
         .free_b       (forward_free || reserved_free),

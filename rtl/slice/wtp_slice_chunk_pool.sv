@@ -10,6 +10,7 @@ module wtp_slice_chunk_pool #(
     output logic [7:0] fresh0,
     output logic [7:0] fresh1,
     output logic [4:0] fresh_count,
+    output logic [8:0] free_count,
 
     input  logic       free_a,
     input  logic [7:0] free_a_chunk,
@@ -23,6 +24,7 @@ module wtp_slice_chunk_pool #(
     logic [3:0]   group;
     logic [15:0]  window;
     logic [15:0]  next_window;
+    logic [3:0]   next_group;
     logic [3:0]   window_group;
     logic [15:0]  window_first;
     logic [15:0]  window_left;
@@ -66,25 +68,37 @@ module wtp_slice_chunk_pool #(
     end
 
     // Entries own chunks 0 up as their first reserved chunks. The next group is
-    // read a cycle before it is loaded, so a chunk freed into it after the read
-    // waits in the bitmap for the group's next visit.
+    // read a cycle before it is loaded, and loaded only once that read is of the
+    // group now pointed at. A chunk freed into it after the read waits in the
+    // bitmap for the group's next visit.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             free_bits <= {{(256 - MISS_ENTRIES){1'b1}}, {MISS_ENTRIES{1'b0}}};
             group <= 4'd0;
             window <= 16'd0;
             next_window <= 16'd0;
+            next_group <= 4'd15;
             window_group <= 4'd0;
         end else begin
             free_bits <= (free_bits & ~take_bit) | give_bits;
             next_window <= free_bits[16*group +: 16];
-            if (window == 16'd0) begin
+            next_group <= group;
+            if (window == 16'd0 && next_group == group) begin
                 window <= next_window;
                 window_group <= group;
                 group <= group + 4'd1;
             end else begin
                 window <= window_left;
             end
+        end
+    end
+
+    // Count every chunk not taken by a write, in the bitmap or prefetched
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            free_count <= 9'(256 - MISS_ENTRIES);
+        end else begin
+            free_count <= free_count - 9'(pop) + 9'(free_a) + 9'(free_b);
         end
     end
 

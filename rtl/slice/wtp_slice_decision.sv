@@ -35,6 +35,7 @@ module wtp_slice_decision
     input  logic [7:0]   fresh0,
     input  logic [7:0]   fresh1,
     output logic [1:0]   chunk_pop,
+    output logic [2:0]   chunk_unused,
 
     output logic [MISS_ENTRIES-1:0] table_allocate,
     output logic [MISS_ENTRIES-1:0] table_merge,
@@ -194,6 +195,18 @@ module wtp_slice_decision
             chunk_pop = use_entry ? 2'd1 : 2'd2;
         end else if (new_chunk) begin
             chunk_pop = 2'd1;
+        end
+    end
+
+    // Give back the part of the write's reservation that it will not take
+    always_comb begin
+        chunk_unused = 3'd0;
+        if (decide) begin
+            if (!held) begin
+                chunk_unused = chunk_need(header2.len);
+            end else if (use_entry) begin
+                chunk_unused = 3'd1;
+            end
         end
     end
 

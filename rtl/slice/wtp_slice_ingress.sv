@@ -19,6 +19,7 @@ module wtp_slice_ingress
 
     output logic         mid_write,
     output logic         mid_write_next,
+    output logic         header_accept,
     output logic         valid0,
     output logic         sop0,
     output logic         eop0,
@@ -34,6 +35,7 @@ module wtp_slice_ingress
 
     assign accept = in_valid && ready;
     assign header_load = accept && in_sop;
+    assign header_accept = header_load;
 
     // Register in_ready, cleared in the first cycle of a reset
     always_ff @(posedge clk) begin

@@ -130,6 +130,13 @@ package wtp_slice_pkg;
         return size ? (addr ^ (addr + 40'd1)) : 40'd0;
     endfunction
 
+    // Chunks that a held write of len bytes takes at most, counting its link
+    function automatic logic [2:0] chunk_need(logic [8:0] len);
+        logic [8:0] last_byte;
+        last_byte = len - 9'd1;
+        return {1'b0, last_byte[7:6]} + 3'd2;
+    endfunction
+
     // Beats of a write of len bytes, less one
     function automatic logic [3:0] last_beat(logic [8:0] len);
         logic [8:0] last_byte;
