@@ -8,6 +8,7 @@ CHECK_BUILD = $(ROOT)/build/checks
 include $(ROOT)/flow/slice/slice.mk
 -include $(ROOT)/flow/top/top.mk
 -include $(ROOT)/model/murphi/model.mk
+include $(ROOT)/checks/checks.mk
 
 .PHONY: all test test-slice test-top ci
 

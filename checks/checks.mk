@@ -1,0 +1,66 @@
+# Project checks
+
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+ROOT ?= $(abspath $(dir $(CHECKS_MAKEFILE))/..)
+ifndef simulate_from_x
+include $(ROOT)/tools/tools.mk
+endif
+
+CHECKS_BUILD ?= $(ROOT)/build/checks
+read_file_list = $(addprefix $(ROOT)/,$(shell grep -v '^\s*\#' $(1)))
+
+.PHONY: four-state four-state-slice four-state-top floorplan-check
+
+# Four-state simulation after reset
+# For a netlist run, point the design lists at the netlists and the cell
+# list at every kit model that the netlists use.
+FOUR_STATE_BUILD ?= $(CHECKS_BUILD)/four_state
+FOUR_STATE_SEED ?= 1
+FOUR_STATE_THREADS ?= 4
+FOUR_STATE_CELLS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+FOUR_STATE_SRAMS ?= $(ROOT)/tb/sram/fakeram_256x128.sv $(ROOT)/tb/sram/fakeram7_64x256.sv
+FOUR_STATE_SLICE_DESIGN ?= $(call read_file_list,$(ROOT)/rtl/slice/files.txt)
+FOUR_STATE_TOP_DESIGN ?= $(FOUR_STATE_SLICE_DESIGN) \
+    $(filter-out $(FOUR_STATE_SLICE_DESIGN),$(call read_file_list,$(ROOT)/rtl/top/files.txt))
+FOUR_STATE_SLICE_BENCH ?= $(ROOT)/tests/four_state/wtp_slice_four_state_tb.sv
+FOUR_STATE_TOP_BENCH ?= $(ROOT)/tests/four_state/wtp_top_four_state_tb.sv
+
+# Run one bench from X: $(call four_state_run,DESIGN,BENCH,FILES)
+# The bench prints its own PASS line, and the simulator's status is kept
+# beside the log, so that a bench that stops early also fails.
+define four_state_run
+	@mkdir -p $(FOUR_STATE_BUILD)/$(1)
+	@printf '%s\n' $(3) > $(FOUR_STATE_BUILD)/$(1)/files.f
+	@echo "four-state $(1): $(words $(3)) files from X in $(FOUR_STATE_BUILD)/$(1)"
+	@cd $(FOUR_STATE_BUILD)/$(1) && rm -f status run.log && \
+		{ $(call simulate_from_x,files.f,$(2),$(FOUR_STATE_SEED),$(FOUR_STATE_THREADS)) 2>&1; echo $$? > status; } | tee run.log
+	@cd $(FOUR_STATE_BUILD)/$(1) && if [ "$$(cat status)" = 0 ] && grep -qx 'four-state $(1): PASS' run.log; then :; \
+		else echo "four-state $(1): FAIL (simulator status $$(cat status), log in $(FOUR_STATE_BUILD)/$(1)/run.log)"; exit 1; fi
+endef
+
+four-state: four-state-slice four-state-top
+	@echo "four-state: PASS"
+
+four-state-slice:
+	$(call four_state_run,wtp_slice,wtp_slice_four_state_tb,$(FOUR_STATE_CELLS) $(FOUR_STATE_SLICE_DESIGN) $(FOUR_STATE_SRAMS) $(FOUR_STATE_SLICE_BENCH))
+
+four-state-top:
+	$(call four_state_run,wtp_top,wtp_top_four_state_tb,$(FOUR_STATE_CELLS) $(FOUR_STATE_TOP_DESIGN) $(FOUR_STATE_SRAMS) $(FOUR_STATE_TOP_BENCH))
+
+# Floorplan and scan targets of the placed slice
+# The stitched DEF holds the netlist with scan before repair, which is the
+# netlist that the start utilization counts. It comes from make slice-ci.
+FLOORPLAN_CHECK_DEF ?= $(ROOT)/build/wtp_slice/stitched.def
+FLOORPLAN_CHECK_CONFIG ?= $(ROOT)/flow/slice/config.mk
+FLOORPLAN_CHECK_THREADS ?= 4
+
+floorplan-check:
+	@mkdir -p $(CHECKS_BUILD)/floorplan
+	@cd $(CHECKS_BUILD)/floorplan && rm -f status run.log && \
+		{ CHECK_DEF=$(FLOORPLAN_CHECK_DEF) CHECK_CONFIG=$(FLOORPLAN_CHECK_CONFIG) \
+		openroad -exit -no_init -no_splash -threads $(FLOORPLAN_CHECK_THREADS) $(ROOT)/checks/floorplan_check.tcl 2>&1; \
+		echo $$? > status; } | tee run.log
+	@cd $(CHECKS_BUILD)/floorplan && if [ "$$(cat status)" = 0 ] && grep -q '^floorplan-check: PASS' run.log; then :; \
+		elif grep -q '^floorplan-check: FAIL' run.log; then exit 1; \
+		else echo "floorplan-check: FAIL (the script stopped with status $$(cat status))"; exit 1; fi
