@@ -93,6 +93,8 @@ module wtp_slice
     logic header_accept;
     logic pipeline_empty;
     logic pipeline_quiet;
+    logic inv_start;
+    logic mbist_start_q;
 
     // Pipeline stages
     header_t      in_header;
@@ -323,6 +325,10 @@ module wtp_slice
         .release_block     (release_block),
         .maintenance_block (maintenance_block),
         .gap_request       (gap_request),
+        .inv_valid         (inv_valid),
+        .inv_start         (inv_start),
+        .mbist_start       (mbist_start),
+        .mbist_start_q     (mbist_start_q),
         .pipeline_empty    (pipeline_empty),
         .pipeline_quiet    (pipeline_quiet)
     );
@@ -735,7 +741,7 @@ module wtp_slice
         .valid_index        (maintenance_valid_index),
         .valid_bits         (maintenance_valid_bits),
         .gap_request        (gap_request),
-        .inv_valid          (inv_valid && core_rst_n),
+        .inv_valid          (inv_start),
         .inv_pasid_valid    (inv_pasid_valid),
         .inv_pasid          (inv_pasid),
         .inv_addr           (inv_addr),
@@ -749,7 +755,8 @@ module wtp_slice
         .marked_held        (marked_held),
         .marked_parked      (marked_parked),
         .pipeline_empty     (pipeline_empty),
-        .output_empty       (output_count == 4'd0),
+        .output_count       (output_count),
+        .output_pop         (output_pop),
         .block_ingress      (maintenance_block),
         .idle               (maintenance_idle)
     );
@@ -803,14 +810,14 @@ module wtp_slice
     assign out_ro = out_beat.header.ro;
 
     // MBIST
-    assign slice_idle = !mid_write && !valid0 && !valid1 && !valid2 && !valid3 && entries_idle && park_empty
+    assign slice_idle = pipeline_empty && entries_idle && park_empty
         && !release_busy && maintenance_idle && queue_held == 32'd0
         && atsreq_pending == 16'd0 && !atsreq_valid_q;
 
     wtp_mbist u_mbist (
         .clk               (clk),
         .rst_n             (core_rst_n),
-        .start             (mbist_start),
+        .start             (mbist_start_q),
         .slice_idle        (slice_idle),
         .busy              (mbist_busy),
         .active            (mbist_active),

@@ -38,6 +38,10 @@ module wtp_slice_control
     input  logic       release_block,
     input  logic       maintenance_block,
     input  logic       gap_request,
+    input  logic       inv_valid,
+    output logic       inv_start,
+    input  logic       mbist_start,
+    output logic       mbist_start_q,
 
     output logic       pipeline_empty,
     output logic       pipeline_quiet
@@ -57,6 +61,18 @@ module wtp_slice_control
     // Pipeline the reset once inside the slice
     always_ff @(posedge clk) begin
         core_rst_n <= rst_n;
+    end
+
+    // Delay the pulses by the reset's own stage, so that a pulse in the first
+    // cycle after a reset meets logic that is already out of it
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            inv_start <= 1'b0;
+            mbist_start_q <= 1'b0;
+        end else begin
+            inv_start <= inv_valid;
+            mbist_start_q <= mbist_start;
+        end
     end
 
     always_ff @(posedge clk) begin

@@ -52,7 +52,8 @@ module wtp_slice_maintenance
     input  logic         marked_held,
     input  logic         marked_parked,
     input  logic         pipeline_empty,
-    input  logic         output_empty,
+    input  logic [3:0]   output_count,
+    input  logic         output_pop,
     output logic         block_ingress,
     output logic         idle
 );
@@ -70,6 +71,7 @@ module wtp_slice_maintenance
         INV_SWEEP,
         INV_DRAIN,
         INV_HELD,
+        INV_FLUSH,
         INV_DONE
     } inv_state_t;
 
@@ -92,6 +94,7 @@ module wtp_slice_maintenance
     logic         fill_write;
 
     logic [39:0]  inv_mask;
+    logic [3:0]   flush_count;
     logic [5:0]   sweep_set;
     logic [5:0]   sweep_last;
     logic         sweep_read;
@@ -261,12 +264,17 @@ module wtp_slice_maintenance
                     end
                 end
                 INV_DRAIN: begin
-                    if (pipeline_empty && output_empty) begin
+                    if (pipeline_empty && output_count == 4'd0) begin
                         inv_state <= INV_HELD;
                     end
                 end
                 INV_HELD: begin
                     if (!marked_held && !marked_parked) begin
+                        inv_state <= INV_FLUSH;
+                    end
+                end
+                INV_FLUSH: begin
+                    if (flush_count == 4'd0 || (flush_count == 4'd1 && output_pop)) begin
                         inv_state <= INV_DONE;
                     end
                 end
@@ -274,6 +282,16 @@ module wtp_slice_maintenance
                     inv_state <= INV_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Count down the beats that the output queue held when the last marked
+    // write was released, since the queue keeps its order
+    always_ff @(posedge clk) begin
+        if (inv_state == INV_HELD) begin
+            flush_count <= output_count - 4'(output_pop);
+        end else if (output_pop && flush_count != 4'd0) begin
+            flush_count <= flush_count - 4'd1;
         end
     end
 

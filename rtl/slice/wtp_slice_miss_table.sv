@@ -160,9 +160,10 @@ module wtp_slice_miss_table
 
     assign entry_found = |found_match;
 
-    // Register the completion and the outstanding bits
+    // Register the completion and the outstanding bits. The pin reset clears
+    // them, so a completion in the first cycle after a reset is kept.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!pin_rst_n) begin
             cpl_valid <= 1'b0;
             pending_q <= 16'd0;
         end else begin
@@ -266,11 +267,16 @@ module wtp_slice_miss_table
                     releasing[entry] <= 1'b1;
                 end
 
-                // Clear matching entries when an invalidation starts
+                // Clear matching entries when an invalidation starts. A completion
+                // in the same cycle is taken as arrived and its fill is dropped.
                 if (mark_all && range_match[entry]) begin
                     if (state[entry] == WAITING) begin
                         state[entry] <= DISCARDED;
                         marked[entry] <= 1'b1;
+                        if (cpl_valid && cpl_entry == 4'(entry)) begin
+                            completed[entry] <= 1'b1;
+                            fill[entry] <= 1'b0;
+                        end
                     end else if (state[entry] != FREE) begin
                         cleared[entry] <= 1'b1;
                         fill[entry] <= 1'b0;
