@@ -12,8 +12,6 @@ read_file_list = $(addprefix $(ROOT)/,$(shell grep -v '^\s*\#' $(1)))
 .PHONY: four-state four-state-slice four-state-top floorplan-check
 
 # Four-state simulation after reset
-# For a netlist run, point the design lists at the netlists and the cell
-# list at every kit model that the netlists use.
 FOUR_STATE_BUILD ?= $(CHECKS_BUILD)/four_state
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_THREADS ?= 4
@@ -47,6 +45,37 @@ four-state-slice:
 
 four-state-top:
 	$(call four_state_run,wtp_top,wtp_top_four_state_tb,$(FOUR_STATE_CELLS) $(FOUR_STATE_TOP_DESIGN) $(FOUR_STATE_SRAMS) $(FOUR_STATE_TOP_BENCH))
+
+# Kit models for a netlist run
+# The kit has Verilog models of its R cells only. The netlists also use L and
+# SL cells, so those models are copies renamed under the build folder.
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+FOUR_STATE_MODELS ?= $(CHECKS_BUILD)/kit_models
+FOUR_STATE_SLICE_NETLIST ?= $(ROOT)/build/wtp_slice/final/wtp_slice.v
+FOUR_STATE_TOP_NETLIST ?= $(ROOT)/build/wtp_top/final/wtp_top.v
+netlist_models = $(FOUR_STATE_MODELS)/empty.v $(foreach model,$(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v), \
+    $(FOUR_STATE_MODELS)/$(notdir $(model)) $(foreach flavour,L SL,$(FOUR_STATE_MODELS)/$(notdir $(subst _RVT_,_$(flavour)VT_,$(model)))))
+
+.PHONY: four-state-models four-state-netlist
+
+four-state-models:
+	@mkdir -p $(FOUR_STATE_MODELS)
+	@cp $(KIT_MODELS)/empty.v $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(FOUR_STATE_MODELS)/
+	@for model in $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v); do \
+		for flavour in L SL; do \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+				> $(FOUR_STATE_MODELS)/$$(basename $$model | sed "s/_RVT_/_$${flavour}VT_/"); \
+		done; \
+	done
+	@echo "four-state: kit models for R, L and SL cells in $(FOUR_STATE_MODELS)"
+
+# Run both benches on the netlists
+four-state-netlist: four-state-models
+	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) four-state ROOT=$(ROOT) \
+		FOUR_STATE_BUILD=$(FOUR_STATE_BUILD)/netlist \
+		FOUR_STATE_CELLS="$(netlist_models)" \
+		FOUR_STATE_SLICE_DESIGN="$(FOUR_STATE_SLICE_NETLIST)" \
+		FOUR_STATE_TOP_DESIGN="$(FOUR_STATE_SLICE_NETLIST) $(FOUR_STATE_TOP_NETLIST)"
 
 # Floorplan and scan targets of the placed slice
 # The stitched DEF holds the netlist with scan before repair, which is the
