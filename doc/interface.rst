@@ -71,7 +71,10 @@ through a two-stage synchronizer on ``clk``. ``axil_aresetn`` is released
 through a synchronizer on ``axil_aclk``. ``trst_n`` clears the TAP registers
 asynchronously, so ``test_mode`` is 0 from the moment ``trst_n`` is low, with
 no ``tck`` edge. The integration must assert ``trst_n`` and ``por_n`` with the
-chip's power-on reset. At the slice, ``rst_n`` is synchronous to ``clk``.
+chip's power-on reset. At the slice, ``rst_n`` is synchronous to ``clk``. The slice acts on its pulse
+inputs (``inv_valid``, ``atscpl_valid``, ``mbist_start``) in every cycle in which
+``rst_n`` is 1 at its port, the first cycle after a reset included, and
+ignores them while ``rst_n`` is 0.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -527,6 +530,10 @@ sweeping every set that the range covers. A matching entry whose request is
 outstanding is marked discarded: its completion will be dropped, and its
 writes leave untranslated. A matching returned entry is cleared in the same
 way. A matching fill that is waiting to be written is cancelled.
+
+A completion and an invalidation that matches its key may arrive in the
+same cycle. The invalidation then takes effect after the completion: the
+translation is never cached, and the entry's writes leave untranslated.
 
 ``inv_done`` pulses once per ``inv_valid``, after every write held under a
 matching entry, and every write that found a matching translation and is
