@@ -87,7 +87,7 @@ module wtp_slice_maintenance
     logic [3:0]   fill_hit;
     logic [3:0]   fill_way;
     logic [1:0]   fill_way_index;
-    logic [1:0]   victim;
+    logic [1:0]   victims [SETS];
     logic [1:0]   written_way;
     logic         fill_start;
     logic         fill_read;
@@ -138,7 +138,7 @@ module wtp_slice_maintenance
     assign fill_read = fill_state == FILL_READ && tag_slot_free;
     assign fill_write = fill_state == FILL_MERGE && tag_slot_free && fill_still_wanted;
 
-    // Reuse a way that holds the key, else the first invalid way, else the victim
+    // Reuse a way that holds the key, else the first invalid way, else the set's victim
     always_comb begin
         for (int way = 0; way < WAYS; way++) begin
             fill_hit[way] = valid_bits[way] && tag_matches(tag_rdata[64*way +: 64], fill_key);
@@ -154,7 +154,7 @@ module wtp_slice_maintenance
         end else if (!valid_bits[3]) begin
             fill_way = 4'b1000;
         end else begin
-            fill_way = 4'b0001 << victim;
+            fill_way = 4'b0001 << victims[fill_set];
         end
         fill_way_index = 2'd0;
         for (int way = 0; way < WAYS; way++) begin
@@ -170,7 +170,6 @@ module wtp_slice_maintenance
         if (!rst_n) begin
             fill_state <= FILL_IDLE;
             fill_entry <= '0;
-            victim <= 2'd0;
         end else begin
             case (fill_state)
                 FILL_IDLE: begin
@@ -191,9 +190,6 @@ module wtp_slice_maintenance
                         fill_state <= FILL_IDLE;
                     end else if (fill_write) begin
                         fill_state <= FILL_TRANSLATION;
-                        if (!(|fill_hit) && &valid_bits) begin
-                            victim <= victim + 2'd1;
-                        end
                     end else begin
                         fill_state <= FILL_READ;
                     end
@@ -208,6 +204,18 @@ module wtp_slice_maintenance
     always_ff @(posedge clk) begin
         if (fill_write) begin
             written_way <= fill_way_index;
+        end
+    end
+
+    // Point each set's victim at the way after its latest fill, so that the
+    // last four pages filled into a full set stay
+    always_ff @(posedge clk) begin
+        for (int set = 0; set < SETS; set++) begin
+            if (!rst_n) begin
+                victims[set] <= 2'd0;
+            end else if (fill_write && fill_set == 6'(set)) begin
+                victims[set] <= fill_way_index + 2'd1;
+            end
         end
     end
 
