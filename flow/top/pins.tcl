@@ -1,0 +1,43 @@
+# Top pin placement
+
+# Find the slices' columns
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wtp_slice"} {
+        continue
+    }
+    regexp {(\d+)$} [$inst getName] -> index
+    set box [$inst getBBox]
+    dict set columns $index [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+
+# Put each ingress bus under its slice
+# A column's south edge carries the buses of both its slices. The lower
+# slice is reached straight up and the upper one over the lower slice on M7.
+foreach index [dict keys $columns] {
+    lassign [dict get $columns $index] left right
+    set_io_pin_constraint -pin_names [get_ports in${index}_*] -region [format "bottom:%.3f-%.3f" $left $right]
+}
+
+# Put the TX stream over the middle column
+# Every TX bit gathers from all six slices, so the merge stands at the
+# middle and the outer columns' chunks each cross one column boundary.
+lassign [dict get $columns 1] middle_left middle_right
+set_io_pin_constraint -pin_names [get_ports tx_*] -region [format "top:%.3f-%.3f" $middle_left $middle_right]
+
+# Put the ATS ports west of the TX stream
+# The ATS arbiter and the invalidation queue then use the north end of the
+# west strip, next to the merge.
+set_io_pin_constraint -pin_names [get_ports ats_*] -region [format "top:0-%.3f" $middle_left]
+
+# Register bus, JTAG, test, clocks and resets on the west edge
+set west_ports [get_ports {s_axil_* tck tms tdi tdo trst_n scan_en scan_in* scan_out* clk axil_aclk por_n rst_n axil_aresetn}]
+set_io_pin_constraint -pin_names $west_ports -region left:*
+
+# Spread the pins
+# Packed pins funnel every wire of a bus through a few gcells at the die's
+# edge, so each pin keeps a few tracks to its neighbours.
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $::env(TOP_PIN_CORNER_AVOIDANCE) \
+    -min_distance $::env(TOP_PIN_SPACING) -min_distance_in_tracks

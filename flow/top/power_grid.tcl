@@ -1,0 +1,67 @@
+# Top power grid
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and local straps in the top's own rows
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+
+# Mesh over the whole block
+# M7 runs over the slices and meets their M6 supply pins. M8 and M9 carry
+# no signals, so their straps are wide. Each M9 strap runs under one column
+# of bumps of its net.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+add_pdn_stripe -grid top -layer M9 -width 4.0 -nets VDD -pitch 50 -offset [expr {25 - $core_x0}]
+add_pdn_stripe -grid top -layer M9 -width 4.0 -nets VSS -pitch 50 -offset [expr {50 - $core_x0}]
+
+# Connect the layers
+# The cut pitches keep the V6 and V8 arrays under wide straps at the
+# kit's cut spacing, which the default arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Join the slices' M6 supply pins to the M7 straps
+set halo [list $::env(TOP_SLICE_HALO_X) $::env(TOP_SLICE_HALO_Y) $::env(TOP_SLICE_HALO_X) $::env(TOP_SLICE_HALO_Y)]
+define_pdn_grid -macro -name slices -cells wtp_slice -voltage_domains CORE -halo $halo
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# Write the bumps as power sources
+# Bumps stand at a 50 um pitch for each net, the VSS array offset by half a
+# pitch in both directions, each on the centre line of its M9 strap. A bump
+# pad touches about 16 um of its strap, so each bump is five feed points.
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set sources [open $build_dir/power_sources.toml w]
+set bump_count 0
+foreach net {VDD VSS} first {25 50} {
+    set points {}
+    for {set x $first} {$x + 8 <= $die_width} {set x [expr {$x + 50}]} {
+        for {set y $first} {$y + 8 <= $die_height} {set y [expr {$y + 50}]} {
+            foreach offset {-6 -3 0 3 6} {
+                lappend points [format {["M9", %.1f, %.1f]} $x [expr {$y + $offset}]]
+            }
+            incr bump_count
+        }
+    }
+    puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $sources
+puts "power_grid: $bump_count bumps written to $build_dir/power_sources.toml"

@@ -1,0 +1,105 @@
+# Top build
+
+TOP_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+ROOT ?= $(abspath $(dir $(TOP_MAKEFILE))/../..)
+ifndef place_and_route
+include $(ROOT)/tools/tools.mk
+endif
+include $(ROOT)/flow/top/config.mk
+
+TOP_FLOW = $(ROOT)/flow/top
+TOP_BUILD ?= $(ROOT)/build/wtp_top
+TOP_SDC = $(ROOT)/flow/constraints/wtp_top.sdc
+TOP_FILE_LIST = $(ROOT)/rtl/top/files.txt
+TOP_SOURCES = $(addprefix $(ROOT)/,$(shell grep -v '^\s*\#' $(TOP_FILE_LIST) 2>/dev/null))
+TOP_NETLIST = $(TOP_BUILD)/synth/wtp_top.v
+TOP_STAMPS = $(TOP_BUILD)/stamps
+
+# Slice seen from the top
+# Synthesis reads the slice's ports and leaves it a black box. Layout reads
+# the slice's abstract and its slow timing view.
+TOP_SLICE_PORTS = rtl/slice/wtp_slice_pkg.sv rtl/slice/wtp_slice.sv
+SLICE_LEF ?= $(ROOT)/build/wtp_slice/views/wtp_slice.lef
+SLICE_LIB ?= $(ROOT)/build/wtp_slice/views/wtp_slice_slow.lib
+
+TOP_SETTINGS = TOP_THREADS $(TOP_FLOORPLAN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_REPAIR_VARIABLES)
+TOP_REPAIR_HOOK = $(ROOT)/tools/repair_settings.tcl
+TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
+    SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) TOP_REPAIR_HOOK=$(TOP_REPAIR_HOOK) $(foreach name,$(TOP_SETTINGS),$(name)='$($(name))')
+
+.PHONY: top-synth top-floorplan top-place top-ci top-force
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/placed.odb
+
+# Stop after global placement and stitching, for CI
+top-ci: $(TOP_BUILD)/stitched.odb
+
+# Stamp a stage's inputs by content
+# A stamp is rewritten only when the hash of its files, settings and tool
+# version changes, so a stage reruns after an edit and not after a touch.
+define top_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) echo '$(3)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: inputs of $(basename $(@F)) changed"; fi
+endef
+
+top-force:
+
+$(TOP_STAMPS)/synth.sha: top-force
+	$(call top_stamp,$(TOP_FILE_LIST) $(TOP_SOURCES) $(addprefix $(ROOT)/,$(TOP_SLICE_PORTS)) $(TOP_SDC) $(SYNTH_SCRIPT),TOP_THREADS,$(SYNTH_VERSION))
+
+$(TOP_STAMPS)/floorplan.sha: top-force
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl place_slices.tcl power_grid.tcl) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB),$(TOP_FLOORPLAN_SETTINGS) TOP_DONT_USE_CELLS,$(PNR_VERSION))
+
+$(TOP_STAMPS)/scan_swap.sha: top-force
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl scan_swap.tcl),,$(PNR_VERSION))
+
+$(TOP_STAMPS)/global_place.sha: top-force
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl global_place.tcl pins.tcl report.tcl) $(TOP_SDC),$(TOP_PLACE_SETTINGS),$(PNR_VERSION))
+
+$(TOP_STAMPS)/scan_stitch.sha: top-force
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl scan_stitch.tcl),$(TOP_SCAN_SETTINGS),$(PNR_VERSION))
+
+$(TOP_STAMPS)/repair.sha: top-force
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl repair.tcl report.tcl) $(TOP_SDC) $(TOP_REPAIR_HOOK),$(TOP_REPAIR_VARIABLES),$(PNR_VERSION))
+
+$(TOP_STAMPS)/detail_place.sha: top-force
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_place.tcl report.tcl) $(TOP_SDC),$(TOP_PLACE_SETTINGS),$(PNR_VERSION))
+
+# Synthesize the top with the slices as black boxes
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top: synthesis"
+	@{ grep -v '^\s*#' $(TOP_FILE_LIST); printf '%s\n' $(TOP_SLICE_PORTS); } > $(TOP_BUILD)/synth_files.txt
+	cd $(ROOT) && $(call synthesize,wtp_top,$(TOP_BUILD)/synth_files.txt,$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_THREADS),wtp_slice) > $(TOP_BUILD)/logs/synth.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
+	@grep "^synth:" $(TOP_BUILD)/logs/synth.log
+
+# Run one layout stage from the database of the stage before
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top: $(1)"
+	cd $(ROOT) && $(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/$(1).tcl) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@grep -E "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|strip_utilization|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
+endef
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_STAMPS)/floorplan.sha
+	$(call top_stage,floorplan)
+
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb $(TOP_STAMPS)/scan_swap.sha
+	$(call top_stage,scan_swap)
+
+$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/scan.odb $(TOP_STAMPS)/global_place.sha
+	$(call top_stage,global_place)
+
+$(TOP_BUILD)/stitched.odb: $(TOP_BUILD)/global_place.odb $(TOP_STAMPS)/scan_stitch.sha
+	$(call top_stage,scan_stitch)
+
+$(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/stitched.odb $(TOP_STAMPS)/repair.sha
+	$(call top_stage,repair)
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/repaired.odb $(TOP_STAMPS)/detail_place.sha
+	$(call top_stage,detail_place)
