@@ -93,3 +93,16 @@ floorplan-check:
 	@cd $(CHECKS_BUILD)/floorplan && if [ "$$(cat status)" = 0 ] && grep -q '^floorplan-check: PASS' run.log; then :; \
 		elif grep -q '^floorplan-check: FAIL' run.log; then exit 1; \
 		else echo "floorplan-check: FAIL (the script stopped with status $$(cat status))"; exit 1; fi
+
+# Flow gate on the slice after global placement
+# Fails on a constraint that matches nothing, an unconstrained register or
+# output, a supply pin off its net, or a macro that is not fixed and legal.
+FLOW_GATE_DEF ?= $(ROOT)/build/wtp_slice/stitched.def
+FLOW_GATE_SDC ?= $(ROOT)/flow/constraints/wtp_slice.sdc
+
+flow-gate:
+	@mkdir -p $(CHECKS_BUILD)/flow_gate
+	@cd $(ROOT) && { GATE_DEF=$(FLOW_GATE_DEF) GATE_SDC=$(FLOW_GATE_SDC) \
+		openroad -exit -no_init -no_splash -threads 4 checks/flow_gate.tcl 2>&1; echo $$? > $(CHECKS_BUILD)/flow_gate/status; } \
+		| grep -v "STA-1212" > $(CHECKS_BUILD)/flow_gate/run.log; grep -v '^\[INFO' $(CHECKS_BUILD)/flow_gate/run.log | tail -25
+	@test "$$(cat $(CHECKS_BUILD)/flow_gate/status)" = 0 && grep -q '^flow-gate: PASS' $(CHECKS_BUILD)/flow_gate/run.log
