@@ -1,0 +1,1000 @@
+================================
+IKARIA-WTP implementation plan
+================================
+
+IKARIA-WTP holds the posted memory writes of a PCIe Gen5 x16 SmartNIC endpoint
+while their addresses are translated. A write from a DMA engine enters one of
+six slices and looks up the translation cache of that slice. On a hit it
+leaves within 5 cycles. On a miss it waits in the write buffer of the slice
+until the host answers the translation request, and then leaves translated, or
+untranslated if the host refuses. The top merges the six slices onto one
+512-bit TX stream and owns the ATS request, completion and invalidation
+traffic, a 32-bit AXI4-Lite register block and a JTAG TAP.
+
+The ports, registers and everything that you can observe at them are specified
+in IKARIA-WTP interfaces, which holds wherever it and this plan differ. The
+faults found when this plan was reviewed are kept, with their fixes, in the
+Design review record, and the plan below includes the fixes. The kit is ASAP7
+and the flow is OpenROAD-flow-scripts with the project's own floorplan, power
+grid, scan and repair scripts. Each measured figure names the run that
+produced it.
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size (estimate)
+     - SRAMs
+   * - Slice partition
+     - ``wtp_slice``
+     - ``u_slice0`` to ``u_slice5`` in ``wtp_top``
+     - 24,000 instances
+     - 7
+   * - Top
+     - ``wtp_top``
+     - one
+     - 16,000 instances of its own
+     - none
+
+Instances are counted as placed: standard cells after global placement and
+repair, plus macros, with tap, fill and decap cells left out. The planned
+sizes are estimates, and section Size gives the measured counts that replace
+them.
+
+The slice has one size parameter, ``MISS_ENTRIES`` (8 at present). It may lie
+between 4 and 16, the range that the 4-bit entry field of the ATS tag and the
+16 tag-outstanding bits of each slice can serve. No instantiation overrides
+it, and the six slices are copies of one hardened block.
+
+The slice contains the modules below. The flop counts come from the synthesis
+of commit ``bf48c83`` (``build/checks/head_src/build/wtp_slice/synth``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 44 10
+
+   * - Module
+     - Instance
+     - Job
+     - Flops
+   * - ``wtp_slice_control``
+     - ``u_control``
+     - ingress admission, reset pipeline
+     - 11
+   * - ``wtp_slice_ingress``
+     - ``u_ingress``
+     - ingress register at the south pins
+     - 230
+   * - ``wtp_slice_lookup``
+     - ``u_lookup``
+     - tag and translation SRAM ports, valid bits, four-way compare
+     - 721
+   * - ``wtp_slice_scoreboard``
+     - ``u_scoreboard``
+     - oldest and next sequence number of each queue
+     - 553
+   * - ``wtp_slice_decision``
+     - ``u_decision``
+     - way select, translated address, ordering decision
+     - 303
+   * - ``wtp_slice_miss_table``
+     - ``u_miss_table``
+     - entries, requests, completions, page lists
+     - 1,273
+   * - ``wtp_slice_park_queue``
+     - ``u_park_queue``
+     - held writes that found no entry
+     - 743
+   * - ``wtp_slice_chunk_pool``
+     - ``u_chunk_pool``
+     - write-buffer free list
+     - 450
+   * - ``wtp_slice_buffer``
+     - ``u_buffer``
+     - bank and header-store write ports
+     - none
+   * - ``wtp_slice_release``
+     - ``u_release``
+     - release of held writes
+     - 495
+   * - ``wtp_slice_maintenance``
+     - ``u_maintenance``
+     - cache fills and invalidations
+     - 156
+   * - ``wtp_slice_output_queue``
+     - ``u_output_queue``
+     - output register at the north pins and its queue
+     - 1,378
+   * - ``wtp_mbist``
+     - ``u_mbist``
+     - March C- controller over the seven SRAMs
+     - 98
+
+The top contains the modules below. The flop counts come from the top's
+synthesis in ``build/wtp_top/synth``, made from the top RTL of commit
+``0d2d052``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 44 10
+
+   * - Module
+     - Instance
+     - Job
+     - Flops
+   * - ``wtp_tx_merge``
+     - ``u_merge``
+     - one ``wtp_tx_gather`` per slice, round-robin, TX register and skid
+       stage
+     - 8,782
+   * - ``wtp_ats_arbiter``
+     - ``u_ats``
+     - request arbiter, completion router, tag-outstanding bits
+     - 380
+   * - ``wtp_inv_queue``
+     - ``u_inv_queue``
+     - eight-deep invalidation queue
+     - 723
+   * - ``wtp_inv_fanout``
+     - ``u_inv_fanout``
+     - fan-out, collection of ``inv_done``, TX drain count
+     - 140
+   * - ``wtp_event_counters``
+     - ``u_counters``
+     - 18 event counters of 32 bits
+     - 649
+   * - ``wtp_axil_regs``
+     - ``u_axil``
+     - AXI4-Lite register block
+     - 80
+   * - ``wtp_mbist_ctrl``
+     - ``u_mbist``
+     - MBIST start and status
+     - 102
+   * - ``wtp_tap``
+     - ``u_tap``
+     - JTAG TAP, not scanned
+     - 224
+   * - ``wtp_reset_sync`` and own
+     - ``u_por_sync``, ``u_core_sync``, ``u_axil_sync``
+     - reset synchronizers and the registered resets
+     - 15
+
+SRAMs, clock gates, lockup latches, synchronizers and the ``test_mode`` buffer
+stand behind the wrappers ``wtp_sram_256x128``, ``wtp_sram_64x256``,
+``wtp_clock_gate``, ``wtp_lockup``, ``wtp_sync``, ``wtp_reset_sync`` and
+``wtp_dont_touch_buf``.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk`` (both levels)
+     - 941 ps
+     - slices, merge, ATS arbiter, invalidation, event counters, MBIST
+   * - ``axil_aclk``
+     - ``axil_aclk`` (top)
+     - 1882 ps
+     - AXI4-Lite register block
+   * - ``tck``
+     - ``tck`` (top)
+     - 40 ns
+     - TAP
+
+``axil_aclk`` is ``clk`` divided by two outside the block, and its rising
+edges meet every other rising edge of ``clk``. The constraints therefore
+create it with a waveform of ``{0 941}`` and time the two as related clocks,
+so crossings between them need no synchronizer. Controls from ``axil_aclk``
+reach ``clk`` as levels or as strobes that are edge-detected to one ``clk``
+cycle, and register reads take the ``clk`` registers directly. ``tck`` is
+asynchronous, and each crossing from or to it passes a ``wtp_sync``.
+
+The top has four resets. ``por_n`` and ``rst_n`` are synchronized on ``clk``
+(``u_por_sync``, ``u_core_sync``), and the core logic is in reset while either
+is asserted. ``por_n`` alone clears the link state that must survive a core
+reset: the 96 tag-outstanding bits of the ATS arbiter and the invalidation
+queue. These bits replace the epoch bit of the earlier plan, which two core
+resets could toggle back to its old value. ``axil_aresetn`` is synchronized on
+``axil_aclk``, and ``trst_n`` clears the TAP asynchronously. The synchronizer
+outputs close the ports at once, and a registered copy fans out to the top's
+logic and to each slice, so that no port waits behind the reset tree. The
+slice takes ``rst_n`` as a synchronous input and registers it once more
+inside. Apart from the synchronizers and the TAP, registers reset
+synchronously, because the kit's scan flops have no asynchronous reset. What
+each reset clears, and its minimum length, are specified in IKARIA-WTP
+interfaces, section Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``axil_aclk``
+     - ``scan_en``
+     - ``test_mode``
+     - MBIST
+   * - ``func``
+     - 941 ps
+     - 1882 ps
+     - 0
+     - 0
+     - idle
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+     - idle
+   * - ``capture``
+     - 941 ps
+     - 1882 ps
+     - 0
+     - 1
+     - idle
+   * - ``mbist``
+     - 941 ps
+     - 1882 ps
+     - 0
+     - 0
+     - running
+
+``tck`` is 40 ns in all modes. Placement and repair see a fifth mode,
+``layout``, with the functional clocks. It leaves ``scan_en`` free, so that
+the flow buffers the scan enable and repairs shift hold. ``test_mode`` comes
+from the TAP's SCAN_MODE register through ``u_test_mode_buf``, whose output
+pin the constraints hold by case analysis. The TAP is not scanned, because it
+must keep the test setup while the chains shift. In shift mode the chip's
+clock control bypasses the divider, so ``axil_aclk`` pulses once per shift
+pulse of ``clk``, as the Integration notes require.
+
+Slice
+=====
+
+Pipeline
+--------
+
+A write on a queue with nothing held, that finds its key, goes straight
+through five registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Stage
+     - Register
+     - Work in the cycle before it
+   * - 0
+     - ingress register at the south pins (``u_ingress``)
+     - the beat and header from ``in_*``
+   * - 1
+     - tag SRAM address, the set's four valid bits, ``header1`` (``u_lookup``)
+     - set index ``va[17:12]`` from stage 0
+   * - 2
+     - ``hit2`` and one-hot ``way2`` (``u_lookup``), translation SRAM
+       address, miss-table search result
+     - compare of the 256-bit tag line in all four ways
+   * - 3
+     - translated address, untranslated flag and hold decision
+       (``u_decision``)
+     - way select of the translation line, ordering decision
+   * - 4
+     - output register at the north pins (``u_output_queue``)
+     - the beat from stage 3
+
+A header accepted at a clock edge is loaded into stage 0 on that edge and into
+the output register four edges later. With ``out_ready`` high it is
+transferred on ``out_*`` at the fifth edge. That is 5 cycles of the 6 that the
+specification allows, and the sixth is kept in reserve. Data beats follow at
+one per cycle. Hit and way resolve in the cycle after the registered tag read,
+as the specification fixes.
+
+A tag way holds ``pasid_valid``, ``priv``, ``pasid`` and ``va[47:18]``, and
+all of them are part of the key. A translation way holds the frame
+``pa[51:12]``, the R, W and U bits and a refused flag. The two use 52 and 44
+of their 64 bits. The 256 valid bits (64 sets by 4 ways) are flops cleared by
+``rst_n`` and read beside the tag line. Hits and releases follow one rule. A
+write leaves untranslated when its translation was refused, has W at 0 or U at
+1, or when ``cfg_ats_enable`` is 0.
+
+The ordering decision in stage 3 reads the held count that the scoreboard
+registered for the write in stage 1, with the decision of the write one cycle
+ahead bypassed in. A write is held when it misses, or when its queue holds
+anything and it is not a relaxed-ordering write that found its key.
+
+No stage stalls once a write is accepted. A condition that could stop a write
+lowers ``in_ready`` instead, and it does so at the end of the write at
+ingress, because it needs the whole write. The conditions are these:
+
+- a park queue that is not empty
+- a release
+- an invalidation waiting for its writes
+- MBIST
+- a gap for maintenance
+- too few free chunks
+
+The output queue holds 6 beats, the output register and five slots. Ingress
+accepts a beat only while the queue has room for it and for the beats in
+stages 0 to 3. Nothing is then lost when ``out_ready`` falls, and with
+``out_ready`` high direct writes run at one beat per cycle.
+
+The SRAMs have no write mask, so a cache fill takes three SRAM slots: a tag
+read, the merged tag write together with the translation read, and the merged
+translation write. Fills and invalidation sweeps pass one sequencer
+(``u_maintenance``) and use only cycles in which stage 0 holds no header,
+which are the data beats after the first. When a slot has been wanted for 4
+cycles, the slice lowers ``in_ready`` between writes to open a 2-cycle gap. A
+fill reuses a way that holds the key, else the first invalid way, else the
+victim of the set, which points at the way after its latest fill.
+
+Miss table and park queue
+-------------------------
+
+A held write joins an entry of the miss table. A miss merges into an entry
+whose request is still waiting for the same key, or takes a free entry, which
+sends one request on ``atsreq_*``. A hit held for ordering merges into a
+returned entry with the same translation, or takes a free entry in the
+returned state, loaded with the translation it read. Search and allocation
+happen in one cycle, so two back-to-back misses on one key send one request.
+Entry e is allocated only while ``atsreq_pending[e]`` is 0, so a tag is not
+reused while its old completion can still arrive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - State
+     - Entered
+     - Takes writes
+     - Left
+   * - waiting
+     - on allocation by a miss
+     - misses of its key
+     - returned when the completion arrives, discarded when an
+       invalidation matches
+   * - returned
+     - on a completion, or on allocation by a held hit
+     - no
+     - free when its list is empty and its cache fill is done
+   * - discarded
+     - when an invalidation matches a waiting or returned entry
+     - no
+     - free when its completion has arrived and its list is empty, in
+       either order
+
+A completion is decoded to the 4 KB page that was asked for and written to the
+cache, refused ones included, so later writes to a refused page leave
+untranslated without a new request.
+
+A held write that finds no entry to join, or that arrives while the park queue
+is not empty, is parked. Its data are already in the write buffer, and the
+park queue keeps its key and chunk numbers in order. ``in_ready`` stays low
+until the queue is empty, and a parked write joins an entry when one frees,
+while stages 2 and 3 are empty and no release runs. The park queue has 5
+places. With single-beat writes they hold the write that parks, the writes in
+stages 0 to 2 behind it, and one more that ingress accepts before the
+registered ``in_ready`` falls.
+
+Write buffer
+------------
+
+Held writes are stored in four ``fakeram_256x128`` banks (``u_bank0`` to
+``u_bank3``). A chunk is 64 bytes, one row in each bank, and the buffer holds
+256 chunks. Beat k of chunk c is written to bank (c + k) mod 4 at row c, and a
+release reads one bank per beat. A fifth ``fakeram_256x128``, the header store
+(``u_header_ram``), holds one row per held write at the number of its first
+chunk: the header, the page offset, the sequence number, the numbers of its
+other chunks (up to three) and the link to the next held write of its entry.
+Each row is written once, with the write's last beat. So that the link is
+known when the row is written, each entry keeps one chunk reserved for its
+next write.
+
+The free list is a 256-bit bitmap in flops (``u_chunk_pool``), read through a
+16-chunk window into a short queue of free chunk numbers. A write is admitted
+only when the free chunks cover it together with the chunks reserved by the
+writes in flight, so that no held write stops half-way for chunks that only a
+release could free.
+
+Each bank is single-ported. A release starts only with the ingress pipeline
+empty and ``in_ready`` low. Buffer writes and release reads therefore do not
+meet on a bank, and no arbitration between them is needed.
+
+Ordering and release
+--------------------
+
+The scoreboard keeps, for each of the 32 queues, the 8-bit sequence numbers of
+the oldest held write and of the next one, and the held count is their
+difference. A write counts as held from its decision until its header is
+loaded for output. Every held write, relaxed or not, takes a sequence number
+and leaves in queue order.
+
+A release may start for any entry whose first write has its translation, or
+has been discarded, and is the oldest held write of its queue. No page then
+waits for the head of another page. A release owns the output until its last
+beat. It follows the entry's list one header-store row per cycle, issues one
+bank read per beat into the output queue, and stops at the first write that is
+not the oldest of its queue. Ingress stays closed while the release looks for
+a follow-up release. A queue whose held writes all have their translations
+thus drains before it accepts another write, and then returns to the direct
+path.
+
+Invalidation
+------------
+
+An invalidation first marks the matching miss-table entries and parked writes,
+then sweeps every set that its range covers, reading each tag line in a free
+slot and clearing the matching valid bits. A matching fill that has not been
+written is cancelled, and the writes of a discarded entry leave untranslated.
+The slice then waits until each write held under a matching entry, and each
+write that found a matching translation, has been transferred on ``out_*``.
+For the writes already in the output queue it counts down the beats that the
+queue held, because the queue keeps its order. Then it pulses ``inv_done``.
+Fills go on while an invalidation waits, because a write held behind a parked
+write may need an entry that frees only after its fill. A completion and a
+matching invalidation in the same cycle are taken in that order, and the
+translation is not cached.
+
+Top
+===
+
+The beats of each slice are gathered by a ``wtp_tx_gather`` into a two-chunk
+buffer, so that one slice alone keeps its 16 bytes per cycle while its last
+chunk waits to be sent. A round-robin arbiter sends one complete chunk per
+cycle onto ``tx_*`` through an output register with a skid stage, so
+``tx_ready`` reaches no gather. With all six slices sending 256-byte hits,
+``tx_valid`` is high in every cycle, which is 64 bytes per cycle or 68 GB/s.
+The merge, with its two-chunk buffers, holds 8,782 of the top's 11,095 flops,
+and this is why the top exceeds its planned size.
+
+The ATS arbiter sends one request at a time, round-robin over the slices, with
+a 7-bit tag of slice and entry. Each of the 96 tags has an outstanding bit,
+set when the request is transferred and cleared when its completion arrives. A
+core reset marks the outstanding tags stale, so that their completions are
+dropped. Completions are registered at the port, accepted in every cycle and
+routed to their slice by the tag.
+
+Invalidations are queued eight deep (``u_inv_queue``), which is the Invalidate
+Queue Depth that the endpoint advertises, so that a completion does not wait
+behind an invalidation. The queue is kept through a core reset. The fan-out
+sends one invalidation at a time to all six slices, 15 cycles after a reset at
+the earliest so that all slices have left their reset pipelines. The top sends
+``ats_invcpl_*`` once all six ``inv_done`` pulses are back and each chunk that
+a slice sent before its ``inv_done`` has left on ``tx_*``, which the fan-out
+counts per slice.
+
+The AXI4-Lite block runs on ``axil_aclk`` and serves one transfer at a time.
+The event counters count on ``clk``. MBIST is started from AXI4-Lite, with the
+strobe edge-detected on ``clk``, or from the TAP on an Update-DR, through a
+synchronizer from ``tck``. A reset does not start a run. The TAP has a 4-bit
+instruction register and the data registers BYPASS, IDCODE, MBIST and
+SCAN_MODE.
+
+Timing budgets
+==============
+
+Budgets count from the mean clock arrival at the registers. The setup
+uncertainty is 28 ps, and a full cycle leaves 913 ps for launch, logic, wire
+and setup.
+
+SRAMs
+-----
+
+Both SRAMs have a typical view only (0.7 V, 25 C). The constraints therefore
+derate them by 10% either way instead of 5%. The SRAM figures in this plan are
+therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Outline
+     - Clock to output
+     - Setup
+     - Hold
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0 um
+     - 218 ps (240 ps derated)
+     - 50 ps
+     - 50 ps
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8 um
+     - 218 ps (240 ps derated)
+     - 50 ps
+     - 50 ps
+
+The figures are from the Liberty and LEF files of the two SRAMs in the kit.
+Note that the 50 ps hold at the SRAM inputs exceeds a short register-to-SRAM
+path, so hold repair must add delay there.
+
+Hit path
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 20 26
+
+   * - Into stage
+     - Path
+     - Fixed part
+     - Left for logic and wire
+   * - 0
+     - ``in_*`` pins to the ingress register
+     - 638 ps outside the slice
+     - 275 ps
+   * - 1
+     - ingress register to the tag SRAM address
+     - 50 ps SRAM setup
+     - 863 ps
+   * - 2
+     - tag SRAM output through the four-way compare to ``hit2`` and ``way2``
+     - 240 ps
+     - 673 ps
+   * - 2
+     - ``header1`` to the translation SRAM address
+     - 50 ps SRAM setup
+     - 863 ps
+   * - 3
+     - translation SRAM output through way select and decision
+     - 240 ps
+     - 673 ps
+   * - 4
+     - stage 3 to the output register
+     - none
+     - 913 ps
+   * - 4
+     - a bank's read data through the release mux to the output register
+     - 240 ps
+     - 673 ps
+   * - out
+     - output register to the ``out_*`` pins
+     - 220 ps outside the slice
+     - 693 ps
+
+The flop's own clock to output and setup come out of the last column. The row
+of the release mux is not on the hit path. It carries released beats, where
+the read data of the four banks meet. Ingress is the tightest. In the repaired
+placement of commit ``9b849be``
+(``build/checks/slice_src/build/wtp_slice/reports/repaired_setup.txt``, ideal
+clocks) the worst path ran from ``in_valid`` to ``u_ingress.ready`` with 25.9
+ps of slack. The compare after the tag SRAM is the next risk, because its 256
+tag bits must leave the SRAM pins on a layer of which the slice owns only two
+tracks in three.
+
+Slice port budgets
+------------------
+
+The top has no register between its ingress pins and the slices, so the slice
+registers ingress right at its pins. The ingress pins of an upper-row slice
+stand about 164 um above the south edge of the top (the row offset in the top
+floorplan of ``build/wtp_top``), and the route crosses the lower row on M7
+with repeaters. The plan gives that route 120 ps, on top of the 518 ps that
+the specification allows outside the top. The other slice ports meet a
+register of the top across a channel, with 120 ps of wire and 100 ps at the
+register. The numbers and their reasons are carried in the slice and top
+constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 30 18
+
+   * - Slice ports
+     - Outside the slice
+     - Made of
+     - Inside the slice
+   * - ``in_*`` inputs, ``in_ready``
+     - 638 ps
+     - 518 ps outside the top, 120 ps of the top's wire, repeaters and
+       ready gate
+     - 275 ps
+   * - ``out_*``, ``atsreq_*``, ``atscpl_*``, ``inv_*``, ``cfg_*``,
+       ``evt_*``, ``mbist_*``, ``rst_n``
+     - 220 ps
+     - 120 ps of wire, 100 ps at the top's register
+     - 693 ps
+   * - ``scan_en``, ``test_mode``
+     - 220 ps
+     - as above
+     - 693 ps
+   * - ``scan_in``, ``scan_out``
+     - 200 ps
+     - ``scan_in`` counted from the falling edge, behind the upstream
+       lockup latch
+     - shift mode only
+
+Top port budgets
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Outside (the specification's)
+     - Inside the top
+   * - ``inN_*`` inputs, ``inN_ready``
+     - 518 ps
+     - 395 ps, of which 275 ps in the slice
+   * - ``tx_*`` outputs, ``tx_ready``
+     - 423 ps
+     - 490 ps
+   * - ``ats_*``
+     - 376 ps
+     - 537 ps
+   * - ``s_axil_*`` against ``axil_aclk``
+     - 941 ps
+     - 913 ps
+   * - ``tms``, ``tdi`` against ``tck``
+     - 10 ns
+     - 30 ns
+   * - ``tdo``, launched on the falling edge of ``tck``
+     - 10 ns
+     - 10 ns
+
+Every top input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded
+with 4 fF. The constraints of the top hold four timing exceptions, each with
+its reason, and those of the slice hold none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - ``set_max_delay`` of 941 ps from ``por_n`` and ``rst_n``, no hold
+       check
+     - asserted without a clock and released through a synchronizer
+   * - ``set_max_delay`` of 1882 ps from ``axil_aresetn``, no hold check
+     - the same, on ``axil_aclk``
+   * - ``set_max_delay`` of 40 ns from ``trst_n``, no hold check
+     - clears the TAP asynchronously
+   * - ``set_max_delay`` of 941 ps between ``tck`` and the two core clocks,
+       no hold check
+     - each such crossing passes a synchronizer
+
+Floorplan
+=========
+
+Slice outline
+-------------
+
+The slice is sized for 54% utilization at the start, counted as standard-cell
+and macro area over the core area, on the synthesized netlist with each plain
+flop counted as the scan flop that replaces it. The outline is about 4:3. The
+floorplan script computes it from the netlist, and it therefore follows any
+change of ``MISS_ENTRIES``. The figures below are from the floorplan of commit
+``bf48c83`` (``build/checks/head_src/build/wtp_slice/logs/floorplan.log``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Standard cells with scan
+     - 4,647.5 um2
+     - synthesized netlist, flops counted as scan flops
+   * - Macros
+     - 10,134.6 um2
+     - 5 x 16.72 x 84.0 + 2 x 33.25 x 46.8
+   * - Core area
+     - 27,374 um2
+     - (4,647.5 + 10,134.6) / 0.54
+   * - Core height
+     - 144.720 um
+     - sqrt(0.75 x 27,374) = 143.29 um, up to a multiple of 2.16 um
+   * - Core width
+     - 189.216 um
+     - 27,374 / 144.720 = 189.15 um, up to a multiple of 0.432 um
+   * - Utilization
+     - 54.0%
+     - 14,782.1 / (189.216 x 144.720)
+   * - Die
+     - 193.536 x 149.040 um
+     - 2.16 um margin on each side
+
+The height steps by 2.16 um, eight rows and a whole number of M4 tracks, so
+that macros on either core edge keep their pins on the tracks. The width steps
+by 0.432 um, a whole number of sites and M5 tracks. The macros take 37.0% of
+the core and the standard cells 17.0%. The core must also be tall enough for
+the write buffer above the south SRAMs with a halo between them, 84.0 + 46.8 +
+2 x 2.16 = 135.12 um, which the utilization exceeds by 9.6 um. On the stitched
+netlist of the same run, which also holds the buffers added during global
+placement, the floorplan check measured 54.7%, inside its band of 54% plus or
+minus 2 points (Slice floorplan and scan targets check, section First run).
+
+Slice placement and pins
+------------------------
+
+The tag and translation SRAMs (``fakeram7_64x256``) stand in the south-west
+and south-east corners, near the ingress, with their pins facing each other
+across the compare and way-select logic. The write buffer stands as one group
+on the north edge, centred, with its pins facing the release mux. From west to
+east it holds the header store, pins facing west into the release control,
+then the four banks in two pairs, each pair facing across a 10.8 um pin
+channel. The group is 5 x 16.72 + 2 x 10.8 = 105.2 um wide. Each macro has a
+2.16 um halo and stands at most 12 um from the core edge or a neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - South
+     - ``in_*``
+     - 225
+     - M5
+   * - North
+     - ``out_*``, ``atsreq_*``, ``atscpl_*``, ``inv_*``
+     - 420
+     - M5
+   * - West
+     - ``clk``, ``rst_n``, ``cfg_*``, ``evt_*``, ``mbist_*``
+     - 21
+     - M4
+   * - West or east
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - M4
+
+The pin counts follow from the port widths in IKARIA-WTP interfaces. The north
+edge, the busiest, has one pin per 0.45 um.
+
+Top outline
+-----------
+
+The top is a 2:1 rectangle. The six slices stand in two rows of three, slices
+0 to 2 in the lower row and 3 to 5 in the upper row, west to east, so that the
+scan order 0, 1, 2, 5, 4, 3 runs as a U. Neither row is mirrored. Mirroring
+the upper row about the x axis would turn its ingress pins away from the south
+edge and its outputs away from the north strip. The top floorplan of
+``build/wtp_top`` estimates the ingress and output routes of an upper slice at
+37,033 um unmirrored and 131,577 um mirrored. The logic of the top itself sits
+in a north strip (merge, TX register, ATS arbiter, invalidation queue and
+fan-out) and a west strip (AXI4-Lite, TAP, MBIST control). The reset
+synchronizers stand in a narrow south strip, between the six ready pins that
+they close.
+
+The channels are as narrow as the grids allow. The column pitch is a whole
+number of 1.728 um, where the site, M5 and M7 grids meet, and each row origin
+lies on both a row and the M6 grid. The north strip grows a row at a time
+until it holds the north logic at 30% utilization, which leaves room for the
+merge's east-west buses, because these can cross a slice only on every third
+M6 track. The 2:1 outline then sets the width, and the west strip takes what
+is left, which is far more than its logic needs. The placer keeps the part of
+the west strip beside the upper row, and the channels, free of logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Quantity
+     - Top floorplan of ``build/wtp_top``
+     - Same rules, slice of ``bf48c83``
+   * - Slice outline
+     - 192.240 x 146.880 um (stand-in abstract)
+     - 193.536 x 149.040 um
+   * - Channel between columns
+     - 9.936 um
+     - 8.640 um
+   * - Channel between rows
+     - 8.640 um
+     - 6.480 um
+   * - Top cells with scan
+     - 5,244.7 um2, 4,738.1 um2 of them north
+     - the same
+   * - North strip
+     - 23.76 um, filled to 30%
+     - 23.76 um
+   * - West strip
+     - 71.71 um, filled to 2%
+     - 74.74 um
+   * - Die
+     - 671.760 x 335.880 um
+     - 676.080 x 338.040 um
+
+The first column is the floorplan log of the top build in ``build/wtp_top``
+(top RTL of commit ``0d2d052``). It used a stand-in slice abstract, since no
+slice views had been written yet. The second column applies the same rules to
+the slice outline above and is a calculation, not a run. The top floorplan on
+the real slice abstract will give the final figures. Both keep the channels
+under the 12 um limit. The cell area of the top is split between the strips in
+proportion to the register area of the north modules.
+
+Layers and supply
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply
+   * - Slice
+     - M1 to M6, two of every three M6 tracks
+     - M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um at a
+       5.376 um pitch, supply pins on M6
+   * - Top
+     - M1 to M7, one of every three M6 tracks over the slices
+     - M7 straps of 0.544 um and M8 straps of 1.6 um at a 10.8 um pitch, M9
+       straps of 4.0 um under the bump columns, bumps at a 50 um pitch
+
+The slice leaves every third M6 track to the top. In the floorplan of commit
+``bf48c83``, 668 of these tracks were reserved for the top, and 108 more lie
+beside a supply strap, where no wire of the top could use them. The ingress
+buses of the upper row cross the lower row on M7, and the outputs of the lower
+row cross the upper row on M7. SLVT cells may be at most 32% of each level's
+cells. They were 3.0% of the slice after global placement of ``bf48c83`` and
+17.9% of the top's own cells after repair in ``build/wtp_top``.
+
+The static IR drop is held at the all-hit workload with the TX stream
+saturated. The drops of the two levels add from the bump to a slice cell, so
+the specification's 3% per rail is split between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static IR limit
+     - SRAM power for IR (estimate)
+   * - Slice
+     - 1.0%
+     - 5 x 5 mW + 2 x 3 mW = 31 mW
+   * - Top
+     - 2.0%
+     - 6 x 31 mW = 186 mW in the slices
+
+The top takes the larger share because its mesh carries the current of all six
+slices from the bumps down to their M6 pins, while the grid of a slice only
+spreads the current of that slice over about 190 um. The SRAM powers are
+estimates on abstract models. No IR figure has been measured yet. The sign-off
+runs on the routed slice and top, with the activity of the all-hit workload,
+will give them.
+
+Test
+====
+
+Each level has 8 scan chains, ordered by placement, with lengths within 2% of
+each other. Each slice chain ends in a ``DLLx1`` lockup latch. Top chain k
+runs from ``scan_in[k]`` through the top's segment k, a lockup latch at the
+end of the segment, and then chain k of slices 0, 1, 2, 5, 4 and 3, to
+``scan_out[k]``. A segment that passes from ``axil_aclk`` flops to ``clk``
+flops has one more lockup latch there. The TAP's 224 flops and the six flops
+of the reset synchronizers are not scanned. SRAM read data is blocked to 0 in
+``test_mode``, because MBIST covers the memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 30 34
+
+   * - Chains
+     - Scan flops
+     - Length
+     - Run
+   * - Slice, each
+     - 6,411
+     - 801 to 802 (0.12%)
+     - scan stitch of commit ``bf48c83``
+   * - Top segments
+     - 10,865
+     - 1,358 to 1,359 (0.07%)
+     - scan stitch in ``build/wtp_top``
+   * - Top chains
+     - 49,331
+     - 6,164 to 6,170 (0.10%)
+     - segment k plus 6 times slice chain k, from the two runs above
+
+At the 100 MHz shift clock, loading the longest top chain takes 61.7 us. The
+top's lengths combine two runs and will be measured again once the top is
+stitched on the final slice.
+
+In each slice, ``u_mbist`` runs March C- over its seven SRAMs at once, with
+the 64-row SRAMs enabled over the first 64 addresses only. March C- takes ten
+operations per address, so a run over 256 rows takes about 2,560 ``clk``
+cycles. The controller reports done, fail, the lowest-numbered failing SRAM
+and its first failing address. A run starts only in an idle slice with ingress
+closed, and the cache and miss table are cleared afterwards.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 20 32
+
+   * - Level
+     - Planned
+     - At synthesis
+     - As placed
+     - Run
+   * - Slice
+     - 24,000
+     - 29,164
+     - 31,674 after global placement
+     - commit ``bf48c83``, ``MISS_ENTRIES`` 8,
+       ``build/checks/head_src/build/wtp_slice``
+   * - Slice
+     - 24,000
+     - 28,115
+     - 31,069 after repair
+     - commit ``9b849be``, ``MISS_ENTRIES`` 8,
+       ``build/checks/slice_src/build/wtp_slice``
+   * - Top, own
+     - 16,000
+     - 22,871
+     - 37,580 after repair
+     - ``build/wtp_top``, top RTL of commit ``0d2d052``
+
+The planned sizes are estimates. ``MISS_ENTRIES`` is chosen from 4 to 16 to
+bring the slice nearest 24,000 instances. If the slice is still off at the
+best value, the planned size is corrected to the measured one, and the slice
+is never padded or cut to meet it. The measured figures then replace the
+planned ones in this plan. At 8 entries the miss table and the park queue hold
+2,016 of the slice's 6,411 flops, and the slice is about 30% over its estimate
+after placement. No synthesis at other values of ``MISS_ENTRIES`` is recorded
+in runs/ yet. The choice is left to that study, and the current figures stand
+until it is made.
+
+The size of the top's logic does not depend on ``MISS_ENTRIES``. Its estimate
+did not count the two-chunk TX buffers, and its measured size replaces it. The
+top build above does not meet timing yet (``setup_wns`` of -128.9 ps after
+repair), and its placed count will move.
+
+Verification
+============
+
+The specification and a reference model of each level come before the RTL.
+Each level has a self-checking testbench, written from the specification
+against the model by someone other than the RTL's author. The top bench runs
+the six slices as RTL. Each has a sustained all-hit workload of 256-byte
+writes, which prints ``FIGURE hit_bytes_per_cycle`` (slice, at least 16) or
+``FIGURE tx_bytes_per_cycle`` (top, at least 64) and gives the activity for
+power and IR.
+
+The translation protocol (requests, completions, invalidations, releases and
+their order) is model-checked in Murphi at the smallest size at which requests
+collide, by one model of the messages and one of the slice pipeline. Each
+counterexample becomes a test of the benches, and the results and what each
+model leaves out are recorded in runs/.
+
+Two checks of the project have their records in runs/. The four-state
+simulation (Four-state simulation after reset) shows at both levels that no
+control output is unknown after any reset. The floorplan check (Slice
+floorplan and scan targets check) holds the placed slice to the utilization,
+keep-outs, macro orientation, pin sides, routing layers and chains of this
+plan. A scan shift simulation through every chain and the MBIST simulation run
+on the final netlists of both levels. Timing, IR, DRC and LVS are judged by
+the sign-off at each level.
+
+The figures below are not measured yet. Each will come from the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run that will give it
+   * - ``MISS_ENTRIES`` and the slice size
+     - synthesis of the slice at several values of ``MISS_ENTRIES``
+   * - Final slice outline
+     - slice floorplan at the chosen ``MISS_ENTRIES``
+   * - Top outline and channels
+     - top floorplan on the real slice abstract
+   * - Static IR drop of slice and top
+     - sign-off of the routed slice and top
+   * - Routed timing of the hit path and the ports
+     - sign-off of the routed slice and top, every mode and corner
+   * - Top chain lengths
+     - top scan stitch on the final slice
+   * - MBIST and scan shift results
+     - simulation on the final netlists of both levels
