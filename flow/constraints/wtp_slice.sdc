@@ -1,8 +1,8 @@
 # Slice constraints
 
 # Pick the mode
-# The layout mode is the functional clock with scan_en and test_mode left
-# free, so that the flow buffers the scan enable and repairs shift hold.
+# The layout mode is the functional mode with scan_en left free, so that the
+# flow buffers the scan enable and repairs shift hold.
 set mode layout
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
@@ -30,6 +30,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # In shift mode every scan flop takes SI and every clock gate is open; in
 # capture mode the SRAM read data is blocked, as on the tester.
 switch $mode {
+    layout {
+        set_case_analysis 0 [get_ports test_mode]
+    }
     func -
     mbist {
         set_case_analysis 0 [get_ports scan_en]

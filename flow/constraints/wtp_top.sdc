@@ -1,8 +1,8 @@
 # Top constraints
 
 # Pick the mode
-# The layout mode is the functional clocks with scan_en and test_mode left
-# free, so that the flow buffers the scan enable and repairs shift hold.
+# The layout mode is the functional mode with scan_en left free, so that the
+# flow buffers the scan enable and repairs shift hold.
 set mode layout
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
@@ -49,6 +49,9 @@ if {[llength $test_mode_pin] == 0} {
     set test_mode_pin [get_pins u_test_mode_buf/u_buf/Y]
 }
 switch $mode {
+    layout {
+        set_case_analysis 0 $test_mode_pin
+    }
     func -
     mbist {
         set_case_analysis 0 [get_ports scan_en]

@@ -15,7 +15,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Repair slew, load and fanout
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# test_mode is held in the layout mode but reaches every SRAM's read data, so
+# its net is buffered too.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -case_ports
 
 # Repair setup on ideal clocks
 estimate_parasitics -placement
