@@ -58,7 +58,20 @@ puts "synth: [llength $sources] source files"
 set ::env(SDC_MODE) layout
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort high
+# Count port delays from the registers' clock
+# Sign-off takes port budgets from the mean clock arrival at the registers, so
+# ports get no share of the clock tree. A given latency ends gatesyn's own
+# estimate of the tree, which would else grant inputs its depth.
+set_clock_latency 0 [all_clocks]
+
+# Leave the chain ends untimed
+# Until layout stitches the chains, each scan_in drives its lockup latch and
+# scan_out directly, a path that the stitched chain replaces.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# Keep the stage netlists as hints for the equivalence check
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
