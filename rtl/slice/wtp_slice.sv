@@ -285,6 +285,7 @@ module wtp_slice
 
     // MBIST
     logic         mbist_active;
+    logic         mbist_select;
     logic         clear_tables;
     logic         slice_idle;
     logic [6:0]   mbist_ram_ce;
@@ -814,6 +815,17 @@ module wtp_slice
         && !release_busy && maintenance_idle && queue_held == 32'd0
         && atsreq_pending == 16'd0 && !atsreq_valid_q;
 
+    // Register the SRAM port select, which fans out to every SRAM input mux.
+    // The march issues its first access a cycle after it starts, and ingress
+    // stays closed until MBIST is done, so the delay costs nothing.
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            mbist_select <= 1'b0;
+        end else begin
+            mbist_select <= mbist_active;
+        end
+    end
+
     wtp_mbist u_mbist (
         .clk               (clk),
         .rst_n             (core_rst_n),
@@ -848,7 +860,7 @@ module wtp_slice
         .addr        (bank_addr[0]),
         .wdata       (bank_wdata),
         .rdata       (bank_rdata[0]),
-        .mbist_sel   (mbist_active),
+        .mbist_sel   (mbist_select),
         .mbist_ce    (mbist_ram_ce[0]),
         .mbist_we    (mbist_ram_we),
         .mbist_addr  (mbist_ram_addr),
@@ -863,7 +875,7 @@ module wtp_slice
         .addr        (bank_addr[1]),
         .wdata       (bank_wdata),
         .rdata       (bank_rdata[1]),
-        .mbist_sel   (mbist_active),
+        .mbist_sel   (mbist_select),
         .mbist_ce    (mbist_ram_ce[1]),
         .mbist_we    (mbist_ram_we),
         .mbist_addr  (mbist_ram_addr),
@@ -878,7 +890,7 @@ module wtp_slice
         .addr        (bank_addr[2]),
         .wdata       (bank_wdata),
         .rdata       (bank_rdata[2]),
-        .mbist_sel   (mbist_active),
+        .mbist_sel   (mbist_select),
         .mbist_ce    (mbist_ram_ce[2]),
         .mbist_we    (mbist_ram_we),
         .mbist_addr  (mbist_ram_addr),
@@ -893,7 +905,7 @@ module wtp_slice
         .addr        (bank_addr[3]),
         .wdata       (bank_wdata),
         .rdata       (bank_rdata[3]),
-        .mbist_sel   (mbist_active),
+        .mbist_sel   (mbist_select),
         .mbist_ce    (mbist_ram_ce[3]),
         .mbist_we    (mbist_ram_we),
         .mbist_addr  (mbist_ram_addr),
@@ -909,7 +921,7 @@ module wtp_slice
         .addr        (header_addr),
         .wdata       (header_wdata),
         .rdata       (header_rdata),
-        .mbist_sel   (mbist_active),
+        .mbist_sel   (mbist_select),
         .mbist_ce    (mbist_ram_ce[4]),
         .mbist_we    (mbist_ram_we),
         .mbist_addr  (mbist_ram_addr),
@@ -925,7 +937,7 @@ module wtp_slice
         .addr        (tag_addr),
         .wdata       (tag_wdata),
         .rdata       (tag_rdata),
-        .mbist_sel   (mbist_active),
+        .mbist_sel   (mbist_select),
         .mbist_ce    (mbist_ram_ce[5]),
         .mbist_we    (mbist_ram_we),
         .mbist_addr  (mbist_ram_addr[5:0]),
@@ -940,7 +952,7 @@ module wtp_slice
         .addr        (translation_addr),
         .wdata       (translation_wdata),
         .rdata       (translation_rdata),
-        .mbist_sel   (mbist_active),
+        .mbist_sel   (mbist_select),
         .mbist_ce    (mbist_ram_ce[6]),
         .mbist_we    (mbist_ram_we),
         .mbist_addr  (mbist_ram_addr[5:0]),

@@ -118,13 +118,14 @@ module wtp_slice_maintenance
         end
     end
 
-    always_comb begin
-        fill_key = '0;
-        fill_translation = '0;
-        for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-            if (fill_entry[entry]) begin
-                fill_key = entry_key[entry];
-                fill_translation = entry_translations[entry];
+    // Take the entry's key and translation at the start of its fill
+    always_ff @(posedge clk) begin
+        if (fill_start) begin
+            for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+                if (fill_pick[entry]) begin
+                    fill_key <= entry_key[entry];
+                    fill_translation <= entry_translations[entry];
+                end
             end
         end
     end

@@ -153,7 +153,7 @@ module wtp_slice_miss_table
             park_waiting[entry] = park_match[entry] && state[entry] == WAITING;
             entry_waiting[entry] = search_match[entry] && state[entry] == WAITING;
             entry_loaded[entry] = found_match[entry] && !releasing[entry];
-            entry_free[entry] = state[entry] == FREE && !atsreq_pending[entry] && !pending_q[entry];
+            entry_free[entry] = state[entry] == FREE && !pending_q[entry];
             entry_translation = entry_translation | (found_match[entry] ? entry_translations[entry] : '0);
         end
     end
@@ -161,7 +161,9 @@ module wtp_slice_miss_table
     assign entry_found = |found_match;
 
     // Register the completion and the outstanding bits. The pin reset clears
-    // them, so a completion in the first cycle after a reset is kept.
+    // them, so a completion in the first cycle after a reset is kept. An
+    // entry frees only after its completion, so it can't be free with its bit
+    // rising, and the registered bits alone guard allocation.
     always_ff @(posedge clk) begin
         if (!pin_rst_n) begin
             cpl_valid <= 1'b0;

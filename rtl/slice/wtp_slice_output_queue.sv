@@ -22,6 +22,7 @@ module wtp_slice_output_queue
     localparam int SLOTS = OUTPUT_DEPTH - 1;
 
     beat_t      slots [SLOTS];
+    beat_t      slot_head;
     logic [2:0] write_slot;
     logic [2:0] read_slot;
     logic [2:0] slot_count;
@@ -40,6 +41,16 @@ module wtp_slice_output_queue
     assign slot_push = push && !head_from_push;
     assign count = {1'b0, slot_count} + {3'd0, out_valid};
 
+    // Read the oldest slot with a defined value for every pointer code
+    always_comb begin
+        slot_head = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (read_slot == 3'(slot)) begin
+                slot_head = slots[slot];
+            end
+        end
+    end
+
     // Output register at the pins, cleared in the first cycle of a reset
     always_ff @(posedge clk) begin
         if (!rst_n || !pin_rst_n) begin
@@ -51,7 +62,7 @@ module wtp_slice_output_queue
 
     always_ff @(posedge clk) begin
         if (head_from_slot) begin
-            out_beat <= slots[read_slot];
+            out_beat <= slot_head;
         end else if (head_from_push) begin
             out_beat <= push_beat;
         end

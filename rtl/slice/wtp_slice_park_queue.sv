@@ -80,6 +80,7 @@ module wtp_slice_park_queue
     logic [2:0] next_slot;
     logic [2:0] slot_count;
     slot_t      head;
+    key_t       next_key;
     logic       head_cleared;
     logic       head_marked;
     logic       head_settled;
@@ -94,15 +95,34 @@ module wtp_slice_park_queue
     logic [PARK_DEPTH-1:0] slot_clk;
 
     assign park_empty = slot_count == 3'd0;
-    assign head = slots[read_slot];
-    assign head_cleared = cleared[read_slot];
-    assign head_marked = marked[read_slot];
+    // Read the head with a defined value for every pointer code
+    always_comb begin
+        head = '0;
+        head_cleared = 1'b0;
+        head_marked = 1'b0;
+        for (int slot = 0; slot < PARK_DEPTH; slot++) begin
+            if (read_slot == 3'(slot)) begin
+                head = slots[slot];
+                head_cleared = cleared[slot];
+                head_marked = marked[slot];
+            end
+        end
+    end
     assign next_slot = read_slot == 3'(PARK_DEPTH - 1) ? 3'd0 : read_slot + 3'd1;
+
+    always_comb begin
+        next_key = '0;
+        for (int slot = 0; slot < PARK_DEPTH; slot++) begin
+            if (next_slot == 3'(slot)) begin
+                next_key = slots[slot].key;
+            end
+        end
+    end
 
     // Keep the head's key in a register for the miss-table compare
     always_ff @(posedge clk) begin
         if (unparking) begin
-            park_key <= slots[next_slot].key;
+            park_key <= next_key;
         end else if (park_push && park_empty) begin
             park_key <= decide_key;
         end
