@@ -50,9 +50,10 @@
       "+test=resources +seed=5",
       "+test=invalidation +seed=6",
       "+test=backpressure +seed=7",
-      "+test=resets +seed=8",
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=mbist +seed=9",
-      "+test=mbist_fault +seed=10 +sram_fault_path=u_bank2 +sram_fault_addr=77 +sram_fault_bit=5 +sram_fault_value=1 +expect_fail_ram=2",
+      "+test=mbist_fault +seed=10 +sram_fault_path=bank2 +sram_fault_addr=93 +sram_fault_bit=77 +sram_fault_value=1 +expect_fail_ram=2",
+      "+test=mbist_fault +seed=10 +sram_fault_path=tag_ram +sram_fault_addr=37 +sram_fault_bit=200 +sram_fault_value=0 +expect_fail_ram=5",
       "+test=random +seed=11"
     ]
   },

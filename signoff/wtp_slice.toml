@@ -6,6 +6,28 @@ synth = "build/wtp_slice/synth/wtp_slice.v"
 def = "build/wtp_slice/final/wtp_slice.def"
 gds = "build/wtp_slice/final/wtp_slice.gds"
 
+# Port budgets of the slice, derived from the top's in the plan document
+[[timing.port]]
+name = ["in_*"]
+input_ns = [0.0, 0.638]
+output_ns = [0.0, 0.638]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.22]
+output_ns = [0.0, 0.22]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.sv"]
