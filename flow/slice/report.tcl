@@ -40,6 +40,8 @@ set lines [list "stage $stage" \
     "instances [expr {$cells + $macros}]" \
     "instances_without_buffers_and_ties [expr {$cells + $macros - $buffers}]" \
     [format "slvt_share %.1f%%" [expr {100.0 * $slvt / $cells}]] \
+    [format "cell_area %.1f um2" $cell_area] \
+    [format "macro_area %.1f um2" $macro_area] \
     [format "utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
     [format "setup_wns %.1f ps" [worst_slack -max]] \
     [format "setup_tns %.1f ps" [total_negative_slack -max]] \

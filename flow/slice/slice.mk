@@ -18,7 +18,7 @@ export DESIGN_NAME THREADS
 export $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(REPAIR_SETTINGS)
 SLICE_ENV = BUILD_DIR=$(SLICE_BUILD) SDC_FILE=$(SLICE_SDC) NETLIST=$(SLICE_NETLIST)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-ci slice-force
+.PHONY: slice-synth slice-floorplan slice-place slice-ci slice-picture slice-force
 
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
@@ -65,7 +65,7 @@ $(SLICE_NETLIST): $(SLICE_STAMPS)/synth.sha
 	@echo "slice: synthesis"
 	cd $(ROOT) && $(call synthesize,$(DESIGN_NAME),$(SLICE_FILE_LIST),$(SLICE_SDC),$(SLICE_BUILD)/synth,$(THREADS),) > $(SLICE_BUILD)/logs/synth.log 2>&1 \
 		|| { tail -20 $(SLICE_BUILD)/logs/synth.log; exit 1; }
-	@grep "^synth:" $(SLICE_BUILD)/logs/synth.log
+	@grep -a "^synth:" $(SLICE_BUILD)/logs/synth.log
 
 # Run one layout stage from the database of the stage before
 define layout_stage
@@ -73,7 +73,7 @@ define layout_stage
 	@echo "slice: $(1)"
 	cd $(ROOT) && $(SLICE_ENV) $(call place_and_route,$(SLICE_FLOW)/$(1).tcl) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(SLICE_BUILD)/logs/$(1).log; exit 1; }
-	@grep -E "^(floorplan|power|scan swap|scan stitch|stage|standard_cells|instances|slvt_share|utilization|setup_wns|setup_tns|hold_wns|chain)" $(SLICE_BUILD)/logs/$(1).log || true
+	@grep -aE "^(floorplan|power|scan swap|scan stitch|stage|standard_cells|instances|slvt_share|utilization|setup_wns|setup_tns|hold_wns|chain)" $(SLICE_BUILD)/logs/$(1).log || true
 endef
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_NETLIST) $(SLICE_STAMPS)/floorplan.sha
@@ -93,3 +93,9 @@ $(SLICE_BUILD)/repaired.odb: $(SLICE_BUILD)/stitched.odb $(SLICE_STAMPS)/repair.
 
 $(SLICE_BUILD)/placed.odb: $(SLICE_BUILD)/repaired.odb $(SLICE_STAMPS)/detail_place.sha
 	$(call layout_stage,detail_place)
+
+# Draw the placed slice and its estimated congestion
+slice-picture: $(SLICE_BUILD)/placed.odb
+	cd $(ROOT) && BUILD_DIR=$(SLICE_BUILD) PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen \
+		openroad -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
+	@echo "slice: pictures in $(SLICE_BUILD)/reports"

@@ -1,0 +1,21 @@
+# Slice layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+set stage $::env(PICTURE_STAGE)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $build_dir/$stage.def
+
+# Draw the cells without the grid, then the estimated congestion
+save_image -resolution 0.2 -display_option {Layers/* false} \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build_dir/reports/${stage}_cells.png
+save_image -resolution 0.2 -display_option {Layers/* false} -display_option {Instances/* false} \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+    $build_dir/reports/${stage}_congestion.png
