@@ -36,7 +36,9 @@ The worst path runs from ``out_ready`` (220 ps outside the slice) through the
 output queue's hold enable to ``u_output_queue.out_beat[123]``, with 26.6 ps to
 spare. The early sign-off check (``signoff run signoff/wtp_slice.toml --early
 build/wtp_slice/placed.def``) passed lock, placement, exceptions, constrained
-and sdc in all four modes.
+and sdc in all four modes. Run r03 repeated the flow on the RTL of 36b3b89
+(32,255 instances, WNS +21.5 ps, SLVT 3.1%), where the worst path runs from
+``in_valid`` to ``u_ingress.ready``, and the same early check passed again.
 
 Congestion
 ==========
