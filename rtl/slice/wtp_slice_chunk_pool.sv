@@ -52,9 +52,12 @@ module wtp_slice_chunk_pool #(
         end
     end
 
+    // Select each group at a constant index, since a part-select written at a
+    // variable index reads as a negative shift that a simulator can misplace
     always_comb begin
-        take_bit = 256'd0;
-        take_bit[16*window_group +: 16] = take ? window_first : 16'd0;
+        for (int group_index = 0; group_index < 16; group_index++) begin
+            take_bit[16*group_index +: 16] = (take && window_group == 4'(group_index)) ? window_first : 16'd0;
+        end
     end
 
     always_comb begin

@@ -336,13 +336,19 @@ module wtp_slice_maintenance
         tag_ce = fill_read || fill_write || sweep_read;
         tag_we = fill_write;
         tag_addr = (fill_read || fill_write) ? fill_set : sweep_set;
-        tag_wdata = tag_rdata;
-        tag_wdata[64*fill_way_index +: 64] = tag_way(fill_key);
         translation_ce = fill_write || fill_state == FILL_TRANSLATION;
         translation_we = fill_state == FILL_TRANSLATION;
         translation_addr = fill_set;
-        translation_wdata = translation_rdata;
-        translation_wdata[64*written_way +: 64] = translation_way(fill_translation);
+    end
+
+    // Merge the new way into the line read. Each way is selected at a constant
+    // index, since a part-select written at a variable index reads as a shift by
+    // a negative amount, which a simulator of the read design can place at way 0.
+    always_comb begin
+        for (int way = 0; way < WAYS; way++) begin
+            tag_wdata[64*way +: 64] = fill_way_index == 2'(way) ? tag_way(fill_key) : tag_rdata[64*way +: 64];
+            translation_wdata[64*way +: 64] = written_way == 2'(way) ? translation_way(fill_translation) : translation_rdata[64*way +: 64];
+        end
     end
 
     assign valid_index = fill_set;
