@@ -3,7 +3,7 @@
 module wtp_slice
     import wtp_slice_pkg::*;
 #(
-    parameter int MISS_ENTRIES = 8
+    parameter int MISS_ENTRIES = 4
 ) (
     input  logic         clk,
     input  logic         rst_n,
