@@ -11,8 +11,8 @@ TOP_CORE_INSET_Y = 1.08
 
 # Utilization of the strips at sizing
 # The north strip also carries the merge's east-west buses, which cross the
-# slices only on every third M6 track, so it is sized at 30% for cells.
-TOP_STRIP_UTILIZATION = 0.30
+# slices only on every third M6 track, so it is sized at 20% for cells.
+TOP_STRIP_UTILIZATION = 0.20
 TOP_SLICE_HALO_X = 1.08
 TOP_SLICE_HALO_Y = 0.54
 TOP_TAP_DISTANCE = 25

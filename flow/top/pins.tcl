@@ -27,10 +27,15 @@ foreach index [dict keys $columns] {
 lassign [dict get $columns 1] middle_left middle_right
 set_io_pin_constraint -pin_names [get_ports tx_*] -region [format "top:%.3f-%.3f" $middle_left $middle_right]
 
-# Put the ATS ports west of the TX stream
-# The ATS arbiter and the invalidation queue then use the north end of the
-# west strip, next to the merge.
-set_io_pin_constraint -pin_names [get_ports ats_*] -region [format "top:0-%.3f" $middle_left]
+# Put the ATS ports on both sides of the TX stream
+# The ATS arbiter and the invalidation fan-out serve all six slices, so
+# they stand by the middle too. Requests and completions take the west side
+# and invalidations the east side, each within 60 um of the TX stream.
+set ats_reach 60.0
+set west_side [format "top:%.3f-%.3f" [expr {$middle_left - $ats_reach}] $middle_left]
+set east_side [format "top:%.3f-%.3f" $middle_right [expr {$middle_right + $ats_reach}]]
+set_io_pin_constraint -pin_names [get_ports {ats_req_* ats_cpl_*}] -region $west_side
+set_io_pin_constraint -pin_names [get_ports {ats_inv_* ats_invcpl_*}] -region $east_side
 
 # Register bus, JTAG, test, clocks and resets on the west edge
 set west_ports [get_ports {s_axil_* tck tms tdi tdo trst_n scan_en scan_in* scan_out* clk axil_aclk por_n rst_n axil_aresetn}]

@@ -84,11 +84,14 @@ if {$column_pitch - $slice_width > 12.0 || $upper_y - $lower_y - $slice_height >
     error "place_slices: a channel is wider than 12 um"
 }
 
-# Keep the top's logic out of the channels
-# The channels carry the wires that leave the slices' edges and the
-# repeaters of the buses over the slices. Logic spilled into them blocks the
-# east-west routes, so the placer keeps off them and only legalization may
-# put repair buffers there.
+# Keep the top's logic out of the areas that serve wires
+# The channels carry the wires that leave the slices' edges and the south
+# strip takes the ingress port buffers. The west strip is far wider than its
+# own logic needs, because of the 2:1 outline, so the west logic keeps a
+# corner box sized at the strips' utilization. Merge logic that settles in
+# any other area sends its chunks back along the north strip or spreads the
+# east-west wires of the lower row over the slices, where they have only
+# every third M6 track.
 set channel_boxes {}
 foreach column {0 1} {
     set x0 [expr {$east_x - (2 - $column) * $column_pitch + $slice_width}]
@@ -97,12 +100,10 @@ foreach column {0 1} {
 }
 set west_edge [expr {$east_x - 2 * $column_pitch}]
 lappend channel_boxes [list $west_edge [expr {$lower_y + $slice_height}] [expr {$east_x + $slice_width}] $upper_y]
-
-# Keep the west strip beside the upper row free as well
-# The 2:1 outline makes the west strip far wider than its own logic needs.
-# The merge would settle there and send its chunks east along the north
-# strip, so only the part beside the lower row takes logic.
-lappend channel_boxes [list $inset_x [expr {$lower_y + $slice_height}] $west_edge [expr {$upper_y + $slice_height}]]
+lappend channel_boxes [list $west_edge $inset_y [expr {$die_width - $inset_x}] $lower_y]
+set west_box_top [expr {$inset_y + max(20.0, $west_area / $utilization / ($west_edge - $inset_x))}]
+lappend channel_boxes [list $inset_x $west_box_top $west_edge [expr {$upper_y + $slice_height}]]
+puts [format "place_slices: west logic in the corner up to %.1f um" $west_box_top]
 foreach box $channel_boxes {
     lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]

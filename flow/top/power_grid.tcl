@@ -45,23 +45,34 @@ pdngen
 # Write the bumps as power sources
 # Bumps stand at a 50 um pitch for each net, the VSS array offset by half a
 # pitch in both directions, each on the centre line of its M9 strap. A bump
-# pad touches about 16 um of its strap, so each bump is five feed points.
+# pad touches about 16 um of its strap, so each bump is five feed points for
+# sign-off and one 16 um source for the router's own drop analysis.
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set sources [open $build_dir/power_sources.toml w]
 set bump_count 0
-foreach net {VDD VSS} first {25 50} {
+foreach net {VDD VSS} first {25 50} volts {0.63 0.0} {
     set points {}
+    set bumps [open $build_dir/bumps_$net.csv w]
     for {set x $first} {$x + 8 <= $die_width} {set x [expr {$x + 50}]} {
         for {set y $first} {$y + 8 <= $die_height} {set y [expr {$y + 50}]} {
             foreach offset {-6 -3 0 3 6} {
                 lappend points [format {["M9", %.1f, %.1f]} $x [expr {$y + $offset}]]
             }
+            puts $bumps "$x, $y, 16, $volts"
             incr bump_count
         }
     }
+    close $bumps
     puts $sources "sources.$net = \[[join $points {, }]\]"
 }
 close $sources
 puts "power_grid: $bump_count bumps written to $build_dir/power_sources.toml"
+
+# Check that every supply shape is joined
+# The top has no supply pins, since the bumps feed it, so the check takes
+# the nets as they stand.
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -dont_require_terminals
+}

@@ -52,7 +52,7 @@ set lines [list "stage $stage" \
     [format "cell_area %.1f um2" $cell_area] \
     [format "slvt_share %.1f%%" [expr {100.0 * $slvt / $cells}]] \
     [format "utilization %.1f%%" [expr {100 * ($cell_area + $slice_area) / $core_area}]] \
-    [format "strip_utilization %.1f%%" [expr {100 * $cell_area / $free_area}]] \
+    [format "utilization_outside_slices %.1f%%" [expr {100 * $cell_area / $free_area}]] \
     [format "setup_wns %.1f ps" [worst_slack -max]] \
     [format "setup_tns %.1f ps" [total_negative_slack -max]] \
     [format "hold_wns %.1f ps" [worst_slack -min]]]

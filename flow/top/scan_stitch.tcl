@@ -11,20 +11,34 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(TOP_SCAN_CHAINS)
 
 # Find the lockup in front of each chain's first slice
+# Timing-driven placement may have put buffers or inverter pairs behind the
+# latch, so the driver is traced back through one-input cells.
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
 set slice [$block findInst u_slice0]
 set lockups {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set net [[$slice findITerm "scan_in\[$chain\]"] getNet]
-    set lockup ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match DLLx* [[[$iterm getInst] getMaster] getName]]} {
-            set lockup [$iterm getInst]
+    set inst [driver [[$slice findITerm "scan_in\[$chain\]"] getNet]]
+    while {$inst ne "" && ![string match DLLx* [[$inst getMaster] getName]]} {
+        set inputs [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} {
+            set inst ""
+            break
         }
+        set inst [driver [[lindex $inputs 0] getNet]]
     }
-    if {$lockup eq ""} {
+    if {$inst eq ""} {
         error "scan_stitch: no lockup latch drives u_slice0 scan_in\[$chain\]"
     }
-    lappend lockups $lockup
+    lappend lockups $inst
 }
 
 # Order the chains by the height of their entry
@@ -195,4 +209,5 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
 write_db $build_dir/stitched.odb
+write_def $build_dir/stitched.def
 puts "scan_stitch: saved $build_dir/stitched.odb"

@@ -22,12 +22,12 @@ TOP_SLICE_PORTS = rtl/slice/wtp_slice_pkg.sv rtl/slice/wtp_slice.sv
 SLICE_LEF ?= $(ROOT)/build/wtp_slice/views/wtp_slice.lef
 SLICE_LIB ?= $(ROOT)/build/wtp_slice/views/wtp_slice_slow.lib
 
-TOP_SETTINGS = TOP_THREADS $(TOP_FLOORPLAN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_REPAIR_VARIABLES)
+TOP_SETTINGS = $(sort TOP_THREADS $(TOP_FLOORPLAN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_REPAIR_VARIABLES))
 TOP_REPAIR_HOOK = $(ROOT)/tools/repair_settings.tcl
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
     SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) TOP_REPAIR_HOOK=$(TOP_REPAIR_HOOK) $(foreach name,$(TOP_SETTINGS),$(name)='$($(name))')
 
-.PHONY: top-synth top-floorplan top-place top-ci top-force
+.PHONY: top-synth top-floorplan top-place top-ci top-picture top-force
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -83,7 +83,7 @@ define top_stage
 	@echo "top: $(1)"
 	cd $(ROOT) && $(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/$(1).tcl) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
-	@grep -E "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|strip_utilization|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
+	@grep -E "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|utilization_outside_slices|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
 endef
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_STAMPS)/floorplan.sha
@@ -103,3 +103,9 @@ $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/stitched.odb $(TOP_STAMPS)/repair.sha
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/repaired.odb $(TOP_STAMPS)/detail_place.sha
 	$(call top_stage,detail_place)
+
+# Draw the placed top and its estimated congestion
+top-picture: $(TOP_BUILD)/placed.odb
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) SLICE_LEF=$(SLICE_LEF) \
+		openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+	@echo "top: pictures in $(TOP_BUILD)/reports"
