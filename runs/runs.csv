@@ -3,3 +3,9 @@ r01a,2026-12-25,a429e1f with uncommitted slice RTL,synthesis,-267.0,-38501.1,,,,
 r01b,2026-12-25,8bf9d48 with uncommitted slice RTL,synthesis,-95.6,-51737.6,,,,13992.3,28069
 r02,2026-12-25,8bf9d48,detailed placement,26.6,0.0,9.8,,,,32020
 r03,2026-12-25,36b3b89,detailed placement,21.5,0.0,20.0,,,15114.6,32255
+t01,2026-12-25,b526309 with uncommitted top flow,detailed placement,-181.3,-23722.8,16.7,638475,,6632.6,41652
+t02,2026-12-25,b526309 with uncommitted top flow,detailed placement,-172.7,-22442.8,17.5,102697,,6270.5,
+t03,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-661.6,-329017.2,3.3,,,7201.2,
+t04,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-53.4,-3290.3,15.3,,,6668.6,39682
+t05,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-391.8,-17778.8,16.8,,,7268.6,
+t06,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-326.4,-10058.6,9.3,119563,,6420.4,34814
