@@ -474,7 +474,7 @@ A write that does not find its key is held. It takes a miss-table entry
 whose request is still outstanding for the same key, or a free entry, which
 sends one request on ``atsreq_*`` (two back-to-back misses on one key send
 one request). An entry whose request has been cleared by an invalidation
-matches no new miss. The table has ``MISS_ENTRIES`` entries (8), numbered 0 up.
+matches no new miss. The table has ``MISS_ENTRIES`` entries (4), numbered 0 up.
 An entry e is allocated only when ``atsreq_pending[e]`` is 0.
 
 A completion fills the entry with its translation (decoded to the 4 KB page
