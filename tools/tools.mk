@@ -16,6 +16,3 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4)
 # Specify blocks are off, so the kit's cell models run at zero delay like the
 # RTL and raise no timing-check X in a netlist run.
 simulate_from_x = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(4) --build-threads $(4) -nospecify
-
-# Equivalence: $(call prove_equal,JOB)
-prove_equal = eqcheck --config $(1)
