@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 CHECK_BUILD = $(ROOT)/build/checks
 
 include $(ROOT)/flow/slice/slice.mk
+include $(ROOT)/tools/equiv.mk
 -include $(ROOT)/flow/top/top.mk
 -include $(ROOT)/model/murphi/model.mk
 include $(ROOT)/checks/checks.mk
