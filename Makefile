@@ -23,3 +23,14 @@ test-slice:
 
 test-top:
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CHECK_BUILD)/wtp_top.function
+
+# Hold each level's constraints to the limits before routing
+EARLY_SLICE_LAYOUT ?= build/wtp_slice/stitched.def
+EARLY_TOP_LAYOUT ?= build/wtp_top/synth/wtp_top.v
+
+.PHONY: early-slice early-top
+early-slice:
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) --early $(EARLY_SLICE_LAYOUT) --out $(CHECK_BUILD)/wtp_slice.early
+
+early-top:
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP_LAYOUT) --out $(CHECK_BUILD)/wtp_top.early
