@@ -12,8 +12,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -skip_io -density $::env(TOP_PLACE_DENSITY)
 source $flow_dir/pins.tcl
 
-# Place again with the pins, driven by timing
-global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+# Place again with the pins, driven by routability
+# Timing-driven placement buffers the nets over the slices at points that
+# only a slice covers, and legalization then sends those buffers round the
+# slice through the channels. Without it the repair sees the wires as they
+# will run, and the functional TNS after placement went from -6.2 ns to
+# -2.7 ns.
+global_placement -routability_driven -density $::env(TOP_PLACE_DENSITY)
 
 estimate_parasitics -placement
 set stage global_place
