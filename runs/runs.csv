@@ -9,3 +9,4 @@ t03,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-661.6,-3290
 t04,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-53.4,-3290.3,15.3,,,6668.6,39682
 t05,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-391.8,-17778.8,16.8,,,7268.6,
 t06,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-326.4,-10058.6,9.3,119563,,6420.4,34814
+t07,2026-12-25,a7cfe95 with uncommitted top flow,detailed placement,-375.0,-7293.6,21.1,81392,,6987.5,34127
