@@ -7,6 +7,55 @@ synth = "build/wtp_top/synth/wtp_top.v"
 def = "build/wtp_top/final/wtp_top.def"
 gds = "build/wtp_top/final/wtp_top.gds"
 
+# Port budgets that the specification leaves to the design
+[[timing.port]]
+name = ["in*_ready"]
+output_ns = [0.0, 0.518]
+
+[[timing.port]]
+name = ["tx_ready"]
+input_ns = [0.0, 0.423]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["tdi", "tms", "tdo"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Shift mode keeps the functional port delays
+[[timing.port]]
+name = ["in*"]
+modes = ["shift"]
+input_ns = [0.0, 0.518]
+output_ns = [0.0, 0.518]
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.423]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name = ["ats_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.sv"]
