@@ -16,3 +16,10 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4)
 # Specify blocks are off, so the kit's cell models run at zero delay like the
 # RTL and raise no timing-check X in a netlist run.
 simulate_from_x = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(4) --build-threads $(4) -nospecify
+
+# Slice clock tree
+# The tree builder spends skew on data paths unless a bound is given, and
+# sign-off holds the registers on port paths to 30 ps of their mean arrival.
+# The hook evens out the tree once the SRAMs hang on it.
+CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+CLOCK_TREE_HOOK = $(ROOT)/tools/clock_tree_settings.tcl
