@@ -26,6 +26,12 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Limit clock slew
+# Sign-off allows 60 ps at the register clock pins at the typical corner. The
+# limit stands here for every corner, so that the tree is built to meet it at
+# the slow one.
+set_max_transition -clock_path 60 [get_clocks clk]
+
 # Hold the test pins per mode
 # In shift mode every scan flop takes SI and every clock gate is open; in
 # capture mode the SRAM read data is blocked, as on the tester.

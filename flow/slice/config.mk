@@ -33,3 +33,23 @@ SLEW_MARGIN = 10
 CAP_MARGIN = 10
 SETUP_MARGIN = 0
 REPAIR_SETTINGS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN DONT_USE_CELLS
+
+# Clock tree
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_SRAM_BUFFER = BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW = 30
+HOLD_MARGIN = 15
+CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_MAX_SKEW HOLD_MARGIN
+
+# Routing
+ROUTING_ADJUSTMENT = 0.25
+ROUTE_SEED = 1
+ROUTE_SETTINGS = ROUTING_ADJUSTMENT ROUTE_SEED
+
+# Fill
+# Fill goes in after routing, so only the plain fillers are used: the decap
+# cells hold M1 shapes that could meet routed M1 wires. Each gap takes the
+# flavour of its neighbours' implant.
+FILL_CELLS = $(foreach flavour,R L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+FILL_SETTINGS = FILL_CELLS

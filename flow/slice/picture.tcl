@@ -10,6 +10,15 @@ foreach flavour {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
+
+# Draw the routed slice without its supply grid
+if {$stage eq "final"} {
+    read_def $build_dir/final/$::env(DESIGN_NAME).def
+    save_image -resolution 0.35 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        $::env(PICTURE_FILE)
+    return
+}
+
 read_def $build_dir/$stage.def
 
 # Draw the cells without the grid, then the estimated congestion

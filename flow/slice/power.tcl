@@ -25,11 +25,13 @@ pdngen
 
 # Reserve every third M6 track for the top
 # A reserved track that would come closer to a supply strap than the M6
-# spacing is left out, since no wire of the top could use it.
+# spacing is left out, since no wire of the top could use it. The straps are
+# wider than 0.033 um, so the spacing table asks 0.072 um beside them, not
+# the plain 0.032.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m6 [[[ord::get_db] getTech] findLayer M6]
-set spacing [expr {round(0.032 * $dbu)}]
+set spacing [expr {round(0.072 * $dbu)}]
 set straps {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue

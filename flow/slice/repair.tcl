@@ -14,6 +14,22 @@ estimate_parasitics -placement
 # known load and drive at each slice pin.
 buffer_ports -inputs -outputs
 
+# Keep the port buffers through later repairs
+# A repair that rebuilds a cone of logic can otherwise fold a port's buffer
+# into the gates behind it, which leaves the port on logic.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set cell [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$cell getMaster] getName]]} {
+        lappend port_buffers [$cell getName]
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "repair: [llength $port_buffers] port buffers kept"
+
 # Repair slew, load and fanout
 # test_mode is held in the layout mode but reaches every SRAM's read data, so
 # its net is buffered too.

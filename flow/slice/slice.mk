@@ -12,17 +12,26 @@ SLICE_FILE_LIST ?= $(ROOT)/rtl/slice/files.txt
 SLICE_SOURCES = $(addprefix $(ROOT)/,$(shell grep -v '^\s*\#' $(SLICE_FILE_LIST) 2>/dev/null))
 SLICE_NETLIST = $(SLICE_BUILD)/synth/$(DESIGN_NAME).v
 SLICE_STAMPS = $(SLICE_BUILD)/stamps
+SLICE_FINAL = $(SLICE_BUILD)/final/$(DESIGN_NAME)
+SLICE_VIEWS = $(SLICE_BUILD)/views
 
 export FLOW_HOME
 export DESIGN_NAME THREADS
-export $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(REPAIR_SETTINGS)
+export CTS_OPTIONS CLOCK_TREE_HOOK
+export $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FILL_SETTINGS)
 SLICE_ENV = BUILD_DIR=$(SLICE_BUILD) SDC_FILE=$(SLICE_SDC) NETLIST=$(SLICE_NETLIST)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-ci slice-picture slice-force
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-global-route slice-route slice-final slice-gds slice-views slice-ci slice-picture slice-final-picture slice-force
 
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-place: $(SLICE_BUILD)/placed.odb
+slice-cts: $(SLICE_BUILD)/clock_tree.odb
+slice-global-route: $(SLICE_BUILD)/global_route.odb
+slice-route: $(SLICE_BUILD)/routed.odb
+slice-final: $(SLICE_FINAL).odb
+slice-gds: $(SLICE_FINAL).gds
+slice-views: $(SLICE_VIEWS)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(SLICE_VIEWS)/$(DESIGN_NAME)_$(corner).lib)
 
 # Stop after global placement and stitching, for CI
 slice-ci: $(SLICE_BUILD)/stitched.odb
@@ -59,6 +68,27 @@ $(SLICE_STAMPS)/repair.sha: slice-force
 $(SLICE_STAMPS)/detail_place.sha: slice-force
 	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl detail_place.tcl report.tcl) $(SLICE_SDC),$(PLACE_SETTINGS),$(PNR_VERSION))
 
+$(SLICE_STAMPS)/clock_tree.sha: slice-force
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl clock_tree.tcl report.tcl) $(SLICE_SDC) $(CLOCK_TREE_HOOK),$(CTS_SETTINGS) $(REPAIR_SETTINGS) CTS_OPTIONS,$(PNR_VERSION))
+
+$(SLICE_STAMPS)/global_route.sha: slice-force
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl global_route.tcl report.tcl) $(SLICE_SDC),$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(REPAIR_SETTINGS),$(PNR_VERSION))
+
+$(SLICE_STAMPS)/detail_route.sha: slice-force
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(SLICE_SDC),ROUTE_SEED,$(PNR_VERSION))
+
+$(SLICE_STAMPS)/final.sha: slice-force
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl final.tcl report.tcl) $(SLICE_SDC),$(FILL_SETTINGS),$(PNR_VERSION))
+
+$(SLICE_STAMPS)/stream.sha: slice-force
+	$(call stamp,$(SLICE_FLOW)/stream.py $(SLICE_STREAM_INPUTS),,$(shell klayout -v))
+
+$(SLICE_STAMPS)/abstract.sha: slice-force
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl abstract.tcl),,$(PNR_VERSION))
+
+$(SLICE_STAMPS)/timing_view.sha: slice-force
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl timing_view.tcl) $(SLICE_SDC),,$(PNR_VERSION))
+
 # Synthesize the slice with scan left to layout
 $(SLICE_NETLIST): $(SLICE_STAMPS)/synth.sha
 	@mkdir -p $(SLICE_BUILD)/logs
@@ -73,7 +103,7 @@ define layout_stage
 	@echo "slice: $(1)"
 	cd $(ROOT) && $(SLICE_ENV) $(call place_and_route,$(SLICE_FLOW)/$(1).tcl) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(SLICE_BUILD)/logs/$(1).log; exit 1; }
-	@grep -aE "^(floorplan|power|scan swap|scan stitch|stage|standard_cells|instances|slvt_share|utilization|setup_wns|setup_tns|hold_wns|chain)" $(SLICE_BUILD)/logs/$(1).log || true
+	@grep -aE "^(floorplan|power|repair|scan swap|scan stitch|clock tree|abstract|stage|standard_cells|instances|slvt_share|utilization|setup_wns|setup_tns|hold_wns|chain)" $(SLICE_BUILD)/logs/$(1).log || true
 endef
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_NETLIST) $(SLICE_STAMPS)/floorplan.sha
@@ -94,8 +124,73 @@ $(SLICE_BUILD)/repaired.odb: $(SLICE_BUILD)/stitched.odb $(SLICE_STAMPS)/repair.
 $(SLICE_BUILD)/placed.odb: $(SLICE_BUILD)/repaired.odb $(SLICE_STAMPS)/detail_place.sha
 	$(call layout_stage,detail_place)
 
+$(SLICE_BUILD)/clock_tree.odb: $(SLICE_BUILD)/placed.odb $(SLICE_STAMPS)/clock_tree.sha
+	$(call layout_stage,clock_tree)
+
+$(SLICE_BUILD)/global_route.odb: $(SLICE_BUILD)/clock_tree.odb $(SLICE_STAMPS)/global_route.sha
+	$(call layout_stage,global_route)
+
+$(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/global_route.odb $(SLICE_STAMPS)/detail_route.sha
+	$(call layout_stage,detail_route)
+
+$(SLICE_FINAL).odb: $(SLICE_BUILD)/routed.odb $(SLICE_STAMPS)/final.sha
+	$(call layout_stage,final)
+
+# Stream the final DEF with the kit's cell layouts
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+SLICE_STREAM_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SLICE_STREAM_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+SLICE_STREAM_INPUTS = $(PLATFORM_DIR)/KLayout/asap7.lyt $(SLICE_STREAM_LEF) $(SLICE_STREAM_GDS)
+
+$(SLICE_FINAL).gds: $(SLICE_FINAL).odb $(SLICE_STAMPS)/stream.sha
+	@echo "slice: stream"
+	klayout -zz -rd DESIGN=$(DESIGN_NAME) -rd DEF_FILE=$(SLICE_FINAL).def -rd GDS_FILE=$@ \
+		-rd TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd LEF_FILES="$(SLICE_STREAM_LEF)" \
+		-rd CELL_GDS="$(SLICE_STREAM_GDS)" -r $(SLICE_FLOW)/stream.py > $(SLICE_BUILD)/logs/stream.log 2>&1 \
+		|| { tail -20 $(SLICE_BUILD)/logs/stream.log; exit 1; }
+	@grep -a "^stream:" $(SLICE_BUILD)/logs/stream.log
+
+# Write the abstract and a timing view of each corner
+$(SLICE_VIEWS)/$(DESIGN_NAME).lef: $(SLICE_FINAL).odb $(SLICE_STAMPS)/abstract.sha
+	$(call layout_stage,abstract)
+
+$(SLICE_VIEWS)/$(DESIGN_NAME)_%.lib: $(SLICE_FINAL).odb $(SLICE_STAMPS)/timing_view.sha
+	@mkdir -p $(SLICE_BUILD)/logs
+	@echo "slice: timing view $*"
+	cd $(ROOT) && $(SLICE_ENV) VIEW_CORNER=$* $(call place_and_route,$(SLICE_FLOW)/timing_view.tcl) > $(SLICE_BUILD)/logs/timing_view_$*.log 2>&1 \
+		|| { tail -20 $(SLICE_BUILD)/logs/timing_view_$*.log; exit 1; }
+	@grep -a "^timing view" $(SLICE_BUILD)/logs/timing_view_$*.log
+
+# Check the clock slew at every corner and mode
+# The constraints limit the slew on clock paths. Each pin of the clock
+# network, buffers and clock gates included, is read in all twelve sessions
+# on the final netlist and its extracted wires.
+SLICE_CHECK_CORNERS = slow typical fast
+SLICE_CHECK_MODES = func shift capture mbist
+SLICE_CLOCK_SLEW_LIMIT = 60
+SLICE_CLOCK_SLEW_RUNS = $(foreach corner,$(SLICE_CHECK_CORNERS),$(foreach mode,$(SLICE_CHECK_MODES),slice-clock-slew-$(corner)-$(mode)))
+
+.PHONY: slice-clock-slew $(SLICE_CLOCK_SLEW_RUNS)
+slice-clock-slew: $(SLICE_CLOCK_SLEW_RUNS)
+	@echo "slice: clock slew within $(SLICE_CLOCK_SLEW_LIMIT) ps at every corner and mode"
+
+$(SLICE_CLOCK_SLEW_RUNS): slice-clock-slew-%: $(SLICE_FINAL).odb
+	@mkdir -p $(SLICE_BUILD)/checks
+	@cd $(ROOT) && CHECK_CORNER=$(word 1,$(subst -, ,$*)) CHECK_MODE=$(word 2,$(subst -, ,$*)) \
+		CLOCK_SLEW_LIMIT=$(SLICE_CLOCK_SLEW_LIMIT) NETLIST=$(SLICE_FINAL).v SPEF_FILE=$(SLICE_FINAL).spef SDC_FILE=$(SLICE_SDC) \
+		sta -no_splash -exit $(ROOT)/checks/clock_slew.tcl > $(SLICE_BUILD)/checks/clock_slew_$*.log 2>&1; \
+		status=$$?; grep -a "clock slew" $(SLICE_BUILD)/checks/clock_slew_$*.log || tail -5 $(SLICE_BUILD)/checks/clock_slew_$*.log; exit $$status
+
 # Draw the placed slice and its estimated congestion
 slice-picture: $(SLICE_BUILD)/placed.odb
 	cd $(ROOT) && BUILD_DIR=$(SLICE_BUILD) PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen \
 		openroad -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_BUILD)/logs/picture.log 2>&1
 	@echo "slice: pictures in $(SLICE_BUILD)/reports"
+
+# Draw the routed slice for the documents
+slice-final-picture: $(SLICE_FINAL).odb
+	cd $(ROOT) && BUILD_DIR=$(SLICE_BUILD) PICTURE_STAGE=final PICTURE_FILE=$(ROOT)/doc/$(DESIGN_NAME).png \
+		QT_QPA_PLATFORM=offscreen openroad -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_BUILD)/logs/final_picture.log 2>&1
+	@echo "slice: picture in doc/$(DESIGN_NAME).png"
