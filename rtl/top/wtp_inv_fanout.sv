@@ -3,32 +3,32 @@
 module wtp_inv_fanout
     import wtp_top_pkg::*;
 (
-    input  logic            clk,
-    input  logic            rst_n,
-    input  logic            port_enable,
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             port_enable,
 
     // Queue head
-    input  logic            head_valid,
-    input  inv_request_t    head,
-    output logic            pop,
+    input  logic             head_valid,
+    input  inv_request_t     head,
+    output logic             pop,
 
     // Slices
-    output logic [5:0]      inv_valid,
-    output logic            inv_pasid_valid,
-    output logic [19:0]     inv_pasid,
-    output logic [35:0]     inv_addr,
-    output logic            inv_s,
-    input  logic [5:0]      inv_done,
+    output logic [5:0]       inv_valid,
+    output logic [5:0]       inv_pasid_valid,
+    output logic [5:0][19:0] inv_pasid,
+    output logic [5:0][35:0] inv_addr,
+    output logic [5:0]       inv_s,
+    input  logic [5:0]       inv_done,
 
     // Chunks entering and leaving the merge, per slice
-    input  logic [5:0]      chunk_entered,
-    input  logic [5:0]      chunk_left,
+    input  logic [5:0]       chunk_entered,
+    input  logic [5:0]       chunk_left,
 
     // Completion to the host
-    output logic            ats_invcpl_valid,
-    input  logic            ats_invcpl_ready,
-    output logic [4:0]      ats_invcpl_itag,
-    output logic [15:0]     ats_invcpl_reqid
+    output logic             ats_invcpl_valid,
+    input  logic             ats_invcpl_ready,
+    output logic [4:0]       ats_invcpl_itag,
+    output logic [15:0]      ats_invcpl_reqid
 );
 
     typedef enum logic [1:0] {
@@ -40,6 +40,7 @@ module wtp_inv_fanout
     fanout_state_t   state;
     logic [3:0]      settle_count;
     logic            settled;
+    logic            start;
     logic [5:0]      done_pulse;
     logic [5:0]      done_seen;
     logic            drained;
@@ -50,6 +51,7 @@ module wtp_inv_fanout
 
     // Hold off the first fan-out for 15 cycles after reset, so that every slice has left its own reset pipeline.
     assign settled = settle_count == 4'd15;
+    assign start = state == IDLE && head_valid && settled;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -108,7 +110,7 @@ module wtp_inv_fanout
             inv_valid <= 6'd0;
             case (state)
                 IDLE: begin
-                    if (head_valid && settled) begin
+                    if (start) begin
                         inv_valid <= 6'b111111;
                         done_seen <= 6'd0;
                         state <= COLLECT;
@@ -132,12 +134,15 @@ module wtp_inv_fanout
     end
 
     // Hold the fields for the slices until the next fan-out
-    always_ff @(posedge clk) begin
-        if (state == IDLE && head_valid && settled) begin
-            inv_pasid_valid <= head.pasid_valid;
-            inv_pasid <= head.pasid;
-            inv_addr <= head.addr;
-            inv_s <= head.size;
+    // Keep one copy for each slice, so that each copy can be placed by its slice's pins. A single register row could not reach all six slices within a cycle.
+    for (genvar slice = 0; slice < 6; slice++) begin : g_fields
+        always_ff @(posedge clk) begin
+            if (start) begin
+                inv_pasid_valid[slice] <= head.pasid_valid;
+                inv_pasid[slice] <= head.pasid;
+                inv_addr[slice] <= head.addr;
+                inv_s[slice] <= head.size;
+            end
         end
     end
 

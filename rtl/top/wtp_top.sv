@@ -223,10 +223,10 @@ module wtp_top
     inv_request_t        inv_head;
     logic                inv_pop;
     logic [5:0]          inv_valid;
-    logic                inv_pasid_valid;
-    logic [19:0]         inv_pasid;
-    logic [35:0]         inv_addr;
-    logic                inv_s;
+    logic [5:0]          inv_pasid_valid;
+    logic [5:0][19:0]    inv_pasid;
+    logic [5:0][35:0]    inv_addr;
+    logic [5:0]          inv_s;
     logic [5:0]          inv_done;
 
     // Configuration, events and MBIST
@@ -346,10 +346,10 @@ module wtp_top
         .atscpl_w           (atscpl_w),
         .atscpl_u           (atscpl_u),
         .inv_valid          (inv_valid[0]),
-        .inv_pasid_valid    (inv_pasid_valid),
-        .inv_pasid          (inv_pasid),
-        .inv_addr           (inv_addr),
-        .inv_s              (inv_s),
+        .inv_pasid_valid    (inv_pasid_valid[0]),
+        .inv_pasid          (inv_pasid[0]),
+        .inv_addr           (inv_addr[0]),
+        .inv_s              (inv_s[0]),
         .inv_done           (inv_done[0]),
         .cfg_ats_enable     (cfg_ats_enable),
         .evt_hit            (evt_hit[0]),
@@ -416,10 +416,10 @@ module wtp_top
         .atscpl_w           (atscpl_w),
         .atscpl_u           (atscpl_u),
         .inv_valid          (inv_valid[1]),
-        .inv_pasid_valid    (inv_pasid_valid),
-        .inv_pasid          (inv_pasid),
-        .inv_addr           (inv_addr),
-        .inv_s              (inv_s),
+        .inv_pasid_valid    (inv_pasid_valid[1]),
+        .inv_pasid          (inv_pasid[1]),
+        .inv_addr           (inv_addr[1]),
+        .inv_s              (inv_s[1]),
         .inv_done           (inv_done[1]),
         .cfg_ats_enable     (cfg_ats_enable),
         .evt_hit            (evt_hit[1]),
@@ -486,10 +486,10 @@ module wtp_top
         .atscpl_w           (atscpl_w),
         .atscpl_u           (atscpl_u),
         .inv_valid          (inv_valid[2]),
-        .inv_pasid_valid    (inv_pasid_valid),
-        .inv_pasid          (inv_pasid),
-        .inv_addr           (inv_addr),
-        .inv_s              (inv_s),
+        .inv_pasid_valid    (inv_pasid_valid[2]),
+        .inv_pasid          (inv_pasid[2]),
+        .inv_addr           (inv_addr[2]),
+        .inv_s              (inv_s[2]),
         .inv_done           (inv_done[2]),
         .cfg_ats_enable     (cfg_ats_enable),
         .evt_hit            (evt_hit[2]),
@@ -556,10 +556,10 @@ module wtp_top
         .atscpl_w           (atscpl_w),
         .atscpl_u           (atscpl_u),
         .inv_valid          (inv_valid[3]),
-        .inv_pasid_valid    (inv_pasid_valid),
-        .inv_pasid          (inv_pasid),
-        .inv_addr           (inv_addr),
-        .inv_s              (inv_s),
+        .inv_pasid_valid    (inv_pasid_valid[3]),
+        .inv_pasid          (inv_pasid[3]),
+        .inv_addr           (inv_addr[3]),
+        .inv_s              (inv_s[3]),
         .inv_done           (inv_done[3]),
         .cfg_ats_enable     (cfg_ats_enable),
         .evt_hit            (evt_hit[3]),
@@ -626,10 +626,10 @@ module wtp_top
         .atscpl_w           (atscpl_w),
         .atscpl_u           (atscpl_u),
         .inv_valid          (inv_valid[4]),
-        .inv_pasid_valid    (inv_pasid_valid),
-        .inv_pasid          (inv_pasid),
-        .inv_addr           (inv_addr),
-        .inv_s              (inv_s),
+        .inv_pasid_valid    (inv_pasid_valid[4]),
+        .inv_pasid          (inv_pasid[4]),
+        .inv_addr           (inv_addr[4]),
+        .inv_s              (inv_s[4]),
         .inv_done           (inv_done[4]),
         .cfg_ats_enable     (cfg_ats_enable),
         .evt_hit            (evt_hit[4]),
@@ -696,10 +696,10 @@ module wtp_top
         .atscpl_w           (atscpl_w),
         .atscpl_u           (atscpl_u),
         .inv_valid          (inv_valid[5]),
-        .inv_pasid_valid    (inv_pasid_valid),
-        .inv_pasid          (inv_pasid),
-        .inv_addr           (inv_addr),
-        .inv_s              (inv_s),
+        .inv_pasid_valid    (inv_pasid_valid[5]),
+        .inv_pasid          (inv_pasid[5]),
+        .inv_addr           (inv_addr[5]),
+        .inv_s              (inv_s[5]),
         .inv_done           (inv_done[5]),
         .cfg_ats_enable     (cfg_ats_enable),
         .evt_hit            (evt_hit[5]),
