@@ -93,9 +93,10 @@
       "+test=axil +seed=6",
       "+test=tap +seed=7",
       "+test=mbist +seed=8",
-      "+test=mbist_fault +seed=9 +fault_slice=3 +fault_ram=5 +sram_fault_path=u_slice3.u_tag_ram +sram_fault_addr=20 +sram_fault_bit=7 +sram_fault_value=1",
+      "+test=mbist_fault +seed=9 +sram_fault_path=u_tag_ram +sram_fault_addr=20 +sram_fault_bit=7 +sram_fault_value=1",
       "+test=resets +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=mbist_fault +seed=12 +sram_fault_path=u_bank2 +sram_fault_addr=201 +sram_fault_bit=100 +sram_fault_value=0"
     ]
   },
   "spec": "doc/interface.rst",
