@@ -251,13 +251,18 @@ interfaces, section Clocks and resets.
      - running
 
 ``tck`` is 40 ns in all modes. Placement and repair see a fifth mode,
-``layout``, with the functional clocks. It leaves ``scan_en`` free, so that
-the flow buffers the scan enable and repairs shift hold. ``test_mode`` comes
-from the TAP's SCAN_MODE register through ``u_test_mode_buf``, whose output
-pin the constraints hold by case analysis. The TAP is not scanned, because it
-must keep the test setup while the chains shift. In shift mode the chip's
-clock control bypasses the divider, so ``axil_aclk`` pulses once per shift
-pulse of ``clk``, as the Integration notes require.
+``layout``, with the functional clocks. In the slice it leaves ``scan_en``
+free, so that the flow buffers the scan enable. In the top it holds
+``scan_en`` at 0 and gives every chain hop ten clock periods, because the
+chains between the slices carry data only in shift mode, at 10 ns. The top
+flow then repairs hold in a pass of its own with the shift constraints, and
+the scan enable gets its buffer tree from the slew and load repair.
+``test_mode`` comes from the TAP's SCAN_MODE register through
+``u_test_mode_buf``, whose output pin the constraints hold by case analysis.
+The TAP is not scanned, because it must keep the test setup while the chains
+shift. In shift mode the chip's clock control bypasses the divider, so
+``axil_aclk`` pulses once per shift pulse of ``clk``, as the Integration notes
+require.
 
 Slice
 =====

@@ -1,8 +1,9 @@
 # Top constraints
 
 # Pick the mode
-# The layout mode is the functional mode with scan_en left free, so that the
-# flow buffers the scan enable and repairs shift hold.
+# The layout mode is the functional mode without the setup checks of the scan
+# chains. The flow repairs setup in it, and the chains' hold in a pass of its
+# own in shift mode.
 set mode layout
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
@@ -49,9 +50,7 @@ if {[llength $test_mode_pin] == 0} {
     set test_mode_pin [get_pins u_test_mode_buf/u_buf/Y]
 }
 switch $mode {
-    layout {
-        set_case_analysis 0 $test_mode_pin
-    }
+    layout -
     func -
     mbist {
         set_case_analysis 0 [get_ports scan_en]
@@ -125,6 +124,22 @@ set_input_delay {*}$core -max 200 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 200 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Time the chains at the shift period while laying out
+# A scan flop takes SI only while scan_en is 1, which is shift mode alone, and
+# sign-off times shift at 10 ns. The library checks SI against the clock even
+# with SE held at 0, so the layout mode gives every chain hop ten periods of
+# its capturing clock (9.41 ns on clk): into SI, into the lockup latches, into
+# the slices' scan_in and to scan_out. Hold stays at the launching edge, and
+# the flow repairs it in shift mode as well.
+if {$mode eq "layout"} {
+    set scan_inputs [get_pins -quiet */SI]
+    set lockups [get_cells -quiet -filter "ref_name =~ DLLx*" *]
+    set lockup_inputs [get_pins -quiet -of_objects $lockups -filter "name == D"]
+    set chain_ends [concat $scan_inputs $lockup_inputs [get_pins u_slice*/scan_in*] [get_ports scan_out*]]
+    set_multicycle_path -setup 10 -to $chain_ends
+    set_multicycle_path -hold -end 9 -to $chain_ends
+}
 
 # Bound the asynchronous resets
 # Each reset is asserted without a clock and released through a synchronizer,

@@ -2,7 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
-read_db $build_dir/repaired.odb
+read_db $build_dir/shift_hold.odb
 read_sdc $sdc_file
 set_dont_use $::env(TOP_DONT_USE_CELLS)
 source $platform/setRC.tcl

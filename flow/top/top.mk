@@ -22,7 +22,7 @@ TOP_SLICE_PORTS = rtl/slice/wtp_slice_pkg.sv rtl/slice/wtp_slice.sv
 SLICE_LEF ?= $(ROOT)/build/wtp_slice/views/wtp_slice.lef
 SLICE_LIB ?= $(ROOT)/build/wtp_slice/views/wtp_slice_slow.lib
 
-TOP_SETTINGS = $(sort TOP_THREADS $(TOP_FLOORPLAN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_REPAIR_VARIABLES))
+TOP_SETTINGS = $(sort TOP_THREADS $(TOP_FLOORPLAN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_REPAIR_VARIABLES) $(TOP_HOLD_SETTINGS))
 TOP_REPAIR_HOOK = $(ROOT)/tools/repair_settings.tcl
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
     SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) TOP_REPAIR_HOOK=$(TOP_REPAIR_HOOK) $(foreach name,$(TOP_SETTINGS),$(name)='$($(name))')
@@ -65,6 +65,9 @@ $(TOP_STAMPS)/scan_stitch.sha: top-force
 $(TOP_STAMPS)/repair.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl repair.tcl report.tcl) $(TOP_SDC) $(TOP_REPAIR_HOOK),$(TOP_REPAIR_VARIABLES),$(PNR_VERSION))
 
+$(TOP_STAMPS)/shift_hold.sha: top-force
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl shift_hold.tcl) $(TOP_SDC),$(TOP_HOLD_SETTINGS),$(PNR_VERSION))
+
 $(TOP_STAMPS)/detail_place.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_place.tcl report.tcl) $(TOP_SDC),$(TOP_PLACE_SETTINGS),$(PNR_VERSION))
 
@@ -83,7 +86,7 @@ define top_stage
 	@echo "top: $(1)"
 	cd $(ROOT) && $(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/$(1).tcl) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
-	@grep -E "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|utilization_outside_slices|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
+	@grep -E "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|shift_hold|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|utilization_outside_slices|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
 endef
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_STAMPS)/floorplan.sha
@@ -101,7 +104,10 @@ $(TOP_BUILD)/stitched.odb: $(TOP_BUILD)/global_place.odb $(TOP_STAMPS)/scan_stit
 $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/stitched.odb $(TOP_STAMPS)/repair.sha
 	$(call top_stage,repair)
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/repaired.odb $(TOP_STAMPS)/detail_place.sha
+$(TOP_BUILD)/shift_hold.odb: $(TOP_BUILD)/repaired.odb $(TOP_STAMPS)/shift_hold.sha
+	$(call top_stage,shift_hold)
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/shift_hold.odb $(TOP_STAMPS)/detail_place.sha
 	$(call top_stage,detail_place)
 
 # Draw the placed top and its estimated congestion
