@@ -473,10 +473,11 @@ Invalidations are queued eight deep (``u_inv_queue``), which is the Invalidate
 Queue Depth that the endpoint advertises, so that a completion does not wait
 behind an invalidation. The queue is kept through a core reset. The fan-out
 sends one invalidation at a time to all six slices, 15 cycles after a reset at
-the earliest so that all slices have left their reset pipelines. The top sends
-``ats_invcpl_*`` once all six ``inv_done`` pulses are back and each chunk that
-a slice sent before its ``inv_done`` has left on ``tx_*``, which the fan-out
-counts per slice.
+the earliest so that all slices have left their reset pipelines. Each slice
+has its own copy of the held fields, so that each copy can stand by its
+slice's pins (run t08). The top sends ``ats_invcpl_*`` once all six
+``inv_done`` pulses are back and each chunk that a slice sent before its
+``inv_done`` has left on ``tx_*``, which the fan-out counts per slice.
 
 The AXI4-Lite block runs on ``axil_aclk`` and serves one transfer at a time.
 The event counters count on ``clk``. MBIST is started from AXI4-Lite, with the

@@ -10,3 +10,6 @@ t04,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-53.4,-3290.
 t05,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-391.8,-17778.8,16.8,,,7268.6,
 t06,2026-12-25,0d2d052 with uncommitted top flow,detailed placement,-326.4,-10058.6,9.3,119563,,6420.4,34814
 t07,2026-12-25,a7cfe95 with uncommitted top flow,detailed placement,-375.0,-7293.6,21.1,81392,,6987.5,34127
+t08a,2026-12-25,454ce2d with the slice views of build/wtp_slice/views,detailed placement,-292.8,-5123.1,17.2,,,6346.3,33973
+t08b,2026-12-25,454ce2d with the flow and constraints of 7eedd6c,detailed placement,-68.5,-1424.1,16.4,,,6333.4,33945
+t08,2026-12-25,7eedd6c,detailed placement,-0.5,-0.5,19.4,2695,,6488.4,34585
