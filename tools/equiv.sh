@@ -11,13 +11,18 @@ threads=$6
 wall_seconds=$7
 start=$SECONDS
 
+# Read the settings that only a level with black boxes or several clocks needs
+read -r -a blackboxes <<< "${EQUIV_BLACKBOXES:-}"
+read -r -a clocks <<< "${EQUIV_CLOCKS:-clk}"
+read -r -a connections <<< "${EQUIV_CONNECT:-}"
+
 fail() {
     echo "equiv $top: $1"
     echo "equiv $top: FAIL"
     exit 1
 }
 
-[ -f "$netlist" ] || fail "no netlist $3"
+[ -f "$netlist" ] || fail "no netlist or database $3"
 [ -f "$stages/hints.lec" ] || fail "no synthesis stages in $4"
 
 # Work in the resolved folder
@@ -28,6 +33,17 @@ work=$(readlink -f "$out_dir")
 rm -rf "$work/inputs" "$work/report.json" "$work/eqcheck.log" "$work/eqcheck.out"
 mkdir -p "$work/inputs"
 echo "equiv $top: $netlist against $file_list in $work"
+
+# Write the netlist of a database
+# The top's flow keeps its stitched design as a database only.
+if [[ "$netlist" == *.odb ]]; then
+    database=$netlist
+    netlist=$work/$(basename "$database" .odb).v
+    printf 'read_db %s\nwrite_verilog %s\n' "$database" "$netlist" > "$work/write_netlist.tcl"
+    laypnr -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+        || { tail -20 "$work/write_netlist.log"; fail "the netlist of $database was not written"; }
+    echo "equiv $top: netlist written from $database"
+fi
 
 # List the slow corner libraries that synthesis reads
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -48,8 +64,12 @@ done
 # Scan is inserted after synthesis, so the RTL's scan_out is the lockup latch
 # fed by scan_in, while the netlist's is the end of the stitched chain.
 mapfile -t sources < <(grep -v '^\s*#' "$file_list" | grep -v '^\s*$')
-echo "equiv $top: reference from ${#sources[@]} sources"
-gatesyn ref --top "$top" "${library_options[@]}" --remove-port scan_out \
+box_options=()
+for box in "${blackboxes[@]}"; do
+    box_options+=(--blackbox "$box")
+done
+echo "equiv $top: reference from ${#sources[@]} sources${blackboxes:+, black boxes ${blackboxes[*]}}"
+gatesyn ref --top "$top" "${library_options[@]}" "${box_options[@]}" --remove-port scan_out \
     --findings "$work/inputs/findings.txt" -o "$work/inputs/reference.v" "${sources[@]}" \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; fail "the reference was not written"; }
 grep -E "^(warning|x|undriven|z|latch|full_case|parallel_case|stop) " "$work/inputs/findings.txt" \
@@ -65,13 +85,24 @@ if grep -qE "^(x|undriven|full_case|parallel_case) " "$work/inputs/findings.txt"
 fi
 
 # Copy the netlist without the scan outputs and the tap cells
+connect_options=()
+for connection in "${connections[@]}"; do
+    connect_options+=(--connect "$connection")
+done
 python3 "$(dirname "$0")/equiv_candidate.py" "$netlist" "$work/inputs/netlist.v" --top "$top" \
-    --remove-port scan_out || fail "the netlist copy was not written"
+    --remove-port scan_out "${connect_options[@]}" || fail "the netlist copy was not written"
 cp -r "$stages" "$work/inputs/stages"
 
 # Write the job
-# scan_en is held low, the functional setting; test_mode stays free.
+# scan_en is held low, the functional setting; test_mode stays free. With
+# several clocks the checker can't judge pulses against one clock, so its
+# control rule is off, and glitches and crossings go unchecked.
 quoted_libraries=$(printf "'%s', " "${libraries[@]}")
+quoted_clocks=$(printf "'%s', " "${clocks[@]}")
+control_rule=on
+if [ "${#clocks[@]}" -gt 1 ]; then
+    control_rule=off
+fi
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -82,7 +113,8 @@ liberty_files: [${quoted_libraries%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
+clock: [${quoted_clocks%, }]
+control_rule: $control_rule
 constants: {scan_en: 0}
 hints: ['inputs/stages']
 threads: $threads

@@ -10,6 +10,7 @@ parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--top", required=True)
 parser.add_argument("--remove-port", action="append", default=[])
+parser.add_argument("--connect", action="append", default=[], metavar="INSTANCE/PIN=NET")
 arguments = parser.parse_args()
 
 with open(arguments.netlist) as source:
@@ -34,6 +35,22 @@ for port in arguments.remove_port:
     print(f"equiv candidate: output {port} taken off")
 port_list = ",\n    ".join(ports)
 text = text[:header.start(1)] + port_list + text[header.end(1):]
+
+# Connect pins as the RTL does
+# Stitching puts a chain in front of a lockup latch whose output is compared
+# at a black box, so its input goes back to the net that the RTL gives it.
+for connection in arguments.connect:
+    pin_path, net = connection.split("=", 1)
+    instance, pin = pin_path.rsplit("/", 1)
+    name = instance if instance.isidentifier() else "\\" + instance
+    cell = re.search(r"^[ \t]*\w+[ \t]+" + re.escape(name) + r"[ \t]*\((.*?)\);", text, flags=re.M | re.S)
+    if cell is None:
+        sys.exit(f"equiv candidate: no instance {instance}")
+    pins, count = re.subn(r"\." + re.escape(pin) + r"\s*\(([^()]*)\)", f".{pin}({net})", cell.group(1), count=1)
+    if count != 1:
+        sys.exit(f"equiv candidate: {instance} has no pin {pin}")
+    text = text[:cell.start(1)] + pins + text[cell.end(1):]
+    print(f"equiv candidate: {instance}/{pin} connected to {net}")
 
 # Drop cells without connections
 # Tap and fill cells have no logic pins and no timing view, so the checker
