@@ -1,5 +1,5 @@
 =====================================
-Slice equivalence after placement
+Equivalence after placement
 =====================================
 
 ``make slice-equiv`` proves the last netlist of the CI flow, the slice after
@@ -97,11 +97,38 @@ The first output that the checker found to differ was ``out_addr[48]``. The
 make status was 2. The same change on the ``8bf9d48`` export failed the same
 way, at ``out_addr[48]`` after 254 s.
 
+Top
+===
+
+``make top-equiv`` proves the top after global placement and scan stitching
+(``build/wtp_top/stitched.odb`` of run t08, RTL of 805847a) equal to the RTL
+that top synthesis reads, with the six slices as black boxes compared at
+their pins. ``scan_en`` is held at 0 and ``scan_out`` is left out, as for the
+slice. The check counts ticks of ``clk``, ``axil_aclk`` and ``tck``, and
+with three clocks it does not look for glitches on clocks and resets, nor at
+the crossings. Stitching puts the top's own chain segment in front of the
+lockup latch that feeds ``u_slice0/scan_in``, so the netlist copy takes the
+eight latch inputs back to ``scan_in``, as in the RTL.
+
+.. code-block:: text
+
+   equiv wtp_top: netlist written from /var/cache/wtp-build/wtp_top/stitched.odb
+   equiv wtp_top: reference from 18 sources, black boxes wtp_slice
+   equiv candidate: 13328 TAPCELL_ASAP7_75t_R without connections dropped
+   equiv wtp_top: exit 0, equivalent, after 9 s
+   equiv wtp_top: 760 outputs and 2190 macro pins compared
+   equiv wtp_top: PASS
+
+Two runs show that the check can fail. The copy written without the eight
+connections failed after 27 s, and the first pin found to differ was
+``u_slice0.scan_in[6]``. A copy of the netlist with the gate that forms
+``tx_valid`` (``_25523_``) changed from ``AND2x2_ASAP7_75t_R`` to
+``OR2x2_ASAP7_75t_R`` failed after 25 s at ``tx_valid``.
+
 Not covered
 ===========
 
-The top has no equivalence target yet, and the netlists after repair,
-clock tree and routing are not yet proved. Scan shift (``scan_en`` at 1) is
-outside this proof, and is left to the scan shift simulation. Where the RTL
-gives x, the proof says nothing about the value that the netlist takes
-there.
+The netlists after repair, clock tree and routing are not yet proved. Scan
+shift (``scan_en`` at 1) is outside these proofs, and is left to the scan
+shift simulation. Where the RTL gives x, the proof says nothing about the
+value that the netlist takes there.
