@@ -149,6 +149,13 @@ estimate, and the global route prices these wires higher
 ``BUFx4`` and two ``BUFx2`` stages, with slews up to 244 ps). The top flow
 has no repair on global route parasitics yet.
 
+A trial outside the flow repaired setup on the global route parasitics of
+this database, with the repair settings of the top, then legalized and
+rerouted the changed nets. It resized 6,433 cells, added no buffers and
+grew the cell area by 0.2%. The routed estimate went from -129.4 ps and
+-2,339 ps to 10.0 ps and 0 ps, with hold at 16.3 ps, and the worst end is
+again an upper slice's ingress pin (``u_slice5/in_data[54]``).
+
 Open
 ====
 
@@ -158,5 +165,7 @@ Open
   and -8,200 ps in total over 54 chain ends. OpenSTA 3.1.0 on the placed
   netlist times the same ends in ``func``. The signed-off modes were left as
   they are.
-- The north strip misses by -129 ps on the global route.
+- The north strip misses by -129 ps on the global route. The top flow
+  needs a repair on global route parasitics, as the slice flow has, which
+  closed it in the trial above.
 - Hold was repaired on ideal clocks only. The top has no clock tree yet.
