@@ -15,14 +15,14 @@ include $(ROOT)/checks/checks.mk
 
 all: slice-place
 
-# Run the lock, design and bench checks of both levels
+# Run the lock, design, bench and mutant checks of both levels
 test: test-slice test-top
 
 test-slice:
-	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CHECK_BUILD)/wtp_slice.function
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CHECK_BUILD)/wtp_slice.function
 
 test-top:
-	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CHECK_BUILD)/wtp_top.function
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CHECK_BUILD)/wtp_top.function
 
 # Hold each level's constraints to the limits before routing
 EARLY_SLICE_LAYOUT ?= build/wtp_slice/stitched.def
