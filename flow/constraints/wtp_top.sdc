@@ -125,14 +125,16 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 200 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# Time the chains at the shift period while laying out
+# Time the chains at the shift period outside shift mode
 # A scan flop takes SI only while scan_en is 1, which is shift mode alone, and
 # sign-off times shift at 10 ns. The library checks SI against the clock even
-# with SE held at 0, so the layout mode gives every chain hop ten periods of
+# with SE held at 0, so every other mode gives each chain hop ten periods of
 # its capturing clock (9.41 ns on clk): into SI, into the lockup latches, into
 # the slices' scan_in and to scan_out. Hold stays at the launching edge, and
-# the flow repairs it in shift mode as well.
-if {$mode eq "layout"} {
+# the flow repairs it in shift mode as well. The equivalence check of the
+# stitched top, with scan_en held at 0, proves that no chain hop reaches a
+# functional register or output in these modes.
+if {$mode in {layout func capture mbist}} {
     set scan_inputs [get_pins -quiet */SI]
     set lockups [get_cells -quiet -filter "ref_name =~ DLLx*" *]
     set lockup_inputs [get_pins -quiet -of_objects $lockups -filter "name == D"]
@@ -143,18 +145,34 @@ if {$mode eq "layout"} {
 
 # Bound the asynchronous resets
 # Each reset is asserted without a clock and released through a synchronizer,
-# so its path is bounded to one period of its domain and has no hold check.
+# so its path is bounded to one period of its domain.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {por_n rst_n}]
+
+# Drop the core resets' hold check, since they have no launching clock
 set_false_path -hold -from [get_ports {por_n rst_n}]
+
+# Bound the AXI4-Lite reset to one axil_aclk period
 set_max_delay 1882 -ignore_clock_latency -from [get_ports axil_aresetn]
+
+# Drop the AXI4-Lite reset's hold check, since it has no launching clock
 set_false_path -hold -from [get_ports axil_aresetn]
+
+# Bound the TAP reset to one tck period
 set_max_delay 40000 -ignore_clock_latency -from [get_ports trst_n]
+
+# Drop the TAP reset's hold check, since it has no launching clock
 set_false_path -hold -from [get_ports trst_n]
 
-# Bound the crossings into and out of the TAP
+# Bound the crossings from the TAP
 # tck is asynchronous to both core clocks and every crossing passes a
-# synchronizer, so each path gets one core period and no hold check.
+# synchronizer, so each path gets one core period.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {clk axil_aclk}]
+
+# Drop hold on the crossings from the TAP, which are asynchronous
 set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk axil_aclk}]
+
+# Bound the crossings into the TAP to one core period
 set_max_delay 941 -ignore_clock_latency -from [get_clocks {clk axil_aclk}] -to [get_clocks tck]
+
+# Drop hold on the crossings into the TAP, which are asynchronous
 set_false_path -hold -from [get_clocks {clk axil_aclk}] -to [get_clocks tck]
