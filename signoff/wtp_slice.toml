@@ -58,5 +58,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["g_chain*u_lockup.u_latch"]
+reason = "each scan chain ends in a DLLx1 lockup latch, which holds the last bit through the high phase for the next segment"
+
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
