@@ -13,3 +13,7 @@ t07,2026-12-25,a7cfe95 with uncommitted top flow,detailed placement,-375.0,-7293
 t08a,2026-12-25,454ce2d with the slice views of build/wtp_slice/views,detailed placement,-292.8,-5123.1,17.2,,,6346.3,33973
 t08b,2026-12-25,454ce2d with the flow and constraints of 7eedd6c,detailed placement,-68.5,-1424.1,16.4,,,6333.4,33945
 t08,2026-12-25,7eedd6c,detailed placement,-0.5,-0.5,19.4,2695,,6488.4,34585
+r05,2026-12-25,841a14d with uncommitted slice flow,clock tree,26.5,0.0,15.0,,,,35253
+r06a,2026-12-25,841a14d with uncommitted slice flow,detailed route,42.7,0.0,10.9,0,27,,36061
+r06b,2026-12-25,4fa6f34 with uncommitted slice flow,detailed route,20.3,0.0,12.3,0,0,,31800
+r07,2026-12-25,f7c8071,sign-off,43.7,0.0,9.9,0,0,14846.3,31424

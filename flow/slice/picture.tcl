@@ -16,15 +16,14 @@ if {$stage eq "final"} {
     read_def $build_dir/final/$::env(DESIGN_NAME).def
     save_image -resolution 0.35 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         $::env(PICTURE_FILE)
-    return
+} else {
+    read_def $build_dir/$stage.def
+
+    # Draw the cells without the grid, then the estimated congestion
+    save_image -resolution 0.2 -display_option {Layers/* false} \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        $build_dir/reports/${stage}_cells.png
+    save_image -resolution 0.2 -display_option {Layers/* false} -display_option {Instances/* false} \
+        -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+        $build_dir/reports/${stage}_congestion.png
 }
-
-read_def $build_dir/$stage.def
-
-# Draw the cells without the grid, then the estimated congestion
-save_image -resolution 0.2 -display_option {Layers/* false} \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $build_dir/reports/${stage}_cells.png
-save_image -resolution 0.2 -display_option {Layers/* false} -display_option {Instances/* false} \
-    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-    $build_dir/reports/${stage}_congestion.png
