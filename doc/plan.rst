@@ -264,6 +264,28 @@ shift. In shift mode the chip's clock control bypasses the divider, so
 ``axil_aclk`` pulses once per shift pulse of ``clk``, as the Integration notes
 require.
 
+Slice clock tree
+----------------
+
+The slice's tree is built from the ``clk`` port after placement, with
+``BUFx4``, ``BUFx8`` and ``BUFx12`` cells of the L flavour. The constraints
+limit the slew on clock paths to 60 ps at every corner, the sign-off limit at
+the typical corner, so the tree is built to meet it at the slow one. Its skew
+is bounded at 30 ps, since sign-off holds the registers on port paths to
+within 30 ps of their mean arrival. The seven SRAMs stay off the tree while
+it is built, because the tree builder would clock them on a tree of their
+own, well ahead of the registers, and every SRAM input would then need hold
+buffers. Each SRAM then gets a ``BUFx12`` of its own, fed from the same net
+as the nearest leaf driver with no clock gate above it, so that the SRAM is
+clocked with that leaf's registers. Hold is repaired at the slow and fast
+corners with a margin of 15 ps, which leaves room for extraction and for the
+top's flat timing.
+
+In run r07 the clock latency was 244.8 ps at SS and the skew 27.1 ps. The
+worst clock slew at a register was 34.8 ps at TT (sign-off), and at any pin
+of the clock network 52.2 ps at SS (``make -f flow/slice/slice.mk
+slice-clock-slew``). The hold slack at FF was +9.9 ps.
+
 Slice
 =====
 
@@ -836,9 +858,12 @@ Layers and supply
      - M7 straps of 0.544 um and M8 straps of 1.6 um at a 10.8 um pitch, M9
        straps of 4.0 um under the bump columns, bumps at a 50 um pitch
 
-The slice leaves every third M6 track to the top. In the floorplan of commit
-``bf48c83``, 668 of these tracks were reserved for the top, and 108 more lie
-beside a supply strap, where no wire of the top could use them. The ingress
+The slice leaves every third M6 track to the top. A reserved track keeps
+0.072 um from the M6 supply straps, the spacing that the M6 rules ask beside
+a wire wider than 0.033 um, and the tracks nearer a strap are left out,
+since no wire of the top could use them. In the floorplan of commit
+``f7c8071`` this reserves 630 tracks. The slice's abstract closes M6 but for
+these tracks, each with the M6 spacing to either side. The ingress
 buses of the upper row cross the lower row on M7, and the outputs of the lower
 row cross the upper row on M7. SLVT cells may be at most 32% of each level's
 cells. They were 3.0% of the slice after global placement of ``bf48c83`` and
