@@ -481,7 +481,7 @@ A completion fills the entry with its translation (decoded to the 4 KB page
 that was asked for, see below) and the entry becomes returned. A returned
 entry takes no new writes. Its writes are released, and the translation is
 written to the cache. The entry is freed when its list is empty and the
-cache write is done. A refused completion is cached too, with its refused
+cache write is done or cancelled by an invalidation. A refused completion is cached too, with its refused
 flag, so later writes to the page leave untranslated without a new request.
 
 With the size bit ``s`` at 1, the completion's address field encodes a range
@@ -494,7 +494,10 @@ When every entry is busy, the next miss stalls ingress: ``in_ready`` falls
 and no write is accepted until an entry frees. Writes already accepted are
 never stopped, so a hit accepted behind that miss still leaves within the
 6-cycle limit. Writes that are held while no entry is free wait in a park
-queue, in order, and take entries as they free.
+queue, in order, and take entries as they free. While any write is parked,
+every later held write parks behind it, and only the head of the park queue
+takes or merges into an entry, so writes in flight behind a parked write
+can never take the entries that it waits for.
 
 Ordering
 --------
@@ -504,7 +507,8 @@ untranslated writes, with one exception: a write with ``ro`` 1 that finds its
 key leaves on the direct path even when its queue has writes held. Every
 held write, relaxed or not, leaves in queue order. A write whose queue has
 any write held is held as well, even on a hit. A held write that found its
-key takes an entry loaded with that translation, in the returned state.
+key takes an entry loaded with that translation, in the returned state, or
+joins a loaded entry of the same key whose release has not started.
 
 A held write leaves through a release. A release may start for any entry
 whose first write has its translation (or has been invalidated) and is the
@@ -514,8 +518,10 @@ of a queue's held writes have their translations, the slice drains them
 before it accepts another write, so the queue returns to the direct path
 at one beat per cycle.
 
-The write buffer holds 256 chunks of 64 bytes. Ingress stalls while fewer
-than four chunks are free.
+The write buffer holds 256 chunks of 64 bytes. A held write takes one chunk
+for each 64 bytes and reserves one more as the first chunk of its entry's
+next write. Ingress stalls while fewer than five chunks are free after the
+reservations of the writes already accepted.
 
 Invalidation
 ------------
@@ -528,7 +534,9 @@ and miss-table entries whose key is in the range and whose ``pasid_valid`` and
 ``pasid_valid`` is 1); ``priv`` is not compared. Matching cache ways are cleared,
 sweeping every set that the range covers. A matching entry whose request is
 outstanding is marked discarded: its completion will be dropped, and its
-writes leave untranslated. A matching returned entry is cleared in the same
+writes leave untranslated. An entry whose request has not yet been
+transferred on ``atsreq_*`` still sends it, because ``atsreq_valid`` is never
+withdrawn, and is discarded in the same way. A matching returned entry is cleared in the same
 way. A matching fill that is waiting to be written is cancelled.
 
 A completion and an invalidation that matches its key may arrive in the
