@@ -23,3 +23,8 @@ simulate_from_x = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(4) --buil
 # The hook evens out the tree once the SRAMs hang on it.
 CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW)
 CLOCK_TREE_HOOK = $(ROOT)/tools/clock_tree_settings.tcl
+
+# Top clock tree
+# The same skew bound as the slice's, since sign-off holds the top's port
+# registers to 30 ps of their mean arrival as well.
+TOP_CTS_OPTIONS = -max_skew $(TOP_CTS_MAX_SKEW)
