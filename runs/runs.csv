@@ -17,3 +17,5 @@ r05,2026-12-25,841a14d with uncommitted slice flow,clock tree,26.5,0.0,15.0,,,,3
 r06a,2026-12-25,841a14d with uncommitted slice flow,detailed route,42.7,0.0,10.9,0,27,,36061
 r06b,2026-12-25,4fa6f34 with uncommitted slice flow,detailed route,20.3,0.0,12.3,0,0,,31800
 r07,2026-12-25,f7c8071,sign-off,43.7,0.0,9.9,0,0,14846.3,31424
+t09a,2026-12-25,452c5b4 with uncommitted top flow,global route,-663.9,-105035.1,-107.8,57107,,8136.1,47470
+t09b,2026-12-25,452c5b4 with uncommitted top flow,global route,-300.5,-201606.1,-93.0,9518,,7594.9,43282

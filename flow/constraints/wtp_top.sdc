@@ -41,6 +41,12 @@ create_clock -name tck -period 40000 [get_ports tck]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Limit clock slew
+# Sign-off allows 60 ps at the register clock pins at the typical corner, as
+# in the slice. The limit stands here for every corner, so that the tree is
+# built to meet it at the slow one.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Hold the test pins per mode
 # test_mode leaves the TAP through a dont-touch buffer, whose output is held
 # so that the TAP itself stays timed. In shift mode every scan flop takes SI

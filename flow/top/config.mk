@@ -11,8 +11,10 @@ TOP_CORE_INSET_Y = 1.08
 
 # Utilization of the strips at sizing
 # The north strip also carries the merge's east-west buses, which cross the
-# slices only on every third M6 track, so it is sized at 20% for cells.
-TOP_STRIP_UTILIZATION = 0.20
+# slices only on every third M6 track, so it is sized at 15% for cells. At
+# 20% the global route behind the clock tree overflowed there, mostly on its
+# horizontal edges.
+TOP_STRIP_UTILIZATION = 0.15
 TOP_SLICE_HALO_X = 1.08
 TOP_SLICE_HALO_Y = 0.54
 TOP_TAP_DISTANCE = 25
@@ -40,3 +42,26 @@ TOP_REPAIR_VARIABLES = TOP_SLEW_MARGIN TOP_CAP_MARGIN TOP_SETUP_MARGIN TOP_DONT_
 # Shift hold
 TOP_HOLD_MARGIN = 0
 TOP_HOLD_SETTINGS = TOP_HOLD_MARGIN TOP_DONT_USE_CELLS
+
+# Clock tree
+# The delay buffer brings axil_aclk's tree to the mean arrival of clk's, to
+# within the tolerance, in ps.
+TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TOP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+TOP_CTS_MAX_SKEW = 30
+TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+TOP_CLOCK_BALANCE_TOLERANCE = 10
+TOP_CLOCK_HOLD_MARGIN = 15
+TOP_CTS_SETTINGS = TOP_CTS_BUFFERS TOP_CTS_ROOT_BUFFER TOP_CTS_MAX_SKEW TOP_CLOCK_DELAY_BUFFER \
+    TOP_CLOCK_BALANCE_TOLERANCE TOP_CLOCK_HOLD_MARGIN
+
+# Routing
+TOP_ROUTING_ADJUSTMENT = 0.3
+TOP_ROUTE_SEED = 1
+TOP_ROUTE_SETTINGS = TOP_ROUTING_ADJUSTMENT TOP_ROUTE_SEED
+
+# Fill
+# Fill goes in after routing, so only the plain fillers are used: the decap
+# cells hold M1 shapes that could meet routed M1 wires.
+TOP_FILL_CELLS = $(foreach flavour,R L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+TOP_FILL_SETTINGS = TOP_FILL_CELLS

@@ -56,6 +56,11 @@ set lines [list "stage $stage" \
     [format "setup_wns %.1f ps" [worst_slack -max]] \
     [format "setup_tns %.1f ps" [total_negative_slack -max]] \
     [format "hold_wns %.1f ps" [worst_slack -min]]]
+if {[llength $corners] > 1} {
+    foreach corner $corners {
+        lappend lines [format "hold_wns_$corner %.1f ps" [worst_slack -min -corner $corner]]
+    }
+}
 set summary [open $build_dir/reports/$stage.txt w]
 puts $summary [join $lines "\n"]
 close $summary

@@ -5,12 +5,29 @@ set build_dir $::env(TOP_BUILD)
 set sdc_file $::env(TOP_SDC)
 set_thread_count $::env(TOP_THREADS)
 
-# Read the slow corner in three threshold flavours and the slice's view
-set lib_dir $platform/lib/NLDM
-foreach flavour {R L SL} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+# Read each corner in three threshold flavours and the slice's view
+# A stage that sets no corners works at the slow one alone. Each group is
+# named with its release, since the kit holds a second, later release of the
+# fast RVT SIMPLE group.
+if {![info exists corners]} {
+    set corners slow
 }
-read_liberty $::env(SLICE_LIB)
+set corner_suffix {slow SS typical TT fast FF}
+set corner_option {}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+set lib_dir $platform/lib/NLDM
+foreach corner $corners {
+    if {[llength $corners] > 1} {
+        set corner_option [list -corner $corner]
+    }
+    set suffix [dict get $corner_suffix $corner]
+    foreach flavour {R L SL} {
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${suffix}_nldm_$release.lib.gz
+        }
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${suffix}_nldm_220123.lib
+    }
+    read_liberty {*}$corner_option $::env(SLICE_VIEWS)/wtp_slice_$corner.lib
+}

@@ -1,0 +1,33 @@
+# Top fill and final database
+
+set flow_dir [file dirname [info script]]
+set corners {slow fast}
+source $flow_dir/setup.tcl
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# Fill every gap in the rows
+filler_placement $::env(TOP_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Check the route with the fill in place
+file mkdir $build_dir/final
+drt::check_drc -output_file $build_dir/reports/final_drc.rpt
+
+# Save before extraction
+# Extraction drops the router's metal patches, so the database is written
+# first.
+write_db $build_dir/final/wtp_top.odb
+write_def $build_dir/final/wtp_top.def
+write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $build_dir/final/wtp_top.v
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final/wtp_top.spef
+read_spef $build_dir/final/wtp_top.spef
+set stage final
+source $flow_dir/report.tcl
