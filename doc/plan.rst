@@ -797,9 +797,10 @@ they close.
 The channels are as narrow as the grids allow. The column pitch is a whole
 number of 1.728 um, where the site, M5 and M7 grids meet, and each row origin
 lies on both a row and the M6 grid. The north strip grows a row at a time
-until it holds the north logic at 30% utilization, which leaves room for the
+until it holds the north logic at 15% utilization, which leaves room for the
 merge's east-west buses, because these can cross a slice only on every third
-M6 track. The 2:1 outline then sets the width, and the west strip takes what
+M6 track. At 20% the global route behind the clock tree overflowed in the
+strip (run t09a); at 15% the die is 716.040 x 358.020 um (run t09b). The 2:1 outline then sets the width, and the west strip takes what
 is left, which is far more than its logic needs. The placer keeps the part of
 the west strip beside the upper row, and the channels, free of logic.
 
