@@ -28,7 +28,7 @@ stated target is missed, and low where a contract was left unstated.
      - high
      - A held hit takes or merges into a miss-table entry in the returned
        state, loaded with the translation it read.
-     - Slice bench ``test=ordering`` (R1 phase, release after the miss) and ``test=invalidation`` (R1 phase, page of the held hit invalidated). Message model: open.
+     - Slice bench ``test=ordering`` (R1 phase, release after the miss) and ``test=invalidation`` (R1 phase, page of the held hit invalidated). ``make model``, messages model.
    * - R2
      - An entry cleared by an invalidation is reused while its completion is
        in flight, so the late completion fills the new page with the old
@@ -38,14 +38,14 @@ stated target is missed, and low where a contract was left unstated.
        arrived. A returned entry takes no new writes. Fills and
        invalidations pass one in-order sequencer. Tags stay outstanding
        across a core reset (see D2).
-     - Slice bench ``test=invalidation`` (three R2 phases). Top bench ``test=ats`` (two core resets with a request outstanding). Message model: open.
+     - Slice bench ``test=invalidation`` (three R2 phases). Top bench ``test=ats`` (two core resets with a request outstanding). ``make model``, messages model.
    * - R3
      - One invalidation at a time deadlocks against PCIe ordering when a
        completion sits behind a second invalidation.
      - high
      - An eight-deep invalidation queue at the top, and ``ats_cpl_*``
        accepted in every state.
-     - Top bench ``test=invalidation`` (a completion behind invalidations on one ordered channel, eight queued). Message model: open.
+     - Top bench ``test=invalidation`` (a completion behind invalidations on one ordered channel, eight queued). ``make model``, messages model.
    * - R4
      - Cache valid bits kept in SRAM have no reset, so the first lookup reads
        X and stale ways survive a core reset.
@@ -65,7 +65,7 @@ stated target is missed, and low where a contract was left unstated.
      - high
      - Decide in cycle 3 from the registered count with the write ahead
        bypassed in. Search and allocate in one cycle.
-     - Slice bench ``test=ordering`` (R6 phase) and ``test=misses`` (back-to-back misses, one request). Pipeline model: open.
+     - Slice bench ``test=ordering`` (R6 phase) and ``test=misses`` (back-to-back misses, one request). ``make model``, pipeline model.
    * - R7
      - A released write stops counting as held too early, and its bank reads
        can slip without bound, so a later hit of its queue passes it.
@@ -73,21 +73,21 @@ stated target is missed, and low where a contract was left unstated.
      - A write counts as held until its header is in the output register. A
        release owns the output from first to last beat and starts only with
        the ingress pipeline empty, so no buffer write competes with it.
-     - Slice bench ``test=ordering`` (R7 phase). Pipeline model: open.
+     - Slice bench ``test=ordering`` (R7 phase). ``make model``, pipeline model.
    * - R8
      - Relaxed-ordering writes leave holes in the sequence numbers, or pass
        held writes of their queue.
      - high
      - Only a relaxed-ordering write that hits may skip the hold. Every held
        write takes a sequence number and leaves in queue order.
-     - Slice bench ``test=ordering`` (two R8 phases, every completion order). Pipeline model: open.
+     - Slice bench ``test=ordering`` (two R8 phases, every completion order). ``make model``, pipeline model.
    * - R9
      - Releasing pages in the order that translations return deadlocks when
        the first page's head is not the oldest write of its queue.
      - high
      - Any entry whose head has returned and is the oldest of its queue may
        start.
-     - Slice bench ``test=ordering`` (R9 phase, both orders). Models: open.
+     - Slice bench ``test=ordering`` (R9 phase, both orders). ``make model``, both models.
    * - R10
      - The held path runs at half a beat per cycle for short writes, and a
        full buffer has no stall.
