@@ -33,12 +33,12 @@ Levels and names
    * - Slice partition
      - ``wtp_slice``
      - ``u_slice0`` to ``u_slice5`` in ``wtp_top``
-     - 24,000 instances
+     - 31,400 instances (24,000 first estimated)
      - 7
    * - Top
      - ``wtp_top``
      - one
-     - 16,000 instances of its own
+     - 34,600 instances of its own (16,000 first estimated)
      - none
 
 Instances are counted as placed: standard cells after global placement and
@@ -46,7 +46,7 @@ repair, plus macros, with tap, fill and decap cells left out. The planned
 sizes are estimates, and section Size gives the measured counts that replace
 them.
 
-The slice has one size parameter, ``MISS_ENTRIES`` (8 at present). It may lie
+The slice has one size parameter, ``MISS_ENTRIES`` (4, from run r04). It may lie
 between 4 and 16, the range that the 4-bit entry field of the ATS tag and the
 16 tag-outstanding bits of each slice can serve. No instantiation overrides
 it, and the six slices are copies of one hardened block.
@@ -941,47 +941,38 @@ closed, and the cache and miss table are cleared afterwards.
 Size
 ====
 
+``MISS_ENTRIES`` was set from the study in run r04, which synthesized the
+slice at 4, 8 and 16 entries (25,578, 29,093 and 36,901 cells). Each entry
+costs about 900 cells, and the smallest value, 4, brings the slice nearest
+its estimate. It is still about 30% over the estimate as placed, so the
+planned sizes below are corrected to the measured ones. The slice is not
+padded or cut to meet an estimate.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 16 20 32
+   :widths: 18 14 14 16 38
 
    * - Level
-     - Planned
-     - At synthesis
-     - As placed
+     - First estimate
+     - Corrected plan
+     - Measured
      - Run
    * - Slice
      - 24,000
-     - 29,164
-     - 31,674 after global placement
-     - commit ``bf48c83``, ``MISS_ENTRIES`` 8,
-       ``build/checks/head_src/build/wtp_slice``
-   * - Slice
-     - 24,000
-     - 28,115
-     - 31,069 after repair
-     - commit ``9b849be``, ``MISS_ENTRIES`` 8,
-       ``build/checks/slice_src/build/wtp_slice``
+     - 31,400
+     - 31,424 placed and routed, 7 of them SRAMs
+     - r07, sign-off of the flow at ``f7c8071``, ``MISS_ENTRIES`` 4
    * - Top, own
      - 16,000
-     - 22,871
-     - 37,580 after repair
-     - ``build/wtp_top``, top RTL of commit ``0d2d052``
+     - 34,600
+     - 34,585 placed
+     - t08, top flow at ``7eedd6c``
 
-The planned sizes are estimates. ``MISS_ENTRIES`` is chosen from 4 to 16 to
-bring the slice nearest 24,000 instances. If the slice is still off at the
-best value, the planned size is corrected to the measured one, and the slice
-is never padded or cut to meet it. The measured figures then replace the
-planned ones in this plan. At 8 entries the miss table and the park queue hold
-2,016 of the slice's 6,411 flops, and the slice is about 30% over its estimate
-after placement. No synthesis at other values of ``MISS_ENTRIES`` is recorded
-in runs/ yet. The choice is left to that study, and the current figures stand
-until it is made.
-
-The size of the top's logic does not depend on ``MISS_ENTRIES``. Its estimate
-did not count the two-chunk TX buffers, and its measured size replaces it. The
-top build above does not meet timing yet (``setup_wns`` of -128.9 ps after
-repair), and its placed count will move.
+The top's first estimate did not count the two-chunk TX buffers (7,530
+flops) or the per-slice copies of the invalidation fields. Its count moves
+with its clock tree and repair, and run t09 measured 43,282 cells after global
+routing repair. The locked cell limits (48,000 for the slice, 32,000 for the
+top's synthesized netlist) are not changed by this correction.
 
 Verification
 ============
@@ -1009,23 +1000,22 @@ plan. A scan shift simulation through every chain and the MBIST simulation run
 on the final netlists of both levels. Timing, IR, DRC and LVS are judged by
 the sign-off at each level.
 
-The figures below are not measured yet. Each will come from the run named.
+The slice's routed timing and static IR drop come from its sign-off, run
+r07 (setup +43.7 ps and hold +9.9 ps over every mode and corner, IR drop 0.80%
+of the 1.0% share). The figures below are not measured yet. Each will come
+from the run named.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run that will give it
-   * - ``MISS_ENTRIES`` and the slice size
-     - synthesis of the slice at several values of ``MISS_ENTRIES``
-   * - Final slice outline
-     - slice floorplan at the chosen ``MISS_ENTRIES``
-   * - Top outline and channels
-     - top floorplan on the real slice abstract
-   * - Static IR drop of slice and top
-     - sign-off of the routed slice and top
-   * - Routed timing of the hit path and the ports
-     - sign-off of the routed slice and top, every mode and corner
+   * - Top outline and channels on the final flow
+     - top floorplan on the routed slice's abstract
+   * - Static IR drop of the top
+     - sign-off of the routed top
+   * - Routed timing of the top and of the slice ports seen from it
+     - sign-off of the routed top, every mode and corner
    * - Top chain lengths
      - top scan stitch on the final slice
    * - MBIST and scan shift results
