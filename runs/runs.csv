@@ -19,3 +19,4 @@ r06b,2026-12-25,4fa6f34 with uncommitted slice flow,detailed route,20.3,0.0,12.3
 r07,2026-12-25,f7c8071,sign-off,43.7,0.0,9.9,0,0,14846.3,31424
 t09a,2026-12-25,452c5b4 with uncommitted top flow,global route,-663.9,-105035.1,-107.8,57107,,8136.1,47470
 t09b,2026-12-25,452c5b4 with uncommitted top flow,global route,-300.5,-201606.1,-93.0,9518,,7594.9,43282
+r07b,2026-12-25,bf388ea,sign-off,43.7,0.0,9.9,0,0,14846.3,31424

@@ -5,6 +5,7 @@ wtp_slice,bench_mbist_cycles,2570
 wtp_slice,bench_mixed_hit_beats_per_cycle,1
 wtp_slice,bench_r10_bytes_per_cycle,15.8
 wtp_slice,bench_r10_direct_bytes_per_cycle,16
+wtp_slice,bench_r10_held_bytes_per_cycle,15.03
 wtp_slice,cell_area_um2,4711.75
 wtp_slice,core_area_um2,26543.5
 wtp_slice,die_area_um2,27982.4
