@@ -106,3 +106,46 @@ flow-gate:
 		openroad -exit -no_init -no_splash -threads 4 checks/flow_gate.tcl 2>&1; echo $$? > $(CHECKS_BUILD)/flow_gate/status; } \
 		| grep -v "STA-1212" > $(CHECKS_BUILD)/flow_gate/run.log; grep -v '^\[INFO' $(CHECKS_BUILD)/flow_gate/run.log | tail -25
 	@test "$$(cat $(CHECKS_BUILD)/flow_gate/status)" = 0 && grep -q '^flow-gate: PASS' $(CHECKS_BUILD)/flow_gate/run.log
+
+# Final slice netlist for simulation
+# Written from the final DEF without fill, tap and decap cells, which have no
+# logic pins and no L or SL models.
+SLICE_FINAL_DEF ?= $(ROOT)/build/wtp_slice/final/wtp_slice.def
+SLICE_FINAL_NETLIST ?= $(CHECKS_BUILD)/final_netlist/wtp_slice.v
+
+.PHONY: slice-final-netlist scan-shift-slice
+
+slice-final-netlist:
+	@mkdir -p $(CHECKS_BUILD)/final_netlist
+	@if [ ! -r $(SLICE_FINAL_DEF) ]; then echo "final netlist: FAIL (cannot read $(SLICE_FINAL_DEF))"; exit 1; fi
+	@echo "final netlist: writing $(SLICE_FINAL_NETLIST) from $(SLICE_FINAL_DEF)"
+	@cd $(CHECKS_BUILD)/final_netlist && \
+		if NETLIST_DEF=$(SLICE_FINAL_DEF) NETLIST_FILE=$(SLICE_FINAL_NETLIST) \
+			openroad -exit -no_init -no_splash -threads 4 $(ROOT)/checks/final_netlist.tcl > netlist.log 2>&1 && \
+			grep -q '^final netlist: wrote' netlist.log; then grep '^final netlist' netlist.log; \
+		else tail -5 netlist.log; echo "final netlist: FAIL (log in $(CHECKS_BUILD)/final_netlist/netlist.log)"; exit 1; fi
+
+# Scan shift through every chain of the final slice netlist
+# Each chain's length and inversions come from the stitcher's report, so a
+# chain that layout changed after stitching fails here.
+SCAN_SHIFT_BUILD ?= $(CHECKS_BUILD)/scan_shift
+SCAN_SHIFT_NETLIST ?= $(SLICE_FINAL_NETLIST)
+SCAN_CHAIN_REPORT ?= $(ROOT)/build/wtp_slice/reports/scan_chains.txt
+SCAN_SHIFT_BENCH ?= $(ROOT)/tests/scan_shift/wtp_slice_scan_shift_tb.sv
+SCAN_SHIFT_THREADS ?= 4
+SLICE_NETLIST_SRAMS ?= $(ROOT)/tb/sram/fakeram_256x128.sv $(ROOT)/tb/sram/fakeram7_64x256.sv
+
+scan-shift-slice: four-state-models slice-final-netlist
+	@mkdir -p $(SCAN_SHIFT_BUILD)
+	@cd $(SCAN_SHIFT_BUILD) && rm -f status run.log run.f && \
+		sed -nE 's/^chain ([0-9]+): .* -> ([0-9]+) scan flops -> .* ([0-9]+) inversions$$/+chain\1_length=\2\n+chain\1_inversions=\3/p' \
+			$(SCAN_CHAIN_REPORT) > chains.f 2>/dev/null; \
+		if [ "$$(grep -c length chains.f)" != 8 ]; then \
+			echo "scan-shift wtp_slice: FAIL (no 8 chains in $(SCAN_CHAIN_REPORT))"; exit 1; fi
+	@cd $(SCAN_SHIFT_BUILD) && printf '%s\n' $(netlist_models) $(abspath $(SCAN_SHIFT_NETLIST)) $(SLICE_NETLIST_SRAMS) \
+		$(SCAN_SHIFT_BENCH) > run.f && cat chains.f >> run.f
+	@echo "scan-shift wtp_slice: $(SCAN_SHIFT_NETLIST) with chains of $(SCAN_CHAIN_REPORT)"
+	@cd $(SCAN_SHIFT_BUILD) && \
+		{ $(call simulate_from_x,run.f,wtp_slice_scan_shift_tb,1,$(SCAN_SHIFT_THREADS)) 2>&1; echo $$? > status; } | tee run.log
+	@cd $(SCAN_SHIFT_BUILD) && if [ "$$(cat status)" = 0 ] && grep -qx 'scan-shift wtp_slice: PASS' run.log; then :; \
+		else echo "scan-shift wtp_slice: FAIL (simulator status $$(cat status), log in $(SCAN_SHIFT_BUILD)/run.log)"; exit 1; fi
