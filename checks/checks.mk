@@ -113,7 +113,7 @@ flow-gate:
 SLICE_FINAL_DEF ?= $(ROOT)/build/wtp_slice/final/wtp_slice.def
 SLICE_FINAL_NETLIST ?= $(CHECKS_BUILD)/final_netlist/wtp_slice.v
 
-.PHONY: slice-final-netlist scan-shift-slice
+.PHONY: slice-final-netlist scan-shift-slice mbist-slice-netlist
 
 slice-final-netlist:
 	@mkdir -p $(CHECKS_BUILD)/final_netlist
@@ -149,3 +149,38 @@ scan-shift-slice: four-state-models slice-final-netlist
 		{ $(call simulate_from_x,run.f,wtp_slice_scan_shift_tb,1,$(SCAN_SHIFT_THREADS)) 2>&1; echo $$? > status; } | tee run.log
 	@cd $(SCAN_SHIFT_BUILD) && if [ "$$(cat status)" = 0 ] && grep -qx 'scan-shift wtp_slice: PASS' run.log; then :; \
 		else echo "scan-shift wtp_slice: FAIL (simulator status $$(cat status), log in $(SCAN_SHIFT_BUILD)/run.log)"; exit 1; fi
+
+# MBIST runs of the slice bench on the final netlist
+# The runs and their faults are the bench's own entries for test=mbist and
+# test=mbist_fault, which check the failing SRAM and address themselves.
+MBIST_NETLIST_BUILD ?= $(CHECKS_BUILD)/mbist_netlist
+MBIST_NETLIST ?= $(SLICE_FINAL_NETLIST)
+MBIST_NETLIST_BENCH ?= $(ROOT)/model/slice/wtp_slice_model_pkg.sv $(ROOT)/tb/slice/wtp_slice_tb.sv
+MBIST_NETLIST_RUNS ?= $(ROOT)/tb/slice/plusargs.txt
+MBIST_NETLIST_THREADS ?= 4
+
+mbist-slice-netlist: four-state-models slice-final-netlist
+	@mkdir -p $(MBIST_NETLIST_BUILD)
+	@cd $(MBIST_NETLIST_BUILD) && grep -E '^\+test=mbist(_fault)? ' $(MBIST_NETLIST_RUNS) > runs.txt; \
+		if [ "$$(grep -c '^+test=mbist ' runs.txt)" != 1 ] || [ "$$(grep -c '^+test=mbist_fault ' runs.txt)" != 2 ]; then \
+			echo "mbist-slice-netlist: FAIL (no run without a fault and two with one in $(MBIST_NETLIST_RUNS))"; exit 1; fi
+	@echo "mbist-slice-netlist: $(MBIST_NETLIST), $$(wc -l < $(MBIST_NETLIST_BUILD)/runs.txt) runs"
+	@cd $(MBIST_NETLIST_BUILD) && failed=0; \
+	while read -r entry; do \
+		name=$$(echo "$$entry" | sed 's/^+//; s/ +/,/g; s/sram_fault_//g'); \
+		mkdir -p "$$name"; \
+		printf '%s\n' $(netlist_models) $(abspath $(MBIST_NETLIST)) $(SLICE_NETLIST_SRAMS) $(MBIST_NETLIST_BENCH) $$entry \
+			+period_ns=0.941 > "$$name/run.f"; \
+		start=$$(date +%s%N); \
+		( cd "$$name" && $(call simulate_from_x,run.f,wtp_slice_tb,1,$(MBIST_NETLIST_THREADS)) > run.log 2>&1 ); \
+		status=$$?; \
+		if [ $$status = 0 ] && grep -qx 'BENCH PASS' "$$name/run.log" && ! grep -qx 'BENCH FAIL' "$$name/run.log"; then \
+			echo "  PASS $$name in $$(( ($$(date +%s%N) - start) / 1000000 )) ms: $$(grep 'MBIST done' "$$name/run.log" | tail -1)"; \
+		else \
+			failed=$$(( failed + 1 )); \
+			echo "  FAIL $$name in $$(( ($$(date +%s%N) - start) / 1000000 )) ms, simulator status $$status"; \
+			grep -m 3 -E 'MISMATCH|ERROR|error' "$$name/run.log" | sed 's/^/       /'; \
+			echo "       log in $(MBIST_NETLIST_BUILD)/$$name/run.log"; \
+		fi; \
+	done < runs.txt; \
+	if [ $$failed = 0 ]; then echo "mbist-slice-netlist: PASS"; else echo "mbist-slice-netlist: FAIL ($$failed runs)"; exit 1; fi
