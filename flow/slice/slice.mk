@@ -37,11 +37,12 @@ slice-views: $(SLICE_VIEWS)/$(DESIGN_NAME).lef $(foreach corner,slow typical fas
 slice-ci: $(SLICE_BUILD)/stitched.odb
 
 # Stamp a stage's inputs by content
-# A stamp is rewritten only when the hash of its files, settings and tool
-# version changes, so a stage reruns after an edit and not after a touch.
+# A stamp is rewritten only when the hash of its files' contents, settings
+# and tool version changes, so a stage reruns after an edit, and not after a
+# touch or in a checkout at another path.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) echo '$(3)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d" " -f1; $(foreach name,$(2),echo '$(name)=$($(name))';) echo '$(3)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "slice: inputs of $(basename $(@F)) changed"; fi
 endef
 
