@@ -86,5 +86,6 @@ What is open
 The SRAM delays and powers rest on typical-only views, so slack, power and
 IR drop near the SRAMs are estimates. The DRC deck ran on 60 of the die's
 300 windows. Sign-off does not trace the scan chains (it compared the
-netlists with ``scan_en`` at 0 only), so the chains still need a shift
-simulation of their own on the final netlist.
+netlists with ``scan_en`` at 0 only). ``make scan-shift-slice`` shifts
+patterns through the eight chains of the final netlist instead, and was not
+part of this run.
