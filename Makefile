@@ -34,3 +34,20 @@ early-slice:
 
 early-top:
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP_LAYOUT) --out $(CHECK_BUILD)/wtp_top.early
+
+# Rebuild every level to GDS and sign it off
+# The slice runs first, since the top reads its views and its sign-off
+# report. Each step stops the target on failure; a run that gives SIGNOFF
+# OPEN lists its misses in signoff/pending.
+.PHONY: signoff signoff-slice signoff-top project-checks-slice project-checks-top
+signoff: signoff-slice project-checks-slice signoff-top project-checks-top
+
+signoff-slice: slice-gds slice-views
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/wtp_slice
+
+project-checks-slice: slice-clock-slew scan-shift-slice mbist-slice-netlist
+
+signoff-top: top-gds
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wtp_top
+
+project-checks-top: four-state-netlist
