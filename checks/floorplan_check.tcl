@@ -560,13 +560,14 @@ if {[dict exists $settings M6_RESERVED_PHASE]} {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {[$box getTechLayer] eq $m6} {
-                    lappend strap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    set strap_width [expr {[$box yMax] - [$box yMin]}]
+                    set reach [expr {[$m6 getWidth] / 2 + [$m6 getSpacing $strap_width [expr {[$box xMax] - [$box xMin]}]]}]
+                    lappend strap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $reach]
                 }
             }
         }
     }
     set phase [dict get $settings M6_RESERVED_PHASE]
-    set reach [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]
     set index 0
     foreach y [$tracks getGridY] {
         if {$index % 3 == $phase} {
@@ -579,7 +580,10 @@ if {[dict exists $settings M6_RESERVED_PHASE]} {
                 }
             }
             if {!$covered} {
+                # Count a track as blocked where the spacing to a wide strap,
+                # from the layer's spacing table, leaves no room for a wire.
                 foreach box $strap_boxes {
+                    set reach [lindex $box 4]
                     if {[lindex $box 1] < $y + $reach && $y - $reach < [lindex $box 3]} {
                         set covered 2
                         break

@@ -134,3 +134,24 @@ Not covered
 Signal routes were not checked, because no routed slice DEF exists yet. The
 check has not run on the team's ``build/wtp_slice``, which had no placement
 when this was written.
+
+Track reservation beside wide straps
+====================================
+
+The slice flow later kept each reserved M6 track 0.072 um from the supply
+straps, as the spacing table asks beside a wide wire, so 27 tracks near the
+straps were no longer reserved. The check counted blocking by the layer's
+minimum spacing only and failed on the CI build of commit 6ba80e6::
+
+  FAIL  every third M6 track kept from the slice: 630 reserved, 108 beside supply straps, 27 open
+
+It now takes each strap's spacing from the layer's spacing table for the
+strap's width, which is the room that a wire of the top would need as well::
+
+  ok    every third M6 track kept from the slice: 630 reserved, 135 beside supply straps, 0 open
+  floorplan-check: PASS (81 checks)
+
+A scratch copy of that DEF with one M6 blockage moved to M5 fails::
+
+  FAIL  every third M6 track kept from the slice: 629 reserved, 135 beside supply straps, 1 open
+  floorplan-check: FAIL (1 of 81 checks)
