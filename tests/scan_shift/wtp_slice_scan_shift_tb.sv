@@ -101,7 +101,10 @@ module wtp_slice_scan_shift_tb;
     int compared [CHAINS];
     int cycle = 0;
 
+    bit finished = 1'b0;
+
     task automatic fail(string message);
+        if (finished) return;
         errors++;
         $error("cycle %0d: %s", cycle, message);
         if (errors >= ERROR_LIMIT) begin
@@ -112,6 +115,8 @@ module wtp_slice_scan_shift_tb;
 
     task automatic finish_run();
         int total;
+        if (finished) return;
+        finished = 1'b1;
         total = 0;
         foreach (compared[chain]) total += compared[chain];
         $display("%0d cycles, %0d bits compared, %0d errors", cycle, total, errors);
