@@ -20,6 +20,29 @@ global_route -congestion_report_file $build_dir/reports/global_route_congestion.
 estimate_parasitics -global_routing
 puts [format "global_route: setup_wns %.1f ps, setup_tns %.1f ps before repair" [worst_slack -max] [total_negative_slack -max]]
 
+# Balance the clocks on the routes
+# The tree is balanced on the placement's estimate, where the top's deep
+# tree in the north strip runs about 200 ps faster than on its routes, while
+# the rest of the top and the slices' short branches hardly change. The
+# early leaves of the top, each slice's branch and the axil_aclk chain are
+# delayed here until their registers meet the mean of clk's at the slow
+# corner, then routed.
+source $flow_dir/clock_arrival.tcl
+source $flow_dir/clock_balance.tcl
+report_slice_balance "routed tree"
+global_route -start_incremental
+set leaf_buffers [delay_early_leaves $::env(TOP_CLOCK_DELAY_BUFFER) $::env(TOP_CTS_MAX_SKEW) \
+    $::env(TOP_CLOCK_BALANCE_TOLERANCE) $::env(TOP_CLOCK_LEAF_ROUNDS)]
+set slice_buffers [delay_slice_clocks slow $::env(TOP_CLOCK_DELAY_BUFFER) $::env(TOP_CLOCK_BALANCE_TOLERANCE)]
+set register_buffers [delay_register_clock slow $::env(TOP_CLOCK_DELAY_BUFFER) $::env(TOP_CLOCK_BALANCE_TOLERANCE)]
+puts "global_route: $leaf_buffers delay buffers on the top's early leaves, $slice_buffers on the slices' clk, $register_buffers on axil_aclk"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slice_balance "balanced"
+report_clock_arrival "balanced"
+puts [format "global_route: setup_wns %.1f ps, setup_tns %.1f ps after balance" [worst_slack -max] [total_negative_slack -max]]
+
 # Read the router's own repair settings
 if {[info exists ::env(TOP_REPAIR_HOOK)]} {
     source $::env(TOP_REPAIR_HOOK)

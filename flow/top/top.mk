@@ -34,7 +34,7 @@ TOP_ROUTE_HOOK = $(ROOT)/tools/route_settings.tcl
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
     SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_VIEWS=$(SLICE_VIEWS) TOP_REPAIR_HOOK=$(TOP_REPAIR_HOOK) TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(foreach name,$(TOP_SETTINGS),$(name)='$($(name))')
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds top-ci top-picture top-final-picture top-force
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds top-ci top-picture top-final-picture top-port-slack top-force
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -90,7 +90,7 @@ $(TOP_STAMPS)/clock_shift_hold.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl clock_shift_hold.tcl) $(TOP_SDC),$(TOP_CTS_SETTINGS) TOP_DONT_USE_CELLS,$(PNR_VERSION))
 
 $(TOP_STAMPS)/global_route.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl global_route.tcl report.tcl) $(TOP_SDC) $(TOP_REPAIR_HOOK) $(TOP_ROUTE_HOOK),$(TOP_ROUTE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_VARIABLES),$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl global_route.tcl clock_arrival.tcl clock_balance.tcl report.tcl) $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_REPAIR_HOOK) $(TOP_ROUTE_HOOK),$(TOP_ROUTE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_VARIABLES),$(PNR_VERSION))
 
 $(TOP_STAMPS)/detail_route.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(TOP_SDC),TOP_ROUTE_SEED,$(PNR_VERSION))
@@ -116,7 +116,7 @@ define top_stage
 	@echo "top: $(1)"
 	cd $(ROOT) && $(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/$(1).tcl) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
-	@grep -aE "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|shift_hold|clock tree|global_route|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|utilization_outside_slices|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
+	@grep -aE "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|shift_hold|clock tree|clock balance|global_route|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|utilization_outside_slices|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
 endef
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_STAMPS)/floorplan.sha
@@ -172,6 +172,13 @@ $(TOP_FINAL).gds: $(TOP_FINAL).odb $(TOP_STAMPS)/stream.sha
 		-r $(TOP_FLOW)/stream.py > $(TOP_BUILD)/logs/stream.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/stream.log; exit 1; }
 	@grep -a "^stream:" $(TOP_BUILD)/logs/stream.log
+
+# Time the slice ports by group on the global routes
+top-port-slack: $(TOP_BUILD)/global_route.odb
+	@mkdir -p $(TOP_BUILD)/logs
+	cd $(ROOT) && $(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/port_slack.tcl) > $(TOP_BUILD)/logs/port_slack.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/logs/port_slack.log; exit 1; }
+	@grep -aE "^(clock balance|port_slack)" $(TOP_BUILD)/logs/port_slack.log
 
 # Draw the placed top and its estimated congestion
 top-picture: $(TOP_BUILD)/placed.odb
