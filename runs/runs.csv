@@ -20,3 +20,5 @@ r07,2026-12-25,f7c8071,sign-off,43.7,0.0,9.9,0,0,14846.3,31424
 t09a,2026-12-25,452c5b4 with uncommitted top flow,global route,-663.9,-105035.1,-107.8,57107,,8136.1,47470
 t09b,2026-12-25,452c5b4 with uncommitted top flow,global route,-300.5,-201606.1,-93.0,9518,,7594.9,43282
 r07b,2026-12-25,bf388ea,sign-off,43.7,0.0,9.9,0,0,14846.3,31424
+t10a,2026-12-25,d029d01 with uncommitted top flow,global route,-174.2,-24271.3,-123.0,12293,,7849.8,46548
+t10b,2026-12-25,d029d01 with uncommitted top flow,global route,-96.5,-9528.9,-95.3,11084,,7879.7,46877
