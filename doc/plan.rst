@@ -612,6 +612,15 @@ register of the top across a channel, with 120 ps of wire and 100 ps at the
 register. The numbers and their reasons are carried in the slice and top
 constraints.
 
+The global routes of run t10b, with the clocks balanced on them, do not
+bear out the upper row's 120 ps. Its ingress takes 204 ps from the port to
+the slice pin, and the 5% derates on the top's clock latency of about
+920 ps take about 80 ps more, since a port path gets no reconvergence
+credit; the upper ingress misses by 80 to 95 ps. The slice's own ingress
+slack is +43 ps, less than the miss, so the budgets stand. The case for a
+register stage on the upper row's ingress, which needs a design review of
+its own, is in ``runs/t10_top_clock_balance_on_routes.rst``.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 16 30 18
