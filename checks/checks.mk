@@ -113,7 +113,7 @@ flow-gate:
 SLICE_FINAL_DEF ?= $(ROOT)/build/wtp_slice/final/wtp_slice.def
 SLICE_FINAL_NETLIST ?= $(CHECKS_BUILD)/final_netlist/wtp_slice.v
 
-.PHONY: slice-final-netlist scan-shift-slice mbist-slice-netlist
+.PHONY: slice-final-netlist scan-shift-slice scan-shift-slice-timed mbist-slice-netlist
 
 slice-final-netlist:
 	@mkdir -p $(CHECKS_BUILD)/final_netlist
@@ -149,6 +149,42 @@ scan-shift-slice: four-state-models slice-final-netlist
 		{ $(call simulate_from_x,run.f,wtp_slice_scan_shift_tb,1,$(SCAN_SHIFT_THREADS)) 2>&1; echo $$? > status; } | tee run.log
 	@cd $(SCAN_SHIFT_BUILD) && if [ "$$(cat status)" = 0 ] && grep -qx 'scan-shift wtp_slice: PASS' run.log; then :; \
 		else echo "scan-shift wtp_slice: FAIL (simulator status $$(cat status), log in $(SCAN_SHIFT_BUILD)/run.log)"; exit 1; fi
+
+
+# Timed scan shift through the final slice netlist
+# The zero-delay run comes first, and its file list is reused. Delays are
+# taken at the slow corner at their maximum and at the fast corner at their
+# minimum, from the final netlist and its extracted wires.
+SCAN_SHIFT_TIMED_BUILD ?= $(CHECKS_BUILD)/scan_shift_timed
+SLICE_FINAL_SPEF ?= $(ROOT)/build/wtp_slice/final/wtp_slice.spef
+SCAN_SHIFT_TIMED_CORNERS ?= SS:max FF:min
+
+scan-shift-slice-timed: scan-shift-slice
+	@mkdir -p $(SCAN_SHIFT_TIMED_BUILD)
+	@if [ ! -r $(SLICE_FINAL_SPEF) ]; then echo "scan-shift wtp_slice timed: FAIL (cannot read $(SLICE_FINAL_SPEF))"; exit 1; fi
+	@cd $(SCAN_SHIFT_TIMED_BUILD) && failed=0; \
+	for corner in $(SCAN_SHIFT_TIMED_CORNERS); do \
+		name=$${corner%%:*}; \
+		delays=$${corner##*:}; \
+		start=$$(date +%s); \
+		if ! SDF_CORNER=$$name SDF_NETLIST=$(abspath $(SCAN_SHIFT_NETLIST)) SDF_SPEF=$(SLICE_FINAL_SPEF) \
+				SDF_FILE=$(SCAN_SHIFT_TIMED_BUILD)/wtp_slice_$$name.sdf \
+				sta -exit -no_splash $(ROOT)/checks/final_sdf.tcl > sdf_$$name.log 2>&1 || \
+				! grep -q '^final sdf: wrote' sdf_$$name.log; then \
+			echo "scan-shift wtp_slice timed: FAIL (no SDF at $$name, log in $(SCAN_SHIFT_TIMED_BUILD)/sdf_$$name.log)"; exit 1; fi; \
+		echo "scan-shift wtp_slice timed: $$name delays at their $$delays"; \
+		$(call simulate_timed,$(SCAN_SHIFT_BUILD)/run.f,wtp_slice_scan_shift_tb,1,$(SCAN_SHIFT_THREADS),$$delays,wtp_slice_scan_shift_tb.u_dut,$(SCAN_SHIFT_TIMED_BUILD)/wtp_slice_$$name.sdf) \
+			> run_$$name.log 2>&1; \
+		status=$$?; \
+		grep -E 'bits compared|^ERROR' run_$$name.log | head -4 | sed 's/^/  /'; \
+		if [ $$status = 0 ] && grep -qx 'scan-shift wtp_slice: PASS' run_$$name.log; then \
+			echo "  PASS at $$name in $$(( $$(date +%s) - start )) s"; \
+		else \
+			failed=$$(( failed + 1 )); \
+			echo "  FAIL at $$name, simulator status $$status, log in $(SCAN_SHIFT_TIMED_BUILD)/run_$$name.log"; \
+		fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "scan-shift wtp_slice timed: PASS"; else echo "scan-shift wtp_slice timed: FAIL"; exit 1; fi
 
 # MBIST runs of the slice bench on the final netlist
 # The runs and their faults are the bench's own entries for test=mbist and
