@@ -173,7 +173,11 @@ Two changes would close the upper ingress. Neither is in this run.
   the fast corner; and make ``in_valid`` and ``in_sop``, which have no hold
   buffers to lose, reach their registers and clock gate roughly 95 ps
   sooner inside the slice. Each 100 ps less clock latency at the top
-  returns about 10 ps on the port paths as well.
+  returns about 10 ps on the port paths as well. A trial tree from t09b's
+  placement with ``BUFx16f`` and ``BUFx24`` cells in its trunk and root
+  reached the top's registers at 665.0 ps instead of 724.4 ps at the tree
+  stage, with 19 levels instead of 17, worth about 6 ps there; it was
+  stopped before its repair and global route.
 
 Open
 ====
@@ -188,6 +192,10 @@ Open
   database; the cause of that difference was not looked for). Some of
   ``u_merge``'s registers are clocked as late as 1,120 ps, against a 95th
   percentile of 1,003 ps, and the balance step only delays early leaves.
+  The hold repair on t10b found 1,636 ends short and inserted 4,256 hold
+  buffers. By its log, the rows of the north strip are packed where 890 of
+  the remaining fixes would go, and most of the ends left have no setup
+  slack to give up.
 - The repair after the balance moves the top's mean down by 12 ps, so the
   slices end 12 to 31 ps late at the slow corner; the balance is not run
   again after the repair.
