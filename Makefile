@@ -45,7 +45,7 @@ signoff: signoff-slice project-checks-slice signoff-top project-checks-top
 signoff-slice: slice-gds slice-views
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/wtp_slice
 
-project-checks-slice: slice-clock-slew scan-shift-slice mbist-slice-netlist
+project-checks-slice: slice-clock-slew scan-shift-slice scan-shift-slice-timed mbist-slice-netlist
 
 signoff-top: top-gds
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wtp_top
