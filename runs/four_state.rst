@@ -140,10 +140,33 @@ commit. Both passed with the same cycle numbers as the RTL.
    2161 core cycles watched, 0 errors
    four-state wtp_top: PASS
 
+Final slice netlist
+===================
+
+The flow's final slice netlist (``build/wtp_slice/final/wtp_slice.v``) did
+not compile, because it still holds the fill cells, and the L and SL fill
+cells have no model (``no module, interface, program or primitive is named
+FILLER_ASAP7_75t_SL``). ``make four-state-netlist`` now takes the slice
+netlist that ``checks/final_netlist.tcl`` writes from the final DEF without
+fill, tap and decap cells. On it the slice bench passed at commit
+``7e44104``, run alone with the same settings as that target:
+
+.. code-block:: text
+
+   make -f checks/checks.mk four-state-slice FOUR_STATE_BUILD=build/checks/final_four_state_try \
+       FOUR_STATE_CELLS="<the kit models of four-state-netlist>" \
+       FOUR_STATE_SLICE_DESIGN=build/checks/final_netlist/wtp_slice.v
+
+.. code-block:: text
+
+   cycle 318: write to 000076543100 left translated to 0000135790100 with its data
+   510 cycles watched after reset, 0 errors
+   four-state wtp_slice: PASS
+
 Not covered
 ===========
 
 The run starts from X, not from a random state, and holds the inputs at one
 set of values. Resets during a transfer and in each cycle of a crossing are
-left to the function testbench. The final netlists of either level have not
-been run yet.
+left to the function testbench. The top has no final netlist yet, so
+``make four-state-netlist`` fails at the top.
