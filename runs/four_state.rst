@@ -149,13 +149,14 @@ cells have no model (``no module, interface, program or primitive is named
 FILLER_ASAP7_75t_SL``). ``make four-state-netlist`` now takes the slice
 netlist that ``checks/final_netlist.tcl`` writes from the final DEF without
 fill, tap and decap cells. On it the slice bench passed at commit
-``7e44104``, run alone with the same settings as that target:
+``aabb0c2``, run alone with the same settings as that target (absolute
+paths, since the simulator runs in the build folder):
 
 .. code-block:: text
 
-   make -f checks/checks.mk four-state-slice FOUR_STATE_BUILD=build/checks/final_four_state_try \
+   make -f checks/checks.mk four-state-slice FOUR_STATE_BUILD=$PWD/build/checks/final_four_state_try \
        FOUR_STATE_CELLS="<the kit models of four-state-netlist>" \
-       FOUR_STATE_SLICE_DESIGN=build/checks/final_netlist/wtp_slice.v
+       FOUR_STATE_SLICE_DESIGN=$PWD/build/checks/final_netlist/wtp_slice.v
 
 .. code-block:: text
 
