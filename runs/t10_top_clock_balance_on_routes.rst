@@ -153,6 +153,17 @@ side is asked for; the flat slack at the top stays at -95 ps until either
 side becomes faster. The gap is larger than the slice's slack, so the
 budgets were left as they are and neither set of constraints changed.
 
+The crossing itself is long because its repeaters can only stand in the
+channels. On t10b the worst net leaves the port at x = 213 um, is
+buffered at x = 178 um in the south strip, runs west to the channel at
+x = 119 um, climbs it through three repeaters and turns east in the row
+channel to the slice pin at x = 224 um, y = 164 um: about twice the
+direct way. A trial on t10b's database that removed the 1,658 repeaters of
+the upper ingress and drove each net from a ``BUFx16f`` port buffer
+instead made it worse: 47.7 fF on the worst net, 477 ps of slew at the
+slice pin and -269.7 ps of setup slack on the routes, and the legalizing
+moved cells by up to 73 um. It was not kept.
+
 Two changes would close the upper ingress. Neither is in this run.
 
 - A register stage at the top on the upper row's ingress, as a two-entry
