@@ -5,7 +5,8 @@ Design review record
 The plan was reviewed before design work by reviewers who had no part in
 it and got only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan later added the cases D1 to D6. This table keeps each finding, the
+the plan later added the cases D1 to D6, and the top's layout runs added T1,
+which changes the architecture and waits for its own review. This table keeps each finding, the
 fix that the specification now carries, and the test or run that covers it.
 Where the last column says *open*, that test or run does not exist or has not passed yet.
 
@@ -192,3 +193,14 @@ stated target is missed, and low where a contract was left unstated.
        no free entry waits in a park queue, and ``in_ready`` falls until it
        empties.
      - Slice bench ``test=resources`` (full miss table, the hit behind the stalled miss leaves within 6 cycles).
+   * - T1
+     - Upper-row ingress has no register between the top's pins and the
+       slice. On global-route parasitics the route from the south pins across
+       the lower row takes 204 ps against the 120 ps that the slice's budget
+       leaves, and the 5% derate on the top's clock latency takes about
+       80 ps more, so the upper slices miss by up to 95 ps (run t10).
+     - medium
+     - Proposed, not yet reviewed or built: a two-entry skid register at each
+       upper-row ingress port, which also registers ``inN_ready``. It adds one
+       cycle outside the slice, where the 6-cycle limit does not apply.
+     - open
