@@ -18,8 +18,8 @@ north edge, the tag and translation SRAMs in the south corners.*
 
 **Status: not signed off.** The slice `wtp_slice` gives SIGNOFF PASS (run r07, commit bf388ea).
 The top `wtp_top` is placed and has a clock tree and a global route, but it
-misses setup by about 300 ps on the ports between the top and the slices,
-so it is not routed or signed off yet (run t09). The design is therefore not
+misses setup by 96.5 ps and hold by 95 ps, mostly on the ingress of the
+upper row of slices, so it is not routed or signed off yet (run t10). The design is therefore not
 signed off as a whole. The RTL is not frozen.
 
 ## Targets and results
@@ -28,8 +28,8 @@ Figures are from the runs named, on the commit given in each row.
 
 | Item | Target | Slice | Top |
 |---|---|---|---|
-| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +43.7 ps, all four modes (r07, sign-off) | -0.5 ps placed on ideal clocks (t08, 7eedd6c); -300 ps at global route (t09): open |
-| Hold slack | 8 ps uncertainty, SS and FF | +9.9 ps (r07, sign-off) | -93 ps at global route (t09): open |
+| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +43.7 ps, all four modes (r07, sign-off) | -0.5 ps placed on ideal clocks (t08, 7eedd6c); -96.5 ps at global route (t10, 416dd9c): open |
+| Hold slack | 8 ps uncertainty, SS and FF | +9.9 ps (r07, sign-off) | -95.3 ps at global route (t10): open |
 | Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off r07) | |
 | TX throughput | 64 bytes per cycle | | 64.0 (bench workload, CI build of 6ba80e6) |
 | Hit latency | at most 6 cycles | 5 cycles; the bench checks every direct hit against 6 | |
@@ -64,11 +64,12 @@ Closed:
 
 Open:
 
-- The top misses setup and hold on the slice ports at global route (run
-  t09): the top's registers are clocked about 190 ps later than the slices'
-  on routed parasitics, and the upper row's ingress crosses the lower row.
-  The clock balance and the slice port budgets are being reworked. Detailed
-  routing, GDS and the top's sign-off follow that.
+- The top misses setup by 96.5 ps at global route (run t10), after its
+  clocks were balanced against the slices on the routes. The upper row's
+  ingress crosses the lower row and needs a register stage, an
+  architecture change that waits for its review (finding T1 in the design
+  review record). Hold misses by 95 ps inside the merge. Detailed routing,
+  GDS and the top's sign-off follow that.
 - The top's scan shift and MBIST simulations on its final netlist, flat
   timing across the hierarchy, the top's clock slew and IR split checks.
 - RTL freeze and the die outlines in the locked limits.
