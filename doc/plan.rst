@@ -1027,5 +1027,6 @@ from the run named.
      - sign-off of the routed top, every mode and corner
    * - Top chain lengths
      - top scan stitch on the final slice
-   * - MBIST and scan shift results
-     - simulation on the final netlists of both levels
+   * - MBIST and scan shift results of the top
+     - simulation on the top's final netlist (the slice's passed on its
+       final netlist, runs ``scan_shift_slice`` and ``mbist_slice_netlist``)
