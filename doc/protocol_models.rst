@@ -301,6 +301,9 @@ and once every entry is lost this way ingress stalls for good.
 7. Repeat steps 1 to 6 ``MISS_ENTRIES`` + 1 times. Every repetition must
    send its request and complete.
 
+Covered by run ``test=invalidation,seed=6`` of the slice bench, phases
+"unsent request".
+
 Fill cancelled after the last write left
 ----------------------------------------
 
@@ -314,6 +317,9 @@ for a cache write that never comes.
 3. Pulse ``inv_valid`` for page A in the next cycle. Expect ``inv_done``.
 4. Send a write to page A. Expect ``evt_miss`` and a new request.
 5. Repeat ``MISS_ENTRIES`` + 1 times, as for the previous case.
+
+Covered by run ``test=invalidation,seed=6`` of the slice bench, phases
+"cancelled fill".
 
 Park queue starvation
 ---------------------
@@ -341,6 +347,9 @@ sets. With 8 entries it would need ``in_ready`` to fall four cycles late.
 4. Answer the requests of K1 to K4 with success, and every later request
    as it comes.
 5. Expect all nine writes on ``out_*`` in the order sent.
+
+Covered by run ``test=resources,seed=5`` of the slice bench, phase "park
+queue starvation".
 
 The suggested rule is the one the models use. While any write is parked,
 every write that must be held parks behind it, and only the head of the
@@ -416,33 +425,41 @@ B, the completion for A. Expect ``ats_inv_ready`` at 1 for both
 invalidations, W0, W1 and W2 on ``tx_*`` in that order, W1 untranslated, and
 exactly one ``ats_invcpl_*`` for each invalidation. With one invalidation
 at a time, the completion for B waits behind the second invalidation and
-nothing moves.
+nothing moves. Covered by run ``test=invalidation,seed=4`` of the top bench,
+phase "two invalidations ahead of the completions".
 
 Tag reuse across core resets (top bench). On slice 0, send W0 to page A,
 which misses, and let its request go out. Assert ``rst_n`` for 4 cycles,
 twice. Send W1 to page B, which misses. Expect its request on another
 entry, or none while every entry's tag is outstanding. Then send the
 completion for W0's tag with A's frame. Expect it to be dropped, and W1 to
-leave with B's own translation.
+leave with B's own translation. Covered by run ``test=resets,seed=10`` of
+the top bench, phase "two core resets with a request outstanding".
 
 Fill against invalidation (slice bench). Send W0 to page A and W1 to page
 B, both misses. Answer A with success and pulse ``inv_valid`` for A in the
 next cycle, while single-beat hits keep the tag read busy. Expect
 ``inv_done``, then a miss and a new request for the next write to A.
+Covered by run ``test=invalidation,seed=6`` of the slice bench, phases "fill
+against invalidation".
 
 Bypass of the write ahead (slice bench). Send W0 to page A, which misses,
 and W1 to page A in the next cycle, both on queue 0. Answer A's request in
 the cycle after W0's decision, so that W1 finds the returned translation.
 Expect W1 after W0 on ``out_*``. Repeat with W0 missing on B and W1
-hitting a cached page A.
+hitting a cached page A. Covered by run ``test=ordering,seed=4`` of the slice
+bench, phases "bypass of the write ahead".
 
 Release from the oldest write (slice bench). Send two 32-byte writes on
 queue 0 to page A, back to back, and answer A's request between their
 decisions, so the second becomes a held hit with its own entry. Expect the
-first write before the second on ``out_*``.
+first write before the second on ``out_*``. Covered by run
+``test=ordering,seed=4`` of the slice bench, phases "release from the oldest
+write".
 
 Release with an empty pipeline (slice bench). Send a 32-byte miss to page
 A, then two single-beat writes to page A on the same queue, and answer A's
 request while the two are in the pipeline. Expect the three writes in order
 on ``out_*``, with no beat of another write between the two beats of the
-first.
+first. Covered by run ``test=ordering,seed=4`` of the slice bench, phases
+"release with an empty pipeline".
