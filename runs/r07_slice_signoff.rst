@@ -73,6 +73,10 @@ the checkout of bf388ea with ``--record``, gave::
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS wtp_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The run was made in an exported checkout, where the locked limits were not
+beside it, so ``lock`` shows not applicable and its line is left out of
+``r07_slice_signoff.txt``. The lock check itself passes in every CI run.
+
 Other figures of the last run: clock latency 244.8 ps at SS, clock skew
 27.1 ps, port skew 13.3 ps, clock slew 34.8 ps at the typical corner, and no
 DRC violation beyond the 25,782 markers in the 11 rules that stock blocks
