@@ -75,7 +75,7 @@ the checkout of bf388ea with ``--record``, gave::
 
 The run was made in an exported checkout, where the locked limits were not
 beside it, so ``lock`` shows not applicable and its line is left out of
-``r07_slice_signoff.txt``. The lock check itself passes in every CI run.
+``r07_slice_signoff.txt``. In the work tree, where they are, the lock check passes.
 
 Other figures of the last run: clock latency 244.8 ps at SS, clock skew
 27.1 ps, port skew 13.3 ps, clock slew 34.8 ps at the typical corner, and no
