@@ -41,7 +41,7 @@ Figures are from the runs named, on the commit given in each row.
 | Instances as placed | first estimated 24,000 and 16,000 | 31,424 with 7 SRAMs, `MISS_ENTRIES` 4 (r07) | 34,585 own (t08) |
 | Power, all-hit workload | | 61.2 mW, 51.9 mW of it in SRAMs (estimate on typical-only SRAM views, r07) | not run |
 | DRC, LVS | no error beyond a stock block's | pass (r07) | not run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 15 of 20 (CI build of 006a7f4) | 28 of 30, 20 of 20 (CI build of 006a7f4) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (CI build of 006a7f4) | 28 of 30, 20 of 20 (CI build of 006a7f4) |
 | Sign-off | SIGNOFF PASS at every level | PASS (r07, bf388ea) | not run |
 
 Figures near the SRAMs rest on their typical-only timing views and power
