@@ -32,7 +32,7 @@ Figures are from the runs named, on the commit given in each row.
 | Hold slack | 8 ps uncertainty, SS and FF | +9.9 ps (r07, sign-off) | -95.3 ps at global route (t10): open |
 | Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off r07) | |
 | TX throughput | 64 bytes per cycle | | 64.0 (bench workload, CI build of 6ba80e6) |
-| Hit latency | at most 6 cycles | 5 cycles; the bench checks every direct hit against 6 | |
+| Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 (CI build of 006a7f4) | |
 | Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.80% (r07, sign-off) | not run |
 | Utilization at start | 54% | 54.5% (floorplan check, CI build of 6ba80e6) | |
 | Channels | 12 um at most | | 9.07 and 6.48 um (t08) |
