@@ -220,3 +220,53 @@ mbist-slice-netlist: four-state-models slice-final-netlist
 		fi; \
 	done < runs.txt; \
 	if [ $$failed = 0 ]; then echo "mbist-slice-netlist: PASS"; else echo "mbist-slice-netlist: FAIL ($$failed runs)"; exit 1; fi
+
+# Layout reports of both levels
+# Each report reads the level's final database, its floorplan database and
+# synthesized netlist for the start utilization, and its chain report. The
+# top's report also reads the slice's chains, since each top chain runs on
+# through chain k of every slice.
+LAYOUT_BUILD ?= $(CHECKS_BUILD)/layout
+LAYOUT_SLICE_DB ?= $(if $(SLICE_FINAL),$(SLICE_FINAL).odb,$(ROOT)/build/wtp_slice/final/wtp_slice.odb)
+LAYOUT_SLICE_FLOORPLAN ?= $(ROOT)/build/wtp_slice/floorplan.odb
+LAYOUT_SLICE_NETLIST ?= $(ROOT)/build/wtp_slice/synth/wtp_slice.v
+LAYOUT_SLICE_CHAINS ?= $(SCAN_CHAIN_REPORT)
+LAYOUT_SLICE_REPORT ?= $(ROOT)/build/wtp_slice/reports/layout_report.txt
+LAYOUT_TOP_DB ?= $(ROOT)/build/wtp_top/final/wtp_top.odb
+LAYOUT_TOP_FLOORPLAN ?= $(ROOT)/build/wtp_top/floorplan.odb
+LAYOUT_TOP_NETLIST ?= $(ROOT)/build/wtp_top/synth/wtp_top.v
+LAYOUT_TOP_CHAINS ?= $(ROOT)/build/wtp_top/reports/scan_chains.txt
+LAYOUT_TOP_REPORT ?= $(ROOT)/build/wtp_top/reports/layout_report.txt
+
+# Layout targets
+# Gaps of 20 um or more between a macro and what it faces are placement
+# areas, not channels: the narrowest strip of logic in either plan is the
+# top's first north strip of 23.76 um.
+LAYOUT_SETTINGS = LAYOUT_UTILIZATION_TOLERANCE=2 LAYOUT_MAX_CHANNEL=12 LAYOUT_AREA_GAP=20 \
+    LAYOUT_MAX_SLVT=32 LAYOUT_CHAIN_COUNT=8 LAYOUT_MAX_CHAIN_SPREAD=2
+
+.PHONY: layout-report-slice layout-report-top
+
+# Run the start utilization and the report of one level
+# $(call layout_report,LEVEL,DB,FLOORPLAN,NETLIST,CHAINS,SLICE_CHAINS,REPORT,UTILIZATION)
+define layout_report
+	@mkdir -p $(LAYOUT_BUILD)/$(1)
+	@cd $(LAYOUT_BUILD)/$(1) && rm -f start.txt start.log run.log status && \
+		START_FLOORPLAN=$(abspath $(3)) START_NETLIST=$(abspath $(4)) START_FIGURES=$(LAYOUT_BUILD)/$(1)/start.txt \
+		$(call place_and_route,$(ROOT)/checks/start_utilization.tcl) > start.log 2>&1; \
+		grep -a '^start utilization' start.log || tail -5 start.log
+	@cd $(LAYOUT_BUILD)/$(1) && \
+		{ $(LAYOUT_SETTINGS) LAYOUT_LEVEL=$(1) LAYOUT_DB=$(abspath $(2)) LAYOUT_START=$(LAYOUT_BUILD)/$(1)/start.txt \
+		LAYOUT_CHAINS=$(abspath $(5)) LAYOUT_SLICE_CHAINS=$(abspath $(6)) LAYOUT_REPORT=$(abspath $(7)) LAYOUT_UTILIZATION=$(8) \
+		$(call place_and_route,$(ROOT)/checks/layout_report.tcl) 2>&1; echo $$? > status; } \
+		| grep -av '^\[INFO' | tee run.log | grep -av '^generated-by\|^read '
+	@cd $(LAYOUT_BUILD)/$(1) && if [ "$$(cat status)" = 0 ] && grep -q '^layout-report $(1): PASS' run.log; then :; \
+		elif grep -q '^layout-report $(1): FAIL' run.log; then exit 1; \
+		else echo "layout-report $(1): FAIL (the script stopped with status $$(cat status))"; exit 1; fi
+endef
+
+layout-report-slice:
+	$(call layout_report,wtp_slice,$(LAYOUT_SLICE_DB),$(LAYOUT_SLICE_FLOORPLAN),$(LAYOUT_SLICE_NETLIST),$(LAYOUT_SLICE_CHAINS),,$(LAYOUT_SLICE_REPORT),54)
+
+layout-report-top:
+	$(call layout_report,wtp_top,$(LAYOUT_TOP_DB),$(LAYOUT_TOP_FLOORPLAN),$(LAYOUT_TOP_NETLIST),$(LAYOUT_TOP_CHAINS),$(LAYOUT_SLICE_CHAINS),$(LAYOUT_TOP_REPORT),)
