@@ -270,3 +270,39 @@ layout-report-slice:
 
 layout-report-top:
 	$(call layout_report,wtp_top,$(LAYOUT_TOP_DB),$(LAYOUT_TOP_FLOORPLAN),$(LAYOUT_TOP_NETLIST),$(LAYOUT_TOP_CHAINS),$(LAYOUT_SLICE_CHAINS),$(LAYOUT_TOP_REPORT),)
+
+# Clock slew of the top at every corner and mode
+# The top's tree reaches the slices' clk pins, and each slice's own tree is
+# checked by the slice's target. Without SPEF, as before the top is
+# extracted, the wires are estimated from the database's global routes.
+TOP_CLOCK_SLEW_DB ?= $(LAYOUT_TOP_DB)
+TOP_CLOCK_SLEW_SPEF ?= $(ROOT)/build/wtp_top/final/wtp_top.spef
+TOP_CLOCK_SLEW_SDC ?= $(ROOT)/flow/constraints/wtp_top.sdc
+TOP_CLOCK_SLEW_VIEWS ?= $(ROOT)/build/wtp_slice/views
+TOP_CLOCK_SLEW_CORNERS ?= slow typical fast
+TOP_CLOCK_SLEW_MODES ?= layout func shift capture mbist
+TOP_CLOCK_SLEW_BUILD ?= $(CHECKS_BUILD)/top_clock_slew
+
+.PHONY: top-clock-slew
+
+top-clock-slew:
+	@mkdir -p $(TOP_CLOCK_SLEW_BUILD)
+	@echo "top-clock-slew: $(TOP_CLOCK_SLEW_DB), $(if $(TOP_CLOCK_SLEW_SPEF),$(TOP_CLOCK_SLEW_SPEF),wires from the global routes)"
+	@cd $(TOP_CLOCK_SLEW_BUILD) && failed=0; runs=0; \
+	for corner in $(TOP_CLOCK_SLEW_CORNERS); do \
+		for mode in $(TOP_CLOCK_SLEW_MODES); do \
+			runs=$$(( runs + 1 )); \
+			CHECK_CORNER=$$corner CHECK_MODE=$$mode TOP_DB=$(abspath $(TOP_CLOCK_SLEW_DB)) SPEF_FILE=$(abspath $(TOP_CLOCK_SLEW_SPEF)) \
+				SDC_FILE=$(abspath $(TOP_CLOCK_SLEW_SDC)) SLICE_VIEWS=$(abspath $(TOP_CLOCK_SLEW_VIEWS)) FLOW_HOME=$(FLOW_HOME) \
+				$(call place_and_route,$(ROOT)/checks/top_clock_slew.tcl) > $${corner}_$$mode.log 2>&1; \
+			status=$$?; \
+			if ! grep -a "^clock slew $$corner $$mode: [0-9]* pins" $${corner}_$$mode.log; then \
+				grep -a "^clock slew" $${corner}_$$mode.log || tail -3 $${corner}_$$mode.log; fi; \
+			if [ $$status != 0 ]; then \
+				failed=$$(( failed + 1 )); \
+				echo "  FAIL at $$corner $$mode, log in $(TOP_CLOCK_SLEW_BUILD)/$${corner}_$$mode.log"; \
+			fi; \
+		done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "top-clock-slew: PASS ($$runs corners and modes)"; \
+	else echo "top-clock-slew: FAIL ($$failed of $$runs corners and modes)"; exit 1; fi
