@@ -221,88 +221,48 @@ mbist-slice-netlist: four-state-models slice-final-netlist
 	done < runs.txt; \
 	if [ $$failed = 0 ]; then echo "mbist-slice-netlist: PASS"; else echo "mbist-slice-netlist: FAIL ($$failed runs)"; exit 1; fi
 
-# Layout reports of both levels
-# Each report reads the level's final database, its floorplan database and
-# synthesized netlist for the start utilization, and its chain report. The
-# top's report also reads the slice's chains, since each top chain runs on
-# through chain k of every slice.
-LAYOUT_BUILD ?= $(CHECKS_BUILD)/layout
-LAYOUT_SLICE_DB ?= $(if $(SLICE_FINAL),$(SLICE_FINAL).odb,$(ROOT)/build/wtp_slice/final/wtp_slice.odb)
-LAYOUT_SLICE_FLOORPLAN ?= $(ROOT)/build/wtp_slice/floorplan.odb
-LAYOUT_SLICE_NETLIST ?= $(ROOT)/build/wtp_slice/synth/wtp_slice.v
-LAYOUT_SLICE_CHAINS ?= $(SCAN_CHAIN_REPORT)
-LAYOUT_SLICE_REPORT ?= $(ROOT)/build/wtp_slice/reports/layout_report.txt
-LAYOUT_TOP_DB ?= $(ROOT)/build/wtp_top/final/wtp_top.odb
-LAYOUT_TOP_FLOORPLAN ?= $(ROOT)/build/wtp_top/floorplan.odb
-LAYOUT_TOP_NETLIST ?= $(ROOT)/build/wtp_top/synth/wtp_top.v
-LAYOUT_TOP_CHAINS ?= $(ROOT)/build/wtp_top/reports/scan_chains.txt
-LAYOUT_TOP_REPORT ?= $(ROOT)/build/wtp_top/reports/layout_report.txt
+# Final top netlist for simulation
+# Written from the final database, or from TOP_FINAL_DEF where one is given,
+# without the cells that have supply pins alone. The router's own tool runs
+# the script, since OpenROAD does not read the schema of its database.
+TOP_FINAL_ODB ?= $(ROOT)/build/wtp_top/final/wtp_top.odb
+TOP_FINAL_DEF ?=
+TOP_FINAL_LAYOUT = $(or $(TOP_FINAL_DEF),$(TOP_FINAL_ODB))
+TOP_SLICE_LEF ?= $(ROOT)/build/wtp_slice/views/wtp_slice.lef
+TOP_FINAL_NETLIST ?= $(CHECKS_BUILD)/final_netlist/wtp_top.v
+TOP_CHECK_THREADS ?= 4
 
-# Layout targets
-# Gaps of 20 um or more between a macro and what it faces are placement
-# areas, not channels: the narrowest strip of logic in either plan is the
-# top's first north strip of 23.76 um.
-LAYOUT_SETTINGS = LAYOUT_UTILIZATION_TOLERANCE=2 LAYOUT_MAX_CHANNEL=12 LAYOUT_AREA_GAP=20 \
-    LAYOUT_MAX_SLVT=32 LAYOUT_CHAIN_COUNT=8 LAYOUT_MAX_CHAIN_SPREAD=2
+.PHONY: top-final-netlist top-scan-chains
 
-.PHONY: layout-report-slice layout-report-top
+top-final-netlist:
+	@mkdir -p $(dir $(TOP_FINAL_NETLIST))
+	@if [ ! -r $(TOP_FINAL_LAYOUT) ]; then echo "top netlist: FAIL (cannot read $(TOP_FINAL_LAYOUT))"; exit 1; fi
+	@echo "top netlist: writing $(TOP_FINAL_NETLIST) from $(TOP_FINAL_LAYOUT)"
+	@cd $(dir $(TOP_FINAL_NETLIST)) && \
+		if FLOW_HOME=$(FLOW_HOME) NETLIST_LAYOUT=$(TOP_FINAL_LAYOUT) NETLIST_FILE=$(abspath $(TOP_FINAL_NETLIST)) \
+			NETLIST_SLICE_LEF=$(TOP_SLICE_LEF) NETLIST_THREADS=$(TOP_CHECK_THREADS) \
+			$(call place_and_route,$(ROOT)/checks/top_final_netlist.tcl) > top_netlist.log 2>&1 && \
+			grep -q '^top netlist: wrote' top_netlist.log; then grep -a '^top netlist' top_netlist.log; \
+		else tail -5 top_netlist.log; echo "top netlist: FAIL (log in $(dir $(TOP_FINAL_NETLIST))top_netlist.log)"; exit 1; fi
 
-# Run the start utilization and the report of one level
-# $(call layout_report,LEVEL,DB,FLOORPLAN,NETLIST,CHAINS,SLICE_CHAINS,REPORT,UTILIZATION)
-define layout_report
-	@mkdir -p $(LAYOUT_BUILD)/$(1)
-	@cd $(LAYOUT_BUILD)/$(1) && rm -f start.txt start.log run.log status && \
-		START_FLOORPLAN=$(abspath $(3)) START_NETLIST=$(abspath $(4)) START_FIGURES=$(LAYOUT_BUILD)/$(1)/start.txt \
-		$(call place_and_route,$(ROOT)/checks/start_utilization.tcl) > start.log 2>&1; \
-		grep -a '^start utilization' start.log || tail -5 start.log
-	@cd $(LAYOUT_BUILD)/$(1) && \
-		{ $(LAYOUT_SETTINGS) LAYOUT_LEVEL=$(1) LAYOUT_DB=$(abspath $(2)) LAYOUT_START=$(LAYOUT_BUILD)/$(1)/start.txt \
-		LAYOUT_CHAINS=$(abspath $(5)) LAYOUT_SLICE_CHAINS=$(abspath $(6)) LAYOUT_REPORT=$(abspath $(7)) LAYOUT_UTILIZATION=$(8) \
-		$(call place_and_route,$(ROOT)/checks/layout_report.tcl) 2>&1; echo $$? > status; } \
-		| grep -av '^\[INFO' | tee run.log | grep -av '^generated-by\|^read '
-	@cd $(LAYOUT_BUILD)/$(1) && if [ "$$(cat status)" = 0 ] && grep -q '^layout-report $(1): PASS' run.log; then :; \
-		elif grep -q '^layout-report $(1): FAIL' run.log; then exit 1; \
-		else echo "layout-report $(1): FAIL (the script stopped with status $$(cat status))"; exit 1; fi
-endef
+# Chain report of the top
+# Each chain is followed by object from scan_in to scan_out through the top's
+# flops and lockup latches and each slice's chain of the same number, whose
+# length and inversions come from the slice's chain report.
+TOP_SCAN_CHAIN_REPORT ?= $(ROOT)/build/wtp_top/reports/scan_chains.txt
+TOP_SCAN_SLICE_ORDER ?= u_slice0 u_slice1 u_slice2 u_slice5 u_slice4 u_slice3
+TOP_SCAN_SPREAD_LIMIT ?= 2.0
+TOP_SCAN_BUILD ?= $(CHECKS_BUILD)/top_scan_chains
 
-layout-report-slice:
-	$(call layout_report,wtp_slice,$(LAYOUT_SLICE_DB),$(LAYOUT_SLICE_FLOORPLAN),$(LAYOUT_SLICE_NETLIST),$(LAYOUT_SLICE_CHAINS),,$(LAYOUT_SLICE_REPORT),54)
-
-layout-report-top:
-	$(call layout_report,wtp_top,$(LAYOUT_TOP_DB),$(LAYOUT_TOP_FLOORPLAN),$(LAYOUT_TOP_NETLIST),$(LAYOUT_TOP_CHAINS),$(LAYOUT_SLICE_CHAINS),$(LAYOUT_TOP_REPORT),)
-
-# Clock slew of the top at every corner and mode
-# The top's tree reaches the slices' clk pins, and each slice's own tree is
-# checked by the slice's target. Without SPEF, as before the top is
-# extracted, the wires are estimated from the database's global routes.
-TOP_CLOCK_SLEW_DB ?= $(LAYOUT_TOP_DB)
-TOP_CLOCK_SLEW_SPEF ?= $(ROOT)/build/wtp_top/final/wtp_top.spef
-TOP_CLOCK_SLEW_SDC ?= $(ROOT)/flow/constraints/wtp_top.sdc
-TOP_CLOCK_SLEW_VIEWS ?= $(ROOT)/build/wtp_slice/views
-TOP_CLOCK_SLEW_CORNERS ?= slow typical fast
-TOP_CLOCK_SLEW_MODES ?= layout func shift capture mbist
-TOP_CLOCK_SLEW_BUILD ?= $(CHECKS_BUILD)/top_clock_slew
-
-.PHONY: top-clock-slew
-
-top-clock-slew:
-	@mkdir -p $(TOP_CLOCK_SLEW_BUILD)
-	@echo "top-clock-slew: $(TOP_CLOCK_SLEW_DB), $(if $(TOP_CLOCK_SLEW_SPEF),$(TOP_CLOCK_SLEW_SPEF),wires from the global routes)"
-	@cd $(TOP_CLOCK_SLEW_BUILD) && failed=0; runs=0; \
-	for corner in $(TOP_CLOCK_SLEW_CORNERS); do \
-		for mode in $(TOP_CLOCK_SLEW_MODES); do \
-			runs=$$(( runs + 1 )); \
-			CHECK_CORNER=$$corner CHECK_MODE=$$mode TOP_DB=$(abspath $(TOP_CLOCK_SLEW_DB)) SPEF_FILE=$(abspath $(TOP_CLOCK_SLEW_SPEF)) \
-				SDC_FILE=$(abspath $(TOP_CLOCK_SLEW_SDC)) SLICE_VIEWS=$(abspath $(TOP_CLOCK_SLEW_VIEWS)) FLOW_HOME=$(FLOW_HOME) \
-				$(call place_and_route,$(ROOT)/checks/top_clock_slew.tcl) > $${corner}_$$mode.log 2>&1; \
-			status=$$?; \
-			if ! grep -a "^clock slew $$corner $$mode: [0-9]* pins" $${corner}_$$mode.log; then \
-				grep -a "^clock slew" $${corner}_$$mode.log || tail -3 $${corner}_$$mode.log; fi; \
-			if [ $$status != 0 ]; then \
-				failed=$$(( failed + 1 )); \
-				echo "  FAIL at $$corner $$mode, log in $(TOP_CLOCK_SLEW_BUILD)/$${corner}_$$mode.log"; \
-			fi; \
-		done; \
-	done; \
-	if [ $$failed = 0 ]; then echo "top-clock-slew: PASS ($$runs corners and modes)"; \
-	else echo "top-clock-slew: FAIL ($$failed of $$runs corners and modes)"; exit 1; fi
+top-scan-chains:
+	@mkdir -p $(TOP_SCAN_BUILD)
+	@if [ ! -r $(TOP_FINAL_LAYOUT) ]; then echo "top-scan-chains: FAIL (cannot read $(TOP_FINAL_LAYOUT))"; exit 1; fi
+	@cd $(TOP_SCAN_BUILD) && rm -f status run.log && \
+		{ FLOW_HOME=$(FLOW_HOME) CHAIN_LAYOUT=$(TOP_FINAL_LAYOUT) CHAIN_SLICE_LEF=$(TOP_SLICE_LEF) \
+			CHAIN_SLICE_REPORT=$(SCAN_CHAIN_REPORT) CHAIN_REPORT=$(abspath $(TOP_SCAN_CHAIN_REPORT)) \
+			CHAIN_SLICE_ORDER='$(TOP_SCAN_SLICE_ORDER)' CHAIN_SPREAD_LIMIT=$(TOP_SCAN_SPREAD_LIMIT) \
+			CHAIN_THREADS=$(TOP_CHECK_THREADS) $(call place_and_route,$(ROOT)/checks/top_scan_chains.tcl) 2>&1; \
+		echo $$? > status; } > run.log; grep -a '^top-scan-chains' run.log
+	@cd $(TOP_SCAN_BUILD) && if [ "$$(cat status)" = 0 ] && grep -qx 'top-scan-chains: PASS' run.log; then :; \
+		elif grep -q '^top-scan-chains: FAIL' run.log; then exit 1; \
+		else tail -5 run.log; echo "top-scan-chains: FAIL (the script stopped with status $$(cat status), log in $(TOP_SCAN_BUILD)/run.log)"; exit 1; fi
