@@ -232,7 +232,7 @@ TOP_SLICE_LEF ?= $(ROOT)/build/wtp_slice/views/wtp_slice.lef
 TOP_FINAL_NETLIST ?= $(CHECKS_BUILD)/final_netlist/wtp_top.v
 TOP_CHECK_THREADS ?= 4
 
-.PHONY: top-final-netlist top-scan-chains
+.PHONY: top-final-netlist top-scan-chains scan-shift-top
 
 top-final-netlist:
 	@mkdir -p $(dir $(TOP_FINAL_NETLIST))
@@ -266,3 +266,26 @@ top-scan-chains:
 	@cd $(TOP_SCAN_BUILD) && if [ "$$(cat status)" = 0 ] && grep -qx 'top-scan-chains: PASS' run.log; then :; \
 		elif grep -q '^top-scan-chains: FAIL' run.log; then exit 1; \
 		else tail -5 run.log; echo "top-scan-chains: FAIL (the script stopped with status $$(cat status), log in $(TOP_SCAN_BUILD)/run.log)"; exit 1; fi
+
+# Scan shift through every chain of the final top netlist
+# The slices are their final netlists, and the lengths and inversions are the
+# top's chain report's. The bench sets test_mode through the TAP first.
+SCAN_SHIFT_TOP_BUILD ?= $(CHECKS_BUILD)/scan_shift_top
+SCAN_SHIFT_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+SCAN_SHIFT_TOP_BENCH ?= $(ROOT)/tests/scan_shift/wtp_top_scan_shift_tb.sv
+
+scan-shift-top: four-state-models slice-final-netlist top-final-netlist top-scan-chains
+	@mkdir -p $(SCAN_SHIFT_TOP_BUILD)
+	@cd $(SCAN_SHIFT_TOP_BUILD) && rm -f status run.log run.f && \
+		sed -nE 's/^chain ([0-9]+): ([0-9]+) shifts, ([0-9]+) inversions, .*/+chain\1_length=\2\n+chain\1_inversions=\3/p' \
+			$(TOP_SCAN_CHAIN_REPORT) > chains.f 2>/dev/null; \
+		if [ "$$(grep -c length chains.f)" != 8 ]; then \
+			echo "scan-shift wtp_top: FAIL (no 8 chains in $(TOP_SCAN_CHAIN_REPORT))"; exit 1; fi
+	@cd $(SCAN_SHIFT_TOP_BUILD) && printf '%s\n' $(netlist_models) $(abspath $(SLICE_FINAL_NETLIST)) $(abspath $(SCAN_SHIFT_TOP_NETLIST)) \
+		$(SLICE_NETLIST_SRAMS) $(SCAN_SHIFT_TOP_BENCH) > run.f && cat chains.f >> run.f
+	@echo "scan-shift wtp_top: $(SCAN_SHIFT_TOP_NETLIST) with $(SLICE_FINAL_NETLIST) and chains of $(TOP_SCAN_CHAIN_REPORT)"
+	@cd $(SCAN_SHIFT_TOP_BUILD) && start=$$(date +%s); \
+		{ $(call simulate_from_x,run.f,wtp_top_scan_shift_tb,1,$(TOP_CHECK_THREADS)) 2>&1; echo $$? > status; } | tee run.log; \
+		echo "scan-shift wtp_top: simulation took $$(( $$(date +%s) - start )) s"
+	@cd $(SCAN_SHIFT_TOP_BUILD) && if [ "$$(cat status)" = 0 ] && grep -qx 'scan-shift wtp_top: PASS' run.log; then :; \
+		else echo "scan-shift wtp_top: FAIL (simulator status $$(cat status), log in $(SCAN_SHIFT_TOP_BUILD)/run.log)"; exit 1; fi
