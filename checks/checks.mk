@@ -232,7 +232,7 @@ TOP_SLICE_LEF ?= $(ROOT)/build/wtp_slice/views/wtp_slice.lef
 TOP_FINAL_NETLIST ?= $(CHECKS_BUILD)/final_netlist/wtp_top.v
 TOP_CHECK_THREADS ?= 4
 
-.PHONY: top-final-netlist top-scan-chains scan-shift-top
+.PHONY: top-final-netlist top-scan-chains scan-shift-top mbist-top-netlist
 
 top-final-netlist:
 	@mkdir -p $(dir $(TOP_FINAL_NETLIST))
@@ -289,3 +289,186 @@ scan-shift-top: four-state-models slice-final-netlist top-final-netlist top-scan
 		echo "scan-shift wtp_top: simulation took $$(( $$(date +%s) - start )) s"
 	@cd $(SCAN_SHIFT_TOP_BUILD) && if [ "$$(cat status)" = 0 ] && grep -qx 'scan-shift wtp_top: PASS' run.log; then :; \
 		else echo "scan-shift wtp_top: FAIL (simulator status $$(cat status), log in $(SCAN_SHIFT_TOP_BUILD)/run.log)"; exit 1; fi
+
+# MBIST runs of the top bench on the final top netlist
+# The runs and their faults are the top bench's own entries for test=mbist
+# and test=mbist_fault, which check the failing SRAM and address themselves.
+MBIST_TOP_BUILD ?= $(CHECKS_BUILD)/mbist_top_netlist
+MBIST_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+MBIST_TOP_BENCH ?= $(call read_file_list,$(ROOT)/tb/top/files.txt)
+MBIST_TOP_RUNS ?= $(ROOT)/designs/wtp_top.json
+
+mbist-top-netlist: four-state-models slice-final-netlist top-final-netlist
+	@mkdir -p $(MBIST_TOP_BUILD)
+	@cd $(MBIST_TOP_BUILD) && python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+			$(MBIST_TOP_RUNS) 2>/dev/null | grep -E '^\+test=mbist(_fault)? ' > runs.txt; \
+		if [ "$$(grep -c '^+test=mbist ' runs.txt)" != 1 ] || [ "$$(grep -c '^+test=mbist_fault ' runs.txt)" != 2 ]; then \
+			echo "mbist-top-netlist: FAIL (no run without a fault and two with one in $(MBIST_TOP_RUNS))"; exit 1; fi
+	@echo "mbist-top-netlist: $(MBIST_TOP_NETLIST) with $(SLICE_FINAL_NETLIST), $$(wc -l < $(MBIST_TOP_BUILD)/runs.txt) runs"
+	@cd $(MBIST_TOP_BUILD) && failed=0; \
+	while read -r entry; do \
+		name=$$(echo "$$entry" | sed 's/^+//; s/ +/,/g; s/sram_fault_//g'); \
+		mkdir -p "$$name"; \
+		printf '%s\n' $(netlist_models) $(abspath $(SLICE_FINAL_NETLIST)) $(abspath $(MBIST_TOP_NETLIST)) $(SLICE_NETLIST_SRAMS) \
+			$(MBIST_TOP_BENCH) $$entry +period_ns=0.941 > "$$name/run.f"; \
+		start=$$(date +%s); \
+		( cd "$$name" && $(call simulate_from_x,run.f,wtp_top_tb,1,$(TOP_CHECK_THREADS)) > run.log 2>&1 ); \
+		status=$$?; \
+		if [ $$status = 0 ] && grep -qx 'BENCH PASS' "$$name/run.log" && ! grep -qx 'BENCH FAIL' "$$name/run.log"; then \
+			echo "  PASS $$name in $$(( $$(date +%s) - start )) s: $$(grep -E 'MBIST done' "$$name/run.log" | tail -1)"; \
+		else \
+			failed=$$(( failed + 1 )); \
+			echo "  FAIL $$name in $$(( $$(date +%s) - start )) s, simulator status $$status"; \
+			grep -m 3 -E 'MISMATCH|ERROR|error' "$$name/run.log" | sed 's/^/       /'; \
+			echo "       log in $(MBIST_TOP_BUILD)/$$name/run.log"; \
+		fi; \
+	done < runs.txt; \
+	if [ $$failed = 0 ]; then echo "mbist-top-netlist: PASS"; else echo "mbist-top-netlist: FAIL ($$failed runs)"; exit 1; fi
+
+# Flat timing of the top with every slice read flat
+# Each corner and mode runs in a session of its own: setup at the slow corner,
+# hold at both. The layout mode is left out, since it is the flow's and times
+# the top as func does. Where a SPEF has a copy for the corner beside it
+# (NAME_slow.spef, NAME_fast.spef), that copy is read instead.
+FLAT_TIMING_BUILD ?= $(CHECKS_BUILD)/flat_timing
+TOP_FINAL ?= $(ROOT)/build/wtp_top/final/wtp_top
+FLAT_TIMING_TOP_NETLIST ?= $(TOP_FINAL).v
+FLAT_TIMING_TOP_SPEF ?= $(TOP_FINAL).spef
+FLAT_TIMING_SLICE_NETLIST ?= $(SLICE_FINAL_NETLIST)
+FLAT_TIMING_SLICE_SPEF ?= $(SLICE_FINAL_SPEF)
+FLAT_TIMING_SDC ?= $(ROOT)/flow/constraints/wtp_top.sdc
+FLAT_TIMING_CORNERS ?= slow fast
+FLAT_TIMING_MODES ?= func shift capture mbist
+FLAT_TIMING_THREADS ?= 4
+
+.PHONY: flat-timing
+
+flat-timing: slice-final-netlist
+	@mkdir -p $(FLAT_TIMING_BUILD)
+	@echo "flat timing: $(FLAT_TIMING_TOP_NETLIST) with $(FLAT_TIMING_SLICE_NETLIST), corners $(FLAT_TIMING_CORNERS), modes $(FLAT_TIMING_MODES)"
+	@cd $(FLAT_TIMING_BUILD) && failed=0; runs=0; \
+	for corner in $(FLAT_TIMING_CORNERS); do \
+		top_spef=$(FLAT_TIMING_TOP_SPEF); \
+		if [ -r $${top_spef%.spef}_$$corner.spef ]; then top_spef=$${top_spef%.spef}_$$corner.spef; fi; \
+		slice_spef=$(FLAT_TIMING_SLICE_SPEF); \
+		if [ -r $${slice_spef%.spef}_$$corner.spef ]; then slice_spef=$${slice_spef%.spef}_$$corner.spef; fi; \
+		for mode in $(FLAT_TIMING_MODES); do \
+			run=$${corner}_$$mode; \
+			runs=$$(( runs + 1 )); \
+			rm -f $$run.status $$run.log $$run.rpt; \
+			{ FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_TIMING_BUILD)/$$run.rpt \
+				FLAT_TOP_NETLIST=$(FLAT_TIMING_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
+				FLAT_SLICE_NETLIST=$(FLAT_TIMING_SLICE_NETLIST) FLAT_SLICE_SPEF=$$slice_spef FLAT_SDC=$(FLAT_TIMING_SDC) \
+				sta -no_splash -threads $(FLAT_TIMING_THREADS) -exit $(ROOT)/checks/flat_timing.tcl 2>&1; \
+				echo $$? > $$run.status; } | tee $$run.log | grep --line-buffered "^flat timing $$corner $$mode: "; \
+			if [ "$$(cat $$run.status)" = 0 ] && grep -q "^flat timing $$corner $$mode: PASS" $$run.log; then :; \
+			else \
+				failed=$$(( failed + 1 )); \
+				grep -q "^flat timing $$corner $$mode: FAIL" $$run.log || \
+					echo "flat timing $$corner $$mode: FAIL (sta stopped with status $$(cat $$run.status), log in $(FLAT_TIMING_BUILD)/$$run.log)"; \
+			fi; \
+		done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "flat-timing: PASS ($$runs sessions)"; \
+	else echo "flat-timing: FAIL ($$failed of $$runs sessions)"; exit 1; fi
+
+# Layout reports of both levels
+# Each report reads the level's final database, its floorplan database and
+# synthesized netlist for the start utilization, and its chain report. The
+# top's report also reads the slice's chains, since each top chain runs on
+# through chain k of every slice.
+LAYOUT_BUILD ?= $(CHECKS_BUILD)/layout
+LAYOUT_SLICE_DB ?= $(if $(SLICE_FINAL),$(SLICE_FINAL).odb,$(ROOT)/build/wtp_slice/final/wtp_slice.odb)
+LAYOUT_SLICE_FLOORPLAN ?= $(ROOT)/build/wtp_slice/floorplan.odb
+LAYOUT_SLICE_NETLIST ?= $(ROOT)/build/wtp_slice/synth/wtp_slice.v
+LAYOUT_SLICE_CHAINS ?= $(SCAN_CHAIN_REPORT)
+LAYOUT_SLICE_REPORT ?= $(ROOT)/build/wtp_slice/reports/layout_report.txt
+LAYOUT_TOP_DB ?= $(ROOT)/build/wtp_top/final/wtp_top.odb
+LAYOUT_TOP_FLOORPLAN ?= $(ROOT)/build/wtp_top/floorplan.odb
+LAYOUT_TOP_NETLIST ?= $(ROOT)/build/wtp_top/synth/wtp_top.v
+LAYOUT_TOP_CHAINS ?= $(ROOT)/build/wtp_top/reports/scan_chains.txt
+LAYOUT_TOP_REPORT ?= $(ROOT)/build/wtp_top/reports/layout_report.txt
+
+# Layout targets
+# Gaps of 20 um or more between a macro and what it faces are placement
+# areas, not channels: the narrowest strip of logic in either plan is the
+# top's first north strip of 23.76 um.
+LAYOUT_SETTINGS = LAYOUT_UTILIZATION_TOLERANCE=2 LAYOUT_MAX_CHANNEL=12 LAYOUT_AREA_GAP=20 \
+    LAYOUT_MAX_SLVT=32 LAYOUT_CHAIN_COUNT=8 LAYOUT_MAX_CHAIN_SPREAD=2
+
+.PHONY: layout-report-slice layout-report-top
+
+# Run the start utilization and the report of one level
+# $(call layout_report,LEVEL,DB,FLOORPLAN,NETLIST,CHAINS,SLICE_CHAINS,REPORT,UTILIZATION)
+define layout_report
+	@mkdir -p $(LAYOUT_BUILD)/$(1)
+	@cd $(LAYOUT_BUILD)/$(1) && rm -f start.txt start.log run.log status && \
+		START_FLOORPLAN=$(abspath $(3)) START_NETLIST=$(abspath $(4)) START_FIGURES=$(LAYOUT_BUILD)/$(1)/start.txt \
+		$(call place_and_route,$(ROOT)/checks/start_utilization.tcl) > start.log 2>&1; \
+		grep -a '^start utilization' start.log || tail -5 start.log
+	@cd $(LAYOUT_BUILD)/$(1) && \
+		{ $(LAYOUT_SETTINGS) LAYOUT_LEVEL=$(1) LAYOUT_DB=$(abspath $(2)) LAYOUT_START=$(LAYOUT_BUILD)/$(1)/start.txt \
+		LAYOUT_CHAINS=$(abspath $(5)) LAYOUT_SLICE_CHAINS=$(abspath $(6)) LAYOUT_REPORT=$(abspath $(7)) LAYOUT_UTILIZATION=$(8) \
+		$(call place_and_route,$(ROOT)/checks/layout_report.tcl) 2>&1; echo $$? > status; } \
+		| grep -av '^\[INFO' | tee run.log | grep -av '^generated-by\|^read '
+	@cd $(LAYOUT_BUILD)/$(1) && if [ "$$(cat status)" = 0 ] && grep -q '^layout-report $(1): PASS' run.log; then :; \
+		elif grep -q '^layout-report $(1): FAIL' run.log; then exit 1; \
+		else echo "layout-report $(1): FAIL (the script stopped with status $$(cat status))"; exit 1; fi
+endef
+
+layout-report-slice:
+	$(call layout_report,wtp_slice,$(LAYOUT_SLICE_DB),$(LAYOUT_SLICE_FLOORPLAN),$(LAYOUT_SLICE_NETLIST),$(LAYOUT_SLICE_CHAINS),,$(LAYOUT_SLICE_REPORT),54)
+
+layout-report-top:
+	$(call layout_report,wtp_top,$(LAYOUT_TOP_DB),$(LAYOUT_TOP_FLOORPLAN),$(LAYOUT_TOP_NETLIST),$(LAYOUT_TOP_CHAINS),$(LAYOUT_SLICE_CHAINS),$(LAYOUT_TOP_REPORT),)
+
+# Clock slew of the top at every corner and mode
+# The top's tree reaches the slices' clk pins, and each slice's own tree is
+# checked by the slice's target. Without SPEF, as before the top is
+# extracted, the wires are estimated from the database's global routes.
+TOP_CLOCK_SLEW_DB ?= $(LAYOUT_TOP_DB)
+TOP_CLOCK_SLEW_SPEF ?= $(ROOT)/build/wtp_top/final/wtp_top.spef
+TOP_CLOCK_SLEW_SDC ?= $(ROOT)/flow/constraints/wtp_top.sdc
+TOP_CLOCK_SLEW_VIEWS ?= $(ROOT)/build/wtp_slice/views
+TOP_CLOCK_SLEW_CORNERS ?= slow typical fast
+TOP_CLOCK_SLEW_MODES ?= layout func shift capture mbist
+TOP_CLOCK_SLEW_BUILD ?= $(CHECKS_BUILD)/top_clock_slew
+
+.PHONY: top-clock-slew
+
+top-clock-slew:
+	@mkdir -p $(TOP_CLOCK_SLEW_BUILD)
+	@echo "top-clock-slew: $(TOP_CLOCK_SLEW_DB), $(if $(TOP_CLOCK_SLEW_SPEF),$(TOP_CLOCK_SLEW_SPEF),wires from the global routes)"
+	@cd $(TOP_CLOCK_SLEW_BUILD) && failed=0; runs=0; \
+	for corner in $(TOP_CLOCK_SLEW_CORNERS); do \
+		for mode in $(TOP_CLOCK_SLEW_MODES); do \
+			runs=$$(( runs + 1 )); \
+			CHECK_CORNER=$$corner CHECK_MODE=$$mode TOP_DB=$(abspath $(TOP_CLOCK_SLEW_DB)) SPEF_FILE=$(abspath $(TOP_CLOCK_SLEW_SPEF)) \
+				SDC_FILE=$(abspath $(TOP_CLOCK_SLEW_SDC)) SLICE_VIEWS=$(abspath $(TOP_CLOCK_SLEW_VIEWS)) FLOW_HOME=$(FLOW_HOME) \
+				$(call place_and_route,$(ROOT)/checks/top_clock_slew.tcl) > $${corner}_$$mode.log 2>&1; \
+			status=$$?; \
+			if ! grep -a "^clock slew $$corner $$mode: [0-9]* pins" $${corner}_$$mode.log; then \
+				grep -a "^clock slew" $${corner}_$$mode.log || tail -3 $${corner}_$$mode.log; fi; \
+			if [ $$status != 0 ]; then \
+				failed=$$(( failed + 1 )); \
+				echo "  FAIL at $$corner $$mode, log in $(TOP_CLOCK_SLEW_BUILD)/$${corner}_$$mode.log"; \
+			fi; \
+		done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "top-clock-slew: PASS ($$runs corners and modes)"; \
+	else echo "top-clock-slew: FAIL ($$failed of $$runs corners and modes)"; exit 1; fi
+
+# Static IR split between the levels
+# The figures are sign-off's own, read from its reports; the shares are the
+# locked limits of each level, and their drops add on each rail.
+IR_SPLIT_SLICE_REPORT ?= $(ROOT)/build/signoff/wtp_slice/report.json
+IR_SPLIT_TOP_REPORT ?= $(ROOT)/build/signoff/wtp_top/report.json
+IR_SPLIT_TOTAL ?= 3.0
+
+.PHONY: ir-split
+
+ir-split:
+	@python3 $(ROOT)/checks/ir_split.py --root $(ROOT) \
+		--slice-report $(IR_SPLIT_SLICE_REPORT) --top-report $(IR_SPLIT_TOP_REPORT) \
+		--slice-limits $(ROOT)/signoff/wtp_slice.limits.toml --top-limits $(ROOT)/signoff/wtp_top.limits.toml \
+		--total $(IR_SPLIT_TOTAL)
