@@ -189,6 +189,9 @@ module wtp_top
     logic [5:0]          slice_rst_n;
 
     // Ingress between the ports' skid registers and the slices
+    logic [5:0]          port_link_rst_n;
+    logic [5:0]          port_core_rst_n;
+    logic [5:0]          port_released;
     logic [5:0]          port_open;
     ingress_beat_t [5:0] port_beat;
     logic [5:0]          slice_in_valid;
@@ -294,19 +297,40 @@ module wtp_top
         slice_rst_n <= {6{core_rst_n}};
     end
 
+    // Synchronize the resets again at each ingress port
+    // Each port closes at once when a reset is asserted, before the slices see
+    // it, so each has its own synchronizers beside its pins instead of one pair
+    // across the die from the far ports.
+    for (genvar port = 0; port < 6; port++) begin : g_ingress_reset
+        wtp_reset_sync u_por_sync (
+            .clk    (clk),
+            .arst_n (por_n),
+            .rst_n  (port_link_rst_n[port])
+        );
+
+        wtp_reset_sync u_core_sync (
+            .clk    (clk),
+            .arst_n (rst_n),
+            .rst_n  (port_core_rst_n[port])
+        );
+    end
+
+    // Open each port a cycle after its reset is released, as its slice leaves reset
+    always_ff @(posedge clk) begin
+        port_released <= port_link_rst_n & port_core_rst_n;
+    end
+
     // Register each ingress port ahead of its slice
     // The upper row's slices lie across the lower row from their pins, so each
     // port gets a register stage next to its pins, and all six ports get the
-    // same so that they keep one latency. A port is open only while both the
-    // core reset and its slice's registered reset are released: it closes at
-    // once when a reset is asserted, before the slices see it, and opens a
-    // cycle after the slices leave reset.
-    assign port_open[0] = core_rst_n & slice_rst_n[0];
-    assign port_open[1] = core_rst_n & slice_rst_n[1];
-    assign port_open[2] = core_rst_n & slice_rst_n[2];
-    assign port_open[3] = core_rst_n & slice_rst_n[3];
-    assign port_open[4] = core_rst_n & slice_rst_n[4];
-    assign port_open[5] = core_rst_n & slice_rst_n[5];
+    // same so that they keep one latency. A port is open only while its own
+    // synchronized resets are released and have been for a cycle.
+    assign port_open[0] = port_link_rst_n[0] & port_core_rst_n[0] & port_released[0];
+    assign port_open[1] = port_link_rst_n[1] & port_core_rst_n[1] & port_released[1];
+    assign port_open[2] = port_link_rst_n[2] & port_core_rst_n[2] & port_released[2];
+    assign port_open[3] = port_link_rst_n[3] & port_core_rst_n[3] & port_released[3];
+    assign port_open[4] = port_link_rst_n[4] & port_core_rst_n[4] & port_released[4];
+    assign port_open[5] = port_link_rst_n[5] & port_core_rst_n[5] & port_released[5];
     assign port_beat[0].data = in0_data;
     assign port_beat[0].sop = in0_sop;
     assign port_beat[0].eop = in0_eop;
