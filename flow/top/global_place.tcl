@@ -8,6 +8,24 @@ set_dont_use $::env(TOP_DONT_USE_CELLS)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Keep the ingress registers in the south strip
+set block [ord::get_db_block]
+set south_group [$block findGroup south_strip]
+set south_count 0
+foreach inst [$block getInsts] {
+    set module [lindex [split [$inst getName] .] 0]
+    foreach pattern $::env(TOP_SOUTH_MODULES) {
+        if {[string match $pattern $module]} {
+            if {[$inst getGroup] eq "NULL"} {
+                $south_group addInst $inst
+            }
+            incr south_count
+            break
+        }
+    }
+}
+puts "global_place: $south_count cells kept in the south strip"
+
 # Place the cells without the pins, then the pins by the cells
 global_placement -skip_io -density $::env(TOP_PLACE_DENSITY)
 source $flow_dir/pins.tcl
