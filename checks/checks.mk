@@ -316,6 +316,7 @@ mbist-top-netlist: four-state-models slice-final-netlist top-final-netlist
 		status=$$?; \
 		if [ $$status = 0 ] && grep -qx 'BENCH PASS' "$$name/run.log" && ! grep -qx 'BENCH FAIL' "$$name/run.log"; then \
 			echo "  PASS $$name in $$(( $$(date +%s) - start )) s: $$(grep -E 'MBIST done' "$$name/run.log" | tail -1)"; \
+			grep -h 'expecting SRAM' "$$name/run.log" | sed 's/^/       /'; \
 		else \
 			failed=$$(( failed + 1 )); \
 			echo "  FAIL $$name in $$(( $$(date +%s) - start )) s, simulator status $$status"; \
