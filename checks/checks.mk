@@ -324,7 +324,7 @@ mbist-top-netlist: four-state-models slice-final-netlist top-final-netlist
 			echo "       log in $(MBIST_TOP_BUILD)/$$name/run.log"; \
 		fi; \
 	done < runs.txt; \
-	if [ $$failed = 0 ]; then echo "mbist-top-netlist: PASS"; else echo "mbist-top-netlist: FAIL ($$failed runs)"; exit 1; fi
+	if [ $$failed = 0 ]; then echo "mbist-top-netlist: PASS"; else echo "mbist-top-netlist: FAIL ($$failed of $$(wc -l < runs.txt) runs)"; exit 1; fi
 
 # Flat timing of the top with every slice read flat
 # Each corner and mode runs in a session of its own: setup at the slow corner,

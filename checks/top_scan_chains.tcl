@@ -358,6 +358,6 @@ puts "top-scan-chains: report in $report_file"
 if {[llength $failures] == 0} {
     puts "top-scan-chains: PASS"
 } else {
-    puts "top-scan-chains: FAIL ([llength $failures] faults)"
+    puts "top-scan-chains: FAIL ([llength $failures] [expr {[llength $failures] == 1 ? "fault" : "faults"}])"
     exit 1
 }
