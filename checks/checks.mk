@@ -262,7 +262,7 @@ top-scan-chains:
 			CHAIN_SLICE_REPORT=$(SCAN_CHAIN_REPORT) CHAIN_REPORT=$(abspath $(TOP_SCAN_CHAIN_REPORT)) \
 			CHAIN_SLICE_ORDER='$(TOP_SCAN_SLICE_ORDER)' CHAIN_SPREAD_LIMIT=$(TOP_SCAN_SPREAD_LIMIT) \
 			CHAIN_THREADS=$(TOP_CHECK_THREADS) $(call place_and_route,$(ROOT)/checks/top_scan_chains.tcl) 2>&1; \
-		echo $$? > status; } > run.log; grep -a '^top-scan-chains' run.log
+		echo $$? > status; } > run.log; grep -a '^top-scan-chains' run.log || true
 	@cd $(TOP_SCAN_BUILD) && if [ "$$(cat status)" = 0 ] && grep -qx 'top-scan-chains: PASS' run.log; then :; \
 		elif grep -q '^top-scan-chains: FAIL' run.log; then exit 1; \
 		else tail -5 run.log; echo "top-scan-chains: FAIL (the script stopped with status $$(cat status), log in $(TOP_SCAN_BUILD)/run.log)"; exit 1; fi
