@@ -1,10 +1,4 @@
 // Ingress skid register
-//
-// Two registers between an ingress port and its slice. The slice reads the
-// main register, and the skid register takes the one beat that the port
-// accepts in the cycle in which the slice stalls, so the port's ready is a
-// register's output and the beats still pass at one per cycle. The port is
-// closed while the reset input is low, and both registers are emptied.
 
 module wtp_ingress_skid
     import wtp_top_pkg::*;
@@ -22,65 +16,61 @@ module wtp_ingress_skid
     output ingress_beat_t out_beat
 );
 
-    logic          main_valid;
-    logic          skid_valid;
+    logic          full;
+    logic          empty;
+    logic          write_pointer;
+    logic          read_pointer;
     logic          take;
-    logic          advance;
-    logic          main_load;
-    logic          skid_load;
-    logic          main_clk;
-    logic          skid_clk;
-    ingress_beat_t main_beat;
-    ingress_beat_t skid_beat;
-    ingress_beat_t main_next;
+    logic          give;
+    ingress_beat_t entries [2];
 
-    // The port takes a beat while the skid register is empty
-    assign in_ready = ~skid_valid & rst_n;
+    // Take a beat while either entry is free
+    // The port's beat goes straight into an entry, and the entry select sits
+    // on the slice side, where the crossing to an upper slice has a cycle
+    // of its own.
+    assign in_ready = ~full & rst_n;
     assign take = in_valid & in_ready;
-
-    // The main register moves on when it is empty or the slice takes its beat
-    assign advance = ~main_valid | out_ready;
-    assign main_load = advance & (skid_valid | in_valid);
-    assign skid_load = ~advance & ~skid_valid & in_valid;
+    assign give = ~empty & out_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            main_valid <= 1'b0;
-            skid_valid <= 1'b0;
-        end else if (advance) begin
-            main_valid <= skid_valid | take;
-            skid_valid <= 1'b0;
+            full <= 1'b0;
+            empty <= 1'b1;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
         end else begin
-            skid_valid <= skid_valid | take;
+            write_pointer <= write_pointer ^ take;
+            read_pointer <= read_pointer ^ give;
+            if (take && !give) begin
+                full <= ~empty;
+                empty <= 1'b0;
+            end else if (give && !take) begin
+                full <= 1'b0;
+                empty <= ~full;
+            end
         end
     end
 
     // Store the beats behind clock gates
-    assign main_next = skid_valid ? skid_beat : in_beat;
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+        logic entry_load;
+        logic entry_clk;
 
-    wtp_clock_gate u_main_gate (
-        .clk         (clk),
-        .enable      (main_load),
-        .test_enable (scan_en),
-        .gclk        (main_clk)
-    );
+        assign entry_load = take & (write_pointer == 1'(entry));
 
-    always_ff @(posedge main_clk) begin
-        main_beat <= main_next;
+        wtp_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_load),
+            .test_enable (scan_en),
+            .gclk        (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entries[entry] <= in_beat;
+        end
     end
 
-    wtp_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (scan_en),
-        .gclk        (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-        skid_beat <= in_beat;
-    end
-
-    assign out_valid = main_valid;
-    assign out_beat = main_beat;
+    assign out_valid = ~empty;
+    assign out_beat = entries[read_pointer];
 
 endmodule
