@@ -473,3 +473,18 @@ ir-split:
 		--slice-report $(IR_SPLIT_SLICE_REPORT) --top-report $(IR_SPLIT_TOP_REPORT) \
 		--slice-limits $(ROOT)/signoff/wtp_slice.limits.toml --top-limits $(ROOT)/signoff/wtp_top.limits.toml \
 		--total $(IR_SPLIT_TOTAL)
+
+# Static IR split between the levels
+# The figures are sign-off's own, read from its reports; the shares are the
+# locked limits of each level, and their drops add on each rail.
+IR_SPLIT_SLICE_REPORT ?= $(ROOT)/build/signoff/wtp_slice/report.json
+IR_SPLIT_TOP_REPORT ?= $(ROOT)/build/signoff/wtp_top/report.json
+IR_SPLIT_TOTAL ?= 3.0
+
+.PHONY: ir-split
+
+ir-split:
+	@python3 $(ROOT)/checks/ir_split.py --root $(ROOT) \
+		--slice-report $(IR_SPLIT_SLICE_REPORT) --top-report $(IR_SPLIT_TOP_REPORT) \
+		--slice-limits $(ROOT)/signoff/wtp_slice.limits.toml --top-limits $(ROOT)/signoff/wtp_top.limits.toml \
+		--total $(IR_SPLIT_TOTAL)
