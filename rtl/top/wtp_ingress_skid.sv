@@ -16,13 +16,18 @@ module wtp_ingress_skid
     output ingress_beat_t out_beat
 );
 
-    logic          full;
-    logic          empty;
-    logic          write_pointer;
-    logic          read_pointer;
-    logic          take;
-    logic          give;
-    ingress_beat_t entries [2];
+    localparam int BEAT_BITS = $bits(ingress_beat_t);
+    localparam int SELECT_COPIES = 8;
+    localparam int GROUP_BITS = (BEAT_BITS + SELECT_COPIES - 1) / SELECT_COPIES;
+
+    logic                     full;
+    logic                     empty;
+    logic                     write_pointer;
+    logic [SELECT_COPIES-1:0] read_select;
+    logic                     take;
+    logic                     give;
+    logic [BEAT_BITS-1:0]     entries [2];
+    logic [BEAT_BITS-1:0]     out_bits;
 
     // Take a beat while either entry is free
     // The port's beat goes straight into an entry, and the entry select sits
@@ -37,10 +42,10 @@ module wtp_ingress_skid
             full <= 1'b0;
             empty <= 1'b1;
             write_pointer <= 1'b0;
-            read_pointer <= 1'b0;
+            read_select <= '0;
         end else begin
             write_pointer <= write_pointer ^ take;
-            read_pointer <= read_pointer ^ give;
+            read_select <= read_select ^ {SELECT_COPIES{give}};
             if (take && !give) begin
                 full <= ~empty;
                 empty <= 1'b0;
@@ -70,7 +75,15 @@ module wtp_ingress_skid
         end
     end
 
+    // Select the older entry toward the slice
+    // The read pointer is kept in eight equal copies, each selecting one
+    // group of bits, since one register could not drive the whole beat's
+    // select along the south strip within the cycle.
+    for (genvar bit_index = 0; bit_index < BEAT_BITS; bit_index++) begin : g_select
+        assign out_bits[bit_index] = read_select[bit_index / GROUP_BITS] ? entries[1][bit_index] : entries[0][bit_index];
+    end
+
     assign out_valid = ~empty;
-    assign out_beat = entries[read_pointer];
+    assign out_beat = out_bits;
 
 endmodule
