@@ -116,7 +116,7 @@ foreach line [split [read $stream] "\n"] {
     }
 }
 close $stream
-foreach name {netlist_cells netlist_cell_area netlist_macro_area floorplan_cells floorplan_cell_area core_area utilization cell_share outside unknown_masters} {
+foreach name {netlist_cells netlist_cell_area netlist_macro_area floorplan_cells floorplan_cell_area core_box core_area utilization cell_share outside unknown_masters} {
     if {![dict exists $start $name]} {
         puts "layout-report $level: $name missing from $start_file"
         puts "layout-report $level: FAIL (no input)"
@@ -135,6 +135,11 @@ check [expr {[dict get $start netlist_cells] == [dict get $start floorplan_cells
     [format "floorplan holds the synthesized netlist: %d and %d cells, %.1f and %.1f um2" \
         [dict get $start netlist_cells] [dict get $start floorplan_cells] \
         [dict get $start netlist_cell_area] [dict get $start floorplan_cell_area]]
+set core [$block getCoreArea]
+set final_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+check [expr {[dict get $start core_box] eq $final_core}] \
+    [format "floorplan core (%s) is the final core (%s)" [join [lmap value [dict get $start core_box] {format %.3f [microns $value]}]] \
+        [join [lmap value $final_core {format %.3f [microns $value]}]]]
 if {$target_utilization ne ""} {
     check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
         [format "utilization at the start %.1f%%, target %s%% +- %s" $utilization $target_utilization $utilization_tolerance]
@@ -150,8 +155,7 @@ if {$target_utilization ne ""} {
 # slice's logic beside its write buffer, and is listed but not held to the
 # channel limit; a narrower gap is a channel.
 puts "channels"
-set core [$block getCoreArea]
-lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] cx0 cy0 cx1 cy1
+lassign $final_core cx0 cy0 cx1 cy1
 set gaps [dict create]
 foreach inst $macros {
     lassign [inst_box $inst] x0 y0 x1 y1

@@ -80,6 +80,7 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set utilization [expr {100.0 * ($netlist_cell_area + $netlist_macro_area) / $core_area}]
 set cell_share [expr {100.0 * $netlist_cell_area / $core_area}]
@@ -99,7 +100,7 @@ dict for {name count} $unknown {
 # Write the figures for the layout report
 set figures [open $figures_file w]
 foreach name {netlist_cells netlist_macros netlist_cell_area netlist_macro_area floorplan_cells floorplan_macros
-        floorplan_cell_area floorplan_macro_area core_area utilization cell_share outside} {
+        floorplan_cell_area floorplan_macro_area core_box core_area utilization cell_share outside} {
     puts $figures [list $name [set $name]]
 }
 puts $figures [list unknown_masters [dict size $unknown]]
