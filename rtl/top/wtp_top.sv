@@ -183,8 +183,12 @@ module wtp_top
     logic                link_rst_n;
     logic                core_request_rst_n;
     logic                core_rst_n;
+    logic                north_link_rst_n;
+    logic                north_request_rst_n;
+    logic                north_core_rst_n;
     logic                link_state_rst_n;
     logic                core_state_rst_n;
+    logic                counters_rst_n;
     logic                axil_rst_n;
     logic [5:0]          slice_rst_n;
 
@@ -290,12 +294,33 @@ module wtp_top
 
     assign core_rst_n = link_rst_n & core_request_rst_n;
 
-    // Pipeline the resets to the top's own logic and to each slice. The direct synchronizer outputs only close the ports, so that no port waits behind the wide reset fan-out.
+    // Pipeline the resets to the top's own logic and to each slice
+    // The event counters spread along the west and north strips by the
+    // slices whose events they count, so they take a copy of the core reset
+    // of their own, placed among them.
     always_ff @(posedge clk) begin
         link_state_rst_n <= link_rst_n;
         core_state_rst_n <= core_rst_n;
+        counters_rst_n <= core_rst_n;
         slice_rst_n <= {6{core_rst_n}};
     end
+
+    // Synchronize the resets again by the north ports
+    // The TX, ATS and invalidation ports also close at once on a reset, and
+    // stand across the die from the central synchronizers.
+    wtp_reset_sync u_north_por_sync (
+        .clk    (clk),
+        .arst_n (por_n),
+        .rst_n  (north_link_rst_n)
+    );
+
+    wtp_reset_sync u_north_core_sync (
+        .clk    (clk),
+        .arst_n (rst_n),
+        .rst_n  (north_request_rst_n)
+    );
+
+    assign north_core_rst_n = north_link_rst_n & north_request_rst_n;
 
     // Synchronize the resets again at each ingress port
     // Each port closes at once when a reset is asserted, before the slices see
@@ -900,7 +925,7 @@ module wtp_top
     wtp_tx_merge u_merge (
         .clk           (clk),
         .rst_n         (core_state_rst_n),
-        .port_enable   (core_rst_n),
+        .port_enable   (north_core_rst_n),
         .scan_en       (scan_en),
         .beat_valid    (out_valid),
         .beat_ready    (out_ready),
@@ -936,7 +961,7 @@ module wtp_top
         .clk                   (clk),
         .core_rst_n            (core_state_rst_n),
         .link_rst_n            (link_state_rst_n),
-        .port_enable           (core_rst_n),
+        .port_enable           (north_core_rst_n),
         .scan_en               (scan_en),
         .slice_req_valid       (atsreq_valid),
         .slice_req_ready       (atsreq_ready),
@@ -975,7 +1000,7 @@ module wtp_top
     wtp_inv_queue u_inv_queue (
         .clk                 (clk),
         .rst_n               (link_state_rst_n),
-        .port_enable         (link_rst_n),
+        .port_enable         (north_link_rst_n),
         .scan_en             (scan_en),
         .ats_inv_valid       (ats_inv_valid),
         .ats_inv_ready       (ats_inv_ready),
@@ -994,7 +1019,7 @@ module wtp_top
     wtp_inv_fanout u_inv_fanout (
         .clk              (clk),
         .rst_n            (core_state_rst_n),
-        .port_enable      (core_rst_n),
+        .port_enable      (north_core_rst_n),
         .head_valid       (inv_head_valid),
         .head             (inv_head),
         .pop              (inv_pop),
@@ -1053,7 +1078,7 @@ module wtp_top
     // Count the slice events
     wtp_event_counters u_counters (
         .clk          (clk),
-        .rst_n        (core_state_rst_n),
+        .rst_n        (counters_rst_n),
         .clear_strobe (count_clear),
         .evt_hit      (evt_hit),
         .evt_miss     (evt_miss),
