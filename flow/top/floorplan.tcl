@@ -139,6 +139,30 @@ odb::dbBox_create $south_region [expr {round($inset_x * $dbu)}] [expr {round($in
     [expr {round(($die_width - $inset_x) * $dbu)}] [expr {round(($lower_y - $::env(TOP_SLICE_HALO_Y)) * $dbu)}]
 odb::dbGroup_create $south_region south_strip
 
+# Place the core reset synchronizers in the middle of the south strip
+# The rest of the top and the slices take registered copies of their
+# outputs, which reach both ends of the die from there within a cycle.
+set reset_flops {}
+foreach inst [$block getInsts] {
+    if {[lindex [split [$inst getName] .] 0] in $::env(TOP_RESET_SYNCS) && [[$inst getMaster] isSequential]} {
+        lappend reset_flops $inst
+    }
+}
+set x [expr {$inset_x + round(($die_width / 2 - $inset_x) / 0.054) * 0.054}]
+set y [expr {$inset_y + 0.27}]
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == round($y * $dbu)} {
+        set row_orient [$row getOrient]
+    }
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $reset_flops] {
+    $inst setOrient $row_orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + 0.216}]
+    puts "floorplan: [$inst getName] fixed in the south strip"
+}
+
 # Cut the rows around the slices and add taps
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance $::env(TOP_TAP_DISTANCE) \
     -halo_width_x $::env(TOP_SLICE_HALO_X) -halo_width_y $::env(TOP_SLICE_HALO_Y)
