@@ -5,7 +5,6 @@ module wtp_ingress_skid
 (
     input  logic          clk,
     input  logic          rst_n,
-    input  logic          scan_en,
 
     input  logic          in_valid,
     output logic          in_ready,
@@ -22,7 +21,7 @@ module wtp_ingress_skid
 
     logic                     full;
     logic                     empty;
-    logic                     write_pointer;
+    logic [SELECT_COPIES-1:0] write_select;
     logic [SELECT_COPIES-1:0] read_select;
     logic                     take;
     logic                     give;
@@ -30,9 +29,9 @@ module wtp_ingress_skid
     logic [BEAT_BITS-1:0]     out_bits;
 
     // Take a beat while either entry is free
-    // The port's beat goes straight into an entry, and the entry select sits
-    // on the slice side, where the crossing to an upper slice has a cycle
-    // of its own.
+    // The port's beat passes only an entry's load enable, and the entry
+    // select sits on the slice side, where the crossing to an upper slice
+    // has a cycle of its own.
     assign in_ready = ~full & rst_n;
     assign take = in_valid & in_ready;
     assign give = ~empty & out_ready;
@@ -41,10 +40,10 @@ module wtp_ingress_skid
         if (!rst_n) begin
             full <= 1'b0;
             empty <= 1'b1;
-            write_pointer <= 1'b0;
+            write_select <= '0;
             read_select <= '0;
         end else begin
-            write_pointer <= write_pointer ^ take;
+            write_select <= write_select ^ {SELECT_COPIES{take}};
             read_select <= read_select ^ {SELECT_COPIES{give}};
             if (take && !give) begin
                 full <= ~empty;
@@ -56,29 +55,25 @@ module wtp_ingress_skid
         end
     end
 
-    // Store the beats behind clock gates
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-        logic entry_load;
-        logic entry_clk;
-
-        assign entry_load = take & (write_pointer == 1'(entry));
-
-        wtp_clock_gate u_entry_gate (
-            .clk         (clk),
-            .enable      (entry_load),
-            .test_enable (scan_en),
-            .gclk        (entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-            entries[entry] <= in_beat;
+    // Store the beats
+    // The entries load through their own enables rather than clock gates,
+    // whose gated trees ran late along the thin south strip. The write
+    // pointer is kept in eight equal copies, each enabling one group of bits.
+    for (genvar bit_index = 0; bit_index < BEAT_BITS; bit_index++) begin : g_store
+        always_ff @(posedge clk) begin
+            if (take && !write_select[bit_index / GROUP_BITS]) begin
+                entries[0][bit_index] <= in_beat[bit_index];
+            end
+            if (take && write_select[bit_index / GROUP_BITS]) begin
+                entries[1][bit_index] <= in_beat[bit_index];
+            end
         end
     end
 
     // Select the older entry toward the slice
-    // The read pointer is kept in eight equal copies, each selecting one
-    // group of bits, since one register could not drive the whole beat's
-    // select along the south strip within the cycle.
+    // The read pointer is kept in eight equal copies as well, since one
+    // register could not drive the whole beat's select along the south strip
+    // within the cycle.
     for (genvar bit_index = 0; bit_index < BEAT_BITS; bit_index++) begin : g_select
         assign out_bits[bit_index] = read_select[bit_index / GROUP_BITS] ? entries[1][bit_index] : entries[0][bit_index];
     end
