@@ -197,6 +197,13 @@ sources.VDD = [
     ["M9", 675.0, 219.0], ["M9", 675.0, 222.0], ["M9", 675.0, 225.0], ["M9", 675.0, 228.0], ["M9", 675.0, 231.0],
     ["M9", 675.0, 269.0], ["M9", 675.0, 272.0], ["M9", 675.0, 275.0], ["M9", 675.0, 278.0], ["M9", 675.0, 281.0],
     ["M9", 675.0, 319.0], ["M9", 675.0, 322.0], ["M9", 675.0, 325.0], ["M9", 675.0, 328.0], ["M9", 675.0, 331.0],
+    ["M9", 725.0, 19.0], ["M9", 725.0, 22.0], ["M9", 725.0, 25.0], ["M9", 725.0, 28.0], ["M9", 725.0, 31.0],
+    ["M9", 725.0, 69.0], ["M9", 725.0, 72.0], ["M9", 725.0, 75.0], ["M9", 725.0, 78.0], ["M9", 725.0, 81.0],
+    ["M9", 725.0, 119.0], ["M9", 725.0, 122.0], ["M9", 725.0, 125.0], ["M9", 725.0, 128.0], ["M9", 725.0, 131.0],
+    ["M9", 725.0, 169.0], ["M9", 725.0, 172.0], ["M9", 725.0, 175.0], ["M9", 725.0, 178.0], ["M9", 725.0, 181.0],
+    ["M9", 725.0, 219.0], ["M9", 725.0, 222.0], ["M9", 725.0, 225.0], ["M9", 725.0, 228.0], ["M9", 725.0, 231.0],
+    ["M9", 725.0, 269.0], ["M9", 725.0, 272.0], ["M9", 725.0, 275.0], ["M9", 725.0, 278.0], ["M9", 725.0, 281.0],
+    ["M9", 725.0, 319.0], ["M9", 725.0, 322.0], ["M9", 725.0, 325.0], ["M9", 725.0, 328.0], ["M9", 725.0, 331.0],
 ]
 sources.VSS = [
     ["M9", 50.0, 44.0], ["M9", 50.0, 47.0], ["M9", 50.0, 50.0], ["M9", 50.0, 53.0], ["M9", 50.0, 56.0],
