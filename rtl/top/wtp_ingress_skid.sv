@@ -5,6 +5,7 @@ module wtp_ingress_skid
 (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          scan_en,
 
     input  logic          in_valid,
     output logic          in_ready,
@@ -29,9 +30,9 @@ module wtp_ingress_skid
     logic [BEAT_BITS-1:0]     out_bits;
 
     // Take a beat while either entry is free
-    // The port's beat passes only an entry's load enable, and the entry
-    // select sits on the slice side, where the crossing to an upper slice
-    // has a cycle of its own.
+    // The port's beat goes straight into an entry, and the entry select sits
+    // on the slice side, where the crossing to an upper slice has a cycle
+    // of its own.
     assign in_ready = ~full & rst_n;
     assign take = in_valid & in_ready;
     assign give = ~empty & out_ready;
@@ -55,17 +56,29 @@ module wtp_ingress_skid
         end
     end
 
-    // Store the beats
-    // The entries load through their own enables rather than clock gates,
-    // whose gated trees ran late along the thin south strip. The write
-    // pointer is kept in eight equal copies, each enabling one group of bits.
-    for (genvar bit_index = 0; bit_index < BEAT_BITS; bit_index++) begin : g_store
-        always_ff @(posedge clk) begin
-            if (take && !write_select[bit_index / GROUP_BITS]) begin
-                entries[0][bit_index] <= in_beat[bit_index];
-            end
-            if (take && write_select[bit_index / GROUP_BITS]) begin
-                entries[1][bit_index] <= in_beat[bit_index];
+    // Store the beats behind clock gates
+    // Each entry has a clock gate for each group of bits, so that a gated
+    // tree stays short along the thin south strip. The write pointer is kept
+    // in eight equal copies, each enabling one group.
+    for (genvar group = 0; group < SELECT_COPIES; group++) begin : g_group
+        localparam int LOW = group * GROUP_BITS;
+        localparam int HIGH = (LOW + GROUP_BITS < BEAT_BITS ? LOW + GROUP_BITS : BEAT_BITS) - 1;
+
+        for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+            logic entry_load;
+            logic entry_clk;
+
+            assign entry_load = take & (write_select[group] == 1'(entry));
+
+            wtp_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (entry_load),
+                .test_enable (scan_en),
+                .gclk        (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                entries[entry][HIGH:LOW] <= in_beat[HIGH:LOW];
             end
         end
     end

@@ -432,6 +432,7 @@ module wtp_top
     wtp_ingress_skid u_skid0 (
         .clk       (clk),
         .rst_n     (port_open[0]),
+        .scan_en   (scan_en),
         .in_valid  (in0_valid),
         .in_ready  (in0_ready),
         .in_beat   (port_beat[0]),
@@ -443,6 +444,7 @@ module wtp_top
     wtp_ingress_skid u_skid1 (
         .clk       (clk),
         .rst_n     (port_open[1]),
+        .scan_en   (scan_en),
         .in_valid  (in1_valid),
         .in_ready  (in1_ready),
         .in_beat   (port_beat[1]),
@@ -454,6 +456,7 @@ module wtp_top
     wtp_ingress_skid u_skid2 (
         .clk       (clk),
         .rst_n     (port_open[2]),
+        .scan_en   (scan_en),
         .in_valid  (in2_valid),
         .in_ready  (in2_ready),
         .in_beat   (port_beat[2]),
@@ -465,6 +468,7 @@ module wtp_top
     wtp_ingress_skid u_skid3 (
         .clk       (clk),
         .rst_n     (port_open[3]),
+        .scan_en   (scan_en),
         .in_valid  (in3_valid),
         .in_ready  (in3_ready),
         .in_beat   (port_beat[3]),
@@ -476,6 +480,7 @@ module wtp_top
     wtp_ingress_skid u_skid4 (
         .clk       (clk),
         .rst_n     (port_open[4]),
+        .scan_en   (scan_en),
         .in_valid  (in4_valid),
         .in_ready  (in4_ready),
         .in_beat   (port_beat[4]),
@@ -487,6 +492,7 @@ module wtp_top
     wtp_ingress_skid u_skid5 (
         .clk       (clk),
         .rst_n     (port_open[5]),
+        .scan_en   (scan_en),
         .in_valid  (in5_valid),
         .in_ready  (in5_ready),
         .in_beat   (port_beat[5]),
