@@ -105,6 +105,9 @@ foreach line [lrange [split $annotation \n] 1 $listed] {
     }
 }
 puts "$label: [llength $unannotated] loaded drivers unannotated, $unloaded unloaded ones left out, $partial partially annotated"
+if {[llength $unannotated] > 0 || $partial > 0} {
+    fail "[llength $unannotated] loaded drivers unannotated, such as [lindex $unannotated 0], and $partial partially annotated"
+}
 
 # Constrain the mode
 # The SDC's port delays count from the mean arrival of the propagated clock,
@@ -113,6 +116,7 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+puts "$label: read $::env(FLAT_SDC) in $mode mode in [elapsed]"
 
 # Carry the chain hops into the slices
 # Outside shift mode the top's constraints give each hop into a slice's
@@ -123,6 +127,46 @@ if {$mode ne "shift"} {
     set_multicycle_path -setup 10 -through $slice_scan_inputs
     set_multicycle_path -hold -end 9 -through $slice_scan_inputs
 }
+
+# Find the scan flops and clock gates that the mode holds by SE
+# Every change to the case analysis makes the next query simulate the
+# constants again, so all are found before any is changed.
+set held_flops {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] {
+    if {[sta::pin_sim_logic_value [get_pins -of_objects $flop -filter "lib_pin_name == SE"]] eq "1"} {
+        lappend held_flops $flop
+    }
+}
+set held_gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    if {[sta::pin_sim_logic_value [get_pins -of_objects $gate -filter "lib_pin_name == SE"]] eq "1"} {
+        lappend held_gates $gate
+    }
+}
+
+# Drop the D checks of the scan flops held on SI
+# The library checks D against the clock also while SE is 1, when the flop
+# does not read D. Each such D pin then counts as unconstrained, and it is
+# left out of that count below.
+set held_scan_data {}
+foreach flop $held_flops {
+    dict set held_scan_data [get_full_name $flop]/D 1
+    set_disable_timing -from CLK -to D $flop
+}
+
+# Open the clock gates that the mode holds open
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# which would leave every register behind it untimed. Such a gate's SE is
+# held at 0 instead, which lets the clock through as a free enable does, and
+# its enable check is dropped, since the gate is open whatever ENA does.
+if {[llength $held_gates] > 0} {
+    set_case_analysis 0 [get_pins -of_objects $held_gates -filter "lib_pin_name == SE"]
+}
+foreach gate $held_gates {
+    set_disable_timing -from CLK -to ENA $gate
+}
+
+puts "$label: [llength $held_gates] clock gates held open by SE, [dict size $held_scan_data] scan flops held on SI"
 
 # Derate the SRAMs as the slice does
 # The top's constraints derate every cell by 5%. The slice's own add 10% on
@@ -153,14 +197,18 @@ foreach {side name} $checks {
 puts "$label: timed in [elapsed]"
 
 # Count the unconstrained endpoints
-with_output_to_variable unconstrained_text { check_setup -unconstrained_endpoints }
-set unconstrained 0
-regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unconstrained_text -> unconstrained
-if {$unconstrained > 0} {
-    lappend failures "$unconstrained unconstrained endpoints"
+with_output_to_variable unconstrained_text { check_setup -verbose -unconstrained_endpoints }
+set reported 0
+regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unconstrained_text -> reported
+set unconstrained {}
+foreach line [lrange [split $unconstrained_text \n] 1 $reported] {
+    set name [string trim $line]
+    if {![dict exists $held_scan_data $name]} {
+        lappend unconstrained $name
+    }
 }
-if {[llength $unannotated] > 0 || $partial > 0} {
-    lappend failures "[llength $unannotated] loaded drivers unannotated, such as [lindex $unannotated 0], and $partial partially annotated"
+if {[llength $unconstrained] > 0} {
+    lappend failures "[llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
 }
 
 # Write the worst paths
@@ -175,11 +223,11 @@ puts $report "Constraints    $::env(FLAT_SDC), mode $mode"
 puts $report ""
 puts $report [join $results \n]
 puts $report "loaded drivers unannotated [llength $unannotated], partially annotated $partial, unloaded $unloaded"
-puts $report "unconstrained endpoints $unconstrained"
+puts $report "unconstrained endpoints [llength $unconstrained]"
+puts $report "clock gates held open by SE [llength $held_gates], scan flops held on SI [dict size $held_scan_data]"
 puts $report ""
-puts $report $unconstrained_text
-foreach name $unannotated {
-    puts $report "unannotated $name"
+foreach name $unconstrained {
+    puts $report "unconstrained $name"
 }
 close $report
 foreach {side name} $checks {
@@ -188,7 +236,7 @@ foreach {side name} $checks {
 }
 
 # Judge the corner and mode
-set summary "[join $results {, }], [llength $unannotated] unannotated drivers, $unconstrained unconstrained endpoints, [elapsed]"
+set summary "[join $results {, }], [llength $unconstrained] unconstrained endpoints, [elapsed]"
 if {[llength $failures] > 0} {
     fail [join $failures {, }] ", $summary, report in $report_file"
 }
