@@ -33,7 +33,6 @@
     "rtl/top/wtp_mbist_ctrl.sv",
     "rtl/top/wtp_axil_regs.sv",
     "rtl/top/wtp_tap.sv",
-    "rtl/top/wtp_ingress_skid.sv",
     "rtl/top/wtp_top.sv"
   ],
   "inc": [],

@@ -566,35 +566,6 @@ acceptance.
 Top behaviour
 =============
 
-Ingress registers
------------------
-
-Each top ingress port has a register of two beats ahead of its slice. The
-upper row's slices lie across the lower row from their pins, so the top
-registers every port next to its pins, and all six ports keep one latency.
-``inN_ready`` is the register's own state: it is 1 while the second beat's
-place is free and the port is open after a reset, and it does not depend on
-``inN_valid`` or on the slice. A beat that the port accepts reaches its slice
-one cycle later while the slice takes every beat. While the slice holds its
-own ready low, the port still accepts one more beat, and both wait in the
-register.
-
-Beats reach the slice in the order that the port accepted them. A beat
-reaches the slice no earlier than the cycle after its acceptance, and no
-later than the cycle in which the port accepts the second beat after it.
-Every rule of the slice applies from the cycle in which the write's sop beat
-reaches the slice, not from its acceptance at the port. In particular, an
-invalidation or an ATS completion that reaches the slice while a write still
-waits in the register acts as if it came before the write: an invalidation
-then completes without waiting for the write, and the write looks up the
-cache as it stands after the invalidation. Which of the two came first is
-free for a write whose sop beat was accepted and had not yet reached the
-slice when the invalidation or completion did.
-
-A core reset empties the registers. The port closes in the cycle in which a
-reset is asserted and opens one cycle after its slice leaves reset, as the
-reset rules above state.
-
 TX merge
 --------
 
@@ -685,7 +656,9 @@ and writes to them are ignored. Read data is taken on ``axil_aclk`` from the
      - event counter
 
 An AXI4-Lite start that names a slice whose MBIST is busy is ignored for
-every slice it names, and sets ``start_ignored``.
+every slice it names, and sets ``start_ignored``. The top reads each slice's
+``mbist_busy`` through a register, so a start that reaches the core clock in
+the first cycle after the slice's ``mbist_done`` rises is still ignored.
 
 JTAG TAP
 ========

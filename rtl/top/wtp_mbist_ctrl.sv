@@ -35,6 +35,7 @@ module wtp_mbist_ctrl (
     logic       tap_request_seen;
     logic       tap_pulse;
     logic [5:0] start_previous;
+    logic [5:0] start_second;
     logic [5:0] occupied;
     logic       axil_allowed;
     logic       tap_allowed;
@@ -63,7 +64,9 @@ module wtp_mbist_ctrl (
     assign tap_pulse = tap_request_sync & !tap_request_seen & rst_n;
 
     // Count a slice as busy from its start pulse on, before its own busy rises
-    assign occupied = mbist_busy | mbist_start | start_previous;
+    // Busy is read from the status register, since the slices' pins lie
+    // across the die from here, so the two start pulses before it count too.
+    assign occupied = status_busy | mbist_start | start_previous | start_second;
     assign axil_allowed = (axil_mask & occupied) == 6'd0;
     assign tap_allowed = (tap_mask & occupied) == 6'd0;
 
@@ -71,9 +74,11 @@ module wtp_mbist_ctrl (
         if (!rst_n) begin
             mbist_start <= 6'd0;
             start_previous <= 6'd0;
+            start_second <= 6'd0;
         end else begin
             mbist_start <= ((axil_pulse && axil_allowed) ? axil_mask : 6'd0) | ((tap_pulse && tap_allowed) ? tap_mask : 6'd0);
             start_previous <= mbist_start;
+            start_second <= start_previous;
         end
     end
 

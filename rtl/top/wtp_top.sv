@@ -192,17 +192,8 @@ module wtp_top
     logic                axil_rst_n;
     logic [5:0]          slice_rst_n;
 
-    // Ingress between the ports' skid registers and the slices
-    logic [5:0]          port_link_rst_n;
-    logic [5:0]          port_core_rst_n;
-    logic [5:0]          port_released;
-    logic [5:0]          port_open;
-    ingress_beat_t [5:0] port_beat;
-    logic [5:0]          slice_in_valid;
-    logic [5:0]          slice_in_ready;
-    ingress_beat_t [5:0] slice_beat;
-
     // Slice outputs toward the merge
+    logic [5:0]          slice_in_ready;
     logic [5:0]          out_valid;
     logic [5:0]          out_ready;
     logic [5:0][127:0]   out_data;
@@ -295,9 +286,10 @@ module wtp_top
     assign core_rst_n = link_rst_n & core_request_rst_n;
 
     // Pipeline the resets to the top's own logic and to each slice
-    // The event counters spread along the west and north strips by the
-    // slices whose events they count, so they take a copy of the core reset
-    // of their own, placed among them.
+    // The direct synchronizer outputs only close the ports, so that no port
+    // waits behind the wide reset fan-out. The event counters spread along
+    // the west and north strips by the slices whose events they count, so
+    // they take a copy of the core reset of their own, placed among them.
     always_ff @(posedge clk) begin
         link_state_rst_n <= link_rst_n;
         core_state_rst_n <= core_rst_n;
@@ -307,7 +299,8 @@ module wtp_top
 
     // Synchronize the resets again by the north ports
     // The TX, ATS and invalidation ports also close at once on a reset, and
-    // stand across the die from the central synchronizers.
+    // stand across the die from the central synchronizers by the ingress
+    // ports.
     wtp_reset_sync u_north_por_sync (
         .clk    (clk),
         .arst_n (por_n),
@@ -322,203 +315,32 @@ module wtp_top
 
     assign north_core_rst_n = north_link_rst_n & north_request_rst_n;
 
-    // Synchronize the resets again at each ingress port
-    // Each port closes at once when a reset is asserted, before the slices see
-    // it, so each has its own synchronizers beside its pins instead of one pair
-    // across the die from the far ports.
-    for (genvar port = 0; port < 6; port++) begin : g_ingress_reset
-        wtp_reset_sync u_por_sync (
-            .clk    (clk),
-            .arst_n (por_n),
-            .rst_n  (port_link_rst_n[port])
-        );
-
-        wtp_reset_sync u_core_sync (
-            .clk    (clk),
-            .arst_n (rst_n),
-            .rst_n  (port_core_rst_n[port])
-        );
-    end
-
-    // Open each port a cycle after its reset is released, as its slice leaves reset
-    always_ff @(posedge clk) begin
-        port_released <= port_link_rst_n & port_core_rst_n;
-    end
-
-    // Register each ingress port ahead of its slice
-    // The upper row's slices lie across the lower row from their pins, so each
-    // port gets a register stage next to its pins, and all six ports get the
-    // same so that they keep one latency. A port is open only while its own
-    // synchronized resets are released and have been for a cycle.
-    assign port_open[0] = port_link_rst_n[0] & port_core_rst_n[0] & port_released[0];
-    assign port_open[1] = port_link_rst_n[1] & port_core_rst_n[1] & port_released[1];
-    assign port_open[2] = port_link_rst_n[2] & port_core_rst_n[2] & port_released[2];
-    assign port_open[3] = port_link_rst_n[3] & port_core_rst_n[3] & port_released[3];
-    assign port_open[4] = port_link_rst_n[4] & port_core_rst_n[4] & port_released[4];
-    assign port_open[5] = port_link_rst_n[5] & port_core_rst_n[5] & port_released[5];
-    assign port_beat[0].data = in0_data;
-    assign port_beat[0].sop = in0_sop;
-    assign port_beat[0].eop = in0_eop;
-    assign port_beat[0].queue = in0_queue;
-    assign port_beat[0].va = in0_va;
-    assign port_beat[0].pasid_valid = in0_pasid_valid;
-    assign port_beat[0].pasid = in0_pasid;
-    assign port_beat[0].priv = in0_priv;
-    assign port_beat[0].len = in0_len;
-    assign port_beat[0].first_be = in0_first_be;
-    assign port_beat[0].last_be = in0_last_be;
-    assign port_beat[0].ro = in0_ro;
-    assign port_beat[1].data = in1_data;
-    assign port_beat[1].sop = in1_sop;
-    assign port_beat[1].eop = in1_eop;
-    assign port_beat[1].queue = in1_queue;
-    assign port_beat[1].va = in1_va;
-    assign port_beat[1].pasid_valid = in1_pasid_valid;
-    assign port_beat[1].pasid = in1_pasid;
-    assign port_beat[1].priv = in1_priv;
-    assign port_beat[1].len = in1_len;
-    assign port_beat[1].first_be = in1_first_be;
-    assign port_beat[1].last_be = in1_last_be;
-    assign port_beat[1].ro = in1_ro;
-    assign port_beat[2].data = in2_data;
-    assign port_beat[2].sop = in2_sop;
-    assign port_beat[2].eop = in2_eop;
-    assign port_beat[2].queue = in2_queue;
-    assign port_beat[2].va = in2_va;
-    assign port_beat[2].pasid_valid = in2_pasid_valid;
-    assign port_beat[2].pasid = in2_pasid;
-    assign port_beat[2].priv = in2_priv;
-    assign port_beat[2].len = in2_len;
-    assign port_beat[2].first_be = in2_first_be;
-    assign port_beat[2].last_be = in2_last_be;
-    assign port_beat[2].ro = in2_ro;
-    assign port_beat[3].data = in3_data;
-    assign port_beat[3].sop = in3_sop;
-    assign port_beat[3].eop = in3_eop;
-    assign port_beat[3].queue = in3_queue;
-    assign port_beat[3].va = in3_va;
-    assign port_beat[3].pasid_valid = in3_pasid_valid;
-    assign port_beat[3].pasid = in3_pasid;
-    assign port_beat[3].priv = in3_priv;
-    assign port_beat[3].len = in3_len;
-    assign port_beat[3].first_be = in3_first_be;
-    assign port_beat[3].last_be = in3_last_be;
-    assign port_beat[3].ro = in3_ro;
-    assign port_beat[4].data = in4_data;
-    assign port_beat[4].sop = in4_sop;
-    assign port_beat[4].eop = in4_eop;
-    assign port_beat[4].queue = in4_queue;
-    assign port_beat[4].va = in4_va;
-    assign port_beat[4].pasid_valid = in4_pasid_valid;
-    assign port_beat[4].pasid = in4_pasid;
-    assign port_beat[4].priv = in4_priv;
-    assign port_beat[4].len = in4_len;
-    assign port_beat[4].first_be = in4_first_be;
-    assign port_beat[4].last_be = in4_last_be;
-    assign port_beat[4].ro = in4_ro;
-    assign port_beat[5].data = in5_data;
-    assign port_beat[5].sop = in5_sop;
-    assign port_beat[5].eop = in5_eop;
-    assign port_beat[5].queue = in5_queue;
-    assign port_beat[5].va = in5_va;
-    assign port_beat[5].pasid_valid = in5_pasid_valid;
-    assign port_beat[5].pasid = in5_pasid;
-    assign port_beat[5].priv = in5_priv;
-    assign port_beat[5].len = in5_len;
-    assign port_beat[5].first_be = in5_first_be;
-    assign port_beat[5].last_be = in5_last_be;
-    assign port_beat[5].ro = in5_ro;
-
-    wtp_ingress_skid u_skid0 (
-        .clk       (clk),
-        .rst_n     (port_open[0]),
-        .scan_en   (scan_en),
-        .in_valid  (in0_valid),
-        .in_ready  (in0_ready),
-        .in_beat   (port_beat[0]),
-        .out_valid (slice_in_valid[0]),
-        .out_ready (slice_in_ready[0]),
-        .out_beat  (slice_beat[0])
-    );
-
-    wtp_ingress_skid u_skid1 (
-        .clk       (clk),
-        .rst_n     (port_open[1]),
-        .scan_en   (scan_en),
-        .in_valid  (in1_valid),
-        .in_ready  (in1_ready),
-        .in_beat   (port_beat[1]),
-        .out_valid (slice_in_valid[1]),
-        .out_ready (slice_in_ready[1]),
-        .out_beat  (slice_beat[1])
-    );
-
-    wtp_ingress_skid u_skid2 (
-        .clk       (clk),
-        .rst_n     (port_open[2]),
-        .scan_en   (scan_en),
-        .in_valid  (in2_valid),
-        .in_ready  (in2_ready),
-        .in_beat   (port_beat[2]),
-        .out_valid (slice_in_valid[2]),
-        .out_ready (slice_in_ready[2]),
-        .out_beat  (slice_beat[2])
-    );
-
-    wtp_ingress_skid u_skid3 (
-        .clk       (clk),
-        .rst_n     (port_open[3]),
-        .scan_en   (scan_en),
-        .in_valid  (in3_valid),
-        .in_ready  (in3_ready),
-        .in_beat   (port_beat[3]),
-        .out_valid (slice_in_valid[3]),
-        .out_ready (slice_in_ready[3]),
-        .out_beat  (slice_beat[3])
-    );
-
-    wtp_ingress_skid u_skid4 (
-        .clk       (clk),
-        .rst_n     (port_open[4]),
-        .scan_en   (scan_en),
-        .in_valid  (in4_valid),
-        .in_ready  (in4_ready),
-        .in_beat   (port_beat[4]),
-        .out_valid (slice_in_valid[4]),
-        .out_ready (slice_in_ready[4]),
-        .out_beat  (slice_beat[4])
-    );
-
-    wtp_ingress_skid u_skid5 (
-        .clk       (clk),
-        .rst_n     (port_open[5]),
-        .scan_en   (scan_en),
-        .in_valid  (in5_valid),
-        .in_ready  (in5_ready),
-        .in_beat   (port_beat[5]),
-        .out_valid (slice_in_valid[5]),
-        .out_ready (slice_in_ready[5]),
-        .out_beat  (slice_beat[5])
-    );
+    // Close ingress at once when a reset is asserted, before the slices see it
+    assign in0_ready = slice_in_ready[0] & core_rst_n;
+    assign in1_ready = slice_in_ready[1] & core_rst_n;
+    assign in2_ready = slice_in_ready[2] & core_rst_n;
+    assign in3_ready = slice_in_ready[3] & core_rst_n;
+    assign in4_ready = slice_in_ready[4] & core_rst_n;
+    assign in5_ready = slice_in_ready[5] & core_rst_n;
 
     // Instantiate the slices
     wtp_slice u_slice0 (
         .clk                (clk),
         .rst_n              (slice_rst_n[0]),
-        .in_valid           (slice_in_valid[0]),
+        .in_valid           (in0_valid),
         .in_ready           (slice_in_ready[0]),
-        .in_data            (slice_beat[0].data),
-        .in_sop             (slice_beat[0].sop),
-        .in_eop             (slice_beat[0].eop),
-        .in_queue           (slice_beat[0].queue),
-        .in_va              (slice_beat[0].va),
-        .in_pasid_valid     (slice_beat[0].pasid_valid),
-        .in_pasid           (slice_beat[0].pasid),
-        .in_priv            (slice_beat[0].priv),
-        .in_len             (slice_beat[0].len),
-        .in_first_be        (slice_beat[0].first_be),
-        .in_last_be         (slice_beat[0].last_be),
-        .in_ro              (slice_beat[0].ro),
+        .in_data            (in0_data),
+        .in_sop             (in0_sop),
+        .in_eop             (in0_eop),
+        .in_queue           (in0_queue),
+        .in_va              (in0_va),
+        .in_pasid_valid     (in0_pasid_valid),
+        .in_pasid           (in0_pasid),
+        .in_priv            (in0_priv),
+        .in_len             (in0_len),
+        .in_first_be        (in0_first_be),
+        .in_last_be         (in0_last_be),
+        .in_ro              (in0_ro),
         .out_valid          (out_valid[0]),
         .out_ready          (out_ready[0]),
         .out_data           (out_data[0]),
@@ -575,20 +397,20 @@ module wtp_top
     wtp_slice u_slice1 (
         .clk                (clk),
         .rst_n              (slice_rst_n[1]),
-        .in_valid           (slice_in_valid[1]),
+        .in_valid           (in1_valid),
         .in_ready           (slice_in_ready[1]),
-        .in_data            (slice_beat[1].data),
-        .in_sop             (slice_beat[1].sop),
-        .in_eop             (slice_beat[1].eop),
-        .in_queue           (slice_beat[1].queue),
-        .in_va              (slice_beat[1].va),
-        .in_pasid_valid     (slice_beat[1].pasid_valid),
-        .in_pasid           (slice_beat[1].pasid),
-        .in_priv            (slice_beat[1].priv),
-        .in_len             (slice_beat[1].len),
-        .in_first_be        (slice_beat[1].first_be),
-        .in_last_be         (slice_beat[1].last_be),
-        .in_ro              (slice_beat[1].ro),
+        .in_data            (in1_data),
+        .in_sop             (in1_sop),
+        .in_eop             (in1_eop),
+        .in_queue           (in1_queue),
+        .in_va              (in1_va),
+        .in_pasid_valid     (in1_pasid_valid),
+        .in_pasid           (in1_pasid),
+        .in_priv            (in1_priv),
+        .in_len             (in1_len),
+        .in_first_be        (in1_first_be),
+        .in_last_be         (in1_last_be),
+        .in_ro              (in1_ro),
         .out_valid          (out_valid[1]),
         .out_ready          (out_ready[1]),
         .out_data           (out_data[1]),
@@ -645,20 +467,20 @@ module wtp_top
     wtp_slice u_slice2 (
         .clk                (clk),
         .rst_n              (slice_rst_n[2]),
-        .in_valid           (slice_in_valid[2]),
+        .in_valid           (in2_valid),
         .in_ready           (slice_in_ready[2]),
-        .in_data            (slice_beat[2].data),
-        .in_sop             (slice_beat[2].sop),
-        .in_eop             (slice_beat[2].eop),
-        .in_queue           (slice_beat[2].queue),
-        .in_va              (slice_beat[2].va),
-        .in_pasid_valid     (slice_beat[2].pasid_valid),
-        .in_pasid           (slice_beat[2].pasid),
-        .in_priv            (slice_beat[2].priv),
-        .in_len             (slice_beat[2].len),
-        .in_first_be        (slice_beat[2].first_be),
-        .in_last_be         (slice_beat[2].last_be),
-        .in_ro              (slice_beat[2].ro),
+        .in_data            (in2_data),
+        .in_sop             (in2_sop),
+        .in_eop             (in2_eop),
+        .in_queue           (in2_queue),
+        .in_va              (in2_va),
+        .in_pasid_valid     (in2_pasid_valid),
+        .in_pasid           (in2_pasid),
+        .in_priv            (in2_priv),
+        .in_len             (in2_len),
+        .in_first_be        (in2_first_be),
+        .in_last_be         (in2_last_be),
+        .in_ro              (in2_ro),
         .out_valid          (out_valid[2]),
         .out_ready          (out_ready[2]),
         .out_data           (out_data[2]),
@@ -715,20 +537,20 @@ module wtp_top
     wtp_slice u_slice3 (
         .clk                (clk),
         .rst_n              (slice_rst_n[3]),
-        .in_valid           (slice_in_valid[3]),
+        .in_valid           (in3_valid),
         .in_ready           (slice_in_ready[3]),
-        .in_data            (slice_beat[3].data),
-        .in_sop             (slice_beat[3].sop),
-        .in_eop             (slice_beat[3].eop),
-        .in_queue           (slice_beat[3].queue),
-        .in_va              (slice_beat[3].va),
-        .in_pasid_valid     (slice_beat[3].pasid_valid),
-        .in_pasid           (slice_beat[3].pasid),
-        .in_priv            (slice_beat[3].priv),
-        .in_len             (slice_beat[3].len),
-        .in_first_be        (slice_beat[3].first_be),
-        .in_last_be         (slice_beat[3].last_be),
-        .in_ro              (slice_beat[3].ro),
+        .in_data            (in3_data),
+        .in_sop             (in3_sop),
+        .in_eop             (in3_eop),
+        .in_queue           (in3_queue),
+        .in_va              (in3_va),
+        .in_pasid_valid     (in3_pasid_valid),
+        .in_pasid           (in3_pasid),
+        .in_priv            (in3_priv),
+        .in_len             (in3_len),
+        .in_first_be        (in3_first_be),
+        .in_last_be         (in3_last_be),
+        .in_ro              (in3_ro),
         .out_valid          (out_valid[3]),
         .out_ready          (out_ready[3]),
         .out_data           (out_data[3]),
@@ -785,20 +607,20 @@ module wtp_top
     wtp_slice u_slice4 (
         .clk                (clk),
         .rst_n              (slice_rst_n[4]),
-        .in_valid           (slice_in_valid[4]),
+        .in_valid           (in4_valid),
         .in_ready           (slice_in_ready[4]),
-        .in_data            (slice_beat[4].data),
-        .in_sop             (slice_beat[4].sop),
-        .in_eop             (slice_beat[4].eop),
-        .in_queue           (slice_beat[4].queue),
-        .in_va              (slice_beat[4].va),
-        .in_pasid_valid     (slice_beat[4].pasid_valid),
-        .in_pasid           (slice_beat[4].pasid),
-        .in_priv            (slice_beat[4].priv),
-        .in_len             (slice_beat[4].len),
-        .in_first_be        (slice_beat[4].first_be),
-        .in_last_be         (slice_beat[4].last_be),
-        .in_ro              (slice_beat[4].ro),
+        .in_data            (in4_data),
+        .in_sop             (in4_sop),
+        .in_eop             (in4_eop),
+        .in_queue           (in4_queue),
+        .in_va              (in4_va),
+        .in_pasid_valid     (in4_pasid_valid),
+        .in_pasid           (in4_pasid),
+        .in_priv            (in4_priv),
+        .in_len             (in4_len),
+        .in_first_be        (in4_first_be),
+        .in_last_be         (in4_last_be),
+        .in_ro              (in4_ro),
         .out_valid          (out_valid[4]),
         .out_ready          (out_ready[4]),
         .out_data           (out_data[4]),
@@ -855,20 +677,20 @@ module wtp_top
     wtp_slice u_slice5 (
         .clk                (clk),
         .rst_n              (slice_rst_n[5]),
-        .in_valid           (slice_in_valid[5]),
+        .in_valid           (in5_valid),
         .in_ready           (slice_in_ready[5]),
-        .in_data            (slice_beat[5].data),
-        .in_sop             (slice_beat[5].sop),
-        .in_eop             (slice_beat[5].eop),
-        .in_queue           (slice_beat[5].queue),
-        .in_va              (slice_beat[5].va),
-        .in_pasid_valid     (slice_beat[5].pasid_valid),
-        .in_pasid           (slice_beat[5].pasid),
-        .in_priv            (slice_beat[5].priv),
-        .in_len             (slice_beat[5].len),
-        .in_first_be        (slice_beat[5].first_be),
-        .in_last_be         (slice_beat[5].last_be),
-        .in_ro              (slice_beat[5].ro),
+        .in_data            (in5_data),
+        .in_sop             (in5_sop),
+        .in_eop             (in5_eop),
+        .in_queue           (in5_queue),
+        .in_va              (in5_va),
+        .in_pasid_valid     (in5_pasid_valid),
+        .in_pasid           (in5_pasid),
+        .in_priv            (in5_priv),
+        .in_len             (in5_len),
+        .in_first_be        (in5_first_be),
+        .in_last_be         (in5_last_be),
+        .in_ro              (in5_ro),
         .out_valid          (out_valid[5]),
         .out_ready          (out_ready[5]),
         .out_data           (out_data[5]),

@@ -16,22 +16,6 @@ package wtp_top_pkg;
         logic        ro;
     } tx_header_t;
 
-    // Ingress beat as it waits in a port's skid register
-    typedef struct packed {
-        logic [127:0] data;
-        logic         sop;
-        logic         eop;
-        logic [4:0]   queue;
-        logic [47:0]  va;
-        logic         pasid_valid;
-        logic [19:0]  pasid;
-        logic         priv;
-        logic [8:0]   len;
-        logic [3:0]   first_be;
-        logic [3:0]   last_be;
-        logic         ro;
-    } ingress_beat_t;
-
     // Queued invalidation request
     typedef struct packed {
         logic [4:0]  itag;
