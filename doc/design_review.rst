@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had no part in
 it and got only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
 the plan later added the cases D1 to D6, and the top's layout runs added T1,
-which changed the architecture. This table keeps each finding, the
+which changes the architecture and waits for its own review. This table keeps each finding, the
 fix that the specification now carries, and the test or run that covers it.
 Where the last column says *open*, that test or run does not exist or has not passed yet.
 
@@ -200,13 +200,7 @@ stated target is missed, and low where a contract was left unstated.
        leaves, and the 5% derate on the top's clock latency takes about
        80 ps more, so the upper slices miss by up to 95 ps (run t10).
      - medium
-     - A two-beat skid register at each of the six ingress ports, in the
-       south strip, which also makes ``inN_ready`` a register output. All six
-       ports take it so that they keep one latency. It adds one cycle outside
-       the slice, where the 6-cycle limit does not apply. Ordering between
-       ports is unchanged, since each port feeds only its own slice and its
-       queues. The interface document, section Ingress registers, states when
-       a beat reaches its slice and which orders against invalidations and
-       completions that leaves free.
-     - Top bench, all twelve runs with the model's entry window; layout run
-       t11 for the ingress timing.
+     - Proposed, not yet reviewed or built: a two-entry skid register at each
+       upper-row ingress port, which also registers ``inN_ready``. It adds one
+       cycle outside the slice, where the 6-cycle limit does not apply.
+     - open

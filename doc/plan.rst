@@ -160,10 +160,6 @@ synthesis in ``build/wtp_top/synth``, made from the top RTL of commit
      - ``u_tap``
      - JTAG TAP, not scanned
      - 224
-   * - ``wtp_ingress_skid``
-     - ``u_skid0`` to ``u_skid5``
-     - two-beat register of each ingress port, in the south strip
-     - 2,688
    * - ``wtp_reset_sync`` and own
      - ``u_por_sync``, ``u_core_sync``, ``u_axil_sync``
      - reset synchronizers and the registered resets
@@ -606,27 +602,24 @@ tracks in three.
 Slice port budgets
 ------------------
 
-Each top ingress port has a two-beat register of its own in the top's south
-strip (``wtp_ingress_skid``), and the slice registers ingress again right at
-its pins. The ingress pins of an upper-row slice stand about 164 um above the
-south edge of the top, and the route from the port's register crosses the
-lower row on M7 with repeaters. The slice's constraints leave the top 638 ps
-for that route after the register's clock edge, which is the 518 ps that the
-specification allows outside the top plus the 120 ps that the first plan gave
-the route when the ports drove the slices directly. The other slice ports meet
-a register of the top across a channel, with 120 ps of wire and 100 ps at the
+The top has no register between its ingress pins and the slices, so the slice
+registers ingress right at its pins. The ingress pins of an upper-row slice
+stand about 164 um above the south edge of the top (the row offset in the top
+floorplan of ``build/wtp_top``), and the route crosses the lower row on M7
+with repeaters. The plan gives that route 120 ps, on top of the 518 ps that
+the specification allows outside the top. The other slice ports meet a
+register of the top across a channel, with 120 ps of wire and 100 ps at the
 register. The numbers and their reasons are carried in the slice and top
 constraints.
 
-The register was added after the global routes of run t10b, on which the
-ports still drove the slices directly. The upper row's ingress took 204 ps
-from the port to the slice pin there, and the 5% derates on the top's clock
-latency of about 920 ps took about 80 ps more, since a port path gets no
-reconvergence credit; the upper ingress missed by 80 to 95 ps. The slice's
-own ingress slack was +43 ps, less than the miss, so only a register stage
-could close it (``runs/t10_top_clock_balance_on_routes.rst``). With the
-register the port's path ends inside the south strip, and ``inN_ready`` is a
-register output instead of the slice's ready crossing back to the pins.
+The global routes of run t10b, with the clocks balanced on them, do not
+bear out the upper row's 120 ps. Its ingress takes 204 ps from the port to
+the slice pin, and the 5% derates on the top's clock latency of about
+920 ps take about 80 ps more, since a port path gets no reconvergence
+credit; the upper ingress misses by 80 to 95 ps. The slice's own ingress
+slack is +43 ps, less than the miss, so the budgets stand. The case for a
+register stage on the upper row's ingress, which needs a design review of
+its own, is in ``runs/t10_top_clock_balance_on_routes.rst``.
 
 .. list-table::
    :header-rows: 1

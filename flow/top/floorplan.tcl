@@ -22,11 +22,9 @@ set north_modules $::env(TOP_NORTH_MODULES)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set south_modules $::env(TOP_SOUTH_MODULES)
 set cell_area 0.0
 set register_area 0.0
 set north_register_area 0.0
-set south_register_area 0.0
 set slice_master ""
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -44,23 +42,16 @@ foreach inst [$block getInsts] {
         if {$module in $north_modules} {
             set north_register_area [expr {$north_register_area + $area}]
         }
-        foreach pattern $south_modules {
-            if {[string match $pattern $module]} {
-                set south_register_area [expr {$south_register_area + $area}]
-            }
-        }
     }
 }
 if {$slice_master eq ""} {
     error "floorplan: the netlist holds no hardened slice"
 }
 set north_area [expr {$cell_area * $north_register_area / $register_area}]
-set south_area [expr {$cell_area * $south_register_area / $register_area}]
-set west_area [expr {$cell_area - $north_area - $south_area}]
+set west_area [expr {$cell_area - $north_area}]
 set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
-puts [format "floorplan: top cells %.1f um2 with scan, %.1f um2 of them for the north strip and %.1f um2 for the south strip" \
-    $cell_area $north_area $south_area]
+puts [format "floorplan: top cells %.1f um2 with scan, %.1f um2 of them for the north strip" $cell_area $north_area]
 puts [format "floorplan: slice %.3f x %.3f um" $slice_width $slice_height]
 
 # Snap a height up to a row that also lies on the M6 grid
@@ -77,25 +68,19 @@ proc snap_row {y row_bottom} {
 # Stack the rows of slices above the south strip
 # Across, the slices step by a whole number of 1.728 um, where the site,
 # M5 and M7 grids meet, and each channel is the least such step.
-proc stack_rows {south} {
-    global inset_y slice_height lower_y upper_y rows_top
-    set lower_y [snap_row [expr {$inset_y + $south}] $inset_y]
-    set upper_y [snap_row [expr {$lower_y + $slice_height + $::env(TOP_CHANNEL_Y)}] $inset_y]
-    set rows_top [expr {$upper_y + $slice_height}]
-}
 set inset_x $::env(TOP_CORE_INSET_X)
 set inset_y $::env(TOP_CORE_INSET_Y)
-set south $::env(TOP_SOUTH_STRIP)
-stack_rows $south
+set lower_y [snap_row [expr {$inset_y + $::env(TOP_SOUTH_STRIP)}] $inset_y]
+set upper_y [snap_row [expr {$lower_y + $slice_height + $::env(TOP_CHANNEL_Y)}] $inset_y]
 set column_pitch [expr {ceil(($slice_width + $::env(TOP_CHANNEL_X)) / 1.728 - 1e-6) * 1.728}]
+set rows_top [expr {$upper_y + $slice_height}]
 set slice_block_width [expr {2 * $column_pitch + $slice_width}]
 
 # Size the strips for the top's cells
 # The north strip grows a row at a time until it holds the north logic at
-# the target utilization, and the south strip likewise for the ingress
-# registers. The die is twice as wide as high, so the west strip follows,
-# w = 2 (n + rows_top + inset_y) - 2 inset_x - slice_block_width, and must
-# hold the rest of the logic.
+# the target utilization. The die is twice as wide as high, so the west
+# strip follows, w = 2 (n + rows_top + inset_y) - 2 inset_x - slice_block_width,
+# and must hold the rest of the logic.
 set utilization $::env(TOP_STRIP_UTILIZATION)
 set north 0.0
 while 1 {
@@ -103,22 +88,16 @@ while 1 {
     set die_width [expr {2 * $die_height}]
     set west [expr {$die_width - 2 * $inset_x - $slice_block_width}]
     set north_room [expr {($die_width - 2 * $inset_x) * $north}]
-    set south_room [expr {($die_width - 2 * $inset_x) * ($lower_y - $inset_y)}]
     set west_room [expr {$west * ($rows_top - $inset_y)}]
-    if {$south_room * $utilization < $south_area} {
-        set south [expr {$south + 0.27}]
-        stack_rows $south
-        continue
-    }
     if {$west > 0 && $north_room * $utilization >= $north_area && $west_room * $utilization >= $west_area} {
         break
     }
     set north [expr {$north + 0.27}]
 }
-puts [format "floorplan: north strip %.2f um for %.0f um2, south strip %.2f um for %.0f um2, west strip %.2f um for %.0f um2, at %.0f%%" \
-    $north $north_area [expr {$lower_y - $inset_y}] $south_area $west $west_area [expr {100 * $utilization}]]
-puts [format "floorplan: north strip filled to %.0f%%, south strip to %.0f%%, west strip to %.0f%%" \
-    [expr {100 * $north_area / $north_room}] [expr {100 * $south_area / $south_room}] [expr {100 * $west_area / $west_room}]]
+puts [format "floorplan: north strip %.2f um for %.0f um2, west strip %.2f um for %.0f um2, at %.0f%%" \
+    $north $north_area $west $west_area [expr {100 * $utilization}]]
+puts [format "floorplan: north strip filled to %.0f%%, west strip to %.0f%%" \
+    [expr {100 * $north_area / $north_room}] [expr {100 * $west_area / $west_room}]]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -128,26 +107,26 @@ source $platform/openRoad/make_tracks.tcl
 
 source $flow_dir/place_slices.tcl
 
-# Mark out the south strip for the ingress registers
-# Each port's registers and reset synchronizers must sit by its pins, so
-# that the port's own paths stay short and the crossing to an upper slice
-# starts from a register. Other cells may share the strip. Global placement
-# fills the group, since the scan swap replaces every flop.
-set south_region [odb::dbRegion_create $block south_strip]
-$south_region setRegionType INCLUSIVE
-odb::dbBox_create $south_region [expr {round($inset_x * $dbu)}] [expr {round($inset_y * $dbu)}] \
-    [expr {round(($die_width - $inset_x) * $dbu)}] [expr {round(($lower_y - $::env(TOP_SLICE_HALO_Y)) * $dbu)}]
-odb::dbGroup_create $south_region south_strip
-
 # Place the core reset synchronizers in the middle of the south strip
-# The rest of the top and the slices take registered copies of their
-# outputs, which reach both ends of the die from there within a cycle.
+# Their outputs close the six ingress ready outputs at once on a reset, so
+# they stand between the six ready pins, and the rest of the top takes a
+# registered copy of the reset.
+set ready_ports [get_ports in*_ready]
 set reset_flops {}
-foreach inst [$block getInsts] {
-    if {[lindex [split [$inst getName] .] 0] in $::env(TOP_RESET_SYNCS) && [[$inst getMaster] isSequential]} {
-        lappend reset_flops $inst
+foreach cell [get_fanin -to $ready_ports -startpoints_only -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    lappend reset_flops $inst
+    foreach first [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells] {
+        set first_inst [sta::sta_to_db_inst $first]
+        if {$first_inst ne "NULL" && $first_inst ne $inst && [[$first_inst getMaster] isSequential]} {
+            lappend reset_flops $first_inst
+        }
     }
 }
+set reset_flops [lsort -unique $reset_flops]
 set x [expr {$inset_x + round(($die_width / 2 - $inset_x) / 0.054) * 0.054}]
 set y [expr {$inset_y + 0.27}]
 foreach row [$block getRows] {
@@ -155,7 +134,7 @@ foreach row [$block getRows] {
         set row_orient [$row getOrient]
     }
 }
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $reset_flops] {
+foreach inst $reset_flops {
     $inst setOrient $row_orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM

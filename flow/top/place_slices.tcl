@@ -85,8 +85,8 @@ if {$column_pitch - $slice_width > 12.0 || $upper_y - $lower_y - $slice_height >
 }
 
 # Keep the top's logic out of the areas that serve wires
-# The channels carry the wires that leave the slices' edges. The south
-# strip holds the ingress registers and is left open. The west strip is far wider than its
+# The channels carry the wires that leave the slices' edges and the south
+# strip takes the ingress port buffers. The west strip is far wider than its
 # own logic needs, because of the 2:1 outline, so the west logic keeps a
 # corner box sized at the strips' utilization. Merge logic that settles in
 # any other area sends its chunks back along the north strip or spreads the
@@ -100,6 +100,7 @@ foreach column {0 1} {
 }
 set west_edge [expr {$east_x - 2 * $column_pitch}]
 lappend channel_boxes [list $west_edge [expr {$lower_y + $slice_height}] [expr {$east_x + $slice_width}] $upper_y]
+lappend channel_boxes [list $west_edge $inset_y [expr {$die_width - $inset_x}] $lower_y]
 set west_box_top [expr {$inset_y + max(20.0, $west_area / $utilization / ($west_edge - $inset_x))}]
 lappend channel_boxes [list $inset_x $west_box_top $west_edge [expr {$upper_y + $slice_height}]]
 puts [format "place_slices: west logic in the corner up to %.1f um" $west_box_top]
