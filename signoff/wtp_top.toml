@@ -197,13 +197,6 @@ sources.VDD = [
     ["M9", 675.0, 219.0], ["M9", 675.0, 222.0], ["M9", 675.0, 225.0], ["M9", 675.0, 228.0], ["M9", 675.0, 231.0],
     ["M9", 675.0, 269.0], ["M9", 675.0, 272.0], ["M9", 675.0, 275.0], ["M9", 675.0, 278.0], ["M9", 675.0, 281.0],
     ["M9", 675.0, 319.0], ["M9", 675.0, 322.0], ["M9", 675.0, 325.0], ["M9", 675.0, 328.0], ["M9", 675.0, 331.0],
-    ["M9", 725.0, 19.0], ["M9", 725.0, 22.0], ["M9", 725.0, 25.0], ["M9", 725.0, 28.0], ["M9", 725.0, 31.0],
-    ["M9", 725.0, 69.0], ["M9", 725.0, 72.0], ["M9", 725.0, 75.0], ["M9", 725.0, 78.0], ["M9", 725.0, 81.0],
-    ["M9", 725.0, 119.0], ["M9", 725.0, 122.0], ["M9", 725.0, 125.0], ["M9", 725.0, 128.0], ["M9", 725.0, 131.0],
-    ["M9", 725.0, 169.0], ["M9", 725.0, 172.0], ["M9", 725.0, 175.0], ["M9", 725.0, 178.0], ["M9", 725.0, 181.0],
-    ["M9", 725.0, 219.0], ["M9", 725.0, 222.0], ["M9", 725.0, 225.0], ["M9", 725.0, 228.0], ["M9", 725.0, 231.0],
-    ["M9", 725.0, 269.0], ["M9", 725.0, 272.0], ["M9", 725.0, 275.0], ["M9", 725.0, 278.0], ["M9", 725.0, 281.0],
-    ["M9", 725.0, 319.0], ["M9", 725.0, 322.0], ["M9", 725.0, 325.0], ["M9", 725.0, 328.0], ["M9", 725.0, 331.0],
 ]
 sources.VSS = [
     ["M9", 50.0, 44.0], ["M9", 50.0, 47.0], ["M9", 50.0, 50.0], ["M9", 50.0, 53.0], ["M9", 50.0, 56.0],
@@ -212,96 +205,82 @@ sources.VSS = [
     ["M9", 50.0, 194.0], ["M9", 50.0, 197.0], ["M9", 50.0, 200.0], ["M9", 50.0, 203.0], ["M9", 50.0, 206.0],
     ["M9", 50.0, 244.0], ["M9", 50.0, 247.0], ["M9", 50.0, 250.0], ["M9", 50.0, 253.0], ["M9", 50.0, 256.0],
     ["M9", 50.0, 294.0], ["M9", 50.0, 297.0], ["M9", 50.0, 300.0], ["M9", 50.0, 303.0], ["M9", 50.0, 306.0],
-    ["M9", 50.0, 344.0], ["M9", 50.0, 347.0], ["M9", 50.0, 350.0], ["M9", 50.0, 353.0], ["M9", 50.0, 356.0],
     ["M9", 100.0, 44.0], ["M9", 100.0, 47.0], ["M9", 100.0, 50.0], ["M9", 100.0, 53.0], ["M9", 100.0, 56.0],
     ["M9", 100.0, 94.0], ["M9", 100.0, 97.0], ["M9", 100.0, 100.0], ["M9", 100.0, 103.0], ["M9", 100.0, 106.0],
     ["M9", 100.0, 144.0], ["M9", 100.0, 147.0], ["M9", 100.0, 150.0], ["M9", 100.0, 153.0], ["M9", 100.0, 156.0],
     ["M9", 100.0, 194.0], ["M9", 100.0, 197.0], ["M9", 100.0, 200.0], ["M9", 100.0, 203.0], ["M9", 100.0, 206.0],
     ["M9", 100.0, 244.0], ["M9", 100.0, 247.0], ["M9", 100.0, 250.0], ["M9", 100.0, 253.0], ["M9", 100.0, 256.0],
     ["M9", 100.0, 294.0], ["M9", 100.0, 297.0], ["M9", 100.0, 300.0], ["M9", 100.0, 303.0], ["M9", 100.0, 306.0],
-    ["M9", 100.0, 344.0], ["M9", 100.0, 347.0], ["M9", 100.0, 350.0], ["M9", 100.0, 353.0], ["M9", 100.0, 356.0],
     ["M9", 150.0, 44.0], ["M9", 150.0, 47.0], ["M9", 150.0, 50.0], ["M9", 150.0, 53.0], ["M9", 150.0, 56.0],
     ["M9", 150.0, 94.0], ["M9", 150.0, 97.0], ["M9", 150.0, 100.0], ["M9", 150.0, 103.0], ["M9", 150.0, 106.0],
     ["M9", 150.0, 144.0], ["M9", 150.0, 147.0], ["M9", 150.0, 150.0], ["M9", 150.0, 153.0], ["M9", 150.0, 156.0],
     ["M9", 150.0, 194.0], ["M9", 150.0, 197.0], ["M9", 150.0, 200.0], ["M9", 150.0, 203.0], ["M9", 150.0, 206.0],
     ["M9", 150.0, 244.0], ["M9", 150.0, 247.0], ["M9", 150.0, 250.0], ["M9", 150.0, 253.0], ["M9", 150.0, 256.0],
     ["M9", 150.0, 294.0], ["M9", 150.0, 297.0], ["M9", 150.0, 300.0], ["M9", 150.0, 303.0], ["M9", 150.0, 306.0],
-    ["M9", 150.0, 344.0], ["M9", 150.0, 347.0], ["M9", 150.0, 350.0], ["M9", 150.0, 353.0], ["M9", 150.0, 356.0],
     ["M9", 200.0, 44.0], ["M9", 200.0, 47.0], ["M9", 200.0, 50.0], ["M9", 200.0, 53.0], ["M9", 200.0, 56.0],
     ["M9", 200.0, 94.0], ["M9", 200.0, 97.0], ["M9", 200.0, 100.0], ["M9", 200.0, 103.0], ["M9", 200.0, 106.0],
     ["M9", 200.0, 144.0], ["M9", 200.0, 147.0], ["M9", 200.0, 150.0], ["M9", 200.0, 153.0], ["M9", 200.0, 156.0],
     ["M9", 200.0, 194.0], ["M9", 200.0, 197.0], ["M9", 200.0, 200.0], ["M9", 200.0, 203.0], ["M9", 200.0, 206.0],
     ["M9", 200.0, 244.0], ["M9", 200.0, 247.0], ["M9", 200.0, 250.0], ["M9", 200.0, 253.0], ["M9", 200.0, 256.0],
     ["M9", 200.0, 294.0], ["M9", 200.0, 297.0], ["M9", 200.0, 300.0], ["M9", 200.0, 303.0], ["M9", 200.0, 306.0],
-    ["M9", 200.0, 344.0], ["M9", 200.0, 347.0], ["M9", 200.0, 350.0], ["M9", 200.0, 353.0], ["M9", 200.0, 356.0],
     ["M9", 250.0, 44.0], ["M9", 250.0, 47.0], ["M9", 250.0, 50.0], ["M9", 250.0, 53.0], ["M9", 250.0, 56.0],
     ["M9", 250.0, 94.0], ["M9", 250.0, 97.0], ["M9", 250.0, 100.0], ["M9", 250.0, 103.0], ["M9", 250.0, 106.0],
     ["M9", 250.0, 144.0], ["M9", 250.0, 147.0], ["M9", 250.0, 150.0], ["M9", 250.0, 153.0], ["M9", 250.0, 156.0],
     ["M9", 250.0, 194.0], ["M9", 250.0, 197.0], ["M9", 250.0, 200.0], ["M9", 250.0, 203.0], ["M9", 250.0, 206.0],
     ["M9", 250.0, 244.0], ["M9", 250.0, 247.0], ["M9", 250.0, 250.0], ["M9", 250.0, 253.0], ["M9", 250.0, 256.0],
     ["M9", 250.0, 294.0], ["M9", 250.0, 297.0], ["M9", 250.0, 300.0], ["M9", 250.0, 303.0], ["M9", 250.0, 306.0],
-    ["M9", 250.0, 344.0], ["M9", 250.0, 347.0], ["M9", 250.0, 350.0], ["M9", 250.0, 353.0], ["M9", 250.0, 356.0],
     ["M9", 300.0, 44.0], ["M9", 300.0, 47.0], ["M9", 300.0, 50.0], ["M9", 300.0, 53.0], ["M9", 300.0, 56.0],
     ["M9", 300.0, 94.0], ["M9", 300.0, 97.0], ["M9", 300.0, 100.0], ["M9", 300.0, 103.0], ["M9", 300.0, 106.0],
     ["M9", 300.0, 144.0], ["M9", 300.0, 147.0], ["M9", 300.0, 150.0], ["M9", 300.0, 153.0], ["M9", 300.0, 156.0],
     ["M9", 300.0, 194.0], ["M9", 300.0, 197.0], ["M9", 300.0, 200.0], ["M9", 300.0, 203.0], ["M9", 300.0, 206.0],
     ["M9", 300.0, 244.0], ["M9", 300.0, 247.0], ["M9", 300.0, 250.0], ["M9", 300.0, 253.0], ["M9", 300.0, 256.0],
     ["M9", 300.0, 294.0], ["M9", 300.0, 297.0], ["M9", 300.0, 300.0], ["M9", 300.0, 303.0], ["M9", 300.0, 306.0],
-    ["M9", 300.0, 344.0], ["M9", 300.0, 347.0], ["M9", 300.0, 350.0], ["M9", 300.0, 353.0], ["M9", 300.0, 356.0],
     ["M9", 350.0, 44.0], ["M9", 350.0, 47.0], ["M9", 350.0, 50.0], ["M9", 350.0, 53.0], ["M9", 350.0, 56.0],
     ["M9", 350.0, 94.0], ["M9", 350.0, 97.0], ["M9", 350.0, 100.0], ["M9", 350.0, 103.0], ["M9", 350.0, 106.0],
     ["M9", 350.0, 144.0], ["M9", 350.0, 147.0], ["M9", 350.0, 150.0], ["M9", 350.0, 153.0], ["M9", 350.0, 156.0],
     ["M9", 350.0, 194.0], ["M9", 350.0, 197.0], ["M9", 350.0, 200.0], ["M9", 350.0, 203.0], ["M9", 350.0, 206.0],
     ["M9", 350.0, 244.0], ["M9", 350.0, 247.0], ["M9", 350.0, 250.0], ["M9", 350.0, 253.0], ["M9", 350.0, 256.0],
     ["M9", 350.0, 294.0], ["M9", 350.0, 297.0], ["M9", 350.0, 300.0], ["M9", 350.0, 303.0], ["M9", 350.0, 306.0],
-    ["M9", 350.0, 344.0], ["M9", 350.0, 347.0], ["M9", 350.0, 350.0], ["M9", 350.0, 353.0], ["M9", 350.0, 356.0],
     ["M9", 400.0, 44.0], ["M9", 400.0, 47.0], ["M9", 400.0, 50.0], ["M9", 400.0, 53.0], ["M9", 400.0, 56.0],
     ["M9", 400.0, 94.0], ["M9", 400.0, 97.0], ["M9", 400.0, 100.0], ["M9", 400.0, 103.0], ["M9", 400.0, 106.0],
     ["M9", 400.0, 144.0], ["M9", 400.0, 147.0], ["M9", 400.0, 150.0], ["M9", 400.0, 153.0], ["M9", 400.0, 156.0],
     ["M9", 400.0, 194.0], ["M9", 400.0, 197.0], ["M9", 400.0, 200.0], ["M9", 400.0, 203.0], ["M9", 400.0, 206.0],
     ["M9", 400.0, 244.0], ["M9", 400.0, 247.0], ["M9", 400.0, 250.0], ["M9", 400.0, 253.0], ["M9", 400.0, 256.0],
     ["M9", 400.0, 294.0], ["M9", 400.0, 297.0], ["M9", 400.0, 300.0], ["M9", 400.0, 303.0], ["M9", 400.0, 306.0],
-    ["M9", 400.0, 344.0], ["M9", 400.0, 347.0], ["M9", 400.0, 350.0], ["M9", 400.0, 353.0], ["M9", 400.0, 356.0],
     ["M9", 450.0, 44.0], ["M9", 450.0, 47.0], ["M9", 450.0, 50.0], ["M9", 450.0, 53.0], ["M9", 450.0, 56.0],
     ["M9", 450.0, 94.0], ["M9", 450.0, 97.0], ["M9", 450.0, 100.0], ["M9", 450.0, 103.0], ["M9", 450.0, 106.0],
     ["M9", 450.0, 144.0], ["M9", 450.0, 147.0], ["M9", 450.0, 150.0], ["M9", 450.0, 153.0], ["M9", 450.0, 156.0],
     ["M9", 450.0, 194.0], ["M9", 450.0, 197.0], ["M9", 450.0, 200.0], ["M9", 450.0, 203.0], ["M9", 450.0, 206.0],
     ["M9", 450.0, 244.0], ["M9", 450.0, 247.0], ["M9", 450.0, 250.0], ["M9", 450.0, 253.0], ["M9", 450.0, 256.0],
     ["M9", 450.0, 294.0], ["M9", 450.0, 297.0], ["M9", 450.0, 300.0], ["M9", 450.0, 303.0], ["M9", 450.0, 306.0],
-    ["M9", 450.0, 344.0], ["M9", 450.0, 347.0], ["M9", 450.0, 350.0], ["M9", 450.0, 353.0], ["M9", 450.0, 356.0],
     ["M9", 500.0, 44.0], ["M9", 500.0, 47.0], ["M9", 500.0, 50.0], ["M9", 500.0, 53.0], ["M9", 500.0, 56.0],
     ["M9", 500.0, 94.0], ["M9", 500.0, 97.0], ["M9", 500.0, 100.0], ["M9", 500.0, 103.0], ["M9", 500.0, 106.0],
     ["M9", 500.0, 144.0], ["M9", 500.0, 147.0], ["M9", 500.0, 150.0], ["M9", 500.0, 153.0], ["M9", 500.0, 156.0],
     ["M9", 500.0, 194.0], ["M9", 500.0, 197.0], ["M9", 500.0, 200.0], ["M9", 500.0, 203.0], ["M9", 500.0, 206.0],
     ["M9", 500.0, 244.0], ["M9", 500.0, 247.0], ["M9", 500.0, 250.0], ["M9", 500.0, 253.0], ["M9", 500.0, 256.0],
     ["M9", 500.0, 294.0], ["M9", 500.0, 297.0], ["M9", 500.0, 300.0], ["M9", 500.0, 303.0], ["M9", 500.0, 306.0],
-    ["M9", 500.0, 344.0], ["M9", 500.0, 347.0], ["M9", 500.0, 350.0], ["M9", 500.0, 353.0], ["M9", 500.0, 356.0],
     ["M9", 550.0, 44.0], ["M9", 550.0, 47.0], ["M9", 550.0, 50.0], ["M9", 550.0, 53.0], ["M9", 550.0, 56.0],
     ["M9", 550.0, 94.0], ["M9", 550.0, 97.0], ["M9", 550.0, 100.0], ["M9", 550.0, 103.0], ["M9", 550.0, 106.0],
     ["M9", 550.0, 144.0], ["M9", 550.0, 147.0], ["M9", 550.0, 150.0], ["M9", 550.0, 153.0], ["M9", 550.0, 156.0],
     ["M9", 550.0, 194.0], ["M9", 550.0, 197.0], ["M9", 550.0, 200.0], ["M9", 550.0, 203.0], ["M9", 550.0, 206.0],
     ["M9", 550.0, 244.0], ["M9", 550.0, 247.0], ["M9", 550.0, 250.0], ["M9", 550.0, 253.0], ["M9", 550.0, 256.0],
     ["M9", 550.0, 294.0], ["M9", 550.0, 297.0], ["M9", 550.0, 300.0], ["M9", 550.0, 303.0], ["M9", 550.0, 306.0],
-    ["M9", 550.0, 344.0], ["M9", 550.0, 347.0], ["M9", 550.0, 350.0], ["M9", 550.0, 353.0], ["M9", 550.0, 356.0],
     ["M9", 600.0, 44.0], ["M9", 600.0, 47.0], ["M9", 600.0, 50.0], ["M9", 600.0, 53.0], ["M9", 600.0, 56.0],
     ["M9", 600.0, 94.0], ["M9", 600.0, 97.0], ["M9", 600.0, 100.0], ["M9", 600.0, 103.0], ["M9", 600.0, 106.0],
     ["M9", 600.0, 144.0], ["M9", 600.0, 147.0], ["M9", 600.0, 150.0], ["M9", 600.0, 153.0], ["M9", 600.0, 156.0],
     ["M9", 600.0, 194.0], ["M9", 600.0, 197.0], ["M9", 600.0, 200.0], ["M9", 600.0, 203.0], ["M9", 600.0, 206.0],
     ["M9", 600.0, 244.0], ["M9", 600.0, 247.0], ["M9", 600.0, 250.0], ["M9", 600.0, 253.0], ["M9", 600.0, 256.0],
     ["M9", 600.0, 294.0], ["M9", 600.0, 297.0], ["M9", 600.0, 300.0], ["M9", 600.0, 303.0], ["M9", 600.0, 306.0],
-    ["M9", 600.0, 344.0], ["M9", 600.0, 347.0], ["M9", 600.0, 350.0], ["M9", 600.0, 353.0], ["M9", 600.0, 356.0],
     ["M9", 650.0, 44.0], ["M9", 650.0, 47.0], ["M9", 650.0, 50.0], ["M9", 650.0, 53.0], ["M9", 650.0, 56.0],
     ["M9", 650.0, 94.0], ["M9", 650.0, 97.0], ["M9", 650.0, 100.0], ["M9", 650.0, 103.0], ["M9", 650.0, 106.0],
     ["M9", 650.0, 144.0], ["M9", 650.0, 147.0], ["M9", 650.0, 150.0], ["M9", 650.0, 153.0], ["M9", 650.0, 156.0],
     ["M9", 650.0, 194.0], ["M9", 650.0, 197.0], ["M9", 650.0, 200.0], ["M9", 650.0, 203.0], ["M9", 650.0, 206.0],
     ["M9", 650.0, 244.0], ["M9", 650.0, 247.0], ["M9", 650.0, 250.0], ["M9", 650.0, 253.0], ["M9", 650.0, 256.0],
     ["M9", 650.0, 294.0], ["M9", 650.0, 297.0], ["M9", 650.0, 300.0], ["M9", 650.0, 303.0], ["M9", 650.0, 306.0],
-    ["M9", 650.0, 344.0], ["M9", 650.0, 347.0], ["M9", 650.0, 350.0], ["M9", 650.0, 353.0], ["M9", 650.0, 356.0],
     ["M9", 700.0, 44.0], ["M9", 700.0, 47.0], ["M9", 700.0, 50.0], ["M9", 700.0, 53.0], ["M9", 700.0, 56.0],
     ["M9", 700.0, 94.0], ["M9", 700.0, 97.0], ["M9", 700.0, 100.0], ["M9", 700.0, 103.0], ["M9", 700.0, 106.0],
     ["M9", 700.0, 144.0], ["M9", 700.0, 147.0], ["M9", 700.0, 150.0], ["M9", 700.0, 153.0], ["M9", 700.0, 156.0],
     ["M9", 700.0, 194.0], ["M9", 700.0, 197.0], ["M9", 700.0, 200.0], ["M9", 700.0, 203.0], ["M9", 700.0, 206.0],
     ["M9", 700.0, 244.0], ["M9", 700.0, 247.0], ["M9", 700.0, 250.0], ["M9", 700.0, 253.0], ["M9", 700.0, 256.0],
     ["M9", 700.0, 294.0], ["M9", 700.0, 297.0], ["M9", 700.0, 300.0], ["M9", 700.0, 303.0], ["M9", 700.0, 306.0],
-    ["M9", 700.0, 344.0], ["M9", 700.0, 347.0], ["M9", 700.0, 350.0], ["M9", 700.0, 353.0], ["M9", 700.0, 356.0],
 ]
