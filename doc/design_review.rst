@@ -200,7 +200,9 @@ stated target is missed, and low where a contract was left unstated.
        leaves, and the 5% derate on the top's clock latency takes about
        80 ps more, so the upper slices miss by up to 95 ps (run t10).
      - medium
-     - Proposed, not yet reviewed or built: a two-entry skid register at each
-       upper-row ingress port, which also registers ``inN_ready``. It adds one
-       cycle outside the slice, where the 6-cycle limit does not apply.
+     - Proposed: a two-entry skid register at each ingress port, which also
+       registers ``inN_ready``. It adds one cycle outside the slice, where the
+       6-cycle limit does not apply. Built and placed in run t11, and taken
+       out again, since the clock tree could not reach two thousand
+       registers in the south strip in step with the rest of the top.
      - open
