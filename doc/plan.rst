@@ -983,6 +983,32 @@ with its clock tree and repair, and run t09 measured 43,282 cells after global
 routing repair. The locked cell limits (48,000 for the slice, 32,000 for the
 top's synthesized netlist) are not changed by this correction.
 
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit ``173342c``. From then on an RTL
+change needs a reason from a report, a review finding or a failing test,
+and the reason goes into ``runs/``. The die outlines below are the goals that
+the sign-off holds each level to, as ``die_area_um2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 20 34
+
+   * - Level
+     - Outline
+     - Area
+     - Set by
+   * - Slice
+     - 190.512 x 146.880 um
+     - 27,982.4 um2
+     - 54% utilization at the start (run r07)
+   * - Top
+     - 715.500 x 357.750 um
+     - 255,970.1 um2
+     - the 2:1 arrangement of two rows of three slices with the north and
+       west strips (run t12)
+
 Verification
 ============
 

@@ -92,6 +92,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Die outline at RTL freeze, 715.500 x 357.750 um
+[[goal]]
+figure = "die_area_um2"
+max = 255970.2
+
 [power]
 workload = "test=workload"
 
