@@ -98,6 +98,64 @@ Without a SPEF the wires are estimated from the database's global routes
 (``estimate_parasitics -global_routing``). The trees inside the slices are
 checked by ``make slice-clock-slew``.
 
+Top on a newer global route
+---------------------------
+
+A top build finished its global route at 07:29 in ``build/wtp_top``, from
+the floorplan, netlist, placement and chain stitch of 07:22 (setup WNS
+-199.9 ps, hold WNS +6.3 ps and 47,878 cells in its stage report). These
+files belong to one run, so the report was run on copies of all four in
+``build/checks/layout/top_stand_in_0729`` (database SHA-256 ``4c005289``),
+with the flow's own stitch report.
+
+.. code-block:: text
+
+   make layout-report-top LAYOUT_TOP_DB=$D/global_route.odb LAYOUT_TOP_FLOORPLAN=$D/floorplan.odb \
+       LAYOUT_TOP_NETLIST=$D/wtp_top.v LAYOUT_TOP_CHAINS=$D/scan_chains.txt
+   make top-clock-slew TOP_CLOCK_SLEW_DB=$D/global_route.odb TOP_CLOCK_SLEW_SPEF=
+
+.. code-block:: text
+
+   start utilization: 68.4% of the core, standard cells 2.1%, cells outside the macros 6.3%
+     ok    floorplan core (1.728 1.080 713.772 356.670) is the final core (1.728 1.080 713.772 356.670)
+     ok    widest channel 9.936 um, at most 12 um
+     ok    SLVT cells 5080 of 47878, 10.6%, at most 32%
+     ok    top segments: lengths 1395 to 1396 differ by 0.07%, at most 2%
+     ok    segment report's 11162 flops against 11162 scan flops of the top in the database
+     ok    top chains: lengths 5931 to 5938 differ by 0.12%, at most 2%
+   layout-report wtp_top: PASS (12 checks)
+
+The channels are those of t10b except at the east edge, which is 1.404 um
+here. The strips measure 45.63 um north and 119.232 um west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock pins
+     - Worst slew
+     - Pins over 60 ps
+   * - slow
+     - 14,647
+     - 289.2 ps
+     - 308
+   * - typical
+     - 14,647
+     - 276.6 ps
+     - 110
+   * - fast
+     - 14,647
+     - 270.3 ps
+     - 92
+
+Again every mode gives its corner's figures, and all 15 fail. The worst pin
+is ``clkbuf_10_5_0_clk/A`` on the trunk of ``clk``, where a ``BUFx8`` at
+(520, 281) drives one ``BUFx4`` at (625, 160) through 46.0 fF of estimated
+wire. At the slow corner 166 scan flop and 4 TAP flop clock pins, 122 tree
+buffer inputs, 9 buffer outputs, 5 clock gates and the ``clk`` pins of
+``u_slice4`` (76.4 ps) and ``u_slice5`` (72.0 ps) are over the limit. The
+other four slices' ``clk`` pins lie between 15.5 and 28.2 ps.
+
 IR split
 --------
 
@@ -113,8 +171,8 @@ checksum differs from the DEF in the build.
 Runs
 ====
 
-All runs used commit ``6574e8a`` of the checks with 4 threads, one at a
-time. Each layout report took under a second, and the fifteen clock slew
+All runs used the checks as of commit ``6574e8a``, with 4 threads, one at a
+time. ``$D`` below stands for the folder of a stand-in's copies. Each layout report took under a second, and the fifteen clock slew
 sessions of the top took 18 s together.
 
 Slice on its final database
@@ -313,6 +371,7 @@ Open
   ``build/wtp_top/final/wtp_top.odb`` and ``wtp_top.spef`` and must be run
   once the top's final database exists, with the floorplan database and
   chain report of the same run.
-- The top's clock trees exceed the 60 ps limit on t10b's global routes at
-  every corner.
+- The top's clock trees exceed the 60 ps limit at every corner on both
+  stand-ins' global routes, by up to 229 ps on the run of 07:29, where two
+  slices' ``clk`` pins are over as well.
 - ``make ir-split`` fails until the top's sign-off reports its IR drop.
