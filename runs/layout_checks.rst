@@ -103,8 +103,8 @@ Top on a newer global route
 
 A top build finished its global route at 07:29 in ``build/wtp_top``, from
 the floorplan, netlist, placement and chain stitch of 07:22 (setup WNS
--199.9 ps, hold WNS +6.3 ps and 47,878 cells in its stage report). These
-files belong to one run, so the report was run on copies of all four in
+-199.9 ps, hold WNS +6.3 ps and 47,878 cells in its stage report). It is a
+stand-in too, since it has no detailed routes. Its files belong to one run, so the report was run on copies of all four in
 ``build/checks/layout/top_stand_in_0729`` (database SHA-256 ``4c005289``),
 with the flow's own stitch report.
 
