@@ -37,17 +37,19 @@ early-top:
 
 # Rebuild every level to GDS and sign it off
 # The slice runs first, since the top reads its views and its sign-off
-# report. Each step stops the target on failure; a run that gives SIGNOFF
-# OPEN lists its misses in signoff/pending.
+# report. Each step stops the target on failure; run make -k signoff to see
+# every check's verdict in one pass. A run that gives SIGNOFF OPEN lists its
+# misses in signoff/pending.
 .PHONY: signoff signoff-slice signoff-top project-checks-slice project-checks-top
 signoff: signoff-slice project-checks-slice signoff-top project-checks-top
 
 signoff-slice: slice-gds slice-views
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/wtp_slice
 
-project-checks-slice: slice-clock-slew scan-shift-slice scan-shift-slice-timed mbist-slice-netlist
+project-checks-slice: slice-clock-slew scan-shift-slice scan-shift-slice-timed mbist-slice-netlist layout-report-slice
 
 signoff-top: top-gds
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wtp_top
 
-project-checks-top: four-state-netlist
+project-checks-top: four-state-netlist top-scan-chains scan-shift-top mbist-top-netlist flat-timing \
+    layout-report-top top-clock-slew ir-split
