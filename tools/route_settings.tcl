@@ -13,3 +13,10 @@ set_opt_config -wide_late_nets 2
 # from -288 ps to -773 ps. No limit of the project asks for these cures, and
 # sign-off times no crosstalk.
 set_signoff_parts -noise_cures 0
+
+# Keep the parasitics of a route that still has faults
+# laypnr's extraction drops everything when the route has shorts or opens,
+# and the top's route is not clean yet. The faults stay in the routing
+# report and in sign-off's checks; the timing is then read on the wires
+# as they are.
+set extraction_options -allow_connection_faults
