@@ -57,6 +57,8 @@ TOP_CTS_SETTINGS = TOP_CTS_BUFFERS TOP_CTS_ROOT_BUFFER TOP_CTS_MAX_SKEW TOP_CLOC
 
 # Routing
 TOP_ROUTING_ADJUSTMENT = 0.3
+TOP_M6_ADJUSTMENT = 0.1
+TOP_M7_ADJUSTMENT = 0.0
 TOP_ROUTE_SEED = 1
 
 # Rounds of leaf delay on the routes
@@ -64,7 +66,7 @@ TOP_ROUTE_SEED = 1
 # early leaf; the top's registers outside the north strip led the mean by
 # up to 170 ps on t10a's routes.
 TOP_CLOCK_LEAF_ROUNDS = 10
-TOP_ROUTE_SETTINGS = TOP_ROUTING_ADJUSTMENT TOP_ROUTE_SEED TOP_CLOCK_LEAF_ROUNDS
+TOP_ROUTE_SETTINGS = TOP_ROUTING_ADJUSTMENT TOP_M6_ADJUSTMENT TOP_M7_ADJUSTMENT TOP_ROUTE_SEED TOP_CLOCK_LEAF_ROUNDS
 
 # Fill
 # Fill goes in after routing, so only the plain fillers are used: the decap

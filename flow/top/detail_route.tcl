@@ -10,6 +10,12 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(TOP_DONT_USE_CELLS)
 source $platform/setRC.tcl
 
+# Read the router's own settings
+set extraction_options {}
+if {[info exists ::env(TOP_ROUTE_HOOK)]} {
+    source $::env(TOP_ROUTE_HOOK)
+}
+
 # Route on the tracks, M2 to M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed $::env(TOP_ROUTE_SEED) \
     -output_drc $build_dir/reports/detail_route_drc.rpt
@@ -21,7 +27,7 @@ write_db $build_dir/routed.odb
 write_def $build_dir/routed.def
 
 # Time the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
 write_spef $build_dir/routed.spef
 read_spef $build_dir/routed.spef
 set stage routed

@@ -9,6 +9,12 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# Read the router's own settings
+set extraction_options {}
+if {[info exists ::env(TOP_ROUTE_HOOK)]} {
+    source $::env(TOP_ROUTE_HOOK)
+}
+
 # Fill every gap in the rows
 filler_placement $::env(TOP_FILL_CELLS)
 global_connect
@@ -26,7 +32,7 @@ write_def $build_dir/final/wtp_top.def
 write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $build_dir/final/wtp_top.v
 
 # Time the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
 write_spef $build_dir/final/wtp_top.spef
 read_spef $build_dir/final/wtp_top.spef
 set stage final

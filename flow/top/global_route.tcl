@@ -15,8 +15,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # M8 and M9 carry the supply alone. Over the slices the abstract leaves M7
 # and every third M6 track open, so the upper row's ingress crosses the
 # lower row there.
-set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTING_ADJUSTMENT)
-global_route -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
+# M6 over a slice already has only the abstract's open tracks, and M7 is
+# the top's own, so these two keep more of their capacity. The route goes on
+# with the overflow left in the row channels, which detailed routing judges.
+set_global_routing_layer_adjustment M2-M5 $::env(TOP_ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment M6 $::env(TOP_M6_ADJUSTMENT)
+set_global_routing_layer_adjustment M7 $::env(TOP_M7_ADJUSTMENT)
+global_route -allow_congestion -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "global_route: setup_wns %.1f ps, setup_tns %.1f ps before repair" [worst_slack -max] [total_negative_slack -max]]
 

@@ -76,6 +76,22 @@ foreach index {0 1 2 3 4 5} {
     $inst setPlacementStatus FIRM
     puts [format "place_slices: %s at %.3f %.3f %s" [$inst getName] $x $y $orient]
 }
+# Close the slice's own layers to the top's wires
+# The slice's abstract grows its wires only until they merge, so it leaves
+# gaps on M1 to M5 through which the router ran top wires over the upper
+# row and shorted them against the slice's pins (run t12). The top uses M6
+# only on the tracks that the abstract leaves open, and M7 above.
+# Each obstruction stops short of the slice's edge by the depth of its pins.
+set pin_depth [expr {round(0.12 * $dbu)}]
+foreach index {0 1 2 3 4 5} {
+    set box [[dict get $slices $index] getBBox]
+    foreach layer {M1 M2 M3 M4 M5} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {[$box xMin] + $pin_depth}] [expr {[$box yMin] + $pin_depth}] \
+            [expr {[$box xMax] - $pin_depth}] [expr {[$box yMax] - $pin_depth}]
+    }
+}
+
 puts [format "place_slices: channels %.3f um between columns and %.3f um between rows" \
     [expr {$column_pitch - $slice_width}] [expr {$upper_y - $lower_y - $slice_height}]]
 puts [format "place_slices: west strip %.3f um, south strip %.3f um" \

@@ -93,10 +93,10 @@ $(TOP_STAMPS)/global_route.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl global_route.tcl clock_arrival.tcl clock_balance.tcl report.tcl) $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_REPAIR_HOOK) $(TOP_ROUTE_HOOK),$(TOP_ROUTE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_VARIABLES),$(PNR_VERSION))
 
 $(TOP_STAMPS)/detail_route.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(TOP_SDC),TOP_ROUTE_SEED,$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(TOP_SDC) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED,$(PNR_VERSION))
 
 $(TOP_STAMPS)/final.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl final.tcl report.tcl) $(TOP_SDC),$(TOP_FILL_SETTINGS),$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl final.tcl report.tcl) $(TOP_SDC) $(TOP_ROUTE_HOOK),$(TOP_FILL_SETTINGS),$(PNR_VERSION))
 
 $(TOP_STAMPS)/stream.sha: top-force
 	$(call top_stamp,$(TOP_FLOW)/stream.py $(TOP_STREAM_INPUTS),,$(shell klayout -v))
