@@ -92,13 +92,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["g_chain*u_lockup.u_latch", "scan_lockup_*"]
+reason = "each chain enters the slices through a DLLx1 lockup latch, and the stitcher adds one where a chain changes from axil_aclk to clk"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp*", "s_axil_rresp*"]
+reason = "every AXI4-Lite access completes with OKAY, as the interface document's AXI4-Lite registers section states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot*", "s_axil_arprot*", "s_axil_wstrb*", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the prot inputs and wstrb are ignored and the registers are word-aligned, as the interface document's AXI4-Lite registers section states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]"]
+reason = "no register field lies in these write data bits; writes to them are ignored"
+
 # Die outline at RTL freeze, 715.500 x 357.750 um
 [[goal]]
 figure = "die_area_um2"
 max = 255970.2
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # Bumps on M9, five feed points along each 16 um pad
 # Written to build/wtp_top/power_sources.toml by flow/top/power_grid.tcl and
