@@ -974,8 +974,8 @@ padded or cut to meet an estimate.
    * - Top, own
      - 16,000
      - 34,600
-     - 34,585 placed
-     - t08, top flow at ``7eedd6c``
+     - 34,963 placed, 47,364 routed
+     - t12, top flow at ``365c1fa``
 
 The top's first estimate did not count the two-chunk TX buffers (7,530
 flops) or the per-slice copies of the invalidation fields. Its count moves
