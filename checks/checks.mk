@@ -52,7 +52,7 @@ four-state-top:
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FOUR_STATE_MODELS ?= $(CHECKS_BUILD)/kit_models
 FOUR_STATE_SLICE_NETLIST ?= $(SLICE_FINAL_NETLIST)
-FOUR_STATE_TOP_NETLIST ?= $(ROOT)/build/wtp_top/final/wtp_top.v
+FOUR_STATE_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
 netlist_models = $(FOUR_STATE_MODELS)/empty.v $(foreach model,$(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v), \
     $(FOUR_STATE_MODELS)/$(notdir $(model)) $(foreach flavour,L SL,$(FOUR_STATE_MODELS)/$(notdir $(subst _RVT_,_$(flavour)VT_,$(model)))))
 
@@ -70,7 +70,7 @@ four-state-models:
 	@echo "four-state: kit models for R, L and SL cells in $(FOUR_STATE_MODELS)"
 
 # Run both benches on the netlists
-four-state-netlist: four-state-models slice-final-netlist
+four-state-netlist: four-state-models slice-final-netlist top-final-netlist
 	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) four-state ROOT=$(ROOT) \
 		FOUR_STATE_BUILD=$(FOUR_STATE_BUILD)/netlist \
 		FOUR_STATE_CELLS="$(netlist_models)" \
