@@ -331,3 +331,37 @@ Open points
   each corner, and sign-off's ``SS.spef`` and ``FF.spef`` of the slice were
   identical.
 * ``make flat-timing`` is not yet part of ``make project-checks-top``.
+
+Final top database, run t12
+===========================
+
+``make flat-timing`` at ``365c1fa`` on run t12's final top netlist and SPEF
+(the router's extraction, kept despite the route's faults) and the final
+slice netlist and SPEF of run r07. Each session took 255 to 300 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and modes
+     - Setup
+     - Hold
+     - Verdict
+   * - slow: func, capture, mbist
+     - -168.6 ps, 534 failing ends
+     - +4.1 ps
+     - FAIL
+   * - slow: shift
+     - +304.8 ps
+     - +4.1 ps
+     - PASS
+   * - fast: func, capture, mbist
+     - 
+     - -3.5 ps, 2 failing ends
+     - FAIL
+   * - fast: shift
+     - 
+     - -2.3 ps, 2 failing ends
+     - FAIL
+
+The setup misses are the upper row's ingress (run t12). No session had an
+unconstrained end or an unannotated driver.

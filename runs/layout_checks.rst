@@ -375,3 +375,19 @@ Open
   stand-ins' global routes, by up to 229 ps on the run of 07:29, where two
   slices' ``clk`` pins are over as well.
 - ``make ir-split`` fails until the top's sign-off reports its IR drop.
+
+Final top database, run t12
+===========================
+
+On run t12's final top database and SPEF, at ``365c1fa``:
+
+- ``layout-report-top``: PASS (12 checks). Widest channel 9.936 um, SLVT
+  cells 5,838 of 47,364 (12.3%), top segments 1,395 to 1,396 and whole
+  chains 5,931 to 5,938.
+- ``top-clock-slew``: FAIL at all 15 corners and modes. At the slow corner
+  14 of 15,505 clock pins are over the 60 ps limit, the worst 73.7 ps at
+  ``clkbuf_10_8_0_clk/A``; at the typical corner 3 (worst 64.7 ps) and at
+  the fast corner 1 (61.9 ps), both at ``clkbuf_7_3__f_clk/A``.
+- ``four-state-netlist`` (record Four-state simulation after reset): PASS on
+  the final netlists of both levels, 2,161 core cycles of the top watched
+  after reset with no unknown control output.

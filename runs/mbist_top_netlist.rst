@@ -113,3 +113,12 @@ Not covered
 
 The runs are zero-delay, and the SRAM models are behavioural. The stand-in
 has neither the skid registers nor detailed routes.
+
+Final top database, run t12
+===========================
+
+The same target at ``365c1fa`` on the netlist written from run t12's final
+top database, with the final slice netlist of run r07: PASS. The run without
+a fault reports MBIST done in the slices it started and no fail; the fault
+runs report every slice done and failing, with SRAM 5 address 20 and SRAM 2
+address 201 as their bench entries expect.

@@ -267,3 +267,18 @@ timed run on the final netlist, which does not exist yet. The capture pulse
 runs at the 10 ns shift period. Captured values are not predicted, since
 there is no ATPG. The TAP is not on any chain, and its registers start from
 ``trst_n``.
+
+Final top database, run t12
+===========================
+
+``make -k top-scan-chains scan-shift-top mbist-top-netlist layout-report-top``
+at ``365c1fa`` with the defaults, on ``build/wtp_top/final/wtp_top.odb`` of
+run t12 and the final slice netlist of run r07:
+
+- ``top-scan-chains``: PASS. Eight chains of 5,931 to 5,938 shifts (spread
+  0.12%), top segments of 1,395 to 1,396 flops (0.07%), seven lockup latches
+  on each chain and eight on chain 1, where it changes from ``axil_aclk`` to
+  ``clk``, and every chain passes the slices in the order 0, 1, 2, 5, 4, 3.
+- ``scan-shift-top``: PASS. 47,505 cycles, 190,088 bits compared, 0 errors;
+  the capture pulse left no unknown bit in any chain. The simulation took
+  8 s.
