@@ -92,6 +92,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.status_busy", "u_mbist.status_done", "u_mbist.status_fail", "u_mbist.status_fail_addr", "u_mbist.status_fail_ram", "u_tap.mbist_request"]
+reason = "the MBIST status enters the TAP's two-stage synchronizer on tck, and the TAP's start request the core's on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_mask"]
+to = ["u_mbist.mbist_start"]
+reason = "the TAP holds its slice mask while the start request crosses, and the core takes it only on the synchronized request's edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n"]
+to = ["u_north_por_sync.first_stage", "u_north_por_sync.second_stage", "u_por_sync.first_stage", "u_por_sync.second_stage"]
+reason = "power-on reset, asserted asynchronously and released through the two clk synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_sync.first_stage", "u_core_sync.second_stage", "u_north_core_sync.first_stage", "u_north_core_sync.second_stage"]
+reason = "core reset, asserted asynchronously and released through the two clk synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_aresetn"]
+to = ["u_axil_sync.first_stage", "u_axil_sync.second_stage"]
+reason = "AXI4-Lite reset, asserted asynchronously and released through the axil_aclk synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP reset clears the TAP's registers asynchronously, as IEEE 1149.1 and the interface document's reset section ask; its release is not synchronized, and the TAP stays in Test-Logic-Reset until TMS moves it"
+
 [[allow]]
 what = "latch"
 names = ["g_chain*u_lockup.u_latch", "scan_lockup_*"]
