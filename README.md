@@ -11,41 +11,52 @@ the ATS request, completion and invalidation traffic, a 32-bit AXI4-Lite
 register block and a JTAG TAP. It is built as six copies of the hardened
 slice `wtp_slice` (7 SRAMs each) under the top `wtp_top`.
 
-![Routed slice, run r07](doc/wtp_slice.png)
+![Routed top, run t12](doc/wtp_top.png)
 
-*The routed slice of run r07: the write buffer's five 256x128 SRAMs on the
-north edge, the tag and translation SRAMs in the south corners.*
+*The top of run t12: six slices in two rows, the merge, ATS and
+invalidation logic in the north strip, AXI4-Lite, TAP and MBIST control in
+the west, and the ingress pins on the south edge. The routed slice is in
+`doc/wtp_slice.png`.*
 
-**Status: not signed off.** The slice `wtp_slice` gives SIGNOFF PASS (run r07, commit bf388ea).
-The top `wtp_top` is placed and has a clock tree and a global route, but it
-misses setup by 96.5 ps and hold by 95 ps, mostly on the ingress of the
-upper row of slices, so it is not routed or signed off yet (run t10). The design is therefore not
-signed off as a whole. The RTL is not frozen.
+**Status: not signed off.** The RTL is frozen at commit 173342c (see the
+plan document, section RTL freeze). The slice `wtp_slice` gives SIGNOFF PASS
+(run r07, commit bf388ea, repeated on the same layout in the work tree of
+8f84026). The top `wtp_top` is routed and streamed to GDS and has a whole
+sign-off report (run t12, commit 365c1fa for the flow, sign-off configuration of 2cc6fc1), which gives SIGNOFF FAIL:
+setup and hold on the slice ports, slew on the upper row's ingress, DRC, LVS and parasitics from the route's faults, and the chain-entry lockup latches in equivalence, each listed in `signoff/pending` with its figure. The design is therefore not signed off as a whole.
 
 ## Targets and results
 
-Figures are from the runs named, on the commit given in each row.
+Figures are from the runs named, on the commit given in each row or above.
 
 | Item | Target | Slice | Top |
 |---|---|---|---|
-| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +43.7 ps, all four modes (r07, sign-off) | -0.5 ps placed on ideal clocks (t08, 7eedd6c); -96.5 ps at global route (t10, 416dd9c): open |
-| Hold slack | 8 ps uncertainty, SS and FF | +9.9 ps (r07, sign-off) | -95.3 ps at global route (t10): open |
+| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +43.7 ps, all four modes (r07, sign-off) | -131.1 ps at SS in func, capture and mbist, 84 ends, on the upper row's ingress (t12, sign-off); -168.6 ps flat |
+| Hold slack | 8 ps uncertainty, SS and FF | +9.9 ps (r07, sign-off) | -35.1 ps at SS, -23.0 ps at FF with 621 ends, on ingress inputs at the slices' pins (t12, sign-off) |
 | Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off r07) | |
 | TX throughput | 64 bytes per cycle | | 64.0 (bench workload, CI build of 6ba80e6) |
 | Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 (CI build of 006a7f4) | |
-| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.80% (r07, sign-off) | not run |
-| Utilization at start | 54% | 54.5% (floorplan check, CI build of 6ba80e6) | |
-| Channels | 12 um at most | | 9.07 and 6.48 um (t08) |
-| SLVT share | 32% of cells at most | 3.1% (final slice, r07 flow) | 24.7% (t07) |
-| Scan chains | within 2% at each level | 756 to 757 flops, 0.13% (CI build of 6ba80e6) | own segments 1,394 to 1,395 (t08) |
-| Instances as placed | first estimated 24,000 and 16,000 | 31,424 with 7 SRAMs, `MISS_ENTRIES` 4 (r07) | 34,585 own (t08) |
-| Power, all-hit workload | | 61.2 mW, 51.9 mW of it in SRAMs (estimate on typical-only SRAM views, r07) | not run |
-| DRC, LVS | no error beyond a stock block's | pass (r07) | not run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (CI build of 006a7f4) | 28 of 30, 20 of 20 (CI build of 006a7f4) |
-| Sign-off | SIGNOFF PASS at every level | PASS (r07, bf388ea) | not run |
+| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.80% (r07, sign-off) | the sign-off run had not finished its IR check when this was written (t12) |
+| Utilization at start | 54% | 53.9% (layout report of the final slice) | |
+| Channels | 12 um at most | 10.8 um (layout report) | 9.936 um between columns, 8.64 um between rows (layout report, t12) |
+| SLVT share | 32% of cells at most | 3.1% (layout report) | 12.3% (layout report, t12) |
+| Scan chains | within 2% at each level | 756 to 757 flops, 0.13% | 5,931 to 5,938 shifts, 0.12%; top segments 1,395 to 1,396 (t12) |
+| Clock-pin slew | 60 ps, every corner and mode | worst 52.2 ps at SS | 14 pins over, worst 73.7 ps at SS (t12) |
+| Instances as placed | first estimated 24,000 and 16,000 | 31,424 with 7 SRAMs, `MISS_ENTRIES` 4 (r07) | 34,963 own placed, 47,364 routed (t12) |
+| Power, all-hit workload | | 61.2 mW, 51.9 mW of it in SRAMs (estimate on typical-only SRAM views, r07) | power check passes; each slice counted at its own 61.16 mW (t12, sign-off) |
+| DRC, LVS | no error beyond a stock block's | pass (r07) | fail: 977 markers in 7 rules in the sampled windows; LVS 21 shorts (one VDD to VSS) and 1 open, from the 4,602 violations left by the route (t12) |
+| Scan shift and MBIST on the final netlist | pass | pass (all 8 chains; SRAM 2 address 93, SRAM 5 address 37) | pass (all 8 chains, 190,088 bits; SRAM 5 address 20, SRAM 2 address 201) |
+| Flat timing across the hierarchy | no negative slack | | setup -168.6 ps at SS, hold -3.5 ps at FF (t12) |
+| Coverage | 90% of lines and branches | pass (r07, sign-off) | pass (t12, sign-off) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (CI build of 006a7f4) | 28 of 30, 20 of 20 (t12, sign-off) |
+| Sign-off | SIGNOFF PASS at every level | PASS (r07, bf388ea) | FAIL (t12) |
 
 Figures near the SRAMs rest on their typical-only timing views and power
-estimates, so they are estimates.
+estimates, so they are estimates. The project's own checks behind these
+rows are recorded in `runs/layout_checks.rst`, `runs/flat_timing.rst`,
+`runs/scan_shift_slice.rst`, `runs/scan_shift_top.rst`,
+`runs/mbist_slice_netlist.rst`, `runs/mbist_top_netlist.rst` and
+`runs/four_state.rst`.
 
 ## What is closed and what is open
 
@@ -55,25 +66,44 @@ Closed:
   notes, and the design review record with a test or run for each finding.
 - The ordering and invalidation protocol, model-checked in Murphi
   (`make model`, three runs, about 6 minutes).
-- RTL of both levels, and self-checking benches that pass on the RTL, on
-  both mutant bars, and (slice) on the synthesized and final netlists.
-- The slice: floorplan, scan, clock tree, routing, GDS, hand-off views and
-  SIGNOFF PASS, with the project's own checks for clock slew, chain shift
-  and MBIST on its final netlist.
-- Equivalence of the stitched slice and top netlists with their RTL.
+- RTL of both levels, frozen at 173342c with each level's die outline as a
+  sign-off goal on `die_area_um2` (slice 190.512 x 146.880 um, top 715.500
+  x 357.750 um).
+- Self-checking benches that pass on the RTL, on both mutant bars, and on
+  the synthesized and final netlists of both levels (sign-off gatesim).
+- The slice: floorplan, scan, clock tree, routing, GDS, hand-off views
+  (Liberty written one corner a session, from constraints without the
+  driving cells) and SIGNOFF PASS, with its own checks for clock slew,
+  chain shift, MBIST and layout figures on its final layout.
+- The top's chain report, scan shift and MBIST on its final netlist with
+  the final slice netlists inside, the four-state check of both levels'
+  final netlists, and the layout report of the top.
 
 Open:
 
-- The top misses setup by 96.5 ps at global route (run t10), after its
-  clocks were balanced against the slices on the routes. The upper row's
-  ingress crosses the lower row and needs a register stage, an
-  architecture change that waits for its review (finding T1 in the design
-  review record). Hold misses by 95 ps inside the merge. Detailed routing,
-  GDS and the top's sign-off follow that.
-- The top's scan shift and MBIST simulations on its final netlist, flat
-  timing across the hierarchy, the top's clock slew and IR split checks.
-- RTL freeze and the die outlines in the locked limits.
-- CI took 13 minutes on a clean clone of commit 006a7f4 (10 steps passed), most of it the mutant checks.
+- The top misses setup on the upper row's ingress (-168.6 ps flat, run
+  t12): the port's 518 ps and the slice's budget leave about 74 ps for the
+  crossing of the lower row, which takes about 270 ps. A register stage at
+  the ports was built and taken out again, because the clock tree could not
+  reach its registers in the south strip in step with the rest of the top
+  (run t11, design review T1).
+- The top's route is not clean: 4,602 violations of the router, 4,103 of
+  them in the channels between the two slice rows, which the grids hold to
+  8.64 um and which also carry about 2,000 repeaters (run t12). Sign-off's
+  DRC and LVS fail on them.
+- The top's clock tree exceeds the 60 ps clock slew limit at 14 pins at the
+  slow corner (worst 73.7 ps).
+- Sign-off's equivalence and RTL checks find the top's eight chain-entry
+  lockup latches with another input than in the RTL, after the stitcher put
+  the top's segments ahead of them.
+- Every sign-off miss of the top is listed in `signoff/pending` with its
+  figure.
+- `make signoff` has not been run from a clean checkout in one pass; each
+  of its steps was run on its own in the work tree (runs r07 and t12).
+- The flows' final netlists still carry fill and tap cells; the checks
+  write their own netlists without them.
+- The duplicates command lists repeated port and instance blocks in the
+  benches and checks, not cleaned up.
 
 ## Building and checking
 
@@ -89,6 +119,11 @@ folder with space (for example `/var/cache`) before the first build.
 | `make slice-equiv`, `make top-equiv` | equivalence of each level's stitched netlist with its RTL |
 | `make early-slice`, `make early-top` | constraints of each level held to the limits before routing |
 | `make four-state` | four-state simulation of both levels from an unknown start |
+| `make slice-gds`, `make top-gds` | each level to GDS; `make slice-views` writes the slice's hand-off views |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's checks below; `make -k signoff` runs on past a failure |
+| `make top-scan-chains`, `make scan-shift-top`, `make mbist-top-netlist` | the top's chain report, scan shift and MBIST on its final netlist (the slice's: `scan-shift-slice`, `mbist-slice-netlist`) |
+| `make flat-timing` | both final netlists flat, each slice's SPEF by instance, every mode at the slow and fast corners |
+| `make layout-report-slice`, `make layout-report-top`, `make top-clock-slew`, `make ir-split` | start utilization, channels, SLVT share, chains, clock-pin slew and the IR split between the levels |
 | `make model` | the Murphi models of the protocol (outside CI) |
 | `bash .ci/run` | what CI runs on every landing |
 
