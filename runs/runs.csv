@@ -22,3 +22,8 @@ t09b,2026-12-25,452c5b4 with uncommitted top flow,global route,-300.5,-201606.1,
 r07b,2026-12-25,bf388ea,sign-off,43.7,0.0,9.9,0,0,14846.3,31424
 t10a,2026-12-25,d029d01 with uncommitted top flow,global route,-174.2,-24271.3,-123.0,12293,,7849.8,46548
 t10b,2026-12-25,d029d01 with uncommitted top flow,global route,-96.5,-9528.9,-95.3,11084,,7879.7,46877
+t11,2026-12-25,49d5c6e,detailed placement,-87.6,-1403.7,16.4,,,,43144
+t12a,2026-12-25,365c1fa,detailed placement,-13.5,-42.1,17.0,,,6573.6,34963
+t12b,2026-12-25,365c1fa,global route,-214.7,-31522.6,1.3,22329,,7946.3,47364
+t12c,2026-12-25,365c1fa,detailed route,,,,,4629,,47364
+t12,2026-12-25,365c1fa,sign-off,-131.1,,-35.1,,977,,47364
