@@ -37,11 +37,11 @@ Figures are from the runs named, on the commit given in each row or above.
 | TX throughput | 64 bytes per cycle | | 64.0 (bench workload, CI build of 6ba80e6) |
 | Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 (CI build of 006a7f4) | |
 | Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.80% (r07, sign-off) | the sign-off run had not finished its IR check when this was written (t12) |
-| Utilization at start | 54% | 53.9% (layout report of the final slice) | |
-| Channels | 12 um at most | 10.8 um (layout report) | 9.936 um between columns, 8.64 um between rows (layout report, t12) |
-| SLVT share | 32% of cells at most | 3.1% (layout report) | 12.3% (layout report, t12) |
-| Scan chains | within 2% at each level | 756 to 757 flops, 0.13% | 5,931 to 5,938 shifts, 0.12%; top segments 1,395 to 1,396 (t12) |
-| Clock-pin slew | 60 ps, every corner and mode | worst 52.2 ps at SS | 14 pins over, worst 73.7 ps at SS (t12) |
+| Utilization at start | 54% | 53.9% (layout report on the layout of r07) | |
+| Channels | 12 um at most | 10.8 um (layout report, r07) | 9.936 um between columns, 8.64 um between rows (layout report, t12) |
+| SLVT share | 32% of cells at most | 3.1% (layout report, r07) | 12.3% (layout report, t12) |
+| Scan chains | within 2% at each level | 756 to 757 flops, 0.13% (r07) | 5,931 to 5,938 shifts, 0.12%; top segments 1,395 to 1,396 (t12) |
+| Clock-pin slew | 60 ps, every corner and mode | worst 52.2 ps at SS (r07) | 14 pins over, worst 73.7 ps at SS (t12) |
 | Instances as placed | first estimated 24,000 and 16,000 | 31,424 with 7 SRAMs, `MISS_ENTRIES` 4 (r07) | 34,963 own placed, 47,364 routed (t12) |
 | Power, all-hit workload | | 61.2 mW, 51.9 mW of it in SRAMs (estimate on typical-only SRAM views, r07) | power check passes; each slice counted at its own 61.16 mW (t12, sign-off) |
 | DRC, LVS | no error beyond a stock block's | pass (r07) | fail: 977 markers in 7 rules in the sampled windows; LVS 21 shorts (one VDD to VSS) and 1 open, from the 4,602 violations left by the route (t12) |
