@@ -52,7 +52,7 @@ Test
 
 ``test_mode`` comes from the TAP's SCAN_MODE register. Load SCAN_MODE with 1
 before shifting, and drive ``scan_en`` from the tester. The eight top-level
-chains run from ``scan_in[k]`` through the top's own segment and then through
-the slices in the order 0, 1, 2, 5, 4, 3 to ``scan_out[k]``. The SRAMs are not
+chains run from ``scan_in[k]`` through the slices in the order 0, 1, 2, 5, 4,
+3 and then through the top's own segment to ``scan_out[k]``. The SRAMs are not
 in the chains. Test them with MBIST, which you start and read through either
 the TAP's MBIST register or AXI4-Lite.

@@ -714,7 +714,7 @@ the same cycle start the union of their masks.
 Scan and test
 =============
 
-Eight chains per level. Top chain k runs from ``scan_in[k]`` through the top's
-segment k, then chain k of slices 0, 1, 2, 5, 4, 3, to ``scan_out[k]``. In
+Eight chains per level. Top chain k runs from ``scan_in[k]`` through chain k
+of slices 0, 1, 2, 5, 4, 3, then the top's segment k, to ``scan_out[k]``. In
 ``test_mode`` the SRAM read data is blocked to 0. ``scan_en`` enables every
 clock gate.

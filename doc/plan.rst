@@ -908,10 +908,13 @@ Test
 
 Each level has 8 scan chains, ordered by placement, with lengths within 2% of
 each other. Each slice chain ends in a ``DLLx1`` lockup latch. Top chain k
-runs from ``scan_in[k]`` through the top's segment k, a lockup latch at the
-end of the segment, and then chain k of slices 0, 1, 2, 5, 4 and 3, to
-``scan_out[k]``. A segment that passes from ``axil_aclk`` flops to ``clk``
-flops has one more lockup latch there. The TAP's 224 flops and the six flops
+runs from ``scan_in[k]`` through the lockup latch in front of ``u_slice0``,
+then chain k of slices 0, 1, 2, 5, 4 and 3, and then the top's segment k, to
+``scan_out[k]``. The segment stands behind the last slice, so that the
+latch keeps its input from the RTL and every slice pin keeps its net: the
+stitch changes only SI pins and the ``scan_out`` ports, which the
+equivalence check holds out in functional mode. A segment that passes from
+``axil_aclk`` flops to ``clk`` flops has one more lockup latch there. The TAP's 224 flops and the six flops
 of the reset synchronizers are not scanned. SRAM read data is blocked to 0 in
 ``test_mode``, because MBIST covers the memories.
 

@@ -13,9 +13,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_dont_use $::env(TOP_DONT_USE_CELLS)
-source $platform/setRC.tcl
+read_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 puts [format "shift_hold: hold_wns %.1f ps before repair" [worst_slack -min]]
 

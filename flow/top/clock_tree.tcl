@@ -6,15 +6,15 @@ source $flow_dir/setup.tcl
 read_db $build_dir/placed.odb
 read_sdc $sdc_file
 set_dont_use $::env(TOP_DONT_USE_CELLS)
-source $platform/setRC.tcl
+read_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Estimate clock wires on M5
-# The platform's clock value is that of the thin lower layers, about 51
-# ohm/um, while the tree's trunks run on M5 at 19.
-set_wire_rc -clock -layer M5
-
-# Build the trees to the constraints' clock slew limit
+# Build the trees below the constraints' clock slew limit
+# The routed tree of run t12 ran 14 pins over the 60 ps limit at the slow
+# corner, up to 73.7 ps, where its wires went round crowded channels. The
+# tree is built to a tighter limit, and the constraints read again below
+# restore the limit itself.
+set_max_transition -clock_path $::env(TOP_CTS_SLEW_TARGET) [all_clocks]
 # The tree builder takes the slices' insertion delay from the
 # max_clock_tree_path arc of their timing view, so the top's registers are
 # clocked with the slices' own. Its skew bound comes from the tools folder.

@@ -145,6 +145,7 @@ foreach inst $reset_flops {
 # Cut the rows around the slices and add taps
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance $::env(TOP_TAP_DISTANCE) \
     -halo_width_x $::env(TOP_SLICE_HALO_X) -halo_width_y $::env(TOP_SLICE_HALO_Y)
+source $flow_dir/channel_rows.tcl
 
 source $flow_dir/power_grid.tcl
 

@@ -5,7 +5,7 @@ source $flow_dir/setup.tcl
 read_db $build_dir/scan.odb
 read_sdc $sdc_file
 set_dont_use $::env(TOP_DONT_USE_CELLS)
-source $platform/setRC.tcl
+read_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Place the cells without the pins, then the pins by the cells

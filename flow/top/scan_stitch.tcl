@@ -10,47 +10,41 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(TOP_SCAN_CHAINS)
 
-# Find the lockup in front of each chain's first slice
-# Timing-driven placement may have put buffers or inverter pairs behind the
-# latch, so the driver is traced back through one-input cells.
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
+# Find the end of each chain
+# The RTL enters each chain through a lockup latch in front of u_slice0 and
+# leaves it at the last slice's scan_out. The top's segment goes behind that
+# last slice, ahead of the scan_out port, so the latch keeps the RTL's input
+# and every slice pin keeps its net: the stitch then touches only SI pins and
+# scan_out ports, which functional mode does not see.
+set last_slice [$block findInst $::env(TOP_SCAN_LAST_SLICE)]
+if {$last_slice eq "NULL"} {
+    error "scan_stitch: no instance $::env(TOP_SCAN_LAST_SLICE)"
 }
-set slice [$block findInst u_slice0]
-set lockups {}
+set exits {}
+set exit_ports {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set inst [driver [[$slice findITerm "scan_in\[$chain\]"] getNet]]
-    while {$inst ne "" && ![string match DLLx* [[$inst getMaster] getName]]} {
-        set inputs [lmap iterm [$inst getITerms] {
-            expr {[$iterm isInputSignal] ? $iterm : [continue]}
-        }]
-        if {[llength $inputs] != 1} {
-            set inst ""
-            break
-        }
-        set inst [driver [[lindex $inputs 0] getNet]]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set exit [$last_slice findITerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || $exit eq "NULL" || [$port getNet] ne [$exit getNet]} {
+        error "scan_stitch: scan_out\[$chain\] is not driven by [$last_slice getName]/scan_out\[$chain\]"
     }
-    if {$inst eq ""} {
-        error "scan_stitch: no lockup latch drives u_slice0 scan_in\[$chain\]"
-    }
-    lappend lockups $inst
+    lappend exits $exit
+    lappend exit_ports $port
 }
 
-# Order the chains by the height of their entry
-# The lockups stand by u_slice0's west edge, next to the scan_in pins.
-proc centre {inst dbu} {
-    set box [$inst getBBox]
+# Give each cell and port its centre
+proc centre {object dbu} {
+    set box [$object getBBox]
     return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
                  [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
 }
+
+# Order the chains by the height of their scan_out port
+# The ports stand on the west edge, and the segments are cut from the curve
+# below in that order.
 set chain_order {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lappend chain_order [list $chain [lindex [centre [lindex $lockups $chain] $dbu] 1]]
+    lappend chain_order [list $chain [lindex [centre [lindex $exit_ports $chain] $dbu] 1]]
 }
 set chain_order [lsort -real -index 1 $chain_order]
 
@@ -120,31 +114,62 @@ proc join_pins {block output input name} {
     $input connect $net
 }
 
-# Stitch each segment in front of its lockup
-# The register clock's flops come first, then a lockup latch on the
-# register clock, then the core clock's flops, so a segment changes clock
-# once at most and ends on the core clock like the slices.
+# Stitch each segment between the last slice and its scan_out port
+# The register clock's flops come first, then a lockup latch on the register
+# clock, then the core clock's flops, so a segment changes clock once at most
+# and ends on the core clock. The last slice's chain leaves through a lockup
+# latch that passes while clk is low, so the first flop may be on either
+# clock. Each segment runs in curve order or against it, whichever starts
+# nearer the slice's pin and ends nearer the port. No synchroniser ends a
+# segment, where it would drive the port.
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/scan_chains.txt w]
 set lengths {}
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
 foreach segment $segments entry $chain_order {
     set chain [lindex $entry 0]
-    set end_lockup [lindex $lockups $chain]
+    set exit [lindex $exits $chain]
+    set port [lindex $exit_ports $chain]
     set register_flops {}
     set core_flops {}
     foreach item $segment {
         if {[dict get $domain [[lindex $item 0] getName]] eq "axil_aclk"} {
-            lappend register_flops $item
+            lappend register_flops [lindex $item 0]
         } else {
-            lappend core_flops $item
+            lappend core_flops [lindex $item 0]
         }
     }
-    set order [lmap item [concat $register_flops $core_flops] {lindex $item 0}]
+    set exit_xy [centre $exit $dbu]
+    set port_xy [centre $port $dbu]
+    set forward [concat $register_flops $core_flops]
+    set backward [concat [lreverse $register_flops] [lreverse $core_flops]]
+    set order $forward
+    set best 1e30
+    foreach candidate [list $forward $backward] {
+        set cost [expr {[distance $exit_xy [centre [lindex $candidate 0] $dbu]] + \
+                        [distance [centre [lindex $candidate end] $dbu] $port_xy]}]
+        if {$cost < $best} {
+            set best $cost
+            set order $candidate
+        }
+    }
+    if {[string match *sync* [[lindex $order end] getName]]} {
+        for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+            set inst [lindex $order $index]
+            if {[dict get $domain [$inst getName]] eq "clk" && ![string match *sync* [$inst getName]]} {
+                set order [concat [lreplace $order $index $index] [list $inst]]
+                break
+            }
+        }
+    }
 
-    set end_input [$end_lockup findITerm D]
-    set entry_net [$end_input getNet]
-    $end_input disconnect
-    [[lindex $order 0] findITerm SI] connect $entry_net
+    # Hang the first flop on the slice's exit and the port on the last flop
+    set exit_net [odb::dbNet_create $block scan_exit_$chain]
+    $exit disconnect
+    $exit connect $exit_net
+    [[lindex $order 0] findITerm SI] connect $exit_net
 
     set inserted {}
     for {set index 1} {$index < [llength $order]} {incr index} {
@@ -168,23 +193,32 @@ foreach segment $segments entry $chain_order {
         $latch setPlacementStatus PLACED
         lappend inserted "[$latch getName] ($previous_clock to $current_clock)"
     }
-    join_pins $block [[lindex $order end] findITerm QN] $end_input scan_link_${chain}_end
+    set port_net [$port getNet]
+    $port disconnect
+    set last_output [[lindex $order end] findITerm QN]
+    if {[$last_output getNet] eq "NULL"} {
+        $last_output connect $port_net
+    } else {
+        $port connect [$last_output getNet]
+        odb::dbNet_destroy $port_net
+    }
 
     # Measure the stitched wire
     set wire 0.0
-    lassign [centre [lindex $order 0] $dbu] x_last y_last
-    foreach inst [concat [lrange $order 1 end] [list $end_lockup]] {
-        lassign [centre $inst $dbu] x y
-        set wire [expr {$wire + abs($x - $x_last) + abs($y - $y_last)}]
-        set x_last $x
-        set y_last $y
+    set last_xy $exit_xy
+    foreach inst $order {
+        set xy [centre $inst $dbu]
+        set wire [expr {$wire + [distance $last_xy $xy]}]
+        set last_xy $xy
     }
+    set wire [expr {$wire + [distance $last_xy $port_xy]}]
 
     set length [llength $order]
     lappend lengths $length
     puts $report [format "chain %d: %d flops (%d on axil_aclk, %d on clk), %.0f um of stitched wire" \
         $chain $length [llength $register_flops] [llength $core_flops] $wire]
-    puts $report "  lockups: [join [concat $inserted [list "[$end_lockup getName] (end of segment, clk)"]] {, }]"
+    puts $report "  from [$last_slice getName]/scan_out\[$chain\] to scan_out\[$chain\]"
+    puts $report "  lockups: [join [concat $inserted] {, }]"
     foreach inst $order {
         lassign [centre $inst $dbu] x y
         puts $report [format "  %s %s %.1f %.1f" [$inst getName] [dict get $domain [$inst getName]] $x $y]

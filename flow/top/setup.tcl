@@ -31,3 +31,16 @@ foreach corner $corners {
     }
     read_liberty {*}$corner_option $::env(SLICE_VIEWS)/wtp_slice_$corner.lib
 }
+
+# Read the wire values of the estimates
+# A signal net that leaves its strip crosses the slices on M6 and M7 alone,
+# since M1 to M5 are closed over them, so the estimates take those layers'
+# values. The platform's signal value is that of the thin lower layers, 2.6
+# times M7's resistance, and on it the repair of run t12 cut the crossings
+# with buffers that could only stand in the channels, which sent the wires
+# back round the slices. Clock trunks run on M5.
+proc read_wire_rc {} {
+    source $::platform/setRC.tcl
+    set_wire_rc -signal -layers {M6 M7}
+    set_wire_rc -clock -layer M5
+}

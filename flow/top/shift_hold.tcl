@@ -11,7 +11,7 @@ read_db $build_dir/repaired.odb
 set ::env(SDC_MODE) shift
 read_sdc $sdc_file
 set_dont_use $::env(TOP_DONT_USE_CELLS)
-source $platform/setRC.tcl
+read_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 puts [format "shift_hold: hold_wns %.1f ps before repair" [worst_slack -min]]

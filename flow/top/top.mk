@@ -63,7 +63,7 @@ $(TOP_STAMPS)/synth.sha: top-force
 	$(call top_stamp,$(TOP_FILE_LIST) $(TOP_SOURCES) $(addprefix $(ROOT)/,$(TOP_SLICE_PORTS)) $(TOP_SDC) $(SYNTH_SCRIPT),TOP_THREADS,$(SYNTH_VERSION))
 
 $(TOP_STAMPS)/floorplan.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl place_slices.tcl power_grid.tcl) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB),$(TOP_FLOORPLAN_SETTINGS) TOP_DONT_USE_CELLS,$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl place_slices.tcl channel_rows.tcl power_grid.tcl) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB),$(TOP_FLOORPLAN_SETTINGS) TOP_DONT_USE_CELLS,$(PNR_VERSION))
 
 $(TOP_STAMPS)/scan_swap.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl scan_swap.tcl),,$(PNR_VERSION))
