@@ -586,8 +586,8 @@ Hit path
      - 673 ps
    * - out
      - output register to the ``out_*`` pins
-     - 220 ps outside the slice
-     - 693 ps
+     - 520 ps outside the slice
+     - 393 ps
 
 The flop's own clock to output and setup come out of the last column. The row
 of the release mux is not on the hit path. It carries released beats, where
@@ -621,6 +621,17 @@ slack is +43 ps, less than the miss, so the budgets stand. The case for a
 register stage on the upper row's ingress, which needs a design review of
 its own, is in ``runs/t10_top_clock_balance_on_routes.rst``.
 
+After the top's column channels were closed to cells (run t15), its
+detailed route missed setup on three kinds of slice port, each with the
+slice's side far inside its budget: the lower west slice's outputs to the
+merge and the ATS arbiter (-62.6 ps, where the slice had 220 to 318 ps to
+spare), the upper row's ``in_ready`` (-60.1 ps, 105 ps to spare) and the
+upper row's ingress (-26.0 ps, 44 ps to spare). The outputs to the top's
+registers now have 520 ps outside the slice and ``in_ready`` 720 ps, so
+that the slice spends its slack on these ports (run r08); the ingress
+budget stands, since the slice's ingress holds about 150 ps of hold
+buffers at the slow corner against its 0 ps minimum input delay.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 16 30 18
@@ -629,16 +640,24 @@ its own, is in ``runs/t10_top_clock_balance_on_routes.rst``.
      - Outside the slice
      - Made of
      - Inside the slice
-   * - ``in_*`` inputs, ``in_ready``
+   * - ``in_*`` inputs
      - 638 ps
-     - 518 ps outside the top, 120 ps of the top's wire, repeaters and
-       ready gate
+     - 518 ps outside the top, 120 ps of the top's wire and repeaters
      - 275 ps
-   * - ``out_*``, ``atsreq_*``, ``atscpl_*``, ``inv_*``, ``cfg_*``,
-       ``evt_*``, ``mbist_*``, ``rst_n``
+   * - ``in_ready``
+     - 720 ps
+     - 518 ps outside the top, 202 ps of the top's wire, ready gate and
+       port buffer
+     - 193 ps
+   * - inputs ``out_ready``, ``atsreq_*``, ``atscpl_*``, ``inv_*``,
+       ``cfg_*``, ``mbist_*``, ``rst_n``
      - 220 ps
-     - 120 ps of wire, 100 ps at the top's register
+     - 120 ps of wire, 100 ps from the top's register
      - 693 ps
+   * - outputs ``out_*``, ``atsreq_*``, ``inv_*``, ``evt_*``, ``mbist_*``
+     - 520 ps
+     - up to 400 um of the top's wire and two gates to its register
+     - 393 ps
    * - ``scan_en``, ``test_mode``
      - 220 ps
      - as above

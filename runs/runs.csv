@@ -27,3 +27,11 @@ t12a,2026-12-25,365c1fa,detailed placement,-13.5,-42.1,17.0,,,6573.6,34963
 t12b,2026-12-25,365c1fa,global route,-214.7,-31522.6,1.3,22329,,7946.3,47364
 t12c,2026-12-25,365c1fa,detailed route,,,,,4629,,47364
 t12,2026-12-25,365c1fa,sign-off,-131.1,,-35.1,,977,,47364
+t14a,2026-12-25,741c809 less the column channels,detailed placement,63.3,0.0,19.7,,,6724.3,35555
+t14b,2026-12-25,741c809 less the column channels,global route,-119.6,-4665.7,3.0,14958,,7913.7,47238
+t15a,2026-12-25,741c809,detailed placement,48.1,0.0,15.2,,,6805.7,30415
+t15b,2026-12-25,741c809,global route,-86.0,-13299.4,14.2,7936,,7659.6,45055
+t15c,2026-12-25,741c809,detailed route,-62.6,-1153.1,-10.9,,12,7659.6,45055
+t16a,2026-12-25,741c809 with 5 um clk windows,detailed placement,49.3,0.0,14.9,,,6783.0,30444
+t16b,2026-12-25,741c809 with 5 um clk windows,global route,-164.6,-28315.8,15.0,8062,,7676.5,44786
+t17a,2026-12-25,741c809 with the row channel closed,detailed placement,-870.8,-588523.7,18.6,,,7056.3,32061

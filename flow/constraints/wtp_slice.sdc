@@ -79,16 +79,28 @@ set outside [at_mean_arrival clk]
 set ingress [get_ports -filter "direction == input" in_*]
 set_input_delay {*}$outside -max 638 $ingress
 set_input_delay {*}$outside -min 0 $ingress
-set_output_delay {*}$outside -max 638 [get_ports in_ready]
+
+# Ingress ready to the top's south pins
+# 518 ps outside the top, then 202 ps for the top's wire across the lower
+# slice row, its reset gate and its port buffer, which took 153 ps and missed
+# by 60 ps in run t15 against the 120 ps given before.
+set_output_delay {*}$outside -max 720 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
-# Ports to and from the top's registers
+# Ports from the top's registers
 # The top's side takes 120 ps of wire and 100 ps at its register.
 set from_top [get_ports -filter "direction == input" {rst_n out_ready atsreq_* atscpl_* inv_* cfg_* mbist_*}]
-set to_top [get_ports -filter "direction == output" {out_* atsreq_* inv_* evt_* mbist_*}]
 set_input_delay {*}$outside -max 220 $from_top
 set_input_delay {*}$outside -min 0 $from_top
-set_output_delay {*}$outside -max 220 $to_top
+
+# Ports to the top's registers
+# The outer columns' outputs cross up to 400 um of the top, partly over the
+# upper slice row, to the merge and the ATS arbiter in the middle of the
+# north strip, through two gates there. With 220 ps they missed by 63 ps in
+# run t15, while the slice met its side with 220 ps to spare, so the top's
+# side takes 520 ps.
+set to_top [get_ports -filter "direction == output" {out_* atsreq_* inv_* evt_* mbist_*}]
+set_output_delay {*}$outside -max 520 $to_top
 set_output_delay {*}$outside -min 0 $to_top
 
 # Scan enable and test mode
