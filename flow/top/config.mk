@@ -18,11 +18,13 @@ TOP_STRIP_UTILIZATION = 0.15
 TOP_SLICE_HALO_X = 1.08
 TOP_SLICE_HALO_Y = 0.54
 TOP_TAP_DISTANCE = 25
-# Rows kept beside each slice's clk pin in the column channel west of it, in um
+# Rows kept beside each slice's clk pin in the channel or band west of it, in um
 TOP_CLOCK_PIN_WINDOW = 10
+# Width of the band of the west strip closed beside the west column, in um
+TOP_WEST_BAND = 75
 TOP_NORTH_MODULES = u_merge u_ats u_inv_queue u_inv_fanout
 TOP_FLOORPLAN_SETTINGS = TOP_CHANNEL_X TOP_CHANNEL_Y TOP_SOUTH_STRIP TOP_CORE_INSET_X TOP_CORE_INSET_Y \
-    TOP_STRIP_UTILIZATION TOP_SLICE_HALO_X TOP_SLICE_HALO_Y TOP_TAP_DISTANCE TOP_CLOCK_PIN_WINDOW TOP_NORTH_MODULES
+    TOP_STRIP_UTILIZATION TOP_SLICE_HALO_X TOP_SLICE_HALO_Y TOP_TAP_DISTANCE TOP_CLOCK_PIN_WINDOW TOP_WEST_BAND TOP_NORTH_MODULES
 
 # Scan
 # Each top segment is stitched behind the last slice of its chain.
@@ -31,7 +33,9 @@ TOP_SCAN_LAST_SLICE = u_slice3
 TOP_SCAN_SETTINGS = TOP_SCAN_CHAINS TOP_SCAN_LAST_SLICE
 
 # Placement
-TOP_PLACE_DENSITY = 0.80
+# At 0.80 the merge packed the middle of the north strip so that detailed
+# routing left 579 violations there (run t19); at 0.65 it left 12 (run t21).
+TOP_PLACE_DENSITY = 0.65
 TOP_PIN_CORNER_AVOIDANCE = 2.0
 TOP_PIN_SPACING = 5
 TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*
