@@ -135,8 +135,8 @@ stated target is missed, and low where a contract was left unstated.
    * - R16
      - No lockup latch where a chain enters its first slice.
      - medium
-     - Every top segment ends in a lockup latch.
-     - Top chain report of the placement flow lists the lockups. Shift-mode timing and the scan shift simulation: open.
+     - Each chain enters ``u_slice0`` through the RTL's lockup latch, each slice chain ends in its own, and the top's segment follows the last slice, with one more latch where it changes clock.
+     - ``make top-scan-chains`` checks a lockup at every slice entry and clock change on the final top; ``make scan-shift-top`` shifts through all eight chains of the final netlist (``runs/scan_shift_top.rst``). Shift-mode timing is in sign-off's slack check.
    * - R17
      - In shift mode the outside divider makes ``axil_aclk`` pulse on every
        other shift pulse.

@@ -365,3 +365,35 @@ slice netlist and SPEF of run r07. Each session took 255 to 300 s.
 
 The setup misses are the upper row's ingress (run t12). No session had an
 unconstrained end or an unannotated driver.
+
+Final top database, run t21
+===========================
+
+``make flat-timing`` at ``dd11825`` on run t21's final top netlist and SPEF
+and the final slice netlist and SPEF of run r08. Each session took 245 to
+307 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and modes
+     - Setup
+     - Hold
+     - Verdict
+   * - slow: func, capture, mbist
+     - -70.4 ps, 323 failing ends
+     - +31.7 ps
+     - FAIL
+   * - slow: shift
+     - +386.7 ps
+     - +31.7 ps
+     - PASS
+   * - fast: func, shift, capture, mbist
+     - 
+     - +10.3 ps
+     - PASS
+
+The worst setup path runs from ``in4_data[80]`` to
+``u_slice4/u_ingress.data0[80]``, the upper row's ingress, as on the top's
+own extraction (-56.0 ps there against the slice's timing view). No session
+had an unconstrained end or an unannotated driver.

@@ -391,3 +391,22 @@ On run t12's final top database and SPEF, at ``365c1fa``:
 - ``four-state-netlist`` (record Four-state simulation after reset): PASS on
   the final netlists of both levels, 2,161 core cycles of the top watched
   after reset with no unknown control output.
+
+Final databases, runs r08 and t21
+=================================
+
+At ``dd11825``, on the final slice of run r08 and the final top of run t21
+(``make -k project-checks-slice ... layout-report-top top-clock-slew``):
+
+- ``layout-report-slice``: PASS (10 checks).
+- ``slice-clock-slew``: PASS at every corner and mode, 6,745 clock pins,
+  worst 52.3 ps at the slow corner.
+- ``layout-report-top``: PASS (12 checks). Start utilization 68.4% with the
+  slices (6.3% outside them), widest channel 9.936 um, SLVT cells 7,328 of
+  46,271 (15.8%), top segments 1,395 to 1,396 and whole chains 5,931 to
+  5,938.
+- ``top-clock-slew``: PASS at all 15 corners and modes, 14,511 clock pins,
+  worst 57.3 ps at the slow corner (``clkbuf_2_3__f__13359_/A``), 45.2 ps at
+  the fast one. The tree is now built to 50 ps.
+- ``four-state-netlist``: PASS on the final netlists of both levels, 510
+  slice cycles and 2,161 top core cycles watched after reset.

@@ -122,3 +122,11 @@ top database, with the final slice netlist of run r07: PASS. The run without
 a fault reports MBIST done in the slices it started and no fail; the fault
 runs report every slice done and failing, with SRAM 5 address 20 and SRAM 2
 address 201 as their bench entries expect.
+
+Final top database, run t21
+===========================
+
+The same target at ``dd11825`` on the netlist written from run t21's final
+top database, with the final slice netlist of run r08: PASS, as for t12
+(SRAM 5 address 20 and SRAM 2 address 201 in all six slices, and no fail
+without a fault).

@@ -35,3 +35,12 @@ t15c,2026-12-25,741c809,detailed route,-62.6,-1153.1,-10.9,,12,7659.6,45055
 t16a,2026-12-25,741c809 with 5 um clk windows,detailed placement,49.3,0.0,14.9,,,6783.0,30444
 t16b,2026-12-25,741c809 with 5 um clk windows,global route,-164.6,-28315.8,15.0,8062,,7676.5,44786
 t17a,2026-12-25,741c809 with the row channel closed,detailed placement,-870.8,-588523.7,18.6,,,7056.3,32061
+t18b,2026-12-25,6acbc8b,global route,-136.1,-22992.7,1.3,7656,,,44182
+t18c,2026-12-25,6acbc8b,detailed route,-53.3,-3642.6,-8.8,,13,,44182
+t19b,2026-12-25,6acbc8b with the west band,global route,-109.3,-18038.7,12.9,8182,,,44215
+t19c,2026-12-25,6acbc8b with the west band,detailed route,-24.6,-359.4,6.1,,579,,44215
+t21b,2026-12-25,dd11825,global route,-120.5,-29398.4,3.0,5827,,,46271
+t21c,2026-12-25,dd11825,detailed route,-56.0,-2515.7,10.3,,12,,46271
+t22c,2026-12-25,dd11825 with crossing nets kept whole,detailed route,-105.0,-3738.1,-69.9,,,,47009
+t24c,2026-12-25,dd11825 with crossing nets kept whole on M6 and M7,detailed route,-211.4,-5701.8,-6.3,,384,,48236
+t26c,2026-12-25,dd11825 with the slice's clk on its north edge and no windows,detailed route,-38.9,-179.2,-16.5,,599,,49241

@@ -282,3 +282,22 @@ run t12 and the final slice netlist of run r07:
 - ``scan-shift-top``: PASS. 47,505 cycles, 190,088 bits compared, 0 errors;
   the capture pulse left no unknown bit in any chain. The simulation took
   8 s.
+
+Final top database, run t21
+===========================
+
+``make -k project-checks-slice four-state-netlist top-scan-chains
+scan-shift-top mbist-top-netlist flat-timing layout-report-top
+top-clock-slew`` at ``dd11825``, on ``build/wtp_top/final/wtp_top.odb`` of
+run t21 and the final slice netlist of run r08. Each top segment now
+follows the last slice of its chain.
+
+- ``top-scan-chains``: PASS. Eight chains of 5,931 to 5,938 shifts (spread
+  0.12%), top segments of 1,395 to 1,396 flops, seven lockup latches on each
+  chain (the RTL's latch in front of ``u_slice0`` and the six slices' own)
+  and eight on chain 7, whose segment holds the 80 ``axil_aclk`` flops and
+  changes to ``clk`` through ``scan_lockup_7``. Every chain passes the
+  slices in the order 0, 1, 2, 5, 4, 3 and then its top segment.
+- ``scan-shift-top``: PASS. 47,505 cycles, 190,088 bits compared, 0
+  errors; the capture pulse changed 401 to 1,063 bits a chain and left no
+  unknown bit.
