@@ -991,13 +991,14 @@ padded or cut to meet an estimate.
    * - Slice
      - 24,000
      - 31,400
-     - 31,424 placed and routed, 7 of them SRAMs
-     - r07, sign-off of the flow at ``f7c8071``, ``MISS_ENTRIES`` 4
+     - 31,758 placed and routed, 7 of them SRAMs
+     - r08, sign-off of the constraints of ``6acbc8b``, ``MISS_ENTRIES`` 4
    * - Top, own
      - 16,000
      - 34,600
-     - 34,963 placed, 47,364 routed
-     - t12, top flow at ``365c1fa``
+     - 30,434 placed, 46,271 routed
+     - t21, top flow at ``dd11825`` (run t12 placed 34,963; the channels'
+       5,916 taps and fewer repair buffers make the difference)
 
 The top's first estimate did not count the two-chunk TX buffers (7,530
 flops) or the per-slice copies of the invalidation fields. Its count moves

@@ -11,52 +11,60 @@ the ATS request, completion and invalidation traffic, a 32-bit AXI4-Lite
 register block and a JTAG TAP. It is built as six copies of the hardened
 slice `wtp_slice` (7 SRAMs each) under the top `wtp_top`.
 
-![Routed top, run t12](doc/wtp_top.png)
+![Routed top, run t21](doc/wtp_top.png)
 
-*The top of run t12: six slices in two rows, the merge, ATS and
+*The top of run t21: six slices in two rows, the merge, ATS and
 invalidation logic in the north strip, AXI4-Lite, TAP and MBIST control in
-the west, and the ingress pins on the south edge. The routed slice is in
+the west, and the ingress pins on the south edge. The upper row's ingress
+and the lower row's outputs cross the slices on M7. The routed slice is in
 `doc/wtp_slice.png`.*
 
 **Status: not signed off.** The RTL is frozen at commit 173342c (see the
 plan document, section RTL freeze). The slice `wtp_slice` gives SIGNOFF PASS
-(run r07, commit bf388ea, repeated on the same layout in the work tree of
-8f84026). The top `wtp_top` is routed and streamed to GDS and has a whole
-sign-off report (run t12, commit 365c1fa for the flow, sign-off configuration of 2cc6fc1), which gives SIGNOFF FAIL:
-setup and hold on the slice ports, slew on the upper row's ingress, DRC, LVS and parasitics from the route's faults, and the chain-entry lockup latches in equivalence, each listed in `signoff/pending` with its figure. The design is therefore not signed off as a whole.
+with its current port budgets (run r08, constraints of 6acbc8b). The top
+`wtp_top` is routed and streamed to GDS by the flow of dd11825 (run t21)
+and has a whole sign-off report, which gives SIGNOFF FAIL: setup on the upper row's ingress (-76.3 ps at the slow corner, 186 ends), slew at 34 pins, static IR drop (VDD 2.94% and VSS 3.74% against the top's 2.0% share), 3 DRC markers at the upper slices' `scan_out` pins, the router's 12 M5 spacings at slice pins, and the top's figures not yet recorded. Each
+miss is listed in `signoff/pending` with its figure and cause. `make -k
+signoff` has been run once from a clean checkout, of 1c4005b (the layout of
+run t12): slice SIGNOFF PASS, top SIGNOFF FAIL (`runs/make_signoff_clean.rst`).
 
 ## Targets and results
 
 Figures are from the runs named, on the commit given in each row or above.
+The slice's figures are run r08's, the top's run t21's (flow dd11825 on the
+slice of r08), unless another run is named.
 
 | Item | Target | Slice | Top |
 |---|---|---|---|
-| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +43.7 ps, all four modes (r07, sign-off) | -131.1 ps at SS in func, capture and mbist, 84 ends, on the upper row's ingress (t12, sign-off); -168.6 ps flat |
-| Hold slack | 8 ps uncertainty, SS and FF | +9.9 ps (r07, sign-off) | -35.1 ps at SS, -23.0 ps at FF with 621 ends, on ingress inputs at the slices' pins (t12, sign-off) |
-| Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off r07) | |
-| TX throughput | 64 bytes per cycle | | 64.0 (bench workload, CI build of 6ba80e6) |
+| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +34.7 ps, all four modes (r08, sign-off) | -76.3 ps at SS in func, capture and mbist, 186 ends, on the upper row's ingress (sign-off); -70.4 ps flat, 323 ends |
+| Hold slack | 8 ps uncertainty, SS and FF | +11.9 ps (r08, sign-off) | +4.3 ps at FF, every mode (sign-off); +10.3 ps flat at FF |
+| Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off r08) | |
+| TX throughput | 64 bytes per cycle | | 64.0 (bench workload, sign-off t21) |
 | Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 (CI build of 006a7f4) | |
-| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.80% (r07, sign-off) | the sign-off run had not finished its IR check when this was written (t12) |
-| Utilization at start | 54% | 53.9% (layout report on the layout of r07) | |
-| Channels | 12 um at most | 10.8 um (layout report, r07) | 9.936 um between columns, 8.64 um between rows (layout report, t12) |
-| SLVT share | 32% of cells at most | 3.1% (layout report, r07) | 12.3% (layout report, t12) |
-| Scan chains | within 2% at each level | 756 to 757 flops, 0.13% (r07) | 5,931 to 5,938 shifts, 0.12%; top segments 1,395 to 1,396 (t12) |
-| Clock-pin slew | 60 ps, every corner and mode | worst 52.2 ps at SS (r07) | 14 pins over, worst 73.7 ps at SS (t12) |
-| Instances as placed | first estimated 24,000 and 16,000 | 31,424 with 7 SRAMs, `MISS_ENTRIES` 4 (r07) | 34,963 own placed, 47,364 routed (t12) |
-| Power, all-hit workload | | 61.2 mW, 51.9 mW of it in SRAMs (estimate on typical-only SRAM views, r07) | power check passes; each slice counted at its own 61.16 mW (t12, sign-off) |
-| DRC, LVS | no error beyond a stock block's | pass (r07) | fail: 977 markers in 7 rules in the sampled windows; LVS 21 shorts (one VDD to VSS) and 1 open, from the 4,602 violations left by the route (t12) |
-| Scan shift and MBIST on the final netlist | pass | pass (all 8 chains; SRAM 2 address 93, SRAM 5 address 37) | pass (all 8 chains, 190,088 bits; SRAM 5 address 20, SRAM 2 address 201) |
-| Flat timing across the hierarchy | no negative slack | | setup -168.6 ps at SS, hold -3.5 ps at FF (t12) |
-| Coverage | 90% of lines and branches | pass (r07, sign-off) | pass (t12, sign-off) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (CI build of 006a7f4) | 28 of 30, 20 of 20 (t12, sign-off) |
-| Sign-off | SIGNOFF PASS at every level | PASS (r07, bf388ea) | FAIL (t12) |
+| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.76% (r08, sign-off) | VDD 2.94%, VSS 3.74% (sign-off): worst at the slices' centres, where the check puts each slice's whole current; the top's own cells reach 1.74% on VDD and 2.41% on VSS at the north edge |
+| Utilization at start | 54% | 53.9% (layout report, r08) | |
+| Channels | 12 um at most | 10.8 um (layout report, r08) | 9.936 um between columns, 8.64 um between rows (layout report) |
+| SLVT share | 32% of cells at most | 5.1% (layout report, r08) | 15.8% (layout report) |
+| Scan chains | within 2% at each level | 756 to 757 flops, 0.13% (r08) | 5,931 to 5,938 shifts, 0.12%; top segments 1,395 to 1,396 |
+| Clock-pin slew | 60 ps, every corner and mode | worst 52.3 ps at SS (r08) | worst 57.3 ps at SS, none over |
+| Instances as placed | first estimated 24,000 and 16,000 | 31,758 with 7 SRAMs, `MISS_ENTRIES` 4 (r08) | 30,434 own placed, 46,271 routed |
+| Power, all-hit workload | | 61.2 mW, 51.9 mW of it in SRAMs (estimate on typical-only SRAM views, r08) | power check passes (sign-off) |
+| DRC, LVS | no error beyond a stock block's | pass (r08) | DRC: V4 spacing, 3 markers in the sampled windows at the upper slices' `scan_out` pins; LVS: pass |
+| Equivalence with the synthesized netlist and the RTL | pass | pass (r08) | pass |
+| Scan shift and MBIST on the final netlist | pass | pass (all 8 chains, also timed at SS and FF; SRAM 2 address 93, SRAM 5 address 37) | pass (all 8 chains, 190,088 bits; SRAM 5 address 20, SRAM 2 address 201) |
+| Flat timing across the hierarchy | no negative slack | | setup -70.4 ps at SS, hold +10.3 ps at FF |
+| Coverage | 90% of lines and branches | pass (r08, sign-off) | pass (sign-off) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (CI build of 006a7f4) | 28 of 30, 20 of 20 (sign-off) |
+| Sign-off | SIGNOFF PASS at every level | PASS (r08) | FAIL (t21) |
 
 Figures near the SRAMs rest on their typical-only timing views and power
 estimates, so they are estimates. The project's own checks behind these
 rows are recorded in `runs/layout_checks.rst`, `runs/flat_timing.rst`,
 `runs/scan_shift_slice.rst`, `runs/scan_shift_top.rst`,
 `runs/mbist_slice_netlist.rst`, `runs/mbist_top_netlist.rst` and
-`runs/four_state.rst`.
+`runs/four_state.rst`; the top's runs in `runs/t14_top_channels_and_estimates.rst`
+and `runs/t18_top_west_band_and_density.rst`, and the IR drop's analysis in
+`runs/ir_top_diagnosis.rst`.
 
 ## What is closed and what is open
 
@@ -75,31 +83,32 @@ Closed:
   (Liberty written one corner a session, from constraints without the
   driving cells) and SIGNOFF PASS, with its own checks for clock slew,
   chain shift, MBIST and layout figures on its final layout.
-- The top's chain report, scan shift and MBIST on its final netlist with
-  the final slice netlists inside, the four-state check of both levels'
-  final netlists, and the layout report of the top.
+- The top's route: the channels between the columns and a band of the west
+  strip are closed to cells, so that repeaters stand in line with their
+  wires; the router leaves 12 violations (all M5 spacing at slice pins)
+  where it left 4,602, and sign-off's LVS passes.
+- The top's equivalence with its synthesized netlist and with the RTL: the
+  top's scan segments now follow the last slice of each chain.
+- The top's clock slew, chain report, scan shift, MBIST, four-state check
+  and layout report on its final layout.
+- `make -k signoff` run once from a clean checkout (of 1c4005b).
 
 Open:
 
-- The top misses setup on the upper row's ingress (-168.6 ps flat, run
-  t12): the port's 518 ps and the slice's budget leave about 74 ps for the
-  crossing of the lower row, which takes about 270 ps. A register stage at
-  the ports was built and taken out again, because the clock tree could not
-  reach its registers in the south strip in step with the rest of the top
-  (run t11, design review T1).
-- The top's route is not clean: 4,602 violations of the router, 4,103 of
-  them in the channels between the two slice rows, which the grids hold to
-  8.64 um and which also carry about 2,000 repeaters (run t12). Sign-off's
-  DRC and LVS fail on them.
-- The top's clock tree exceeds the 60 ps clock slew limit at 14 pins at the
-  slow corner (worst 73.7 ps).
-- Sign-off's equivalence and RTL checks find the top's eight chain-entry
-  lockup latches with another input than in the RTL, after the stitcher put
-  the top's segments ahead of them.
+- The top misses setup on the upper row's ingress (-56.0 ps on the top's own
+  extraction, -70.4 ps flat): repeaters on the crossing of the lower row are
+  still legalized off its line. The design review's register stage (T1), or
+  repeaters kept in line with the crossing, would close it; neither is built.
+- 34 pins over the slew limit at the slow corner, the worst repair buffers
+  fed over long wires (685.8 ps against 320 ps).
+- The top's static IR drop exceeds its 2.0% share at the north edge, above
+  the TX port buffers (`runs/ir_top_diagnosis.rst`); the straps and bump rows
+  that feed the north strip are to be widened and moved.
+- The top's DRC shows 3 V4 spacing markers at the upper slices' `scan_out`
+  pins in the sampled windows, and the router's 12 M5 spacings at slice
+  pins stand beside the slice abstract's obstruction; neither is mended.
 - Every sign-off miss of the top is listed in `signoff/pending` with its
   figure.
-- `make signoff` has not been run from a clean checkout in one pass; each
-  of its steps was run on its own in the work tree (runs r07 and t12).
 - The flows' final netlists still carry fill and tap cells; the checks
   write their own netlists without them.
 - The duplicates command lists repeated port and instance blocks in the
