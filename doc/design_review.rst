@@ -205,4 +205,6 @@ stated target is missed, and low where a contract was left unstated.
        6-cycle limit does not apply. Built and placed in run t11, and taken
        out again, since the clock tree could not reach two thousand
        registers in the south strip in step with the rest of the top.
-     - open
+       Without it, closing the column channels and a band of the west strip
+       to cells took the miss to 76.3 ps at sign-off (run t21).
+     - open: sign-off of run t21 (``signoff/pending``, slack)

@@ -99,8 +99,10 @@ Open:
   extraction, -70.4 ps flat): repeaters on the crossing of the lower row are
   still legalized off its line. The design review's register stage (T1), or
   repeaters kept in line with the crossing, would close it; neither is built.
-- 34 pins over the slew limit at the slow corner, the worst repair buffers
-  fed over long wires (685.8 ps against 320 ps).
+- 34 pins over the slew limit at the slow corner (worst 685.8 ps against
+  320 ps): repair buffers in the rows kept at the slices' `clk` pins, fed
+  over 330 to 454 um of wire. A slice with its `clk` pin on its north edge
+  needs no such rows (run t26), but did not yet route clean.
 - The top's static IR drop exceeds its 2.0% share at the north edge, above
   the TX port buffers (`runs/ir_top_diagnosis.rst`); the straps and bump rows
   that feed the north strip are to be widened and moved.
