@@ -1,15 +1,12 @@
 # Final slice delays for timed simulation
 
+source [file join [file dirname [info script]] common.tcl]
+
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set suffix $::env(SDF_CORNER)
 
 # Read the corner in three threshold flavours
-foreach flavour {R L SL} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${suffix}_nldm_$release.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${suffix}_nldm_220123.lib
-}
+read_kit_corner $lib_dir $suffix
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_64x256.lib
 

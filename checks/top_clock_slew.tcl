@@ -1,5 +1,7 @@
 # Top clock slew check
 
+source [file join [file dirname [info script]] common.tcl]
+
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set db_file $::env(TOP_DB)
@@ -18,12 +20,7 @@ foreach file [list $db_file $::env(SDC_FILE) $slice_lib] {
 }
 
 # Read the cells of the corner and the slice's view
-foreach flavour {R L SL} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${suffix}_nldm_$release.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${suffix}_nldm_220123.lib
-}
+read_kit_corner $lib_dir $suffix
 read_liberty $slice_lib
 
 # Read the layout and its wires
@@ -71,29 +68,4 @@ puts "clock slew $corner $mode: $wires, clock-path limits [join $clock_path_limi
 # This takes in the tree's buffers, clock gates and delay buffers, the clock
 # pins of the top's registers and latches, and the slices' clk pins. The
 # strictest clock-path limit holds for every pin.
-set count 0
-set over {}
-set worst 0.0
-set worst_pin ""
-foreach pin [get_pins -hierarchical *] {
-    if {![sta::is_clock $pin]} continue
-    incr count
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
-    }
-    if {$slew > $limit} {
-        lappend over [list [get_full_name $pin] $slew]
-    }
-}
-
-# Report the pins over the limit
-foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
-    puts [format "  %-70s %.1f ps" {*}$entry]
-}
-puts [format "clock slew %s %s: %d pins, worst %.1f ps at %s, %d over %s ps" \
-    $corner $mode $count $worst $worst_pin [llength $over] $limit]
-if {[llength $over] > 0 || $count == 0} {
-    exit 1
-}
+check_clock_slew "$corner $mode" $limit

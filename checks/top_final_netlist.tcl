@@ -1,22 +1,14 @@
 # Final top netlist for simulation
 
+source [file join [file dirname [info script]] common.tcl]
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set layout_file $::env(NETLIST_LAYOUT)
 set netlist_file $::env(NETLIST_FILE)
 set_thread_count $::env(NETLIST_THREADS)
 
 # Read the routed layout
-# A database holds its LEF, and a DEF takes the kit's and the slice's.
-if {[file extension $layout_file] eq ".odb"} {
-    read_db $layout_file
-} else {
-    foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-            asap7sc7p5t_28_SL_1x_220121a.lef] {
-        read_lef $platform/lef/$lef
-    }
-    read_lef $::env(NETLIST_SLICE_LEF)
-    read_def $layout_file
-}
+read_top_layout $platform $layout_file $::env(NETLIST_SLICE_LEF)
 set block [ord::get_db_block]
 
 # Drop the cells with supply pins alone

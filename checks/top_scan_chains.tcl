@@ -1,5 +1,7 @@
 # Top scan chain report
 
+source [file join [file dirname [info script]] common.tcl]
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set layout_file $::env(CHAIN_LAYOUT)
 set slice_report_file $::env(CHAIN_SLICE_REPORT)
@@ -15,16 +17,7 @@ proc fail {message} {
 }
 
 # Read the routed layout
-if {[file extension $layout_file] eq ".odb"} {
-    read_db $layout_file
-} else {
-    foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-            asap7sc7p5t_28_SL_1x_220121a.lef] {
-        read_lef $platform/lef/$lef
-    }
-    read_lef $::env(CHAIN_SLICE_LEF)
-    read_def $layout_file
-}
+read_top_layout $platform $layout_file $::env(CHAIN_SLICE_LEF)
 set block [ord::get_db_block]
 puts "top-scan-chains: read $layout_file"
 
