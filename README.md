@@ -114,7 +114,7 @@ Open:
 - The flows' final netlists still carry fill and tap cells; the checks
   write their own netlists without them.
 - The duplicates command lists repeated port and instance blocks in the
-  benches and checks, not cleaned up.
+  benches, and 4 pairs of places in the checks, not cleaned up.
 
 ## Building and checking
 
