@@ -54,6 +54,29 @@ not applicable.
   (lvs), 977 markers in 7 rules (drc), the open net's parasitics, 15 pins
   over their slew limit, and setup -131.1 ps with hold -35.1 ps (slack).
 
+The top's own checks
+====================
+
+After the top's sign-off, ``make -k`` went on with the top's project
+checks, on the same layout:
+
+- PASS: four-state (both levels), ``top-scan-chains``, ``scan-shift-top``
+  (190,088 bits), ``mbist-top-netlist``, ``layout-report-top`` (12 checks).
+- FAIL: ``flat-timing``, setup -168.6 ps at the slow corner (534 ends) and
+  hold -3.5 ps at the fast one (2 ends), as in run t12;
+  ``top-clock-slew``, 14 of 15,505 pins over 60 ps at the slow corner,
+  worst 73.7 ps, as in run t12; ``ir-split``:
+
+.. code-block:: text
+
+   ir-split: shares slice 1.0%, top 2.0%, per rail at most 3.0%
+     FAIL  top drop 3.740%, within its share of 2.0%
+     FAIL  VDD: slice 0.769% + top 2.937% = 3.706%, at most 3.0%
+     FAIL  VSS: slice 0.798% + top 3.740% = 4.538%, at most 3.0%
+   ir-split: FAIL (3 of 5 checks)
+
+``make -k signoff`` ended with status 2 after 261 minutes.
+
 What came after
 ===============
 
