@@ -44,3 +44,4 @@ t21c,2026-12-25,dd11825,detailed route,-56.0,-2515.7,10.3,,12,,46271
 t22c,2026-12-25,dd11825 with crossing nets kept whole,detailed route,-105.0,-3738.1,-69.9,,,,47009
 t24c,2026-12-25,dd11825 with crossing nets kept whole on M6 and M7,detailed route,-211.4,-5701.8,-6.3,,384,,48236
 t26c,2026-12-25,dd11825 with the slice's clk on its north edge and no windows,detailed route,-38.9,-179.2,-16.5,,599,,49241
+t21,2026-12-25,dd11825,sign-off,-76.3,-3338,4.3,,3,,46271

@@ -23,7 +23,7 @@ and the lower row's outputs cross the slices on M7. The routed slice is in
 plan document, section RTL freeze). The slice `wtp_slice` gives SIGNOFF PASS
 with its current port budgets (run r08, constraints of 6acbc8b). The top
 `wtp_top` is routed and streamed to GDS by the flow of dd11825 (run t21)
-and has a whole sign-off report, which gives SIGNOFF FAIL: setup on the upper row's ingress (-76.3 ps at the slow corner, 186 ends), slew at 34 pins, static IR drop (VDD 2.94% and VSS 3.74% against the top's 2.0% share), 3 DRC markers at the upper slices' `scan_out` pins, the router's 12 M5 spacings at slice pins, and the top's figures not yet recorded. Each
+and has a whole sign-off report (`runs/t21_top_signoff.txt`), which gives SIGNOFF FAIL with 20 checks passed: setup on the upper row's ingress (-76.3 ps at the slow corner, 186 ends), slew at 34 pins, static IR drop (VDD 2.94% and VSS 3.74% against the top's 2.0% share), 3 DRC markers at the upper slices' `scan_out` pins, 120 end-of-line keep-outs at slice pins in the routing check, and the top's figures not yet recorded. Equivalence, RTL, LVS and parasitics failed there only on pending rows of run t12 under which nothing failed; those rows are removed. Each
 miss is listed in `signoff/pending` with its figure and cause. `make -k
 signoff` has been run once from a clean checkout, of 1c4005b (the layout of
 run t12): slice SIGNOFF PASS, top SIGNOFF FAIL (`runs/make_signoff_clean.rst`).
@@ -41,7 +41,7 @@ slice of r08), unless another run is named.
 | Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off r08) | |
 | TX throughput | 64 bytes per cycle | | 64.0 (bench workload, sign-off t21) |
 | Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 (CI build of 006a7f4) | |
-| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.76% (r08, sign-off) | VDD 2.94%, VSS 3.74% (sign-off): worst at the slices' centres, where the check puts each slice's whole current; the top's own cells reach 1.74% on VDD and 2.41% on VSS at the north edge |
+| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.76% (r08, sign-off) | VDD 2.94%, VSS 3.74% (sign-off): worst at the slices' centres, where the check puts each slice's whole current; the top's own cells reach 1.74% on VDD and 2.41% on VSS at the north edge. IR split FAIL: VSS 0.74% + 3.75% = 4.49% against 3% |
 | Utilization at start | 54% | 53.9% (layout report, r08) | |
 | Channels | 12 um at most | 10.8 um (layout report, r08) | 9.936 um between columns, 8.64 um between rows (layout report) |
 | SLVT share | 32% of cells at most | 5.1% (layout report, r08) | 15.8% (layout report) |
@@ -49,12 +49,12 @@ slice of r08), unless another run is named.
 | Clock-pin slew | 60 ps, every corner and mode | worst 52.3 ps at SS (r08) | worst 57.3 ps at SS, none over |
 | Instances as placed | first estimated 24,000 and 16,000 | 31,758 with 7 SRAMs, `MISS_ENTRIES` 4 (r08) | 30,434 own placed, 46,271 routed |
 | Power, all-hit workload | | 61.2 mW, 51.9 mW of it in SRAMs (estimate on typical-only SRAM views, r08) | power check passes (sign-off) |
-| DRC, LVS | no error beyond a stock block's | pass (r08) | DRC: V4 spacing, 3 markers in the sampled windows at the upper slices' `scan_out` pins; LVS: pass |
+| DRC, LVS | no error beyond a stock block's | pass (r08) | DRC: V4 spacing, 3 markers in the sampled windows at the upper slices' `scan_out` pins; LVS: pass; routing check: 120 end-of-line keep-outs at slice pins |
 | Equivalence with the synthesized netlist and the RTL | pass | pass (r08) | pass |
 | Scan shift and MBIST on the final netlist | pass | pass (all 8 chains, also timed at SS and FF; SRAM 2 address 93, SRAM 5 address 37) | pass (all 8 chains, 190,088 bits; SRAM 5 address 20, SRAM 2 address 201) |
 | Flat timing across the hierarchy | no negative slack | | setup -70.4 ps at SS, hold +10.3 ps at FF |
 | Coverage | 90% of lines and branches | pass (r08, sign-off) | pass (sign-off) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (CI build of 006a7f4) | 28 of 30, 20 of 20 (sign-off) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 (sign-off r08) | 28 of 30, 20 of 20 (sign-off) |
 | Sign-off | SIGNOFF PASS at every level | PASS (r08) | FAIL (t21) |
 
 Figures near the SRAMs rest on their typical-only timing views and power
@@ -91,7 +91,8 @@ Closed:
   top's scan segments now follow the last slice of each chain.
 - The top's clock slew, chain report, scan shift, MBIST, four-state check
   and layout report on its final layout.
-- `make -k signoff` run once from a clean checkout (of 1c4005b).
+- `make -k signoff` run once from a clean checkout (of 1c4005b), and a
+  whole sign-off of the top of run t21.
 
 Open:
 
@@ -107,8 +108,11 @@ Open:
   the TX port buffers (`runs/ir_top_diagnosis.rst`); the straps and bump rows
   that feed the north strip are to be widened and moved.
 - The top's DRC shows 3 V4 spacing markers at the upper slices' `scan_out`
-  pins in the sampled windows, and the router's 12 M5 spacings at slice
-  pins stand beside the slice abstract's obstruction; neither is mended.
+  pins in the sampled windows, and the routing check 120 end-of-line
+  keep-outs where the top's wires meet slice pins inside the abstract's
+  obstruction; neither is mended.
+- The top's figures are not yet recorded in `runs/signoff.csv`: a whole
+  run with `--record` takes about three hours.
 - Every sign-off miss of the top is listed in `signoff/pending` with its
   figure.
 - The flows' final netlists still carry fill and tap cells; the checks
