@@ -96,8 +96,9 @@ Closed:
 
 Open:
 
-- The top misses setup on the upper row's ingress (-56.0 ps on the top's own
-  extraction, -70.4 ps flat): repeaters on the crossing of the lower row are
+- The top misses setup on the upper row's ingress (-76.3 ps at sign-off,
+  -56.0 ps on the flow's own extraction, -70.4 ps flat): repeaters on the
+  crossing of the lower row are
   still legalized off its line. The design review's register stage (T1), or
   repeaters kept in line with the crossing, would close it; neither is built.
 - 34 pins over the slew limit at the slow corner (worst 685.8 ps against
