@@ -66,7 +66,3 @@ reason = "each scan chain ends in a DLLx1 lockup latch, which holds the last bit
 [power]
 workload = "test=workload,seed=1"
 
-# Die outline at RTL freeze, 190.512 x 146.880 um
-[[goal]]
-figure = "die_area_um2"
-max = 27982.5

@@ -147,11 +147,6 @@ what = "unread_input"
 names = ["s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]"]
 reason = "no register field lies in these write data bits; writes to them are ignored"
 
-# Die outline at RTL freeze, 715.500 x 357.750 um
-[[goal]]
-figure = "die_area_um2"
-max = 255970.2
-
 [power]
 workload = "test=workload,seed=1"
 
