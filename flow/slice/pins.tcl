@@ -40,3 +40,22 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $::env(PIN_CORNER_AVOIDANCE)
+
+# Spread the scan outputs
+# Placed on adjacent tracks, the top's vias down to these pins came closer
+# than the V4 spacing, so they stand ten tracks apart.
+set scan_pitch [expr {10 * 0.048}]
+set index 0
+foreach name [lsort -dictionary $east_pins] {
+    set bterm [$block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {$index == 0} {
+        set top_center [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+        set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+        set x_center [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    }
+    place_pin -pin_name $name -layer M4 -location [list $x_center [expr {$top_center - $index * $scan_pitch}]] \
+        -pin_size [list $width $height]
+    incr index
+}

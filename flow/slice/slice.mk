@@ -85,7 +85,7 @@ $(SLICE_STAMPS)/stream.sha: slice-force
 	$(call stamp,$(SLICE_FLOW)/stream.py $(SLICE_STREAM_INPUTS),,$(shell klayout -v))
 
 $(SLICE_STAMPS)/abstract.sha: slice-force
-	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl abstract.tcl),,$(PNR_VERSION))
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl abstract.tcl abstract_pins.py),,$(PNR_VERSION))
 
 $(SLICE_STAMPS)/timing_view.sha: slice-force
 	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl timing_view.tcl) $(SLICE_SDC),,$(PNR_VERSION))
@@ -156,6 +156,9 @@ $(SLICE_FINAL).gds: $(SLICE_FINAL).odb $(SLICE_STAMPS)/stream.sha
 # Write the abstract and a timing view of each corner
 $(SLICE_VIEWS)/$(DESIGN_NAME).lef: $(SLICE_FINAL).odb $(SLICE_STAMPS)/abstract.sha
 	$(call layout_stage,abstract)
+	python3 $(SLICE_FLOW)/abstract_pins.py $@ $(SLICE_FINAL).def >> $(SLICE_BUILD)/logs/abstract.log 2>&1 \
+		|| { tail -5 $(SLICE_BUILD)/logs/abstract.log; exit 1; }
+	@grep -a "^abstract pins" $(SLICE_BUILD)/logs/abstract.log
 
 $(SLICE_VIEWS)/$(DESIGN_NAME)_%.lib: $(SLICE_FINAL).odb $(SLICE_STAMPS)/timing_view.sha
 	@mkdir -p $(SLICE_BUILD)/logs
