@@ -10,19 +10,20 @@ include $(ROOT)/tools/equiv.mk
 -include $(ROOT)/flow/top/top.mk
 -include $(ROOT)/model/murphi/model.mk
 include $(ROOT)/checks/checks.mk
+include $(ROOT)/handoff.mk
 
 .PHONY: all test test-slice test-top ci
 
 all: slice-place
 
-# Run the lock, design, bench and mutant checks of both levels
+# Run the lock, design, bench, mutant and coverage checks of both levels
 test: test-slice test-top
 
 test-slice:
-	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CHECK_BUILD)/wtp_slice.function
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CHECK_BUILD)/wtp_slice.function
 
 test-top:
-	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CHECK_BUILD)/wtp_top.function
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CHECK_BUILD)/wtp_top.function
 
 # Hold each level's constraints to the limits before routing
 EARLY_SLICE_LAYOUT ?= build/wtp_slice/stitched.def

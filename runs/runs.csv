@@ -45,3 +45,7 @@ t22c,2026-12-25,dd11825 with crossing nets kept whole,detailed route,-105.0,-373
 t24c,2026-12-25,dd11825 with crossing nets kept whole on M6 and M7,detailed route,-211.4,-5701.8,-6.3,,384,,48236
 t26c,2026-12-25,dd11825 with the slice's clk on its north edge and no windows,detailed route,-38.9,-179.2,-16.5,,599,,49241
 t21,2026-12-25,dd11825,sign-off,-76.3,-3338,4.3,,3,,46271
+s11,2026-12-25,1f4d44a,sign-off,18.5,0,12.5,,0,,31671
+t28,2026-12-25,1f4d44a with the M8 and M9 mesh and centred bumps,detailed route,-88.0,-7721.3,-1.0,,3738,,51167
+t29,2026-12-25,f02c92f grid on the slice of 1f4d44a,detailed route,-43.6,-321.1,-51.9,,3,,47715
+t30,2026-12-25,1f4d44a with the M8 and M9 mesh and centred bumps and unsplit slice supply pins,detailed route,-67.8,-1090.1,-5.3,,0,,45845
