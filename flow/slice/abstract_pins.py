@@ -170,36 +170,5 @@ for line in lef_lines:
             kept_written[layer] = True
         continue
     output.append(line)
-# Split the supply pins into pieces
-# The top's drop analysis feeds a block's current in at the middle of each
-# supply pin shape, so a strip across the whole slice took the slice's
-# current at one point. In pieces of about one M7 pitch of the top, the
-# current enters along the strip, as it does through the top's vias.
-piece_length = 10.8
-split = []
-current = None
-for line in output:
-    if match := re.match(r"^  PIN (\S+)$", line):
-        current = match.group(1)
-    elif current and line == f"  END {current}":
-        current = None
-    supply = current in ("VDD", "VSS")
-    if supply and (match := re.match(r"^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)):
-        indent = match.group(1)
-        x_low, y_low, x_high, y_high = (float(value) for value in match.groups()[1:])
-        horizontal = x_high - x_low >= y_high - y_low
-        length = x_high - x_low if horizontal else y_high - y_low
-        count = max(1, round(length / piece_length))
-        for index in range(count):
-            if horizontal:
-                box = (x_low + length * index / count, y_low, x_low + length * (index + 1) / count, y_high)
-            else:
-                box = (x_low, y_low + length * index / count, x_high, y_low + length * (index + 1) / count)
-            split.append(indent + "RECT  %.3f %.3f %.3f %.3f ;" % box)
-        continue
-    split.append(line)
-pieces = sum(1 for line in split if "RECT" in line) - sum(1 for line in output if "RECT" in line)
-print(f"abstract pins: supply pins split into {pieces} more pieces")
-output = split
 open(lef_path, "w").write("\n".join(output))
 print(f"abstract pins: {cut} obstruction rectangles cut around {len(pins)} pins")
