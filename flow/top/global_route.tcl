@@ -21,6 +21,35 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 $::env(TOP_ROUTING_ADJUSTMENT)
 set_global_routing_layer_adjustment M6 $::env(TOP_M6_ADJUSTMENT)
 set_global_routing_layer_adjustment M7 $::env(TOP_M7_ADJUSTMENT)
+
+# Widen the upper row's valid and start-of-packet crossings
+# These two nets reach the slice's deepest ingress logic and missed first in
+# run t30, with 161 ps from the port across the lower row. At twice the
+# width and spacing on M6 and M7 each stage of the crossing has half the
+# wire resistance.
+create_ndr -name crossing -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+set block [ord::get_db_block]
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set widened 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wtp_slice" || [[$inst getBBox] yMax] < $die_middle} {
+        continue
+    }
+    foreach pin_name {in_valid in_sop} {
+        set net [[$inst findITerm $pin_name] getNet]
+        while {$net ne "NULL"} {
+            assign_ndr -ndr crossing -net [$net getName]
+            incr widened
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE" ||
+                ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+}
+puts "global_route: $widened nets of the upper row's in_valid and in_sop crossings widened"
 global_route -allow_congestion -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "global_route: setup_wns %.1f ps, setup_tns %.1f ps before repair" [worst_slack -max] [total_negative_slack -max]]
