@@ -5,8 +5,9 @@ Design review record
 The plan was reviewed before design work by reviewers who had no part in
 it and got only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan later added the cases D1 to D6, and the top's layout runs added T1,
-which changes the architecture and waits for its own review. This table keeps each finding, the
+the plan later added the cases D1 to D6, the top's layout runs added T1,
+which changes the architecture and waits for its own review, and the
+reading of the top's closure runs added C1 to C9. This table keeps each finding, the
 fix that the specification now carries, and the test or run that covers it.
 Where the last column says *open*, that test or run does not exist or has not passed yet.
 
@@ -208,3 +209,101 @@ stated target is missed, and low where a contract was left unstated.
        Without it, closing the column channels and a band of the west strip
        to cells took the miss to 76.3 ps at sign-off (run t21).
      - open: sign-off of run t21 (``signoff/pending``, slack)
+   * - C1
+     - The top's registers are clocked 920 to 970 ps after the ``clk`` edge
+       at the slow corner (17 levels from a root on the west edge), so the
+       5% derates on launch and capture take about 75 ps from every port
+       path (runs t10, t21).
+     - medium
+     - Not fixed. The tree builder's clustering options cut the mean
+       arrival at the top's registers from 790 to 758 ps and at the slices'
+       ``clk`` pins from 578 to 536 ps on the placement of run t21, about
+       4 ps of derate. A trunk to the die's middle with matched branches to
+       the six slices has been derived but not built.
+     - open: sign-off of the top (``signoff/pending``, slack)
+   * - C2
+     - With a least delay of 0 on ``in_*``, the slice put three or four hold
+       buffers, about 40 ps each at the slow corner, on most ingress pins,
+       and its view handed that delay to the top on the paths that miss.
+     - medium
+     - Measured rather than assumed: at the fast corner the top's ingress
+       reaches each slice's pins from 16 ps before to 20 ps after the
+       slice's mean register clock (run t30), so no least delay above 0
+       holds without the top's help. A budget of 40 ps (run s13) took the
+       slice to one hold buffer a pin and the view's setup at
+       ``in_data[80]`` from -69 to -151 ps, but the top then missed hold by
+       50 ps after detailed routing (run t31), since its repair worked on
+       global-route wires that were longer than the routed ones, and the
+       slice's ``in_sop`` missed by 5.5 ps at 675 ps. Both runs are kept as
+       trials (``runs/s13_slice_pins_and_ingress.rst``); the slice stays at
+       0.
+     - open: a hold repair on the routed top, then run s13's budgets again
+   * - C3
+     - The top's slew misses are repair buffers in the rows kept at the
+       upper slices' ``clk`` pins, fed over 330 to 454 um of wire, and the
+       lower row's crossing loses time where its repeaters are legalized
+       off its line.
+     - medium
+     - Partly. The upper row's ``in_valid`` and ``in_sop`` crossings, the
+       first to miss, are routed at twice the width and spacing on M6 and
+       M7. Repeater rows along the channels have not been built.
+     - open: sign-off of the top (``signoff/pending``, electrical)
+   * - C4
+     - The slice's abstract obstructs M4 and M5 up to each edge pin, so
+       every top wire that ends on a pin breaks the end-of-line keep-out
+       (120 in run t21), and the ``scan_out`` pins stand 0.096 um apart,
+       where the top's vias broke V4 spacing.
+     - medium
+     - The abstract's obstruction is cut back around each edge pin, each pin
+       covers its own wire along its track, and the ``scan_out`` pins stand
+       0.48 um apart (1f4d44a). The router left 0 violations on the top in
+       runs t30 and t31.
+     - Sign-off routing and DRC checks of the top
+   * - C5
+     - The top's own cells dropped 1.76% on VDD and 2.41% on VSS at the
+       north edge, above the TX port buffers, 56 um beyond the last VSS bump
+       row (run t21).
+     - medium
+     - Bump rows centred in the die, so each rail has a row within 42 um of
+       both edges; M8 at 2.0 um every 6.0 um for each rail; three M9 straps
+       under each bump column. On run t30 (two M9 straps) the top's own
+       cells dropped 1.29% on VDD and 1.49% on VSS. The check draws each
+       slice's current at the middle of each of its 27 M6 supply pin
+       shapes, along the slice's centre line, and its worst points are
+       there (2.35% and 2.55% on t30).
+     - open: sign-off IR of the top (``signoff/pending``, ir)
+   * - C6
+     - The bump map that the IR figures assume was not written down for the
+       package.
+     - low
+     - The plan (Layers and supply, Bump map) derives it and the
+       integration notes (Supply bumps) state it as a requirement.
+     - Integration notes, section Supply bumps
+   * - C7
+     - The top grew from 30,434 cells placed to 46,271 routed (run t21).
+     - low
+     - Counted by kind with ``checks/cell_growth.py``: 10,951 hold
+       buffers, 2,741 setup repair, 1,478 clock tree and 1,311 slew repair.
+       Most hold buffers sit on the top's own scan chains (5,591 ``SI``
+       pins), whose neighbours differ in clock arrival. Not cut yet.
+     - open
+   * - C8
+     - Surviving mutants: at the top the invalidation address bit 23 and a
+       chain-entry lockup latch clock; in the slice 2 of 30 and 5 of 20 in
+       the control draw.
+     - medium
+     - The benches' TAP and reset runs now shift a stream through every
+       chain and check it comes out. The lockup mutants are caught (top and
+       slice 29 of 30). Top 0 and slice 14, 90, 94, 102, 103 and 104 were
+       each run against the whole bench with monitors on the mutated value:
+       none changes a value the design reads (bit 4 of the chunk
+       reservation counter never rises above 7, for example). Top 0 was also
+       run through a bounded proof outside the repository.
+     - Top bench ``test=tap``, slice bench ``test=resets``, the scan shift
+       simulation of the final netlist (chain 7 stuck X with the mutant)
+   * - C9
+     - Coverage was not in CI.
+     - low
+     - ``make test-slice`` and ``make test-top`` run coverage with the bench
+       and mutants.
+     - CI steps function-slice and function-top

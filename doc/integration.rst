@@ -6,22 +6,31 @@ IKARIA-WTP is delivered as one hardened top, ``wtp_top``, that holds six
 copies of the hardened slice ``wtp_slice``. You integrate it with the DMA
 engines on the south edge, the PCIe transaction layer and ATS logic on the
 north edge, and the register bus, JTAG and test control on the west edge.
-The ports and registers are specified in the interface document.
+The ports and registers are specified in IKARIA-WTP interfaces. These notes
+give what the chip, the package and the test floor must provide. Measured
+figures name the run that produced them, and the runs are recorded in
+``runs/``.
 
 Clocks
 ======
 
-``clk`` runs at 1.0625 GHz. ``axil_aclk`` must be ``clk`` divided by two
-outside the block, with each rising edge of ``axil_aclk`` on a rising edge of
-``clk`` at the block's pins. The two are timed as one synchronous family, so
-the skew between them at the pins must be balanced like any clock skew, and
-the divider must never be replaced by an independent source. ``tck`` is
-asynchronous and may stop at any time.
+``clk`` runs at 1.0625 GHz (941 ps). ``axil_aclk`` must be ``clk`` divided by
+two outside the block (531.25 MHz, 1882 ps), with a 50% duty cycle and each
+rising edge on a rising edge of ``clk`` at the block's pins. The constraints
+create it with the waveform ``{0 941}`` and time the two clocks as one
+synchronous family, so the skew between them at the pins must be balanced
+like any clock skew, and the divider must never be replaced by an
+independent source. ``tck`` runs at 25 MHz (40 ns) at most, is asynchronous
+and may stop at any time. A start of MBIST from the TAP is one ``tck`` period
+long and is synchronized on ``clk``, so ``tck`` must stay at or below a
+quarter of the frequency of ``clk`` in every mode.
 
 In scan shift mode the chip's clock control must bypass the divider, so
-that ``axil_aclk`` pulses once for every shift pulse of ``clk``. With the
-divider in place a chain that passes from a ``clk`` flop through a lockup
-latch into an ``axil_aclk`` flop would drop or repeat bits.
+that ``clk`` and ``axil_aclk`` pulse together, once per shift cycle, at
+100 MHz (10 ns, 50% duty cycle). With the divider in place a chain that
+passes from a ``clk`` flop through a lockup latch into an ``axil_aclk`` flop
+would drop or repeat bits. In capture mode the divider is back in place and
+both clocks run at their functional periods.
 
 Resets
 ======
@@ -31,7 +40,32 @@ clears the link state (outstanding ATS tags and queued invalidations), so
 assert it also on a link reset, and never on a core reset alone. ``rst_n`` is
 the core reset and may be asserted alone while the link stays up.
 ``trst_n`` clears the TAP without any ``tck`` edge, so ``test_mode`` is 0 from
-power-up even with no tester attached.
+power-up even with no tester attached. What each reset clears is specified
+in IKARIA-WTP interfaces, section Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Release
+   * - ``por_n``
+     - 4 ``clk`` cycles
+     - two-stage synchronizer on ``clk``
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - two-stage synchronizer on ``clk``
+   * - ``axil_aresetn``
+     - 4 ``axil_aclk`` cycles
+     - two-stage synchronizer on ``axil_aclk``
+   * - ``trst_n``
+     - 40 ns, with or without ``tck`` edges
+     - not synchronized, the TAP stays in Test-Logic-Reset until ``tms``
+       moves it
+
+The clocks must run while ``por_n``, ``rst_n`` and ``axil_aresetn`` are
+asserted, because the registers behind the synchronizers reset
+synchronously.
 
 Transaction layer
 =================
@@ -47,12 +81,688 @@ which ``ats_cpl_valid`` is 1, and the block never stalls them. Invalidation
 requests are queued eight deep, which is the Invalidate Queue Depth that
 the function must advertise.
 
+Pins and port budgets
+=====================
+
+Pin map
+-------
+
+The pin sides are fixed by the top's pin script, and the positions within
+each side come from the placer. The positions below are those of the final
+DEF of run t21, in um from the south-west corner of the 715.500 x 357.750 um
+die. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position
+   * - North
+     - ``ats_req_*``, ``ats_cpl_*``
+     - 122
+     - M5
+     - x = 292.2 to 321.2 um
+   * - North
+     - ``tx_*``
+     - 624
+     - M5
+     - x = 354.1 to 511.8 um, over the middle column
+   * - North
+     - ``ats_inv_*``, ``ats_invcpl_*``
+     - 104
+     - M5
+     - x = 512.0 to 536.7 um
+   * - South
+     - ``in0_*``, ``in3_*``
+     - 450
+     - M5
+     - x = 147.7 to 267.9 um, under the west column
+   * - South
+     - ``in1_*``, ``in4_*``
+     - 450
+     - M5
+     - x = 348.3 to 468.6 um, under the middle column
+   * - South
+     - ``in2_*``, ``in5_*``
+     - 450
+     - M5
+     - x = 543.2 to 669.0 um, under the east column
+   * - West
+     - ``s_axil_*``
+     - 112
+     - M4
+     - y = 2.0 to 355.5 um
+   * - West
+     - ``scan_in``
+     - 8
+     - M4
+     - y = 3.0 to 8.5 um
+   * - West
+     - ``scan_out``
+     - 8
+     - M4
+     - y = 307.8 to 309.5 um
+   * - West
+     - clocks, resets, JTAG and ``scan_en``
+     - 11
+     - M4
+     - listed below
+
+From south to north, the single west pins stand at ``axil_aresetn`` 23.4 um,
+``tdo`` 41.6 um, ``axil_aclk`` 49.3 um, ``tms`` 145.5 um, ``rst_n`` 175.3 um,
+``por_n`` 175.5 um, ``tdi`` 236.3 um, ``trst_n`` 243.5 um, ``clk`` 248.3 um,
+``tck`` 303.7 um and ``scan_en`` 318.1 um.
+
+Each slice has its pins on the sides below (final DEF of run r08, slice
+outline 190.512 x 146.880 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - South
+     - ``in_*``
+     - 225
+     - M5
+   * - North
+     - ``out_*``, ``atsreq_*``, ``atscpl_*``, ``inv_*``
+     - 420
+     - M5
+   * - West
+     - ``clk``, ``rst_n``, ``cfg_ats_enable``, ``evt_*``, ``mbist_*``,
+       ``scan_en``, ``test_mode``, ``scan_in``
+     - 31
+     - M4
+   * - East
+     - ``scan_out``
+     - 8
+     - M4
+   * - Over the core
+     - ``VDD``, ``VSS``
+     - 27 shapes each
+     - M6
+
+Port budgets
+------------
+
+The specification gives the budgets of the ingress, TX, ATS and AXI4-Lite
+ports, and the implementation plan those of the other ports. Each is an
+external delay against the clock named, counted from the mean clock arrival at the
+block's registers, with 0 ps as the minimum. Every top input is driven by
+``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, so the chip must
+meet the same drive and load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Clock
+     - Outside the block
+   * - ``inN_*`` inputs, ``inN_ready``
+     - ``clk``
+     - 518 ps
+   * - ``tx_*`` outputs, ``tx_ready``
+     - ``clk``
+     - 423 ps
+   * - ``ats_*``
+     - ``clk``
+     - 376 ps
+   * - ``s_axil_*``
+     - ``axil_aclk``
+     - 941 ps
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 10 ns
+   * - ``tdo``, launched on the falling edge
+     - ``tck``
+     - 10 ns
+   * - ``scan_en``
+     - ``clk``
+     - 220 ps
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 200 ps
+
+Between the levels, each slice is built to the budgets below, which the top
+meets on its side. They are derived in the implementation plan, section
+Slice port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Outside the slice
+     - Made of
+   * - ``in_*`` inputs
+     - 638 ps
+     - 518 ps outside the top and 120 ps of the top's wire and repeaters
+   * - ``in_ready``
+     - 720 ps
+     - 518 ps outside the top and 202 ps of the top's wire, reset gate and
+       port buffer
+   * - inputs from the top's registers (``rst_n``, ``out_ready``,
+       ``atsreq_ready``, ``atsreq_pending``, ``atscpl_*``, ``inv_*``,
+       ``cfg_*``, ``mbist_start``)
+     - 220 ps
+     - 120 ps of wire and 100 ps at the top's register
+   * - outputs to the top's registers (``out_*``, ``atsreq_*``,
+       ``inv_done``, ``evt_*``, ``mbist_*``)
+     - 520 ps
+     - up to 400 um of the top's wire and two gates
+   * - ``scan_en``, ``test_mode``
+     - 220 ps
+     - as for the inputs from the top's registers
+   * - ``scan_in``, ``scan_out``
+     - 200 ps
+     - ``scan_in`` counted from the falling edge of ``clk``, behind the
+       upstream lockup latch
+
 Test
 ====
 
-``test_mode`` comes from the TAP's SCAN_MODE register. Load SCAN_MODE with 1
-before shifting, and drive ``scan_en`` from the tester. The eight top-level
-chains run from ``scan_in[k]`` through the slices in the order 0, 1, 2, 5, 4,
-3 and then through the top's own segment to ``scan_out[k]``. The SRAMs are not
-in the chains. Test them with MBIST, which you start and read through either
-the TAP's MBIST register or AXI4-Lite.
+Modes
+-----
+
+The block has four modes. ``test_mode`` comes from the TAP's SCAN_MODE
+register, and ``scan_en`` is a top-level port that the tester holds static
+within each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``axil_aclk``
+   * - ``func``
+     - 0
+     - 0
+     - 941 ps
+     - 1882 ps, divided
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns, divider bypassed
+   * - ``capture``
+     - 1
+     - 0
+     - 941 ps
+     - 1882 ps, divided
+   * - ``mbist``
+     - 0
+     - 0
+     - 941 ps
+     - 1882 ps, divided
+
+To enter functional mode, assert all four resets at power-on, hold
+``scan_en`` at 0, start the clocks and release the resets. ``test_mode`` is 0
+from ``trst_n`` on.
+
+To enter scan mode, take these steps in order:
+
+#. Pulse ``trst_n`` for at least 40 ns, then move the TAP to Run-Test/Idle.
+#. Load the instruction SCAN_MODE (``1001``) and shift a 1 into its register.
+   ``test_mode`` rises at Update-DR. You can read the value back in the next
+   data register scan.
+#. Assert ``por_n``, ``rst_n`` and ``axil_aresetn`` for at least 4 clock
+   pulses and release them. Keep them released for the rest of the test,
+   because the ten flops of the reset synchronizers are not on the chains
+   and must hold 1.
+#. Keep the TAP out of Test-Logic-Reset, for example in Run-Test/Idle or
+   with ``tck`` stopped. Test-Logic-Reset clears SCAN_MODE.
+#. Switch the clock control to bypass the divider, set ``scan_en`` to 1 and
+   shift at 10 ns.
+#. For each capture, set ``scan_en`` to 0, restore the divider and apply the
+   capture pulses at 941 ps on ``clk`` (1882 ps on ``axil_aclk``). Then set
+   ``scan_en`` to 1 and shift again.
+
+To leave scan mode, clear SCAN_MODE through the TAP or pulse ``trst_n``, and
+then reset the core with ``por_n`` or ``rst_n`` and the register block with
+``axil_aresetn``, since the chains leave every scanned register in an
+arbitrary state.
+
+To run MBIST, the block must be in functional mode with ``test_mode`` at 0,
+because in ``test_mode`` the SRAM read data is blocked to 0 and every march
+element that reads 1 would fail. Start and read it as described under MBIST
+below.
+
+TAP
+---
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register. Capture-IR loads ``0101``. Instructions and data registers shift
+least significant bit first. ``tdo`` changes on the falling edge of ``tck``
+and drives 0, not high impedance, outside Shift-IR and Shift-DR.
+Test-Logic-Reset, entered by ``trst_n`` or by five ``tck`` cycles with ``tms``
+at 1, selects IDCODE and clears SCAN_MODE and the MBIST register's slice mask
+and selection. The TAP has no boundary-scan register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+     - Length
+   * - IDCODE
+     - ``0001``
+     - ``0x1057_4001``: version ``0x1`` (bits 31:28), part ``0x0574``
+       (27:12), manufacturer ``0x000`` (11:1), bit 0 at 1
+     - 32
+   * - MBIST
+     - ``1000``
+     - MBIST, below
+     - 25
+   * - SCAN_MODE
+     - ``1001``
+     - ``test_mode``, loaded at Capture-DR and set at Update-DR
+     - 1
+   * - BYPASS
+     - ``1111`` and every other code
+     - captures 0
+     - 1
+
+In the MBIST register, the lowest bit of each six-bit field (done, fail and
+mask) belongs to slice 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Capture-DR loads
+     - Update-DR takes
+   * - 0
+     - 0
+     - start: 1 starts the masked slices if none of them is busy
+   * - 6:1
+     - done of slices 0 to 5
+     - slice mask
+   * - 9:7
+     - fail of slices 0 to 2
+     - selected slice, read at the next Capture-DR
+   * - 12:10
+     - fail of slices 3 to 5
+     - ignored
+   * - 13
+     - 1 while any slice is busy
+     - ignored
+   * - 16:14
+     - failing SRAM of the selected slice
+     - ignored
+   * - 24:17
+     - first failing address of the selected slice
+     - ignored
+
+Shifting back a captured value never starts a run, because its bit 0 is 0.
+
+Scan chains
+-----------
+
+Each level has eight chains, and top chain k runs from ``scan_in[k]``
+through a lockup latch on ``clk``, chain k of slices 0, 1, 2, 5, 4 and 3,
+and the top's own segment k, to ``scan_out[k]``. Each slice ends every chain
+in a ``DLLx1`` lockup latch. The top's segment of chain 7 holds the 80
+``axil_aclk`` flops first and passes to its ``clk`` flops through one more
+latch, on ``axil_aclk``. The SRAMs, the TAP and the reset synchronizers are
+not on any chain.
+
+The constraints give ``scan_in`` and ``scan_out`` 200 ps outside the block
+against the rising edge of ``clk``. Change ``scan_in`` and sample
+``scan_out`` while ``clk`` is low, as the shift simulation does. A chain
+returns on ``scan_out[k]`` what entered ``scan_in[k]`` the number of shifts
+below earlier, inverted where the table says so. The longest chain takes
+59.4 us to load at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Shifts
+     - Top segment
+     - Each slice
+     - Lockup latches
+     - ``scan_out``
+   * - 0
+     - 5,937
+     - 1,395
+     - 757
+     - 7
+     - inverted
+   * - 1
+     - 5,937
+     - 1,395
+     - 757
+     - 7
+     - inverted
+   * - 2
+     - 5,931
+     - 1,395
+     - 756
+     - 7
+     - inverted
+   * - 3
+     - 5,938
+     - 1,396
+     - 757
+     - 7
+     - true
+   * - 4
+     - 5,932
+     - 1,396
+     - 756
+     - 7
+     - true
+   * - 5
+     - 5,937
+     - 1,395
+     - 757
+     - 7
+     - inverted
+   * - 6
+     - 5,937
+     - 1,395
+     - 757
+     - 7
+     - inverted
+   * - 7
+     - 5,937
+     - 1,395
+     - 757
+     - 8
+     - inverted
+
+The slice figures are the chain report of run r08 (756 to 757 flops, spread
+0.13%), and the top figures the chain report of run t21 on the slice of r08
+(5,931 to 5,938 shifts, spread 0.12%, top segments spread 0.07%). The scan
+shift simulation passed on the final netlists of both runs (Scan chains and
+scan shift on the top netlist, and Scan shift on the final slice netlist).
+
+MBIST
+-----
+
+Each slice runs March C- over its seven SRAMs at once. A start first closes
+the slice's ingress and waits until the slice is idle, with nothing in the
+pipeline, no write held and no translation request outstanding. After a
+power-on reset a slice is idle at once. After a core reset alone it waits for
+the completions of the requests that are still outstanding at the host. A run
+then takes about 2,570 ``clk`` cycles
+(2.4 us), as measured in MBIST on the final slice netlist, and clears the
+cache and miss table at its end. Done and fail hold until the next start or
+reset, and a core reset aborts a run. The failing SRAM is numbered as
+follows, and when several fail in one cycle the lowest number is reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - SRAM
+     - Addresses
+   * - 0 to 3
+     - write buffer banks ``u_bank0`` to ``u_bank3``
+     - 0 to 255
+   * - 4
+     - header store
+     - 0 to 255
+   * - 5
+     - tag SRAM
+     - 0 to 63
+   * - 6
+     - translation SRAM
+     - 0 to 63
+
+To run MBIST through the TAP:
+
+#. Load the instruction MBIST (``1000``).
+#. Shift the MBIST register with bit 0 at 1, the slices to test in bits 6:1
+   and the slice to read in bits 9:7. The run starts at Update-DR if none of
+   the named slices is busy. A TAP start that names a busy slice is dropped
+   without a flag.
+#. Scan the register again with bit 0 at 0 and the same bits 9:7, until
+   bit 13 of the captured value is 0 and the done bits of the named slices
+   are 1. A run lasts about 61 ``tck`` periods.
+#. Read done (bits 6:1), fail (bits 12:7), and the failing SRAM (16:14) and
+   first failing address (24:17) of the selected slice from that capture. To
+   read another slice, scan once with its number in bits 9:7 and bit 0 at 0,
+   and read the next capture.
+
+To run MBIST through AXI4-Lite:
+
+#. Write MBIST_CTRL with the slice mask in bits 5:0 and bit 31 at 1.
+#. Read MBIST_STATUS until the busy bits of the named slices are 0 and their
+   done bits 1. If ``start_ignored`` is 1, the start named a busy slice and
+   was ignored for every slice that it named. Write 1 to bit 24 to clear it.
+#. Read MBIST_RESULT of each slice for its failing SRAM and first failing
+   address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+   * - 0x010
+     - MBIST_CTRL
+     - RW
+     - bits 5:0 slice mask (bit 0 is slice 0), bit 31 written as 1 starts
+       the masked slices and reads 0
+   * - 0x014
+     - MBIST_STATUS
+     - RO, W1C
+     - bits 5:0 busy, 13:8 done, 21:16 fail, bit 24 ``start_ignored``
+   * - 0x020 + 4 s
+     - MBIST_RESULT s (s = 0 to 5)
+     - RO
+     - bits 7:0 first failing address, 10:8 failing SRAM, bit 16 fail,
+       bit 17 done
+
+A start from AXI4-Lite and one from the TAP that reach ``clk`` in the same
+cycle start the union of their masks. The MBIST runs on the final netlists
+of both levels passed, with injected faults reported at the expected SRAM
+and address (MBIST on the top netlist, run t21, and MBIST on the final
+slice netlist).
+
+Supply
+======
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+   * - Slice
+     - M2 to M6, clocks on M4 to M6, two of every three M6 tracks, pins on
+       M4 and M5
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   * - Top
+     - M2 to M7, clocks on M4 to M7, one of every three M6 tracks and M7
+       over the slices, pins on M4 and M5
+     - M7 straps of 0.544 um at a 10.8 um pitch, M8 straps of 2.0 um every
+       6.0 um for each rail, three M9 straps of 4.0 um under each bump
+       column, bumps on M9
+
+The slice leaves every third M6 track over its core to the top. The top
+routes no signal on M8 or M9.
+
+Supply bumps
+------------
+
+The block takes its supply from bumps on its own M9, placed by the top's
+power-grid script and written to ``bumps_VDD.csv`` and ``bumps_VSS.csv`` in
+the top's build folder (x and y of the centre in um from the die's
+south-west corner, pad size in um, voltage). The package must provide these
+bumps as placed. The derivation is in the implementation plan, section
+Layers and supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - VDD
+     - VSS
+   * - Pattern
+     - square array
+     - square array, offset by 25 um in x and y from the VDD array
+   * - Pitch within the rail, in x and y
+     - 50 um
+     - 50 um
+   * - Columns (x)
+     - 14, from 25 to 675 um
+     - 14, from 50 to 700 um
+   * - Rows (y)
+     - 7, from 41.375 to 341.375 um
+     - 7, from 16.375 to 316.375 um
+   * - Bumps
+     - 98
+     - 98
+   * - Pad
+     - 16 um
+     - 16 um
+   * - Straps under each bump column
+     - three on M9, 4.0 um wide, at the bump's x and 7 um either side
+     - three on M9, 4.0 um wide, at the bump's x and 7 um either side
+
+The nearest bumps stand 35.4 um apart, centre to centre, on the diagonal
+between a VDD and a VSS bump, so the package must support that spacing.
+Bumps of one rail stand 50 um apart. Each rail has a row 16.375 um from one
+edge and 41.375 um from the other.
+
+The IR figures below assume each bump to be an ideal supply, fed at five
+points on each of its three straps, at y - 6, y - 3, y, y + 3 and y + 6 um.
+These are 1,470 points for each rail, the ``[power]`` sources of the top's
+sign-off configuration. The drop in the bumps and the package is not
+included, and the 3% per rail is already shared out between the slice and
+the top, so the chip's supply budget must carry the package's drop on its
+own.
+
+Static IR drop
+--------------
+
+The drops of the two levels add from the bump to a slice cell, so the
+specification's 3% per rail is split into 1.0% for the slice and 2.0% for
+the top. The slice's check feeds it from its 27 M6 pin shapes per rail as
+ideal supplies. The top's check feeds it from the bump points above, and
+draws each slice's current at the middle of each of the slice's 27 M6
+supply pin shapes per rail, so along the slice's north-south centre line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - Slice
+     - 1.0%
+     - 0.756% (5.29 mV)
+     - 0.742% (5.19 mV)
+     - r08 sign-off, met
+   * - Top
+     - 2.0%
+     - 2.941% (20.6 mV)
+     - 3.745% (26.2 mV)
+     - t21 sign-off, not met
+   * - Sum
+     - 3.0%
+     - 3.697%
+     - 4.486%
+     - not met
+
+The top's worst points are the slices' centres. Its own cells are worst at
+the north edge above the TX port buffers, beyond the last VSS bump row
+(The top's static IR drop: where it lies).
+
+Timing views
+============
+
+Each level has one constraints file for all its modes,
+``flow/constraints/wtp_top.sdc`` and ``flow/constraints/wtp_slice.sdc``. The
+mode is taken from the Tcl variable ``SIGNOFF_MODE``, or else from the
+environment variable ``SIGNOFF_MODE`` or ``SDC_MODE``, and is ``layout``
+when none is set. Sign-off times the four modes at the slow (SS),
+typical (TT) and fast (FF) corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+     - Used by
+   * - ``func``
+     - ``clk`` 941 ps, ``axil_aclk`` 1882 ps, ``tck`` 40 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+     - sign-off
+   * - ``shift``
+     - ``clk`` and ``axil_aclk`` 10 ns, ``tck`` 40 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+     - sign-off, the top flow's shift hold repair
+   * - ``capture``
+     - as ``func``
+     - ``scan_en`` 0, ``test_mode`` 1
+     - sign-off
+   * - ``mbist``
+     - as ``func``
+     - ``scan_en`` 0, ``test_mode`` 0
+     - sign-off
+   * - ``layout``
+     - as ``func``
+     - top ``scan_en`` 0 and ``test_mode`` 0, slice ``test_mode`` 0
+     - placement and repair, and the slice's timing views
+
+At the top, ``test_mode`` is held at the output of ``u_test_mode_buf``.
+Outside shift mode every chain hop is given ten periods of its capturing
+clock, because scan data moves only in shift mode. The slice's timing views
+(``wtp_slice_slow.lib``, ``wtp_slice_typical.lib`` and
+``wtp_slice_fast.lib``, with the SDC and SPEF of each corner and
+``wtp_slice.lef``) are written in the ``layout`` mode, one corner per
+session, without the port driving cells. The top uses them in every mode.
+Both constraint files source the sign-off command's ``/opt/signoff/sdc.tcl``
+to count port delays from the mean clock arrival, so a timing session
+without it cannot read them.
+
+Known limits and open items
+===========================
+
+The slice is signed off (run r08). The top is not. Its whole sign-off of run
+t21 fails on the items below, each of which stands in ``signoff/pending``
+with its figure.
+
+- Setup misses by 76.3 ps at the slow corner in ``func``, ``capture`` and
+  ``mbist``, at 186 ends on the upper row's ingress (``in4_data[80]`` into
+  ``u_slice4``). Flat timing across the levels gives -70.4 ps.
+- Slew exceeds its limit at 34 pins at the slow corner, 17 at the typical
+  and 14 at the fast one, worst 685.8 ps against 320 ps, at repair buffers
+  beside the ``clk`` pins of ``u_slice4`` and ``u_slice5``.
+- Static IR drop is 2.94% on VDD and 3.74% on VSS against the top's 2.0%,
+  so neither rail meets the 3% in all.
+- DRC shows 3 V4 spacing markers in the sampled windows, at the upper
+  slices' east edges by their ``scan_out`` pins.
+- The routing check finds 120 end-of-line keep-outs between the top's wires
+  and the slices' pins, 108 on M5 and 12 on M4.
+- The top's sign-off figures are not yet recorded.
+
+These limits also apply:
+
+- The scan shift and MBIST simulations of the top run without delays.
+  Shift-mode hold rests on sign-off, which passes it with +4.3 ps at the
+  fast corner (run t21). The slice's shift run was also timed at SS and FF.
+- Captured scan values are not predicted, since there is no ATPG.
+- The SRAMs have typical-only timing views and estimated power, so figures
+  near them, the power and the IR drops are estimates.
+- The bump map and its IR figures follow the top's power-grid script and
+  floorplan. When either changes, the bump files, the sign-off sources and
+  the figures in section Supply change with them.

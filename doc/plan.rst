@@ -918,9 +918,68 @@ the specification's 3% per rail is split between them.
 The top takes the larger share because its mesh carries the current of all six
 slices from the bumps down to their M6 pins, while the grid of a slice only
 spreads the current of that slice over about 190 um. The SRAM powers are
-estimates on abstract models. No IR figure has been measured yet. The sign-off
-runs on the routed slice and top, with the activity of the all-hit workload,
-will give them.
+estimates on abstract models. The measured drops, from the sign-off runs with
+the activity of the all-hit workload, are in the README's table of targets
+and in the integration notes, section Static IR drop.
+
+Bump map
+~~~~~~~~
+
+Each rail of the top is fed from its own array of bumps on M9, at a 50 um
+pitch in x and in y, as the specification asks. The VSS array is offset
+from the VDD array by half a pitch in both directions, so each inner VSS
+bump stands in the middle of four VDD bumps. The nearest bumps are a VDD
+and a VSS bump on the diagonal, sqrt(2) x 25 um = 35.4 um apart, and bumps
+of one rail stand 50 um apart.
+
+A bump is placed only where its 16 um pad lies inside the die, with its
+centre at least 8 um from each edge. The columns start at x = 25 um for VDD
+and 50 um for VSS. The rows are centred in the die height: the 14 rows of
+both rails, 25 um apart, span 325 um, so on the die of 715.500 x 357.750 um
+the first row stands at (357.75 - 325) / 2 = 16.375 um. VSS takes the rows
+from 16.375 um and VDD those from 41.375 um, so that each rail has a row
+within 42 um of both the north and the south edge. In run t21 the rows
+started at 25 and 50 um, the last VSS row stood 57.75 um from the north
+edge, and the top's own cells there dropped 2.41% on VSS (The top's static
+IR drop: where it lies).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns (x)
+     - Rows (y)
+     - Bumps
+   * - VDD
+     - 14, from 25 to 675 um
+     - 7, from 41.375 to 341.375 um
+     - 98
+   * - VSS
+     - 14, from 50 to 700 um
+     - 7, from 16.375 to 316.375 um
+     - 98
+
+Each bump column stands over three M9 straps of its rail, 4.0 um wide, at
+the column's x and 7 um either side of it, running north to south. The
+kit's rule deck allows M9 4 um at most, so the 16 um pad, which covers the
+middle strap and 3 of the 4 um of each outer one, feeds three times the M9
+of the single strap of run t21. M8 runs east
+to west at the layer's widest, 2.0 um, with the wide-metal spacing of 1.0 um
+between the rails, so each rail has a strap every 6.0 um. The M7 straps
+(0.544 um at a 10.8 um pitch) carry the current on to the slices' M6 supply
+pins and the top's own rows.
+
+The script writes the bumps to ``bumps_VDD.csv`` and ``bumps_VSS.csv`` in the
+top's build folder, one line per bump with its centre, its pad size and its
+voltage (0.63 V for VDD, 0 V for VSS). The router's own drop analysis takes
+each bump from these files as one 16 um source. For sign-off, the script
+writes each bump as five feed points on each of its three straps, at
+y - 6, y - 3, y, y + 3 and y + 6 um, which spreads the bump over 12 um of
+the 16 um that its pad covers. That gives 1,470 points for each rail in
+``power_sources.toml``. The ``[power]`` sources of ``signoff/wtp_top.toml``
+are a copy of that file, which must be copied again whenever the die, the
+bumps or the M9 straps change. Sign-off takes the points as ideal supplies,
+so its IR figures leave out the drop in the bumps and the package.
 
 Test
 ====
