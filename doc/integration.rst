@@ -667,23 +667,24 @@ supply pin shapes per rail, so along the slice's north-south centre line.
      - Run
    * - Slice
      - 1.0%
-     - 0.756% (5.29 mV)
-     - 0.742% (5.19 mV)
-     - r08 sign-off, met
+     - 0.748% (5.23 mV)
+     - 0.777% (5.44 mV)
+     - s11 sign-off, met
    * - Top
      - 2.0%
-     - 2.941% (20.6 mV)
-     - 3.745% (26.2 mV)
-     - t21 sign-off, not met
+     - 2.254% (15.8 mV)
+     - 2.439% (17.1 mV)
+     - t32 sign-off, not met
    * - Sum
      - 3.0%
-     - 3.697%
-     - 4.486%
+     - 3.002%
+     - 3.216%
      - not met
 
-The top's worst points are the slices' centres. Its own cells are worst at
-the north edge above the TX port buffers, beyond the last VSS bump row
-(The top's static IR drop: where it lies).
+The top's worst points are the middles of the slices' supply strips. Its
+own cells drop 1.31% on VDD and 1.44% on VSS at most, at the north edge
+(run t32), against 1.76% and 2.41% before the bump rows were centred and
+the M8 and M9 straps widened (run t21).
 
 Timing views
 ============
@@ -737,29 +738,31 @@ without it cannot read them.
 Known limits and open items
 ===========================
 
-The slice is signed off (run r08). The top is not. Its whole sign-off of run
-t21 fails on the items below, each of which stands in ``signoff/pending``
+The slice is signed off (run s11). The top is not. Its whole sign-off of run
+t32 fails on the items below, each of which stands in ``signoff/pending``
 with its figure.
 
-- Setup misses by 76.3 ps at the slow corner in ``func``, ``capture`` and
-  ``mbist``, at 186 ends on the upper row's ingress (``in4_data[80]`` into
-  ``u_slice4``). Flat timing across the levels gives -70.4 ps.
-- Slew exceeds its limit at 34 pins at the slow corner, 17 at the typical
-  and 14 at the fast one, worst 685.8 ps against 320 ps, at repair buffers
-  beside the ``clk`` pins of ``u_slice4`` and ``u_slice5``.
-- Static IR drop is 2.94% on VDD and 3.74% on VSS against the top's 2.0%,
-  so neither rail meets the 3% in all.
-- DRC shows 3 V4 spacing markers in the sampled windows, at the upper
-  slices' east edges by their ``scan_out`` pins.
-- The routing check finds 120 end-of-line keep-outs between the top's wires
-  and the slices' pins, 108 on M5 and 12 on M4.
-- The top's sign-off figures are not yet recorded.
+- Setup misses by 72.1 ps at the slow corner in ``func``, ``capture`` and
+  ``mbist``, at 88 ends on the upper row's ingress (``in4_sop`` into
+  ``u_slice4``). Flat timing across the levels gives -69.3 ps.
+- Hold misses by 8.2 ps at the fast corner at 57 ends on the lower row's
+  ingress (``in0_data[53]`` into ``u_slice0``), and by under 1 ps at the
+  slow and typical corners on ``in2_valid``.
+- Slew exceeds its limit at 12 pins at the slow corner, worst 352.7 ps
+  against 320 ps, on the scan enable's fan-out to the merge's clock gates.
+  The clock-pin slew check of the project finds 319 pins over 60 ps at the
+  slow corner in the merge's gated trees (worst 76.3 ps).
+- Static IR drop is 2.25% on VDD and 2.44% on VSS against the top's 2.0%,
+  at the slices' supply pins; the top's own cells drop 1.31% and 1.44%.
+- DRC shows 39 V4 spacing markers in the sampled windows, at slice pins,
+  where the top's vias meet the slices' own vias.
 
 These limits also apply:
 
 - The scan shift and MBIST simulations of the top run without delays.
-  Shift-mode hold rests on sign-off, which passes it with +4.3 ps at the
-  fast corner (run t21). The slice's shift run was also timed at SS and FF.
+  Shift-mode hold rests on sign-off and flat timing, which gives +7.8 ps at
+  the fast corner (run t32). The slice's shift run was also timed at SS and
+  FF.
 - Captured scan values are not predicted, since there is no ATPG.
 - The SRAMs have typical-only timing views and estimated power, so figures
   near them, the power and the IR drops are estimates.

@@ -49,3 +49,7 @@ s11,2026-12-25,1f4d44a,sign-off,18.5,0,12.5,,0,,31671
 t28,2026-12-25,1f4d44a with the M8 and M9 mesh and centred bumps,detailed route,-88.0,-7721.3,-1.0,,3738,,51167
 t29,2026-12-25,f02c92f grid on the slice of 1f4d44a,detailed route,-43.6,-321.1,-51.9,,3,,47715
 t30,2026-12-25,1f4d44a with the M8 and M9 mesh and centred bumps and unsplit slice supply pins,detailed route,-67.8,-1090.1,-5.3,,0,,45845
+s13,2026-12-25,1f4d44a with in_* least delay 40 ps and in_valid and in_sop at 675 ps,sign-off (stopped after slack),-5.5,-5.5,,,0,,31154
+t31,2026-12-25,1f4d44a grid of bc46bd3 on the slice of s13,detailed route,-25.2,-187.7,-50.3,,0,,51797
+t32,2026-12-25,bc46bd3,detailed route,-68.5,-2240.7,3.8,,0,,46542
+t33,2026-12-25,bc46bd3 with split slice supply pins,global route (stopped in detailed route),-327.7,,2.3,,23305,,52826

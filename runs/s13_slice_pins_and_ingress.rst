@@ -84,13 +84,14 @@ registers:
      - -7.6 ps
      - 0.6 ps
 
-So no budget above 0 holds for every pin without the top's help. The slice
-now takes a least delay of 40 ps on ``in_*``, and the top's own hold repair
-adds delay where its paths are shorter. The top's worst ingress paths in
-t30 were ``in4_sop`` (-67.8 ps) and ``in4_valid`` (-55.1 ps), whose logic
-inside the slice is deepest (the accept term feeds the ingress registers'
-enables, two clock gates and the next ``in_ready``). Those two get a tighter
-budget, so that synthesis and repair bring them to their registers sooner.
+So no budget above 0 holds for every pin without the top's help. Trial
+runs s12 and s13 took a least delay of 40 ps on ``in_*``, leaving the top's
+own hold repair to add delay where its paths are shorter. The top's worst
+ingress paths in t30 were ``in4_sop`` (-67.8 ps) and ``in4_valid``
+(-55.1 ps), whose logic inside the slice is deepest (the accept term feeds
+the ingress registers' enables, two clock gates and the next ``in_ready``).
+The trials gave those two a tighter budget, so that synthesis and repair
+would bring them to their registers sooner.
 
 .. list-table::
    :header-rows: 1
@@ -120,9 +121,24 @@ budget, so that synthesis and repair bring them to their registers sooner.
      - 638 / 40 ps
      - 675 ps
      - mostly 1
-     - see below
-     - see below
+     - -148.7 ps
+     - -13.7 ps
      - -3.4 ps total
 
 The setup arcs are read at the fourth slew and first load of each view's
-table. Run s13 is the slice under the top's run t31.
+table. The tighter budget did not shorten ``in_sop`` inside the slice: its
+arc came out later in s13 than in s11, and the slice's own sign-off of s13
+failed setup by 5.5 ps, ``in_sop`` to the header clock gate's enable, in
+func, capture and mbist.
+
+Top run t31 on s13 (flow of 1f4d44a with the new grid and the widened
+``in_valid`` and ``in_sop`` crossings) gave setup -25.2 ps at the flow's last
+report, against -68.5 ps for run t32 on s11, and 0 router violations. But
+hold missed by 50.3 ps at the slow corner, at ``u_slice3/in_data[81]``,
+whose hold arc in the slice's slow view is now 217.4 ps: the top's hold
+repair runs on global-route wires, where the same path was 65 ps slower
+than after detailed routing. The next step is a hold repair on the routed
+database, as a scripted ECO stage, with the budget kept at 40 ps.
+
+The layouts of record stay on the slice of s11, whose constraints are those
+of r08.
