@@ -53,3 +53,6 @@ s13,2026-12-25,1f4d44a with in_* least delay 40 ps and in_valid and in_sop at 67
 t31,2026-12-25,1f4d44a grid of bc46bd3 on the slice of s13,detailed route,-25.2,-187.7,-50.3,,0,,51797
 t32,2026-12-25,bc46bd3,detailed route,-68.5,-2240.7,3.8,,0,,46542
 t33,2026-12-25,bc46bd3 with split slice supply pins,global route (stopped in detailed route),-327.7,,2.3,,23305,,52826
+t34,2026-12-25,trial-eco-hold (bc46bd3 with a hold repair on the routed top) on the slice of s14,sign-off (slack electrical routing lvs),-47.0,-2788,12.8,,9,,50414
+s14,2026-12-25,trial-eco-hold (in_* least delay 40 ps and in_valid and in_sop at 660 ps),sign-off (slack electrical routing placement),20.6,0,10.9,,0,,31496
+t32,2026-12-25,bc46bd3,sign-off (killed after 22 checks),-72.1,-1375,-8.2,,39,,46536

@@ -181,12 +181,19 @@ with setup -25.4 ps, and the router left no violation.
 
 Run t34 ran the whole flow with that stage on slice run s14, which is s13
 with ``in_valid`` and ``in_sop`` at 660 ps (s14 passed the slice's setup,
-hold, slew and routing checks, ``--only slack,electrical,routing,placement``).
+hold, slew and routing checks, ``--only slack,electrical,routing,placement``,
+with setup +20.6 ps and hold +10.9 ps).
 The stage added 1,948 buffers; the flow's last report gave setup -28.1 ps
 (TNS -153.6 ps) and hold +11.7 ps, now with the worst end on the lower row
 (``in1_data[2]``, -28.1 ps), whose hold buffers the top now carries. But
 the router left 8 violations in the south strip near x = 155 um, where the
 new buffers stand close together, and sign-off's LVS on t34 found the same
-5 shorts (``--only lvs``). The flow keeps its hold repair at global route
+5 shorts (``--only lvs``), the routing check those 9 violations. With
+``--only slack,electrical`` sign-off gave t34 setup -47.0 ps at SS (246
+ends, 2.788 ns in all, ``in4_data[103]`` to ``u_slice4``) and hold
++12.8 ps, where t32 has -72.1 ps and -8.2 ps, and slew over the limit at 2
+pins (``header_q[44]`` of the merge's third gather, 393.7 ps at SS), where
+t32 has 12. An ``--only ir`` run of t34 counted no current in the slices,
+so its 1.41% and 1.62% judge the top's own cells only. The flow keeps its hold repair at global route
 until the stage routes clean; the trial stands in a branch of its own
 (``trial-eco-hold``), outside the main line.
