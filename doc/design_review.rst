@@ -257,8 +257,11 @@ stated target is missed, and low where a contract was left unstated.
      - The abstract's obstruction is cut back around each edge pin, each pin
        covers its own wire along its track, and the ``scan_out`` pins stand
        0.48 um apart (1f4d44a). The router left 0 violations on the top in
-       runs t30 and t31.
-     - Sign-off routing and DRC checks of the top
+       runs t30 to t32, and sign-off's routing check passes on t32. The
+       top's V4 vias now meet the slices' own vias at the pins (39 DRC
+       markers on t32), which the abstract shows on no via layer.
+     - Sign-off routing check of run t32; open: DRC V4 spacing
+       (``signoff/pending``, drc)
    * - C5
      - The top's own cells dropped 1.76% on VDD and 2.41% on VSS at the
        north edge, above the TX port buffers, 56 um beyond the last VSS bump
