@@ -75,10 +75,20 @@ set outside [at_mean_arrival clk]
 
 # Ingress from the top's south pins
 # The top has no register here: 518 ps outside the top, then 120 ps of the
-# top's wire and repeaters across the lower slice row.
+# top's wire and repeaters across the lower slice row. The upper row's
+# crossing took 161 ps at the slow corner in run t30, where in_valid and
+# in_sop missed first, so those two get 157 ps and reach their registers,
+# clock gates and in_ready logic sooner; 182 ps missed inside the slice by
+# 17 ps (run s12). Hold is repaired once, on the top's side: with a least
+# delay of 0 the slice put three or four hold buffers, about 40 ps each at
+# the slow corner, on most ingress pins, while the top's crossing already
+# gives the pins of u_slice3 and u_slice4 a median of 39 and 62 ps at the
+# fast corner (run t30). The slice takes 40 ps, and the top adds hold delay
+# where its own paths are shorter.
 set ingress [get_ports -filter "direction == input" in_*]
 set_input_delay {*}$outside -max 638 $ingress
-set_input_delay {*}$outside -min 0 $ingress
+set_input_delay {*}$outside -max 660 [get_ports {in_valid in_sop}]
+set_input_delay {*}$outside -min 40 $ingress
 
 # Ingress ready to the top's south pins
 # 518 ps outside the top, then 202 ps for the top's wire across the lower

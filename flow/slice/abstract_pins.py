@@ -12,7 +12,7 @@
 import re
 import sys
 
-lef_path, def_path = sys.argv[1:3]
+lef_path, def_path, tech_lef_path = sys.argv[1:4]
 
 # Band along the edges and the clearance around each pin, in um
 band = 0.300
@@ -57,6 +57,37 @@ for match in re.finditer(r"\n    - (\S+) (.*?);\n", nets_text, re.S):
             segments.append((net, layer, min(x1, x2) - half_width, min(y1, y2) - half_width,
                              max(x1, x2) + half_width, max(y1, y2) + half_width))
 print(f"abstract pins: {len(segments)} wire segments on M4 and M5 in the {band} um edge band")
+
+# Collect the cuts of the pin nets' vias that lie in the band
+# The abstract shows no cut layer, so the top's router would put its own
+# V3 to V5 cuts closer than the cut spacing to the slice's, beside the pins.
+# Each via's cut shapes come from the DEF's own via definitions or from the
+# technology LEF.
+via_cuts = {}
+for match in re.finditer(r"^VIA (\S+)(?: DEFAULT| Default)?\s*\n(.*?)^END \1", open(tech_lef_path).read(), re.S | re.M):
+    name, body = match.groups()
+    for cut in re.finditer(r"LAYER (V[345]) ;\s*\n\s*RECT (\S+) (\S+) (\S+) (\S+) ;", body):
+        via_cuts.setdefault(name, []).append((cut.group(1), *[float(value) for value in cut.groups()[1:]]))
+vias_text = def_text[def_text.index("\nVIAS "):def_text.index("END VIAS")]
+for match in re.finditer(r"\n    - (\S+) (.*?);", vias_text, re.S):
+    name, body = match.groups()
+    for cut in re.finditer(r"RECT (V[345]) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body):
+        via_cuts.setdefault(name, []).append((cut.group(1), *[int(value) / dbu for value in cut.groups()[1:]]))
+cuts = []
+for match in re.finditer(r"\n    - (\S+) (.*?);\n", nets_text, re.S):
+    for wire in re.split(r"\b(?:ROUTED|NEW) ", match.group(2))[1:]:
+        x = y = None
+        for point in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)(?: (\w+))?", wire):
+            x = x if point.group(1) == "*" else int(point.group(1)) / dbu
+            y = y if point.group(2) == "*" else int(point.group(2)) / dbu
+            name = point.group(3)
+            if name not in via_cuts or not in_band(x, y):
+                continue
+            for layer, x_low, y_low, x_high, y_high in via_cuts[name]:
+                cuts.append((layer, x + x_low, y + y_low, x + x_high, y + y_high))
+if not via_cuts:
+    sys.exit("abstract pins: no V3 to V5 via definitions found")
+print(f"abstract pins: {len(cuts)} V3 to V5 cuts in the {band} um edge band")
 
 # Read the pins of the abstract
 lef_lines = open(lef_path).read().split("\n")
@@ -170,5 +201,13 @@ for line in lef_lines:
             kept_written[layer] = True
         continue
     output.append(line)
+
+# Show the cuts as obstructions on their layers
+end = len(output) - 1 - output[::-1].index("  END")
+for layer in ("V3", "V4", "V5"):
+    boxes = sorted(set(cut[1:] for cut in cuts if cut[0] == layer))
+    if boxes:
+        output[end:end] = [f"    LAYER {layer} ;"] + ["     RECT  %.3f %.3f %.3f %.3f ;" % box for box in boxes]
+        end += len(boxes) + 1
 open(lef_path, "w").write("\n".join(output))
 print(f"abstract pins: {cut} obstruction rectangles cut around {len(pins)} pins")

@@ -156,7 +156,7 @@ $(SLICE_FINAL).gds: $(SLICE_FINAL).odb $(SLICE_STAMPS)/stream.sha
 # Write the abstract and a timing view of each corner
 $(SLICE_VIEWS)/$(DESIGN_NAME).lef: $(SLICE_FINAL).odb $(SLICE_STAMPS)/abstract.sha
 	$(call layout_stage,abstract)
-	python3 $(SLICE_FLOW)/abstract_pins.py $@ $(SLICE_FINAL).def >> $(SLICE_BUILD)/logs/abstract.log 2>&1 \
+	python3 $(SLICE_FLOW)/abstract_pins.py $@ $(SLICE_FINAL).def $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef >> $(SLICE_BUILD)/logs/abstract.log 2>&1 \
 		|| { tail -5 $(SLICE_BUILD)/logs/abstract.log; exit 1; }
 	@grep -a "^abstract pins" $(SLICE_BUILD)/logs/abstract.log
 

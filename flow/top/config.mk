@@ -77,6 +77,12 @@ TOP_ROUTE_SEED = 1
 TOP_CLOCK_LEAF_ROUNDS = 10
 TOP_ROUTE_SETTINGS = TOP_ROUTING_ADJUSTMENT TOP_M6_ADJUSTMENT TOP_M7_ADJUSTMENT TOP_ROUTE_SEED TOP_CLOCK_LEAF_ROUNDS
 
+# Setup and hold repair on the routed database, in ps, and the delay cells
+# that hold repair may use besides the buffers
+TOP_ECO_HOLD_MARGIN = 5
+TOP_ECO_SETUP_MARGIN = 20
+TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # Fill
 # Fill goes in after routing, so only the plain fillers are used: the decap
 # cells hold M1 shapes that could meet routed M1 wires.

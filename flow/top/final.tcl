@@ -3,7 +3,7 @@
 set flow_dir [file dirname [info script]]
 set corners {slow fast}
 source $flow_dir/setup.tcl
-read_db $build_dir/routed.odb
+read_db $build_dir/eco_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

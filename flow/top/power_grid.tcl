@@ -20,11 +20,70 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 # column of bumps stands over three M9 straps of its net, 7 um apart, which
 # its 16 um pad covers nearly whole. With the straps 5.5 or 6 um apart the
 # grid generator dropped one or two of the three without a message.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 5.4
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_x1 [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+
+# M7 straps at the middle of the slices' supply pins
+# Sign-off's drop analysis draws each slice's current at the middle of each
+# of its M6 supply pins, and the pin carries it to the nearest M7 strap of
+# its net. With the straps 10.8 um apart, up to 5.2 um of the 0.288 um pin
+# (about 7 ohm) lay between them, and the middles were the worst points of
+# the top (run t32). Where no strap of a net stands within 0.5 um of a
+# column's middle, one is added as near it as the other straps allow, with
+# at least 0.3 um between straps. The grid generator puts the first VSS
+# strap at the offset and the first VDD strap half a pitch after it.
+set straps [dict create VDD {} VSS {}]
+for {set x [expr {$core_x0 + $m7_offset}]} {$x < $core_x1} {set x [expr {$x + $m7_pitch}]} {
+    dict lappend straps VSS $x
+    dict lappend straps VDD [expr {$x + $m7_pitch / 2}]
+}
+set middles {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "wtp_slice"} continue
+    if {[$inst getOrient] ni {R0 MX}} {
+        error "power_grid: [$inst getName] is [$inst getOrient], and the middle straps assume R0 or MX"
+    }
+    set pin_box [[lindex [[$master findMTerm VDD] getMPins] 0] getBBox]
+    set middle [expr {(double([[$inst getBBox] xMin]) + double([$pin_box xMin] + [$pin_box xMax]) / 2) / $dbu}]
+    if {[lsearch -real $middles $middle] < 0} {
+        lappend middles $middle
+    }
+}
+set added 0
+foreach middle [lsort -real $middles] {
+    foreach net {VDD VSS} {
+        set nearest 1e9
+        foreach x [dict get $straps $net] {
+            set nearest [expr {min($nearest, abs($x - $middle))}]
+        }
+        if {$nearest <= 0.5} continue
+        foreach shift {0 -0.45 0.45 -0.9 0.9 -1.35 1.35} {
+            set x [expr {$middle + $shift}]
+            set clear 1
+            foreach other [concat [dict get $straps VDD] [dict get $straps VSS]] {
+                if {abs($other - $x) < $m7_width + 0.3} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} continue
+            add_pdn_stripe -grid top -layer M7 -width $m7_width -nets $net -offset [expr {$x - $core_x0}] \
+                -pitch [expr {$core_x1 - $core_x0}] -number_of_straps 1
+            dict lappend straps $net $x
+            puts [format "power_grid: %s M7 strap at x = %.3f um, %.3f um from the slices' pin middle at %.3f um" $net $x [expr {abs($shift)}] $middle]
+            incr added
+            break
+        }
+    }
+}
 set bump_strap_offsets {-7.0 0.0 7.0}
 foreach net {VDD VSS} first_x {25 50} {
     foreach strap $bump_strap_offsets {

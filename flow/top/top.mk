@@ -28,7 +28,7 @@ SLICE_GDS ?= $(ROOT)/build/wtp_slice/final/wtp_slice.gds
 TOP_FINAL = $(TOP_BUILD)/final/wtp_top
 
 TOP_SETTINGS = $(sort TOP_THREADS $(TOP_FLOORPLAN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_REPAIR_VARIABLES) $(TOP_HOLD_SETTINGS) \
-    $(TOP_CTS_SETTINGS) TOP_CTS_OPTIONS $(TOP_ROUTE_SETTINGS) $(TOP_FILL_SETTINGS))
+    $(TOP_CTS_SETTINGS) TOP_CTS_OPTIONS $(TOP_ROUTE_SETTINGS) TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_CELLS $(TOP_FILL_SETTINGS))
 TOP_REPAIR_HOOK = $(ROOT)/tools/repair_settings.tcl
 TOP_ROUTE_HOOK = $(ROOT)/tools/route_settings.tcl
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
@@ -95,6 +95,9 @@ $(TOP_STAMPS)/global_route.sha: top-force
 $(TOP_STAMPS)/detail_route.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(TOP_SDC) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED,$(PNR_VERSION))
 
+$(TOP_STAMPS)/eco_hold.sha: top-force
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl eco_hold.tcl report.tcl) $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_CELLS TOP_SLEW_MARGIN TOP_CAP_MARGIN TOP_DONT_USE_CELLS,$(PNR_VERSION))
+
 $(TOP_STAMPS)/final.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl final.tcl report.tcl) $(TOP_SDC) $(TOP_ROUTE_HOOK),$(TOP_FILL_SETTINGS),$(PNR_VERSION))
 
@@ -116,7 +119,7 @@ define top_stage
 	@echo "top: $(1)"
 	cd $(ROOT) && $(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/$(1).tcl) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
-	@grep -aE "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|shift_hold|clock tree|clock balance|global_route|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|utilization_outside_slices|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
+	@grep -aE "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|shift_hold|eco_hold|clock tree|clock balance|global_route|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|utilization_outside_slices|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
 endef
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_STAMPS)/floorplan.sha
@@ -152,7 +155,10 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/clock_shift_hold.odb $(TOP_STAMPS)/g
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/global_route.odb $(TOP_STAMPS)/detail_route.sha
 	$(call top_stage,detail_route)
 
-$(TOP_FINAL).odb: $(TOP_BUILD)/routed.odb $(TOP_STAMPS)/final.sha
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/routed.odb $(TOP_STAMPS)/eco_hold.sha
+	$(call top_stage,eco_hold)
+
+$(TOP_FINAL).odb: $(TOP_BUILD)/eco_hold.odb $(TOP_STAMPS)/final.sha
 	$(call top_stage,final)
 
 # Stream the final DEF with the kit's cell layouts and the slice's stream

@@ -1,0 +1,114 @@
+# Top hold repair on the routed database
+
+set flow_dir [file dirname [info script]]
+set corners {slow fast}
+source $flow_dir/setup.tcl
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $::env(TOP_DONT_USE_CELLS)
+source $platform/setRC.tcl
+
+# Read the router's own settings
+set extraction_options {}
+if {[info exists ::env(TOP_ROUTE_HOOK)]} {
+    source $::env(TOP_ROUTE_HOOK)
+}
+
+# Time the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
+write_spef $build_dir/eco_hold_input.spef
+read_spef $build_dir/eco_hold_input.spef
+puts [format "eco_hold: hold_wns %.1f ps, setup_wns %.1f ps on the routed wires" [worst_slack -min] [worst_slack -max]]
+
+# Repair hold and place the new buffers
+# Hold is repaired on global-route wires in the global route stage, where
+# the slices' ingress came out up to 65 ps slower than after detailed
+# routing (run t31), so the last misses are repaired here on the extracted
+# wires. Cells already placed stay where they are.
+set block [ord::get_db_block]
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_route -start_incremental
+
+# Repair slew and capacitance on the extracted wires
+# Sign-off's extraction gives some long nets more slew than the global
+# route's estimate did (the scan enable's fan-out to the merge's clock gates
+# in run t32).
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+
+# Repair setup on the extracted wires
+# At the global route the crossings were estimated slower than the router
+# made them, and their drivers were sized for that. Here the repair sizes
+# them on the real wires, with the margin by which sign-off read the upper
+# row's ingress slower than this extraction (19 ps in run t34).
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_placing_again
+
+# Hold buffers and delay cells
+# The delay cells give more delay for their area than the plain buffers, so
+# fewer cells go into the crowded strips by the slice pins (1948 buffers in
+# run t34, and shorts where they stood).
+unset_dont_use [get_lib_cells $::env(TOP_ECO_HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+set_dont_use [get_lib_cells $::env(TOP_ECO_HOLD_CELLS)]
+detailed_placement
+set added 0
+set resized 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+    if {[dict exists $existing [$inst getName]]} {
+        if {[dict get $existing [$inst getName]] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        incr resized
+    } else {
+        incr added
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+
+# Route the changed nets again
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco_hold: $added cells added, $resized resized, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# Route until clean, in up to three calls
+# A call that ends with violations left goes on from its wires in the next.
+for {set call 1} {$call <= 3} {incr call} {
+    set report $build_dir/reports/eco_hold_drc.rpt
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed $::env(TOP_ROUTE_SEED) -output_drc $report
+    set input [open $report]
+    set violations [regexp -all -line {^violation type:} [read $input]]
+    close $input
+    puts "eco_hold: detailed route call $call left $violations violations"
+    if {$violations == 0} break
+}
+
+write_db $build_dir/eco_hold.odb
+write_def $build_dir/eco_hold.def
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
+write_spef $build_dir/eco_hold.spef
+read_spef $build_dir/eco_hold.spef
+set stage eco_hold
+source $flow_dir/report.tcl
