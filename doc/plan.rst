@@ -632,6 +632,29 @@ that the slice spends its slack on these ports (run r08); the ingress
 budget stands, since the slice's ingress holds about 150 ps of hold
 buffers at the slow corner against its 0 ps minimum input delay.
 
+Ingress hold budget
+~~~~~~~~~~~~~~~~~~~
+
+With a least input delay of 0 on ``in_*``, the slice's own hold repair put
+three or four buffers, about 40 ps each at the slow corner, on 221 of its 232
+ingress ends, and its timing view handed that delay to the top on the upper
+row's ingress, the top's tightest paths (run t10). The least delay that the
+top gives a slice's ``in_*`` pins is its lower row's, at the fast corner:
+from 16 ps before to 20 ps after the slice's mean register clock (run t30),
+while the upper row's crossing gives a median of 39 to 62 ps there. So the
+slice takes 40 ps as its least ingress delay, which is the upper row's
+crossing less a margin of about the fast corner's spread between pins, and
+the top repairs hold on the rest: on its routed and extracted wires, after
+detailed routing, where the global route's estimates had been up to 65 ps
+off (run t31). Hold is then repaired once, where the short paths are: the
+top added about 1,400 hold cells for the lower row's ingress, and the slice
+keeps one buffer or none on an ingress pin. ``in_valid`` and ``in_sop``,
+which reach the registers, clock gate and ``in_ready`` logic of the
+ingress stage, take 660 ps outside the slice against 638 ps for the other
+ingress pins: 142 ps of the top's crossing in place of 120, since they
+missed first on the upper row (run t30), and the slice meets them
+(run s14).
+
 .. list-table::
    :header-rows: 1
    :widths: 36 16 30 18
@@ -641,9 +664,14 @@ buffers at the slow corner against its 0 ps minimum input delay.
      - Made of
      - Inside the slice
    * - ``in_*`` inputs
-     - 638 ps
-     - 518 ps outside the top, 120 ps of the top's wire and repeaters
+     - 638 ps, at least 40 ps
+     - 518 ps outside the top, 120 ps of the top's wire and repeaters;
+       hold repaired by the top
      - 275 ps
+   * - ``in_valid``, ``in_sop``
+     - 660 ps, at least 40 ps
+     - 518 ps outside the top, 142 ps of the top's wire and repeaters
+     - 253 ps
    * - ``in_ready``
      - 720 ps
      - 518 ps outside the top, 202 ps of the top's wire, ready gate and

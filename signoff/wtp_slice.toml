@@ -7,9 +7,18 @@ def = "build/wtp_slice/final/wtp_slice.def"
 gds = "build/wtp_slice/final/wtp_slice.gds"
 
 # Port budgets of the slice, derived from the top's in the plan document
+# (Slice port budgets). The top brings ingress to the pins at least 40 ps
+# after the slice's mean register clock, and in_valid and in_sop within
+# 660 ps.
+[[timing.port]]
+name = ["in_valid", "in_sop"]
+input_ns = [0.04, 0.66]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = ["in_*"]
-input_ns = [0.0, 0.638]
+input_ns = [0.04, 0.638]
 output_ns = [0.0, 0.638]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

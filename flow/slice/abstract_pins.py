@@ -60,18 +60,21 @@ print(f"abstract pins: {len(segments)} wire segments on M4 and M5 in the {band} 
 
 # Collect the cuts of the pin nets' vias that lie in the band
 # The abstract shows no cut layer, so the top's router would put its own
-# V3 to V5 cuts closer than the cut spacing to the slice's, beside the pins.
+# V3 and V4 cuts closer than the cut spacing to the slice's, beside the pins
+# (39 V4 markers in run t32). V5 is left out: the top lands its V5 on the
+# north pins where the slice has its own, of the same net, and the router
+# took that for a short (42 in run t35).
 # Each via's cut shapes come from the DEF's own via definitions or from the
 # technology LEF.
 via_cuts = {}
 for match in re.finditer(r"^VIA (\S+)(?: DEFAULT| Default)?\s*\n(.*?)^END \1", open(tech_lef_path).read(), re.S | re.M):
     name, body = match.groups()
-    for cut in re.finditer(r"LAYER (V[345]) ;\s*\n\s*RECT (\S+) (\S+) (\S+) (\S+) ;", body):
+    for cut in re.finditer(r"LAYER (V[34]) ;\s*\n\s*RECT (\S+) (\S+) (\S+) (\S+) ;", body):
         via_cuts.setdefault(name, []).append((cut.group(1), *[float(value) for value in cut.groups()[1:]]))
 vias_text = def_text[def_text.index("\nVIAS "):def_text.index("END VIAS")]
 for match in re.finditer(r"\n    - (\S+) (.*?);", vias_text, re.S):
     name, body = match.groups()
-    for cut in re.finditer(r"RECT (V[345]) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body):
+    for cut in re.finditer(r"RECT (V[34]) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body):
         via_cuts.setdefault(name, []).append((cut.group(1), *[int(value) / dbu for value in cut.groups()[1:]]))
 cuts = []
 for match in re.finditer(r"\n    - (\S+) (.*?);\n", nets_text, re.S):
@@ -86,8 +89,8 @@ for match in re.finditer(r"\n    - (\S+) (.*?);\n", nets_text, re.S):
             for layer, x_low, y_low, x_high, y_high in via_cuts[name]:
                 cuts.append((layer, x + x_low, y + y_low, x + x_high, y + y_high))
 if not via_cuts:
-    sys.exit("abstract pins: no V3 to V5 via definitions found")
-print(f"abstract pins: {len(cuts)} V3 to V5 cuts in the {band} um edge band")
+    sys.exit("abstract pins: no V3 and V4 via definitions found")
+print(f"abstract pins: {len(cuts)} V3 and V4 cuts in the {band} um edge band")
 
 # Read the pins of the abstract
 lef_lines = open(lef_path).read().split("\n")
@@ -204,7 +207,7 @@ for line in lef_lines:
 
 # Show the cuts as obstructions on their layers
 end = len(output) - 1 - output[::-1].index("  END")
-for layer in ("V3", "V4", "V5"):
+for layer in ("V3", "V4"):
     boxes = sorted(set(cut[1:] for cut in cuts if cut[0] == layer))
     if boxes:
         output[end:end] = [f"    LAYER {layer} ;"] + ["     RECT  %.3f %.3f %.3f %.3f ;" % box for box in boxes]
