@@ -3,6 +3,8 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# Extra options of the whole sign-off runs, such as --record
+SIGNOFF_OPTIONS ?=
 CHECK_BUILD = $(ROOT)/build/checks
 
 include $(ROOT)/flow/slice/slice.mk
@@ -45,12 +47,12 @@ early-top:
 signoff: signoff-slice project-checks-slice signoff-top project-checks-top
 
 signoff-slice: slice-gds slice-views
-	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/wtp_slice
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/wtp_slice
 
 project-checks-slice: slice-clock-slew scan-shift-slice scan-shift-slice-timed mbist-slice-netlist layout-report-slice
 
 signoff-top: top-gds
-	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wtp_top
+	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/wtp_top
 
 project-checks-top: four-state-netlist top-scan-chains scan-shift-top mbist-top-netlist flat-timing \
     layout-report-top top-clock-slew ir-split

@@ -77,9 +77,9 @@ set outside [at_mean_arrival clk]
 # The top has no register here: 518 ps outside the top, then 120 ps of the
 # top's wire and repeaters across the lower slice row. The upper row's
 # crossing took 161 ps at the slow corner in run t30, where in_valid and
-# in_sop missed first, so those two get 157 ps and reach their registers,
+# in_sop missed first, so those two get 142 ps and reach their registers,
 # clock gates and in_ready logic sooner; 182 ps missed inside the slice by
-# 17 ps (run s12). Hold is repaired once, on the top's side: with a least
+# 17 ps (run s12) and 157 ps by 5.5 ps (run s13). Hold is repaired once, on the top's side: with a least
 # delay of 0 the slice put three or four hold buffers, about 40 ps each at
 # the slow corner, on most ingress pins, while the top's crossing already
 # gives the pins of u_slice3 and u_slice4 a median of 39 and 62 ps at the

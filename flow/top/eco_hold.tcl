@@ -3,6 +3,7 @@
 set flow_dir [file dirname [info script]]
 set corners {slow fast}
 source $flow_dir/setup.tcl
+source $flow_dir/../common/cut_resistance.tcl
 read_db $build_dir/routed.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -17,6 +18,7 @@ if {[info exists ::env(TOP_ROUTE_HOOK)]} {
 }
 
 # Time the routed wires
+set_cut_resistance $platform
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
 write_spef $build_dir/eco_hold_input.spef
 read_spef $build_dir/eco_hold_input.spef
@@ -38,10 +40,61 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Repair slew and capacitance on the extracted wires
-# Sign-off's extraction gives some long nets more slew than the global
-# route's estimate did (the scan enable's fan-out to the merge's clock gates
-# in run t32).
+# The layout mode holds the scan enable and the test mode at 0, and the timer
+# gives a net held constant no slew, so the scan enable's tree to the
+# merge's clock gates went unrepaired: sign-off, which judges slew in every
+# mode, read 336 ps against 320 at their SE pins (run t36). Both are freed
+# for this repair.
+set test_mode_pin [get_pins -quiet u_test_mode_buf.u_buf/Y]
+if {[llength $test_mode_pin] == 0} {
+    set test_mode_pin [get_pins u_test_mode_buf/u_buf/Y]
+}
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis $test_mode_pin
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_mode_pin
+
+# Upsize the drivers of clock pins over the clock-path slew limit
+# The constraints hold clock-path slew to 60 ps. The tree builder met that
+# on its estimates, but on the routed wires 6 pins at the slow corner, the
+# inputs of the first buffers behind the merge's clock gates and two MBIST
+# status registers, read up to 66.9 ps (run t39). Each driver of such a pin
+# takes the next size of its kind, in up to three rounds, aiming at 90% of
+# the limit. A resized cell may move to a legal site.
+set clock_slew_target [expr {0.9 * $::env(TOP_CLOCK_SLEW_LIMIT)}]
+set ladders {
+    {BUFx(\d+f?)_(ASAP7_75t_\w+)} {2 3 4 4f 5 6f 8 10 12 12f 16f 24} BUF
+    {ICGx(\d+)_(ASAP7_75t_\w+)} {1 2 3 4 5} ICG
+}
+set upsized [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slew_max] <= $clock_slew_target} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        foreach {pattern sizes kind} $ladders {
+            if {![regexp "^$pattern\$" $master -> size flavour]} continue
+            set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+            if {$next eq ""} break
+            replace_cell [get_cells $name] [get_lib_cells ${kind}x${next}_$flavour]
+            $inst setPlacementStatus PLACED
+            dict set upsized $name 1
+            incr changed
+            break
+        }
+    }
+    puts "eco_hold: clock slew round $round, [dict size $drivers] drivers over [format %.0f $clock_slew_target] ps, $changed upsized"
+    if {$changed == 0} break
+}
 
 # Repair setup on the extracted wires
 # At the global route the crossings were estimated slower than the router
@@ -107,6 +160,7 @@ write_db $build_dir/eco_hold.odb
 write_def $build_dir/eco_hold.def
 
 # Time the extracted wires
+set_cut_resistance $platform
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
 write_spef $build_dir/eco_hold.spef
 read_spef $build_dir/eco_hold.spef

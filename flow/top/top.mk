@@ -28,7 +28,7 @@ SLICE_GDS ?= $(ROOT)/build/wtp_slice/final/wtp_slice.gds
 TOP_FINAL = $(TOP_BUILD)/final/wtp_top
 
 TOP_SETTINGS = $(sort TOP_THREADS $(TOP_FLOORPLAN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_REPAIR_VARIABLES) $(TOP_HOLD_SETTINGS) \
-    $(TOP_CTS_SETTINGS) TOP_CTS_OPTIONS $(TOP_ROUTE_SETTINGS) TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_CELLS $(TOP_FILL_SETTINGS))
+    $(TOP_CTS_SETTINGS) TOP_CTS_OPTIONS $(TOP_ROUTE_SETTINGS) TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_CELLS TOP_CLOCK_SLEW_LIMIT $(TOP_FILL_SETTINGS))
 TOP_REPAIR_HOOK = $(ROOT)/tools/repair_settings.tcl
 TOP_ROUTE_HOOK = $(ROOT)/tools/route_settings.tcl
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
@@ -93,13 +93,13 @@ $(TOP_STAMPS)/global_route.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl global_route.tcl clock_arrival.tcl clock_balance.tcl report.tcl) $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_REPAIR_HOOK) $(TOP_ROUTE_HOOK),$(TOP_ROUTE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_VARIABLES),$(PNR_VERSION))
 
 $(TOP_STAMPS)/detail_route.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(TOP_SDC) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED,$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED,$(PNR_VERSION))
 
 $(TOP_STAMPS)/eco_hold.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl eco_hold.tcl report.tcl) $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_CELLS TOP_SLEW_MARGIN TOP_CAP_MARGIN TOP_DONT_USE_CELLS,$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl eco_hold.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_CELLS TOP_CLOCK_SLEW_LIMIT TOP_SLEW_MARGIN TOP_CAP_MARGIN TOP_DONT_USE_CELLS,$(PNR_VERSION))
 
 $(TOP_STAMPS)/final.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl final.tcl report.tcl) $(TOP_SDC) $(TOP_ROUTE_HOOK),$(TOP_FILL_SETTINGS),$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl final.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(TOP_ROUTE_HOOK),$(TOP_FILL_SETTINGS),$(PNR_VERSION))
 
 $(TOP_STAMPS)/stream.sha: top-force
 	$(call top_stamp,$(TOP_FLOW)/stream.py $(TOP_STREAM_INPUTS),,$(shell klayout -v))
