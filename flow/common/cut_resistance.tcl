@@ -1,11 +1,9 @@
 # Cut resistance for extraction
 
-# The technology LEF gives the cut layers no resistance, so extraction took
-# every via as 0 ohm, while sign-off takes the kit's values: the top's
-# crossings read up to 39 ps slower at sign-off than in the flow (run t36),
-# and the flow's repairs worked on the faster figures. Each cut layer takes
-# the kit's value from the platform's RC settings, which give it in kohm a
-# cut.
+# OpenROAD's extraction takes each via's resistance from its cut layer, and
+# the technology LEF gives the cut layers none, so every via would count as
+# 0 ohm. Each cut layer takes the kit's value from the platform's RC
+# settings, which give it in kohm a cut, as sign-off's extraction does.
 proc set_cut_resistance {platform} {
     set input [open $platform/setRC.tcl]
     set text [read $input]

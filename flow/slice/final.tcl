@@ -3,7 +3,6 @@
 set flow_dir [file dirname [info script]]
 set corners {slow fast}
 source $flow_dir/setup.tcl
-source $flow_dir/../common/cut_resistance.tcl
 read_db $build_dir/routed.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -27,7 +26,6 @@ write_def $build_dir/final/$design.def
 write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $build_dir/final/$design.v
 
 # Time the extracted wires
-set_cut_resistance $platform
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final/$design.spef
 read_spef $build_dir/final/$design.spef

@@ -76,10 +76,10 @@ $(SLICE_STAMPS)/global_route.sha: slice-force
 	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl global_route.tcl report.tcl) $(SLICE_SDC),$(ROUTE_SETTINGS) $(CTS_SETTINGS) $(REPAIR_SETTINGS),$(PNR_VERSION))
 
 $(SLICE_STAMPS)/detail_route.sha: slice-force
-	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(SLICE_SDC),ROUTE_SEED,$(PNR_VERSION))
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(SLICE_SDC),ROUTE_SEED,$(PNR_VERSION))
 
 $(SLICE_STAMPS)/final.sha: slice-force
-	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl final.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(SLICE_SDC),$(FILL_SETTINGS),$(PNR_VERSION))
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl final.tcl report.tcl) $(SLICE_SDC),$(FILL_SETTINGS),$(PNR_VERSION))
 
 $(SLICE_STAMPS)/stream.sha: slice-force
 	$(call stamp,$(SLICE_FLOW)/stream.py $(SLICE_STREAM_INPUTS),,$(shell klayout -v))
@@ -88,7 +88,7 @@ $(SLICE_STAMPS)/abstract.sha: slice-force
 	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl abstract.tcl abstract_pins.py),,$(PNR_VERSION))
 
 $(SLICE_STAMPS)/timing_view.sha: slice-force
-	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl timing_view.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(SLICE_SDC),,$(PNR_VERSION))
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl timing_view.tcl) $(SLICE_SDC),,$(PNR_VERSION))
 
 # Synthesize the slice with scan left to layout
 $(SLICE_NETLIST): $(SLICE_STAMPS)/synth.sha

@@ -4,7 +4,6 @@ set flow_dir [file dirname [info script]]
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 source $flow_dir/setup.tcl
-source $flow_dir/../common/cut_resistance.tcl
 read_db $build_dir/final/$design.odb
 source $platform/setRC.tcl
 
@@ -26,7 +25,6 @@ close $output
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-set_cut_resistance $platform
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/views/${design}_$corner.spef
 read_spef $build_dir/views/${design}_$corner.spef

@@ -3,7 +3,6 @@
 set flow_dir [file dirname [info script]]
 set corners {slow fast}
 source $flow_dir/setup.tcl
-source $flow_dir/../common/cut_resistance.tcl
 read_db $build_dir/global_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -28,7 +27,6 @@ write_db $build_dir/routed.odb
 write_def $build_dir/routed.def
 
 # Time the extracted wires
-set_cut_resistance $platform
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
 write_spef $build_dir/routed.spef
 read_spef $build_dir/routed.spef

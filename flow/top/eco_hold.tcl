@@ -3,7 +3,6 @@
 set flow_dir [file dirname [info script]]
 set corners {slow fast}
 source $flow_dir/setup.tcl
-source $flow_dir/../common/cut_resistance.tcl
 read_db $build_dir/routed.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -17,11 +16,15 @@ if {[info exists ::env(TOP_ROUTE_HOOK)]} {
     source $::env(TOP_ROUTE_HOOK)
 }
 
-# Time the routed wires
-set_cut_resistance $platform
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
-write_spef $build_dir/eco_hold_input.spef
-read_spef $build_dir/eco_hold_input.spef
+# Time the routed wires as sign-off extracts them (extract.tcl)
+proc extract_as_signoff {def spef} {
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec $::env(OPENROAD_EXE) -no_splash -exit $::flow_dir/extract.tcl >@ stdout 2>@ stderr
+    read_spef $spef
+}
+write_def $build_dir/eco_hold_input.def
+extract_as_signoff $build_dir/eco_hold_input.def $build_dir/eco_hold_input.spef
 puts [format "eco_hold: hold_wns %.1f ps, setup_wns %.1f ps on the routed wires" [worst_slack -min] [worst_slack -max]]
 
 # Repair hold and place the new buffers
@@ -108,7 +111,7 @@ repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_placing_ag
 # fewer cells go into the crowded strips by the slice pins (1948 buffers in
 # run t34, and shorts where they stood).
 unset_dont_use [get_lib_cells $::env(TOP_ECO_HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_beyond 0
 set_dont_use [get_lib_cells $::env(TOP_ECO_HOLD_CELLS)]
 detailed_placement
 set added 0
@@ -160,9 +163,6 @@ write_db $build_dir/eco_hold.odb
 write_def $build_dir/eco_hold.def
 
 # Time the extracted wires
-set_cut_resistance $platform
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
-write_spef $build_dir/eco_hold.spef
-read_spef $build_dir/eco_hold.spef
+extract_as_signoff $build_dir/eco_hold.def $build_dir/eco_hold.spef
 set stage eco_hold
 source $flow_dir/report.tcl

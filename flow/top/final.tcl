@@ -3,7 +3,6 @@
 set flow_dir [file dirname [info script]]
 set corners {slow fast}
 source $flow_dir/setup.tcl
-source $flow_dir/../common/cut_resistance.tcl
 read_db $build_dir/eco_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -32,10 +31,10 @@ write_db $build_dir/final/wtp_top.odb
 write_def $build_dir/final/wtp_top.def
 write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $build_dir/final/wtp_top.v
 
-# Time the extracted wires
-set_cut_resistance $platform
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
-write_spef $build_dir/final/wtp_top.spef
+# Time the wires as sign-off extracts them (extract.tcl)
+set ::env(EXTRACT_DEF) $build_dir/final/wtp_top.def
+set ::env(EXTRACT_SPEF) $build_dir/final/wtp_top.spef
+exec $::env(OPENROAD_EXE) -no_splash -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
 read_spef $build_dir/final/wtp_top.spef
 set stage final
 source $flow_dir/report.tcl

@@ -4,7 +4,6 @@ set flow_dir [file dirname [info script]]
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 source $flow_dir/setup.tcl
-source $flow_dir/../common/cut_resistance.tcl
 set view_dir $::env(VIEW_DIR)
 read_db $build_dir/final/wtp_top.odb
 source $platform/setRC.tcl
@@ -35,7 +34,6 @@ set ::SIGNOFF_MODE $::env(VIEW_MODE)
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-set_cut_resistance $platform
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
 write_spef $view_dir/wtp_top_$corner.spef
 read_spef $view_dir/wtp_top_$corner.spef

@@ -27,11 +27,16 @@ SLICE_FAST_LIB = $(SLICE_VIEWS)/wtp_slice_fast.lib
 SLICE_GDS ?= $(ROOT)/build/wtp_slice/final/wtp_slice.gds
 TOP_FINAL = $(TOP_BUILD)/final/wtp_top
 
+# OpenROAD extracts the routed top for its repair and final report, as
+# sign-off does (extract.tcl)
+OPENROAD_EXE ?= openroad
+OPENROAD_VERSION := $(shell $(OPENROAD_EXE) -version 2>/dev/null)
+
 TOP_SETTINGS = $(sort TOP_THREADS $(TOP_FLOORPLAN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_REPAIR_VARIABLES) $(TOP_HOLD_SETTINGS) \
     $(TOP_CTS_SETTINGS) TOP_CTS_OPTIONS $(TOP_ROUTE_SETTINGS) TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_CELLS TOP_CLOCK_SLEW_LIMIT $(TOP_FILL_SETTINGS))
 TOP_REPAIR_HOOK = $(ROOT)/tools/repair_settings.tcl
 TOP_ROUTE_HOOK = $(ROOT)/tools/route_settings.tcl
-TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
+TOP_ENV = FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
     SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_VIEWS=$(SLICE_VIEWS) TOP_REPAIR_HOOK=$(TOP_REPAIR_HOOK) TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(foreach name,$(TOP_SETTINGS),$(name)='$($(name))')
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds top-ci top-picture top-final-picture top-port-slack top-force
@@ -93,13 +98,13 @@ $(TOP_STAMPS)/global_route.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl global_route.tcl clock_arrival.tcl clock_balance.tcl report.tcl) $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_REPAIR_HOOK) $(TOP_ROUTE_HOOK),$(TOP_ROUTE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_VARIABLES),$(PNR_VERSION))
 
 $(TOP_STAMPS)/detail_route.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED,$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(TOP_SDC) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED,$(PNR_VERSION))
 
 $(TOP_STAMPS)/eco_hold.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl eco_hold.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_CELLS TOP_CLOCK_SLEW_LIMIT TOP_SLEW_MARGIN TOP_CAP_MARGIN TOP_DONT_USE_CELLS,$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl eco_hold.tcl extract.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_CELLS TOP_CLOCK_SLEW_LIMIT TOP_SLEW_MARGIN TOP_CAP_MARGIN TOP_DONT_USE_CELLS,$(PNR_VERSION) $(OPENROAD_VERSION))
 
 $(TOP_STAMPS)/final.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl final.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(TOP_ROUTE_HOOK),$(TOP_FILL_SETTINGS),$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl final.tcl extract.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(TOP_ROUTE_HOOK),$(TOP_FILL_SETTINGS),$(PNR_VERSION) $(OPENROAD_VERSION))
 
 $(TOP_STAMPS)/stream.sha: top-force
 	$(call top_stamp,$(TOP_FLOW)/stream.py $(TOP_STREAM_INPUTS),,$(shell klayout -v))
