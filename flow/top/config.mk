@@ -81,8 +81,7 @@ TOP_ROUTE_SETTINGS = TOP_ROUTING_ADJUSTMENT TOP_M6_ADJUSTMENT TOP_M7_ADJUSTMENT 
 # that hold repair may use besides the buffers
 TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETUP_MARGIN = 20
-# The constraints' clock-path slew limit, in ps
-TOP_CLOCK_SLEW_LIMIT = 60
+TOP_ECO_HOLD_OPTIONS = -hold_missed_only
 TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Fill

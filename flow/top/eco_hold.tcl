@@ -27,18 +27,11 @@ write_def $build_dir/eco_hold_input.def
 extract_as_signoff $build_dir/eco_hold_input.def $build_dir/eco_hold_input.spef
 puts [format "eco_hold: hold_wns %.1f ps, setup_wns %.1f ps on the routed wires" [worst_slack -min] [worst_slack -max]]
 
-# Repair hold and place the new buffers
-# Hold is repaired on global-route wires in the global route stage, where
-# the slices' ingress came out up to 65 ps slower than after detailed
-# routing (run t31), so the last misses are repaired here on the extracted
-# wires. Cells already placed stay where they are.
+# Record the cells as routed
 set block [ord::get_db_block]
 set existing [dict create]
 foreach inst [$block getInsts] {
     dict set existing [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
 }
 global_route -start_incremental
 
@@ -58,60 +51,37 @@ repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MA
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 $test_mode_pin
 
-# Upsize the drivers of clock pins over the clock-path slew limit
-# The constraints hold clock-path slew to 60 ps. The tree builder met that
-# on its estimates, but on the routed wires 6 pins at the slow corner, the
-# inputs of the first buffers behind the merge's clock gates and two MBIST
-# status registers, read up to 66.9 ps (run t39). Each driver of such a pin
-# takes the next size of its kind, in up to three rounds, aiming at 90% of
-# the limit. A resized cell may move to a legal site.
-set clock_slew_target [expr {0.9 * $::env(TOP_CLOCK_SLEW_LIMIT)}]
-set ladders {
-    {BUFx(\d+f?)_(ASAP7_75t_\w+)} {2 3 4 4f 5 6f 8 10 12 12f 16f 24} BUF
-    {ICGx(\d+)_(ASAP7_75t_\w+)} {1 2 3 4 5} ICG
-}
-set upsized [dict create]
-for {set round 1} {$round <= 3} {incr round} {
-    set drivers [dict create]
-    foreach pin [get_pins -hierarchical *] {
-        if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
-        if {[get_property $pin slew_max] <= $clock_slew_target} continue
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-        }
-    }
-    set changed 0
-    foreach name [dict keys $drivers] {
-        set inst [$block findInst $name]
-        set master [[$inst getMaster] getName]
-        foreach {pattern sizes kind} $ladders {
-            if {![regexp "^$pattern\$" $master -> size flavour]} continue
-            set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
-            if {$next eq ""} break
-            replace_cell [get_cells $name] [get_lib_cells ${kind}x${next}_$flavour]
-            $inst setPlacementStatus PLACED
-            dict set upsized $name 1
-            incr changed
-            break
-        }
-    }
-    puts "eco_hold: clock slew round $round, [dict size $drivers] drivers over [format %.0f $clock_slew_target] ps, $changed upsized"
-    if {$changed == 0} break
-}
-
 # Repair setup on the extracted wires
 # At the global route the crossings were estimated slower than the router
 # made them, and their drivers were sized for that. Here the repair sizes
-# them on the real wires, with the margin by which sign-off read the upper
-# row's ingress slower than this extraction (19 ps in run t34).
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_placing_again
+# them on the real wires, with a margin for the wires of its own changes
+# and for the timer's gap to sign-off (6 ps on one path of run t36, with
+# sign-off's own SPEF).
+# The repair may size cells and add buffers but moves none, so that only
+# the changed cells move when they are legalized; it could size no cell
+# while all were locked (run t44: -9.8 ps left on beat_ready to u_slice2,
+# whose last driver, a BUFx6f, drives 30 fF at 101 ps of slew).
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_placing_again -skip_cell_moves
+
+# Repair hold and place the new and changed cells
+# Hold is repaired on global-route wires in the global route stage, where
+# the slices' ingress came out up to 65 ps slower than after detailed
+# routing (run t31), so the last misses are repaired here on the extracted
+# wires. Cells as routed stay where they are.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing $name]
+            && [dict get $existing $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 
 # Hold buffers and delay cells
 # The delay cells give more delay for their area than the plain buffers, so
 # fewer cells go into the crowded strips by the slice pins (1948 buffers in
 # run t34, and shorts where they stood).
 unset_dont_use [get_lib_cells $::env(TOP_ECO_HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_beyond 0
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_beyond 0 {*}$::env(TOP_ECO_HOLD_OPTIONS)
 set_dont_use [get_lib_cells $::env(TOP_ECO_HOLD_CELLS)]
 detailed_placement
 set added 0
