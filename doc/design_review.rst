@@ -226,18 +226,15 @@ stated target is missed, and low where a contract was left unstated.
        buffers, about 40 ps each at the slow corner, on most ingress pins,
        and its view handed that delay to the top on the paths that miss.
      - medium
-     - Measured rather than assumed: at the fast corner the top's ingress
-       reaches each slice's pins from 16 ps before to 20 ps after the
-       slice's mean register clock (run t30), so no least delay above 0
-       holds without the top's help. A budget of 40 ps (run s13) took the
-       slice to one hold buffer a pin and the view's setup at
-       ``in_data[80]`` from -69 to -151 ps, but the top then missed hold by
-       50 ps after detailed routing (run t31), since its repair worked on
-       global-route wires that were longer than the routed ones, and the
-       slice's ``in_sop`` missed by 5.5 ps at 675 ps. Both runs are kept as
-       trials (``runs/s13_slice_pins_and_ingress.rst``); the slice stays at
-       0.
-     - open: a hold repair on the routed top, then run s13's budgets again
+     - Fixed. At the fast corner the top's ingress reaches each slice's
+       pins from 16 ps before to 20 ps after the slice's mean register clock
+       (run t30). The slice takes 40 ps of least ingress delay, and
+       ``in_valid`` and ``in_sop`` 660 ps (run s14, SIGNOFF PASS; the plan's
+       Ingress hold budget). The top repairs the rest of the hold on its
+       routed and extracted wires, at the ends that miss only (181 cells in
+       run t53, against 1,634 when every narrow end was padded).
+     - Slice sign-off of s14; top runs t53 and t59
+       (``runs/t35_top_closure_by_class.rst``)
    * - C3
      - The top's slew misses are repair buffers in the rows kept at the
        upper slices' ``clk`` pins, fed over 330 to 454 um of wire, and the
@@ -246,8 +243,15 @@ stated target is missed, and low where a contract was left unstated.
      - medium
      - Partly. The upper row's ``in_valid`` and ``in_sop`` crossings, the
        first to miss, are routed at twice the width and spacing on M6 and
-       M7. Repeater rows along the channels have not been built.
-     - open: sign-off of the top (``signoff/pending``, electrical)
+       M7. Repeater rows along the channels have not been built. The slew
+       misses of run t21 are gone; those of t32 to t36 were the scan
+       enable's tree to the merge's clock gates, which no repair saw while
+       the layout mode held ``scan_en`` at 0; the repair on the routed top
+       now frees it (336.6 ps at sign-off on t36, 156 ps in the flow's
+       timer on t39). Setup and hold are repaired once more on the routed
+       and extracted wires.
+     - Sign-off ``--only slack,electrical`` of t44; the whole sign-off of
+       the top
    * - C4
      - The slice's abstract obstructs M4 and M5 up to each edge pin, so
        every top wire that ends on a pin breaks the end-of-line keep-out
@@ -258,10 +262,12 @@ stated target is missed, and low where a contract was left unstated.
        covers its own wire along its track, and the ``scan_out`` pins stand
        0.48 um apart (1f4d44a). The router left 0 violations on the top in
        runs t30 to t32, and sign-off's routing check passes on t32. The
-       top's V4 vias now meet the slices' own vias at the pins (39 DRC
-       markers on t32), which the abstract shows on no via layer.
-     - Sign-off routing check of run t32; open: DRC V4 spacing
-       (``signoff/pending``, drc)
+       top's V4 vias then met the slices' own vias at the pins (39 DRC
+       markers on t32): the abstract now shows the slice's V3 and V4 cuts
+       within 0.3 um of its edge as obstructions (V5 as well gave 42 router
+       shorts, run t35). The router leaves 0 violations (t37, t53).
+     - Sign-off routing and LVS of run t37; DRC of the whole sign-off of
+       the top
    * - C5
      - The top's own cells dropped 1.76% on VDD and 2.41% on VSS at the
        north edge, above the TX port buffers, 56 um beyond the last VSS bump
@@ -272,9 +278,12 @@ stated target is missed, and low where a contract was left unstated.
        under each bump column. On run t30 (two M9 straps) the top's own
        cells dropped 1.29% on VDD and 1.49% on VSS. The check draws each
        slice's current at the middle of each of its 27 M6 supply pin
-       shapes, along the slice's centre line, and its worst points are
-       there (2.35% and 2.55% on t30).
-     - open: sign-off IR of the top (``signoff/pending``, ir)
+       shapes, along the slice's centre line, and its worst points were
+       there (2.35% and 2.55% on t30, 2.25% and 2.44% on t32): up to 5.2 um
+       of the 0.288 um pin, about 7 ohm, lay between a middle and the
+       nearest M7 strap of its net. From run t35 an M7 strap of each net
+       stands within 0.9 um of each column's pin middle.
+     - The whole sign-off of the top
    * - C6
      - The bump map that the IR figures assume was not written down for the
        package.

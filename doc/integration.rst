@@ -240,8 +240,12 @@ Slice port budgets.
      - Outside the slice
      - Made of
    * - ``in_*`` inputs
-     - 638 ps
-     - 518 ps outside the top and 120 ps of the top's wire and repeaters
+     - 638 ps, and at least 40 ps after the slice's mean register clock
+     - 518 ps outside the top and 120 ps of the top's wire and repeaters;
+       the top adds hold delay where its own path is shorter
+   * - ``in_valid``, ``in_sop``
+     - 660 ps, and at least 40 ps
+     - 518 ps outside the top and 142 ps of the top's wire and repeaters
    * - ``in_ready``
      - 720 ps
      - 518 ps outside the top and 202 ps of the top's wire, reset gate and

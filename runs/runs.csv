@@ -56,3 +56,25 @@ t33,2026-12-25,bc46bd3 with split slice supply pins,global route (stopped in det
 t34,2026-12-25,trial-eco-hold (bc46bd3 with a hold repair on the routed top) on the slice of s14,sign-off (slack electrical routing lvs),-47.0,-2788,12.8,,9,,50414
 s14,2026-12-25,trial-eco-hold (in_* least delay 40 ps and in_valid and in_sop at 660 ps),sign-off (slack electrical routing placement),20.6,0,10.9,,0,,31496
 t32,2026-12-25,bc46bd3,sign-off (killed after 22 checks),-72.1,-1375,-8.2,,39,,46536
+s14,2026-12-26,8388b48 (s14 layout),sign-off with --record,20.6,0,10.9,,0,,31496
+t35,2026-12-26,ced54dd,final (flow),-1.6,-1.6,11.8,,42,,48174
+t36,2026-12-26,ced54dd with the abstract of s14,final (flow),-3.0,-5.5,10.1,,0,,48269
+t36,2026-12-26,ced54dd with the abstract of s14,sign-off (slack electrical),-35.8,-177.5,14.5,,,,48269
+t37,2026-12-26,8388b48,final (flow),-1.4,-1.4,11.7,,0,,48186
+t39,2026-12-26,8388b48 with the scan enable freed for slew repair,final (flow),-1.4,-1.4,11.6,,0,,48188
+t40,2026-12-26,t39 with clock drivers upsized in three rounds,final (flow),-3.5,-7.2,4.6,,0,,48571
+t43,2026-12-26,3dc1ff6 (OpenROAD extraction) with three rounds of clock driver upsizing,final (flow),-49.5,-1663.8,7.3,,0,,48573
+t44,2026-12-26,3dc1ff6 without clock driver upsizing,final (flow),-9.8,-31.4,9.7,,0,,48430
+t44,2026-12-26,3dc1ff6 without clock driver upsizing,sign-off (slack electrical),-10.2,,14.3,,,,48430
+t45,2026-12-26,t43 with plain hold buffers only,final (flow),-32.3,-742.5,7.6,,0,,48743
+t46,2026-12-26,t43 with a 40 ps tree slew target,detailed route (stopped),-99.3,,-50.8,,,,
+t47,2026-12-26,t46 with the tree builder's clustering options,global route (stopped),-217.3,-94565.9,,,,,
+t48,2026-12-26,t44 with one round of clock driver upsizing,final (flow),-46.2,-1501.2,9.3,,0,,48439
+t49,2026-12-26,t44 with HB1xp67 alone for hold,final (flow),-9.9,-31.1,9.7,,0,,48649
+t50,2026-12-26,t44 with plain hold buffers only,final (flow),-9.8,-17.9,9.7,,0,,48628
+t52,2026-12-26,t44 with setup repair before the lock,final (flow),-4.5,-11.6,9.8,,0,,48431
+t53,2026-12-26,1a41e86,final (flow),15.4,0.0,5.5,,0,,46977
+t54,2026-12-26,t53 at a hold margin of 0,final (flow),15.6,0.0,0.3,,0,,46949
+t55,2026-12-26,t53 with one round of clock driver upsizing,final (flow),-10.8,-10.8,0.4,,0,,46958
+t56,2026-12-26,t53 with three rounds of clock driver upsizing,final (flow),-7.0,-7.0,2.7,,0,,46950
+t58,2026-12-26,t53 with one round of clock driver upsizing on the global routes,final (flow),-441.9,,-123.6,,0,,
