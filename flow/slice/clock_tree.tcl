@@ -27,13 +27,9 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# Build the tree below the constraints' clock slew limit
-# The tree built to the 60 ps limit itself read up to 62.9 ps on the routed
-# wires at the slow corner (run s14, 5 pins); built to 50 ps it read 59.9 ps
-# (s16), and to 45 ps 48.2 ps (s17). The later stages read the constraints'
-# own limit again. The
-# router's own options, such as its skew bound, come from the tools folder.
-set_max_transition -clock_path $::env(CTS_SLEW_TARGET) [all_clocks]
+# Build the tree to the constraints' clock slew limit
+# The router's own options, such as its skew bound, come from the tools
+# folder.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_OPTIONS)
 
 # Find the leaf nets of the ungated register tree
