@@ -46,7 +46,7 @@ def in_band(x, y):
 
 # Collect the wire segments on M4 and M5 that lie in the band, by net
 segments = []
-for match in re.finditer(r"\n    - (\S+) (.*?);(?=\n)", nets_text, re.S):
+for match in re.finditer(r"\n    - (\S+) (.*?);\n", nets_text, re.S):
     net, body = match.groups()
     for wire in re.finditer(r"(?:ROUTED|NEW) (M[45]) \( (\d+) (\d+) \)(?: \( (\S+) (\S+) \))?", body):
         layer, x1, y1, x2, y2 = wire.groups()
@@ -77,7 +77,7 @@ for match in re.finditer(r"\n    - (\S+) (.*?);", vias_text, re.S):
     for cut in re.finditer(r"RECT (V[34]) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body):
         via_cuts.setdefault(name, []).append((cut.group(1), *[int(value) / dbu for value in cut.groups()[1:]]))
 cuts = []
-for match in re.finditer(r"\n    - (\S+) (.*?);(?=\n)", nets_text, re.S):
+for match in re.finditer(r"\n    - (\S+) (.*?);\n", nets_text, re.S):
     for wire in re.split(r"\b(?:ROUTED|NEW) ", match.group(2))[1:]:
         x = y = None
         for point in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)(?: (\w+))?", wire):
