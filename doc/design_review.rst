@@ -218,9 +218,14 @@ stated target is missed, and low where a contract was left unstated.
      - Not fixed. The tree builder's clustering options cut the mean
        arrival at the top's registers from 790 to 758 ps and at the slices'
        ``clk`` pins from 578 to 536 ps on the placement of run t21, about
-       4 ps of derate. A trunk to the die's middle with matched branches to
-       the six slices has been derived but not built.
-     - open: sign-off of the top (``signoff/pending``, slack)
+       4 ps of derate; on the full flow, with a 40 ps slew target, they
+       gave 883 and 697 ps against 781 and 576 ps, and missed setup by 217
+       ps at global route (run t47). A trunk to the die's middle with
+       matched branches to the six slices has been derived but not built.
+       The port paths meet setup without it in the flow (+15.4 ps, run
+       t53) since the extraction matches sign-off's and hold is repaired
+       only where it misses.
+     - open: the trunk; sign-off of the top
    * - C2
      - With a least delay of 0 on ``in_*``, the slice put three or four hold
        buffers, about 40 ps each at the slow corner, on most ingress pins,
@@ -233,8 +238,9 @@ stated target is missed, and low where a contract was left unstated.
        Ingress hold budget). The top repairs the rest of the hold on its
        routed and extracted wires, at the ends that miss only (181 cells in
        run t53, against 1,634 when every narrow end was padded).
-     - Slice sign-off of s14; top runs t53 and t59
-       (``runs/t35_top_closure_by_class.rst``)
+     - Slice sign-off of s14; the whole sign-off of top run t53: setup
+       +15.3 ps and hold +10.8 ps in every mode and corner
+       (``runs/t53_signoff.txt``)
    * - C3
      - The top's slew misses are repair buffers in the rows kept at the
        upper slices' ``clk`` pins, fed over 330 to 454 um of wire, and the
@@ -250,8 +256,8 @@ stated target is missed, and low where a contract was left unstated.
        now frees it (336.6 ps at sign-off on t36, 156 ps in the flow's
        timer on t39). Setup and hold are repaired once more on the routed
        and extracted wires.
-     - Sign-off ``--only slack,electrical`` of t44; the whole sign-off of
-       the top
+     - The whole sign-off of top run t53: slack and electrical pass in
+       every mode and corner (``runs/t53_signoff.txt``)
    * - C4
      - The slice's abstract obstructs M4 and M5 up to each edge pin, so
        every top wire that ends on a pin breaks the end-of-line keep-out
@@ -265,9 +271,13 @@ stated target is missed, and low where a contract was left unstated.
        top's V4 vias then met the slices' own vias at the pins (39 DRC
        markers on t32): the abstract now shows the slice's V3 and V4 cuts
        within 0.3 um of its edge as obstructions (V5 as well gave 42 router
-       shorts, run t35). The router leaves 0 violations (t37, t53).
-     - Sign-off routing and LVS of run t37; DRC of the whole sign-off of
-       the top
+       shorts, run t35). The router leaves 0 violations (t37, t53). The
+       pin script skipped every second net of the slice's DEF, so 30 V4
+       markers stayed at the lower slices' south pins at sign-off (t53);
+       reading every net (branch ``trial-abstract-cuts``) moved the top's
+       placement and cost 39 ps of setup (t62).
+     - Sign-off routing and LVS of run t37; open: DRC of t53
+       (``signoff/pending``, drc)
    * - C5
      - The top's own cells dropped 1.76% on VDD and 2.41% on VSS at the
        north edge, above the TX port buffers, 56 um beyond the last VSS bump
@@ -295,10 +305,16 @@ stated target is missed, and low where a contract was left unstated.
      - The top grew from 30,434 cells placed to 46,271 routed (run t21).
      - low
      - Counted by kind with ``checks/cell_growth.py``: 10,951 hold
-       buffers, 2,741 setup repair, 1,478 clock tree and 1,311 slew repair.
-       Most hold buffers sit on the top's own scan chains (5,591 ``SI``
-       pins), whose neighbours differ in clock arrival. Not cut yet.
-     - open
+       buffers, 2,741 setup repair, 1,478 clock tree and 1,311 slew repair
+       (t21). Most hold buffers sit on the top's own scan chains (5,591
+       ``SI`` pins), whose neighbours differ in clock arrival. The hold
+       repair on the routed top added 1,390 to 1,948 cells while it padded
+       ends that met hold narrowly, and 181 since it takes only the ends
+       that miss; run t53 grew from 32,368 cells placed to 46,971 routed,
+       12,064 of them hold cells. The delay cells in place of buffers for
+       every hold repair changed the count little (13,021 against 13,275,
+       run t38), since each chain hop takes one cell either way.
+     - partly: the repair on the routed top; the chain hops stay
    * - C8
      - Surviving mutants: at the top the invalidation address bit 23 and a
        chain-entry lockup latch clock; in the slice 2 of 30 and 5 of 20 in

@@ -1078,22 +1078,22 @@ padded or cut to meet an estimate.
    * - Slice
      - 24,000
      - 31,400
-     - 31,671 placed and routed, 7 of them SRAMs
-     - s11, sign-off of the layout of ``1f4d44a``, ``MISS_ENTRIES`` 4
+     - 31,496 placed and routed, 7 of them SRAMs
+     - s14, sign-off of the layout of ``8388b48``, ``MISS_ENTRIES`` 4
    * - Top, own
      - 16,000
      - 34,600
-     - 30,543 placed, 46,536 routed
-     - t32, top flow at ``bc46bd3`` (run t12 placed 34,963; the channels'
+     - 32,368 placed, 46,971 routed
+     - t53, top flow at ``1a41e86`` (run t12 placed 34,963; the channels'
        5,916 taps and fewer repair buffers make the difference)
    * - All levels
      - 160,000, with 42 SRAMs
      - 223,000
-     - 236,562 routed (6 x 31,671 + 46,536), with 42 SRAMs
-     - s11 and t32
+     - 235,947 routed (6 x 31,496 + 46,971), with 42 SRAMs
+     - s14 and t53
 
 Tap, fill and decap cells are not counted. The top's growth from placement
-to routing is mostly hold buffers (11,745 in run t32), which
+to routing is mostly hold buffers (12,064 in run t53), which
 ``checks/cell_growth.py`` counts by kind.
 
 The top's first estimate did not count the two-chunk TX buffers (7,530

@@ -3,7 +3,7 @@ Top runs t35 to t58: hold on the routed top, pin cuts, grid, extraction
 =====================================================================
 
 Runs t35 to t58 took the top from the flow of run t32 (commit ``bc46bd3``)
-through the changes of commits ``ced54dd`` to ``526e291``, one class of miss
+through the changes of commits ``ced54dd`` to ``9b389e7``, one class of miss
 at a time. Each run is a build folder under ``build/`` of its own; runs that
 share a stage with an earlier one started from a copy of it, and the stage
 stamps redid every stage whose inputs had changed. The slice is run s14
@@ -176,3 +176,37 @@ setup. The repair had padded every end that met hold narrowly as well,
      - +0.3 ps
 
 t51 repeated t44 with the same inputs and gave the same figures.
+
+Slice clock slew (trials s16, s17, t60)
+=======================================
+
+The project's clock slew check fails on the slice of s14: 5 pins over
+60 ps at the slow corner, up to 62.9 ps (s11: 59.4 ps). The slice's tree is
+built to the constraints' limit itself.
+
+- s16, tree built to 50 ps: 59.9 ps at worst, setup +24.2 ps in the flow.
+- s17, tree built to 45 ps: 48.2 ps at worst, setup +28.2 ps, hold
+  +11.8 ps.
+- t60, the top on s17: the top's tree needed 122 ps more insertion to meet
+  the slices' registers (``clk`` at the top's registers at 903.7 ps
+  against 781.3 ps), and the flow's final report read -20.3 ps on the
+  ``in*_ready`` outputs. The slice keeps the tree of s14 (commit
+  ``284cdcd``), and its slew stays open.
+
+The abstract's pin script (trial t62)
+=====================================
+
+The whole sign-off of t53 kept 30 V4 spacing markers at the lower slices'
+south pins. Each is a top cut beside a slice cut that the abstract did not
+show: the pin script matched each net of the slice's DEF up to its closing
+``;`` and the line break after it, so every second net was skipped (795 wire
+segments, 278 cuts and 273 extended pins, against 1,618, 571 and 548 when
+every net is read). With every net read (commit ``a4afd8d``, on the branch
+``trial-abstract-cuts``), the changed pin shapes moved the top's placement
+and tree: ``clk`` reached the top's registers at 830.5 ps against 781.3 ps,
+and the flow's final report read -24.0 ps of setup on ``in3_ready`` (t62).
+The router left 0 violations after two calls of the repair's detailed
+route. Main keeps the abstract of s14 (commit ``9b389e7``).
+
+The first whole sign-off run of t53 stopped after 13 checks when the disk
+filled with the trial builds, and was run again from the start.
