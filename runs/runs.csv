@@ -78,3 +78,4 @@ t54,2026-12-26,t53 at a hold margin of 0,final (flow),15.6,0.0,0.3,,0,,46949
 t55,2026-12-26,t53 with one round of clock driver upsizing,final (flow),-10.8,-10.8,0.4,,0,,46958
 t56,2026-12-26,t53 with three rounds of clock driver upsizing,final (flow),-7.0,-7.0,2.7,,0,,46950
 t58,2026-12-26,t53 with one round of clock driver upsizing on the global routes,final (flow),-441.9,,-123.6,,0,,
+t53,2026-12-26,1a41e86 (slice s14),sign-off with --record,15.3,0,10.8,,31,,46971

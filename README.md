@@ -11,77 +11,76 @@ the ATS request, completion and invalidation traffic, a 32-bit AXI4-Lite
 register block and a JTAG TAP. It is built as six copies of the hardened
 slice `wtp_slice` (7 SRAMs each) under the top `wtp_top`.
 
-![Routed top, run t32](doc/wtp_top.png)
+![Routed top, run t53](doc/wtp_top.png)
 
-*The top of run t32: six slices in two rows, the merge, ATS and
+*The top of run t53: six slices in two rows, the merge, ATS and
 invalidation logic in the north strip, AXI4-Lite, TAP and MBIST control in
 the west, and the ingress pins on the south edge. The upper row's ingress
-and the lower row's outputs cross the slices on M7. The routed slice is in
-`doc/wtp_slice.png`.*
+and the lower row's outputs cross the slices on M6 and M7. The routed slice
+is in `doc/wtp_slice.png`.*
 
 **Status: the slice is signed off, the top is not.** The RTL is frozen at
 commit 173342c (see the plan document, section RTL freeze). The slice
-`wtp_slice` gives SIGNOFF PASS with 29 checks and its figures recorded
-(run s11, layout of 1f4d44a with the abstract of 10a93b1,
-`runs/s11_slice_signoff.txt`). The top `wtp_top` of run t32 (flow of
-bc46bd3 on the slice of s11) routes with no router violation. Its whole
-sign-off run with `--record` was killed by the machine's memory limit after
-22 checks, when other sign-off runs started beside it, so it gave no verdict
-and recorded no figures; the constraint audits (exceptions, clocks,
-constrained, sdc) did not run on t32 (`runs/t32_top_signoff.txt`). Of the
-checks that ran, the top fails setup (-72.1 ps) and hold (-8.2 ps) on the
-slices' ingress, slew at 12 pins, static IR at the slices' supply pins, and
-V4 spacing at slice pins. Each miss stands in `signoff/pending` with its
-figure and cause. A
-trial flow with a hold repair on the routed database and a least ingress
-delay of 40 ps in the slice (run t34) brought the top's setup to -47.0 ps
-and its hold to +12.8 ps at sign-off (`--only slack`), but left 5 shorts;
-it is recorded in
-`runs/t32_top_grid_and_abstract.rst` and not yet in the flow.
+`wtp_slice` of run s14 gives SIGNOFF PASS with 28 checks and its figures
+recorded (`runs/s14_slice_signoff.txt`). The top `wtp_top` of run t53 (the
+flow of commit 1a41e86, which commit 9b389e7 builds the same) meets setup (+15.3 ps) and hold (+10.8 ps) at sign-off in every mode and
+corner, and passes slew and load, the clock checks, the constraint audits,
+LVS, equivalence, coverage, mutants and gate-level simulation, with static
+IR within its share once the slices' current is counted. DRC stays open
+(31 markers), and the project's clock-slew and flat-timing checks fail by a
+few ps. Its whole sign-off run with `--record` gave FAIL on slack,
+electrical and IR only because the rows of `signoff/pending` for them had
+nothing failing under them any more; those rows are removed. That run
+counted no current for the slices in its power and IR, since the slice's
+GDS had been streamed again (the same layout, with a new date in its
+header) after the slice's sign-off; with the signed-off GDS put back,
+`--only levels,power,ir` read VDD 1.41% and VSS 1.63% with each slice's
+61.1 mW. The sign-off miss, DRC, stands in `signoff/pending` with its
+figures and cause, and every miss is in the list below. The run records are `runs/t35_top_closure_by_class.rst`
+(closure runs t35 to t62, class by class), `runs/t53_signoff.txt` (the
+whole sign-off run) and `runs/t53_project_checks.rst`.
 
 ## Targets and results
 
-Figures are from the runs named. The slice's are run s11's (sign-off with
-`--record` on the layout of 1f4d44a), the top's run t32's (the checks of its
-whole sign-off run that finished, flow of bc46bd3 on the slice of s11),
-unless another run is named. The project's own checks on these layouts ran from commit
-e240777.
+Figures are from the runs named: the slice's from run s14 (sign-off with
+`--record` on the layout that commit 8388b48 builds; 9b389e7 builds the same
+DEF), the top's from run t53 (the whole sign-off run with `--record`, and the
+project's checks from commit fcec9d0, both on the layout of 1a41e86), unless
+another run is named.
 
 | Item | Target | Slice | Top |
 |---|---|---|---|
-| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +18.5 ps, all four modes (s11, sign-off) | -72.1 ps at SS in func, capture and mbist, 88 ends, on the upper row's ingress (t32, sign-off); -69.3 ps flat, 191 ends |
-| Hold slack | 8 ps uncertainty, SS and FF | +12.5 ps (s11, sign-off) | -8.2 ps at FF, 57 ends on the lower row's ingress (t32, sign-off); +2.1 ps flat at FF |
-| Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off s11) | |
-| TX throughput | 64 bytes per cycle | | 64.0 (bench workload, sign-off t32) |
+| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +20.6 ps, all four modes (s14, sign-off) | +15.3 ps at SS, the worst of every mode and corner (t53, sign-off); flat across the hierarchy -3.6 ps at SS, 4 ends (t53) |
+| Hold slack | 8 ps uncertainty, SS and FF | +10.9 ps (s14, sign-off) | +10.8 ps at SS, the worst of every mode and corner (t53, sign-off); flat +13.1 ps at FF |
+| Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off s14) | |
+| TX throughput | 64 bytes per cycle | | passes (bench workload, t53 sign-off; 64.0 at t32) |
 | Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 (CI build of 006a7f4) | |
-| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.78% (s11, sign-off) | VDD 2.25%, VSS 2.44% at the slices' supply pins (t32, sign-off); the top's own cells 1.31% and 1.44%. Split: VSS 0.78% + 2.44% = 3.22% against 3%, added by hand, since the project's IR split check reads the top's sign-off report, which the killed run did not write |
-| Utilization at start | 54% | 53.9% (layout report, s11) | |
-| Channels | 12 um at most | 10.8 um (layout report, s11) | 9.936 um between columns, 8.64 um between rows (layout report, t32) |
-| SLVT share | 32% of cells at most | 3.7% (layout report, s11) | 11.7% (layout report, t32) |
-| Scan chains | within 2% at each level | 756 to 757 flops, 0.13% (s11) | 5,931 to 5,938 shifts, 0.12%; top segments 1,395 to 1,396 (t32) |
-| Clock-pin slew | 60 ps, every corner and mode | worst 59.4 ps at SS (s11) | worst 76.3 ps at SS, 319 pins over at SS, 3 at TT, 2 at FF, in the merge's gated trees (t32) |
-| Instances as placed | first estimated 24,000 and 16,000; 160,000 in all with 42 SRAMs | 31,671 with 7 SRAMs, `MISS_ENTRIES` 4 (s11) | 30,543 own placed, 46,536 routed (t32); all levels 6 x 31,671 + 46,536 = 236,562 routed, with 42 SRAMs |
-| Power, all-hit workload | | 61.2 mW, most of it in SRAMs (estimate on typical-only SRAM views, s11) | power check passes (t32, sign-off) |
-| DRC, LVS | no error beyond a stock block's | pass (s11) | DRC: V4 spacing, 39 markers in the sampled windows at slice pins; LVS pass; routing check pass, no end-of-line keep-out left at slice pins (t32) |
-| Equivalence with the synthesized netlist and the RTL | pass | pass (s11) | pass (t32) |
-| Scan shift and MBIST on the final netlist | pass | pass (all 8 chains, also timed at SS and FF; MBIST with injected faults) | pass (all 8 chains, 190,088 bits; MBIST with injected faults in all six slices) (t32) |
-| Flat timing across the hierarchy | no negative slack | | setup -69.3 ps at SS in func, capture and mbist; hold +2.1 ps at FF (t32) |
-| Coverage | 90% of lines and branches | pass (s11, sign-off) | pass (t32, sign-off) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (fd94341, `--only bench,mutants`) | 29 of 30, 20 of 20 (t32, sign-off) |
-| Sign-off | SIGNOFF PASS at every level | PASS (s11) | not signed off: slack, electrical, ir and drc fail among the checks that ran; the constraint audits and record did not run (t32) |
+| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.65% (s14, sign-off) | VDD 1.41%, VSS 1.63%, worst at the top's clock buffers by the north edge, with each slice drawing the 61.1 mW of its own run (t53, `--only levels,power,ir`). Split: VSS 0.65% + 1.63% = 2.28% against 3% |
+| Utilization at start | 54% | 53.9% (layout report, s14) | |
+| Channels | 12 um at most | 10.8 um (layout report, s14) | 9.936 um between columns, 8.64 um between rows (layout report, t53) |
+| SLVT share | 32% of cells at most | 6.1% (layout report, s14) | 14.0% (layout report, t53) |
+| Scan chains | within 2% at each level | 756 to 757 flops, 0.13% (s14) | 5,931 to 5,938 shifts, 0.12%; top segments 1,395 to 1,396 (t53) |
+| Clock-pin slew | 60 ps, every corner and mode | worst 62.9 ps at SS, 5 pins over; 55.2 ps at TT (s14) | worst 68.0 ps at SS, 12 pins over; 61.1 ps at TT, 1 pin; 58.8 ps at FF (t53) |
+| Instances as routed | first estimated 24,000 and 16,000; 160,000 in all with 42 SRAMs | 31,496 with 7 SRAMs, `MISS_ENTRIES` 4 (s14) | 32,368 own placed, 46,971 routed (t53); all levels 6 x 31,496 + 46,971 = 235,947 routed, with 42 SRAMs |
+| Power, all-hit workload | | 61.1 mW, most of it in SRAMs (estimate on typical-only SRAM views, s14) | 384.7 mW, 366.7 mW of it in the six slices (t53, `--only levels,power,ir`) |
+| DRC, LVS | no error beyond a stock block's | pass (s14) | DRC: 30 V4 spacing markers at the lower slices' south pins and 1 V7 enclosure marker at a clipped M7 strap, in the sampled windows (pending); LVS pass (t53) |
+| Equivalence with the synthesized netlist and the RTL | pass | pass (s14) | pass (t53) |
+| Scan shift and MBIST on the final netlist | pass | pass (all 8 chains, also timed at SS and FF; MBIST with injected faults) (s14) | pass (all 8 chains, 190,088 bits; MBIST with injected faults in all six slices) (t53) |
+| Flat timing across the hierarchy | no negative slack | | setup -3.6 ps at SS in func, capture and mbist, 4 ends; hold +13.1 ps at FF (t53) |
+| Coverage | 90% of lines and branches | pass (s14, sign-off) | pass (t53, sign-off) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (fd94341, `--only bench,mutants`) | pass (t53, sign-off) |
+| Sign-off | SIGNOFF PASS at every level | PASS (s14) | not signed off: DRC open; the whole run failed on three stale pending rows, now removed (t53) |
 
 The instance count is the routed one, tap, fill and decap cells aside; the
 plan's estimate of 160,000 for all levels was corrected to the measured
 sizes (plan document, section Size). Figures near the SRAMs rest on their
 typical-only timing views and power estimates, so they are estimates. The
 project's own checks behind these rows are recorded in
-`runs/layout_checks.rst`, `runs/flat_timing.rst`,
-`runs/scan_shift_slice.rst`, `runs/scan_shift_top.rst`,
-`runs/mbist_slice_netlist.rst`, `runs/mbist_top_netlist.rst` and
-`runs/four_state.rst` for earlier layouts, and for these layouts in
-`runs/t32_project_checks.rst`. The top's closure runs are in
-`runs/t32_top_grid_and_abstract.rst` and
-`runs/s13_slice_pins_and_ingress.rst`.
+`runs/t53_project_checks.rst`, and for earlier layouts in
+`runs/t32_project_checks.rst`, `runs/layout_checks.rst`,
+`runs/flat_timing.rst`, `runs/scan_shift_slice.rst`,
+`runs/scan_shift_top.rst`, `runs/mbist_slice_netlist.rst`,
+`runs/mbist_top_netlist.rst` and `runs/four_state.rst`.
 
 ## What is closed and what is open
 
@@ -100,39 +99,49 @@ Closed:
   their TAP and reset runs flush every scan chain. CI runs coverage with the
   bench and mutants.
 - The slice: floorplan, scan, clock tree, routing, GDS, hand-off views and
-  SIGNOFF PASS with recorded figures, with its own checks for clock slew,
-  chain shift, MBIST and layout figures on its final layout. Its abstract
-  clears the end-of-line room at its edge pins.
-- The top's route: no router violation and the routing check passes (run
-  t32), its equivalence with its
-  synthesized netlist and with the RTL, LVS, its chain report, scan shift,
-  MBIST, four-state check and layout report on its final layout.
+  SIGNOFF PASS with recorded figures (s14), with a 40 ps least ingress
+  delay so that the top repairs the ingress hold where its paths are short.
+  Its chain shift, MBIST and layout figures pass on its final layout.
+- The top's flow: extraction for its last repairs and its final report as
+  sign-off extracts (the flow's final setup read -9.8 ps where sign-off read
+  -10.2 ps, run t44), a repair of slew, setup and hold on the routed and
+  extracted top that takes only the ends that miss, the scan enable's tree
+  repaired for slew, and M7 straps at the slices' supply pin middles.
+- The top's route: no router violation and LVS passes (t53; sign-off's
+  routing check passed on t37), its equivalence with its synthesized
+  netlist and with the RTL, its chain report, scan shift, MBIST, four-state
+  check and layout report on its final layout (t53).
+- Setup, hold, slew and load, the clock checks and the constraint audits of
+  the top at sign-off (t53), and its static IR with the slices' current.
 - `make handoff`: GDS, LEF, Liberty and SPEF at three corners, simulation and
   LVS netlists, an SDC per mode and the chain reports of both levels, with a
-  manifest and checks of the top's LEF and Liberty views.
+  manifest and checks of the top's LEF and Liberty views (last run on t32).
 
 Open:
 
-- Setup on the upper row's ingress (-72.1 ps, `in4_sop` to `u_slice4`)
-  and hold on the lower row's (-8.2 ps at FF). The trial of run t34 (hold
-  repaired on the routed database, a 40 ps least ingress delay in the
-  slice) reached -47.0 ps setup and +12.8 ps hold at sign-off, but left 9
-  router violations in the south strip, where sign-off's LVS found 5
-  shorts.
-- Slew at 12 pins at SS, on the scan enable's fan-out to the merge's clock
-  gates (worst 352.7 ps against 320 ps), and clock-pin slew at 319 pins at
-  SS in the merge's gated trees (worst 76.3 ps).
-- Static IR at the slices' supply pins (2.25% and 2.44%): the check draws
-  each slice's current at the middle of each of its 27 supply strips per
-  rail. Splitting the strips into pieces broke the top's route (runs t28,
-  t33).
-- V4 spacing at slice pins (39 markers in the sampled windows): the top's
-  vias meet the slices' own vias at the pins, which the abstract shows on
-  no via layer.
+- The top's DRC: 30 V4 spacing markers at the lower slices' south pins,
+  where the abstract left out the slice's own cuts because its pin script
+  skipped every second net of the slice's DEF, and one V7 enclosure marker
+  on an M7 strap that the grid generator clipped to 32 nm at the core's
+  east edge (`signoff/pending`). With every net read (branch
+  `trial-abstract-cuts`, run t62) no V4 marker remains, but the changed pin
+  shapes moved the top's placement and tree, and the flow's setup fell to
+  -24.0 ps; the top has to close again on that abstract.
+- Clock-pin slew against the constraints' 60 ps: the top has 12 pins over
+  at SS (up to 68.0 ps, the first buffers behind the merge's clock gates)
+  and one at TT (61.1 ps); the slice has 5 at SS (up to 62.9 ps). Built to
+  a 45 ps target the slice reads 48.2 ps (s17), but the top on it needed
+  122 ps more clock insertion and missed setup (t60); upsizing the top's
+  clock drivers on the routed top moved its mean register clock and cost
+  25 ps of setup (t55).
+- Flat timing across the levels misses setup by 3.6 ps at 4 ends at SS
+  (t53), where sign-off, which times the slices by their views, passes.
 - The top's clock latency (C1): a trunk with matched branches is derived but
   not built.
 - The flows' final netlists still carry fill and tap cells (the checks and
   the hand-off write their own without them); repeated code in the benches.
+- The top's recorded figures: its whole run with `--record` had not reached
+  its record check when this was written (`signoff/pending`, record).
 - Release 1.0 and a `make signoff` and `make handoff` from a clean checkout
   of its commit.
 
