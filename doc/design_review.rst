@@ -292,8 +292,12 @@ stated target is missed, and low where a contract was left unstated.
        there (2.35% and 2.55% on t30, 2.25% and 2.44% on t32): up to 5.2 um
        of the 0.288 um pin, about 7 ohm, lay between a middle and the
        nearest M7 strap of its net. From run t35 an M7 strap of each net
-       stands within 0.9 um of each column's pin middle.
-     - The whole sign-off of the top
+       stands within 0.9 um of each column's pin middle. With each slice's
+       61.1 mW counted, the top drops 1.41% on VDD and 1.63% on VSS, worst
+       at its own clock buffers by the north edge (run t53); with the
+       slice's 0.65%, 2.28% of the 3% in all.
+     - Sign-off ``--only levels,power,ir`` of t53
+       (``runs/t53_signoff.txt``)
    * - C6
      - The bump map that the IR figures assume was not written down for the
        package.
