@@ -28,14 +28,14 @@ corner, and passes slew and load, the clock checks, the constraint audits,
 LVS, equivalence, coverage, mutants and gate-level simulation, with static
 IR within its share once the slices' current is counted. DRC stays open
 (31 markers), and the project's clock-slew and flat-timing checks fail by a
-few ps. Its whole sign-off run with `--record` gave FAIL on slack,
-electrical and IR only because the rows of `signoff/pending` for them had
-nothing failing under them any more; those rows are removed. That run
-counted no current for the slices in its power and IR, since the slice's
-GDS had been streamed again (the same layout, with a new date in its
-header) after the slice's sign-off; with the signed-off GDS put back,
-`--only levels,power,ir` read VDD 1.41% and VSS 1.63% with each slice's
-61.1 mW. The sign-off miss, DRC, stands in `signoff/pending` with its
+few ps. Its whole sign-off run with `--record` (24 passed) gave FAIL on
+slack, electrical, IR and record only because the rows of
+`signoff/pending` for them had nothing failing under them any more; those
+rows are removed. It also failed levels, and counted no current for the
+slices in its power and IR, since the slice's GDS had been streamed again
+(the same layout, with a new date in its header) after the slice's
+sign-off; with the signed-off GDS put back, `--only levels,power,ir`
+passed levels and read VDD 1.41% and VSS 1.63% with each slice's 61.1 mW. The sign-off miss, DRC, stands in `signoff/pending` with its
 figures and cause, and every miss is in the list below. The run records are `runs/t35_top_closure_by_class.rst`
 (closure runs t35 to t62, class by class), `runs/t53_signoff.txt` (the
 whole sign-off run) and `runs/t53_project_checks.rst`.
@@ -53,7 +53,7 @@ another run is named.
 | Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +20.6 ps, all four modes (s14, sign-off) | +15.3 ps at SS, the worst of every mode and corner (t53, sign-off); flat across the hierarchy -3.6 ps at SS, 4 ends (t53) |
 | Hold slack | 8 ps uncertainty, SS and FF | +10.9 ps (s14, sign-off) | +10.8 ps at SS, the worst of every mode and corner (t53, sign-off); flat +13.1 ps at FF |
 | Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off s14) | |
-| TX throughput | 64 bytes per cycle | | passes (bench workload, t53 sign-off; 64.0 at t32) |
+| TX throughput | 64 bytes per cycle | | 64 (bench workload, t53 sign-off) |
 | Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 (CI build of 006a7f4) | |
 | Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.65% (s14, sign-off) | VDD 1.41%, VSS 1.63%, worst at the top's clock buffers by the north edge, with each slice drawing the 61.1 mW of its own run (t53, `--only levels,power,ir`). Split: VSS 0.65% + 1.63% = 2.28% against 3% |
 | Utilization at start | 54% | 53.9% (layout report, s14) | |
@@ -69,7 +69,7 @@ another run is named.
 | Flat timing across the hierarchy | no negative slack | | setup -3.6 ps at SS in func, capture and mbist, 4 ends; hold +13.1 ps at FF (t53) |
 | Coverage | 90% of lines and branches | pass (s14, sign-off) | pass (t53, sign-off) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (fd94341, `--only bench,mutants`) | pass (t53, sign-off) |
-| Sign-off | SIGNOFF PASS at every level | PASS (s14) | not signed off: DRC open; the whole run failed on three stale pending rows, now removed (t53) |
+| Sign-off | SIGNOFF PASS at every level | PASS (s14) | not signed off: DRC open; the whole run also failed levels (the slice GDS's date) and four stale pending rows, now removed (t53) |
 
 The instance count is the routed one, tap, fill and decap cells aside; the
 plan's estimate of 160,000 for all levels was corrected to the measured
@@ -140,8 +140,10 @@ Open:
   not built.
 - The flows' final netlists still carry fill and tap cells (the checks and
   the hand-off write their own without them); repeated code in the benches.
-- The top's recorded figures: its whole run with `--record` had not reached
-  its record check when this was written (`signoff/pending`, record).
+- The top's recorded figures (`runs/signoff.csv`, written by the t53 run)
+  hold its power without the slices (18.1 mW), as that run counted it; a
+  whole run on the signed-off slice GDS counts 384.7 mW and must record
+  again.
 - Release 1.0 and a `make signoff` and `make handoff` from a clean checkout
   of its commit.
 
