@@ -79,3 +79,11 @@ t55,2026-12-26,t53 with one round of clock driver upsizing,final (flow),-10.8,-1
 t56,2026-12-26,t53 with three rounds of clock driver upsizing,final (flow),-7.0,-7.0,2.7,,0,,46950
 t58,2026-12-26,t53 with one round of clock driver upsizing on the global routes,final (flow),-441.9,,-123.6,,0,,
 t53,2026-12-26,1a41e86 (slice s14),sign-off with --record,15.3,0,10.8,,31,,46971
+t63,2026-12-26,854097b with cut obstructions of every net (s20) and the clipped M7 strap taken out in the grid,final (flow),-0.7,-0.7,5.2,,11,,46279
+t64,2026-12-26,854097b with cut obstructions of every net (s20),final (flow),14.3,0,5.3,,10,,46968
+t65,2026-12-26,t64 with the clipped M7 strap taken out before the detailed route,final (flow),14.3,0,5.3,,10,,46968
+t66,2026-12-26,376555b (slice s14 with abstract s21),final (flow),15.6,0,5.7,,0,,46966
+t67,2026-12-26,t66 with clock drivers over 54 ps in SLVT,final (flow),11.8,0,5.5,,0,,46946
+t68,2026-12-26,t67 with 5 clock drivers to BUFx24,final (flow),-9.0,,9.5,,0,,
+t69,2026-12-26,t67 with 8 clock nets at double width,final (flow),-8.7,,9.4,,0,,
+t70,2026-12-26,repair stage of the commit that keeps t67's change,final (flow),11.8,0,5.5,,0,,46946

@@ -1,9 +1,9 @@
 =====================================================================
-Top runs t35 to t58: hold on the routed top, pin cuts, grid, extraction
+Top runs t35 to t66: hold on the routed top, pin cuts, grid, extraction
 =====================================================================
 
-Runs t35 to t58 took the top from the flow of run t32 (commit ``bc46bd3``)
-through the changes of commits ``ced54dd`` to ``9b389e7``, one class of miss
+Runs t35 to t66 took the top from the flow of run t32 (commit ``bc46bd3``)
+through the changes of commits ``ced54dd`` to ``376555b``, one class of miss
 at a time. Each run is a build folder under ``build/`` of its own; runs that
 share a stage with an earlier one started from a copy of it, and the stage
 stamps redid every stage whose inputs had changed. The slice is run s14
@@ -207,6 +207,100 @@ and tree: ``clk`` reached the top's registers at 830.5 ps against 781.3 ps,
 and the flow's final report read -24.0 ps of setup on ``in3_ready`` (t62).
 The router left 0 violations after two calls of the repair's detailed
 route. Main keeps the abstract of s14 (commit ``9b389e7``).
+
+The abstract's cuts and the clipped M7 strap (trials t63 to t66)
+================================================================
+
+Each trial took the slice layout of s14 and a new abstract; t66 ran the
+flow of commit ``376555b`` (whose abstract script differs from t66's only
+by a comment), the others the steps towards it. Figures are the flow's
+final report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Abstract; grid
+     - Placement
+     - Setup, hold (flow)
+     - Router violations after the repair
+   * - t63
+     - cuts of every net (s20), pins as in s14; clipped strap taken out
+       with the grid
+     - moved (global placement -6,434.3 ps against t53's -6,743.7 ps)
+     - -0.7 ps, +5.2 ps
+     - 11
+   * - t64
+     - as t63; grid as in t53
+     - as t53
+     - +14.3 ps, +5.3 ps
+     - 10
+   * - t65
+     - as t63; clipped strap taken out before the detailed route
+     - as t53
+     - +14.3 ps, +5.3 ps
+     - 10, each a V4 cut short at a west or east pin
+   * - t66
+     - cuts on west and east pins left out (s21); as t65
+     - as t53
+     - +15.6 ps, +5.7 ps
+     - 0
+
+- The cut obstructions change nothing before routing: t64 placed and built
+  its tree as t53 did. The grid's shapes do: taking out the two 32 nm M7
+  pieces with the grid (t63) moved every cell, so they are taken out ahead
+  of the detailed route (``flow/top/clipped_straps.tcl``; each net's grid
+  is checked whole after it).
+- At the west and east M4 pins the top's router lands a V4 exactly on the
+  slice's own cut of the same net; with that cut shown as an obstruction it
+  reported 10 cut shorts (t65), each the full 24 by 24 nm of both cuts. Those
+  25 cuts (V3 and V4) are left out of the abstract; at the north and south
+  pins, where t53's markers stood, every cut stays shown.
+- The pin extension still reads every second net (273 of 684 pins
+  extended), since reading all of them moved the placement (t62); this is
+  listed as a known weakness in the script.
+- Sign-off's DRC and routing checks of t66: see the release record.
+
+Clock-pin slew by threshold voltage (trials t67 to t70)
+=======================================================
+
+Each trial repeated t66's repair stage on its routed database. The clock
+slew figures are the project's check (``make top-clock-slew``) at the slow
+and typical corners in ``func``; setup and hold are the flow's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change in the repair stage
+     - Pins over 60 ps, SS (worst)
+     - Pins over 60 ps, TT (worst)
+     - Setup, hold (flow)
+   * - t66
+     - none
+     - 12 (68.0 ps)
+     - 1 (60.8 ps)
+     - +15.6 ps, +5.7 ps
+   * - t67
+     - drivers of clock pins over 54 ps to the SLVT cell of the same size
+       (11 drivers)
+     - 3 (64.1 ps)
+     - 0 (59.4 ps)
+     - +11.8 ps, +5.5 ps
+   * - t68
+     - t67, and the 5 drivers still over the target to BUFx24
+     - not run
+     - not run
+     - -9.0 ps, +9.5 ps
+   * - t69
+     - t67, and the nets still over the target routed at double width
+     - not run
+     - not run
+     - -8.7 ps, +9.4 ps
+
+In t68 and t69 the faster branches moved the clock's mean arrival, and
+``in3_valid`` into ``u_slice3`` missed. t67's change is kept (commit of
+this record); t70 ran it from the committed script.
 
 The first whole sign-off run of t53 stopped after 13 checks when the disk
 filled with the trial builds, and was run again from the start.

@@ -27,6 +27,40 @@ write_def $build_dir/eco_hold_input.def
 extract_as_signoff $build_dir/eco_hold_input.def $build_dir/eco_hold_input.spef
 puts [format "eco_hold: hold_wns %.1f ps, setup_wns %.1f ps on the routed wires" [worst_slack -min] [worst_slack -max]]
 
+# Clock drivers in SLVT where a clock pin's slew is near the limit
+# The constraints limit clock-path slew to 60 ps. On the routed top the
+# first buffers behind the merge's clock gates and a few trunk buffers read
+# up to 68 ps at the slow corner (run t53), each fed over 120 to 190 um by a
+# BUFx12. Larger drivers loaded the buffers ahead of them and made the
+# registers' mean clock 30 ps later (runs t40 to t56). The SLVT cell of the
+# same size drives harder with 3.5% more input capacitance, and has the same
+# layout, so its wires stay as routed. On run t66 this left 3 pins of 12
+# over 60 ps at the slow corner (64.1 ps at most) and none at the typical
+# one, for 3.8 ps of setup (run t67). Sizing the 5 drivers still over
+# the target to BUFx24 (t68), or routing their nets at double width (t69),
+# cost 21 and 20 ps of setup on the ingress and in*_ready ports, and is
+# not done.
+set clock_slew_target $::env(TOP_CLOCK_SLEW_TARGET)
+set swapped {}
+foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_target} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster]} continue
+        set name [get_full_name $cell]
+        if {[dict exists $swapped $name]} continue
+        replace_cell $cell [get_lib_cells $faster]
+        dict set swapped $name [format "%s to %s for %s at %.1f ps" $master $faster [get_full_name $pin] $slew]
+    }
+}
+dict for {name reason} $swapped {
+    puts "eco_hold: clock driver $name, $reason"
+}
+puts "eco_hold: [dict size $swapped] clock drivers to SLVT for clock pins over $clock_slew_target ps"
+
 # Record the cells as routed
 set block [ord::get_db_block]
 set existing [dict create]
