@@ -259,7 +259,20 @@ final report.
 - The pin extension still reads every second net (273 of 684 pins
   extended), since reading all of them moved the placement (t62); this is
   listed as a known weakness in the script.
-- Sign-off's DRC and routing checks of t66: see the release record.
+- Sign-off's DRC of t66 (``--only drc,routing``, 519 of 2,592 windows)
+  kept 1 V4 spacing marker at (321.44, 166.48) um: on ``u_slice4``'s west
+  pin ``scan_in[1]``, with the slice's cut hidden, the router put its own
+  via on the pin's other M5 track, 24 nm from the slice's cut. A probe of
+  the whole edge bands (KLayout's V4 spacing at the deck's 33 nm, around
+  every slice edge, outside the repository) found 39 such pairs on t53, 5
+  on t66 and t70, all at west pins.
+- t71 drew those cuts as shapes of the pins themselves, clipped to the
+  pins' boxes: the placement moved all the same (global placement
+  -6,468.0 ps against -6,743.7 ps), so it was stopped after the tree.
+- t72 (on t70's global route) blocks M5 over the 234 west and east pins of
+  the six slices ahead of the detailed route (``flow/top/side_pins.tcl``),
+  so the router reaches them on M4 from outside: 0 router violations,
+  0 pairs in the edge-band probe, flow setup +11.9 ps and hold +5.2 ps.
 
 Clock-pin slew by threshold voltage (trials t67 to t70)
 =======================================================

@@ -213,12 +213,13 @@ for line in lef_lines:
     output.append(line)
 
 # Show the cuts as obstructions on their layers
-# A cut on a west or east pin is the pin net's own via from M5. The top's
-# router reaches those M4 pins by a via at the same point, whose cut
-# coincides with the slice's and is one shape in the GDS; shown as an
-# obstruction, each such cut was reported as a cut short (10 in run t65).
-# Those cuts are left out. On the north and south pins the top comes in on
-# M5 from outside the slice, so every cut there stays shown.
+# A cut on a west or east pin is the pin net's own via from M5. Shown as an
+# obstruction, it drew the top's router onto it, and each coinciding via
+# was reported as a cut short (10 in run t65). Those cuts are left out, and
+# the top's flow blocks M5 over these pins before its detailed route
+# (flow/top/side_pins.tcl), so that no top via lands beside them. On the
+# north and south pins the top comes in on M5 from outside the slice, so
+# every cut there stays shown.
 side_pins = [pin["box"] for pin in pins.values() if pin["edge"] in "WE"]
 shown = [cut for cut in cuts if not any(overlaps(cut[1:], box) for box in side_pins)]
 print(f"abstract pins: {len(cuts) - len(shown)} cuts on west and east pins left out")

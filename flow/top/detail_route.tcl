@@ -17,6 +17,7 @@ if {[info exists ::env(TOP_ROUTE_HOOK)]} {
 }
 
 source $flow_dir/clipped_straps.tcl
+source $flow_dir/side_pins.tcl
 
 # Route on the tracks, M2 to M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed $::env(TOP_ROUTE_SEED) \

@@ -98,7 +98,7 @@ $(TOP_STAMPS)/global_route.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl global_route.tcl clock_arrival.tcl clock_balance.tcl report.tcl) $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_REPAIR_HOOK) $(TOP_ROUTE_HOOK),$(TOP_ROUTE_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_VARIABLES),$(PNR_VERSION))
 
 $(TOP_STAMPS)/detail_route.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_route.tcl clipped_straps.tcl report.tcl) $(TOP_SDC) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED,$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_route.tcl clipped_straps.tcl side_pins.tcl report.tcl) $(TOP_SDC) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED,$(PNR_VERSION))
 
 $(TOP_STAMPS)/eco_hold.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl eco_hold.tcl extract.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_OPTIONS TOP_ECO_HOLD_CELLS TOP_CLOCK_SLEW_TARGET TOP_SLEW_MARGIN TOP_CAP_MARGIN TOP_DONT_USE_CELLS,$(PNR_VERSION) $(OPENROAD_VERSION))
