@@ -87,5 +87,5 @@ t67,2026-12-26,t66 with clock drivers over 54 ps in SLVT,final (flow),11.8,0,5.5
 t68,2026-12-26,t67 with 5 clock drivers to BUFx24,final (flow),-9.0,,9.5,,0,,
 t69,2026-12-26,t67 with 8 clock nets at double width,final (flow),-8.7,,9.4,,0,,
 t70,2026-12-26,repair stage of the commit that keeps t67's change,final (flow),11.8,0,5.5,,0,,46946
-t71,2026-12-26,t66 with west and east pin cuts drawn as pin shapes (s22),clock tree (flow; placement moved),-9.6,,0.7,,,,
+t71,2026-12-26,t66 with west and east pin cuts drawn as pin shapes (s22),final (flow),-20.8,,2.4,,0,,
 t72,2026-12-26,t70 with M5 blocked over the slices' west and east pins before the detailed route,final (flow),11.9,0,5.2,,0,,46933

@@ -268,7 +268,8 @@ final report.
   on t66 and t70, all at west pins.
 - t71 drew those cuts as shapes of the pins themselves, clipped to the
   pins' boxes: the placement moved all the same (global placement
-  -6,468.0 ps against -6,743.7 ps), so it was stopped after the tree.
+  -6,468.0 ps against -6,743.7 ps), and the flow's final report read
+  -20.8 ps of setup and +2.4 ps of hold.
 - t72 (on t70's global route) blocks M5 over the 234 west and east pins of
   the six slices ahead of the detailed route (``flow/top/side_pins.tcl``),
   so the router reaches them on M4 from outside: 0 router violations,
