@@ -259,8 +259,10 @@ final report.
 - The pin extension still reads every second net (273 of 684 pins
   extended), since reading all of them moved the placement (t62); this is
   listed as a known weakness in the script.
-- Sign-off's DRC of t66 (``--only drc,routing``, 519 of 2,592 windows)
-  kept 1 V4 spacing marker at (321.44, 166.48) um: on ``u_slice4``'s west
+- Sign-off of t66 with ``--only drc,routing``: routing passed (6 of 6
+  items); DRC ran on 519 of 2,592 windows, found no V7 marker and none at
+  the north and south pins, and kept 1 V4 spacing marker at
+  (321.44, 166.48) um: on ``u_slice4``'s west
   pin ``scan_in[1]``, with the slice's cut hidden, the router put its own
   via on the pin's other M5 track, 24 nm from the slice's cut. A probe of
   the whole edge bands (KLayout's V4 spacing at the deck's 33 nm, around
