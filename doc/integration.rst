@@ -89,8 +89,9 @@ Pin map
 
 The pin sides are fixed by the top's pin script, and the positions within
 each side come from the placer. The positions below are those of the final
-DEF of run t21, in um from the south-west corner of the 715.500 x 357.750 um
-die. The east edge has no pins.
+DEF of the release layout (run t72, which the release run rebuilt), in um
+from the south-west corner of the 715.500 x 357.750 um die, as
+``flow/handoff/pin_map.py`` lists them. The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +110,7 @@ die. The east edge has no pins.
      - ``tx_*``
      - 624
      - M5
-     - x = 354.1 to 511.8 um, over the middle column
+     - x = 351.2 to 511.8 um, over the middle column
    * - North
      - ``ats_inv_*``, ``ats_invcpl_*``
      - 104
@@ -119,17 +120,17 @@ die. The east edge has no pins.
      - ``in0_*``, ``in3_*``
      - 450
      - M5
-     - x = 147.7 to 267.9 um, under the west column
+     - x = 149.6 to 270.1 um, under the west column
    * - South
      - ``in1_*``, ``in4_*``
      - 450
      - M5
-     - x = 348.3 to 468.6 um, under the middle column
+     - x = 350.0 to 470.5 um, under the middle column
    * - South
      - ``in2_*``, ``in5_*``
      - 450
      - M5
-     - x = 543.2 to 669.0 um, under the east column
+     - x = 540.3 to 670.9 um, under the east column
    * - West
      - ``s_axil_*``
      - 112
@@ -139,24 +140,24 @@ die. The east edge has no pins.
      - ``scan_in``
      - 8
      - M4
-     - y = 3.0 to 8.5 um
+     - y = 3.2 to 8.3 um
    * - West
      - ``scan_out``
      - 8
      - M4
-     - y = 307.8 to 309.5 um
+     - y = 221.4 to 224.7 um
    * - West
      - clocks, resets, JTAG and ``scan_en``
      - 11
      - M4
      - listed below
 
-From south to north, the single west pins stand at ``axil_aresetn`` 23.4 um,
-``tdo`` 41.6 um, ``axil_aclk`` 49.3 um, ``tms`` 145.5 um, ``rst_n`` 175.3 um,
-``por_n`` 175.5 um, ``tdi`` 236.3 um, ``trst_n`` 243.5 um, ``clk`` 248.3 um,
-``tck`` 303.7 um and ``scan_en`` 318.1 um.
+From south to north, the single west pins stand at ``axil_aresetn`` 23.6 um,
+``tdo`` 43.8 um, ``axil_aclk`` 48.6 um, ``tms`` 151.3 um, ``rst_n`` 175.1 um,
+``por_n`` 175.3 um, ``clk`` 249.0 um, ``tdi`` 250.4 um, ``trst_n`` 251.9 um,
+``tck`` 308.3 um and ``scan_en`` 318.1 um.
 
-Each slice has its pins on the sides below (final DEF of run r08, slice
+Each slice has its pins on the sides below (final DEF of run s14, slice
 outline 190.512 x 146.880 um).
 
 .. list-table::
