@@ -192,6 +192,14 @@ built to the constraints' limit itself.
   against 781.3 ps), and the flow's final report read -20.3 ps on the
   ``in*_ready`` outputs. The slice keeps the tree of s14 (commit
   ``284cdcd``), and its slew stays open.
+- The SLVT swap of the top's repair stage, tried on the final slice of
+  the release run (a scratch session outside the flow): the one driver
+  over 54 ps, ``clkbuf_4_6__f_clk``, feeds all five pins; in SLVT the
+  check reads 59.4 ps at SS with no pin over 60 ps, and the flow's timer
+  gives the same setup (+17.8 ps) and hold (+10.1 ps) as before. The swap
+  changes the slice's timing views, on which the top's tree and placement
+  are built, so the top would have to close again on it; it is not in
+  release 1.0.
 
 The abstract's pin script (trial t62)
 =====================================
