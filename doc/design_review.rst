@@ -2,9 +2,9 @@
 Design review record
 =====================
 
-The plan was reviewed before design work by reviewers who had no part in
-it and got only the requirements and the plan. They worked concrete cases
-through it and reported the faults that they could show. A second reading of
+The design review of the plan, made before design work from the
+requirements and the plan alone, worked concrete cases through it and
+reported the faults that it could show. A second reading of
 the plan later added the cases D1 to D6, the top's layout runs added T1,
 which changes the architecture and waits for its own review, and the
 reading of the top's closure runs added C1 to C9. This table keeps each finding, the
@@ -274,10 +274,17 @@ stated target is missed, and low where a contract was left unstated.
        shorts, run t35). The router leaves 0 violations (t37, t53). The
        pin script skipped every second net of the slice's DEF, so 30 V4
        markers stayed at the lower slices' south pins at sign-off (t53);
-       reading every net (branch ``trial-abstract-cuts``) moved the top's
-       placement and cost 39 ps of setup (t62).
-     - Sign-off routing and LVS of run t37; open: DRC of t53
-       (``signoff/pending``, drc)
+       reading every net for the pin shapes as well moved the top's
+       placement and cost 39 ps of setup (t62). The script now reads every
+       net's cuts and shows those at the north and south pins; the top's
+       flow blocks M5 over the slices' west and east pins before its
+       detailed route, so the router reaches them on M4 (cuts shown there
+       drew 10 cut shorts, t65; hidden, a top via stood 24 nm from a slice
+       cut, t66). The 32 nm M7 pieces that the grid generator left at the
+       east core edge are taken out before the detailed route (t63 showed
+       that taking them out with the grid moves the placement).
+     - Sign-off ``--only drc`` of t72 (PASS, 519 windows) and the release
+       run's whole sign-off of the same layout (``runs/release_1.0.rst``)
    * - C5
      - The top's own cells dropped 1.76% on VDD and 2.41% on VSS at the
        north edge, above the TX port buffers, 56 um beyond the last VSS bump
@@ -315,7 +322,8 @@ stated target is missed, and low where a contract was left unstated.
        repair on the routed top added 1,390 to 1,948 cells while it padded
        ends that met hold narrowly, and 181 since it takes only the ends
        that miss; run t53 grew from 32,368 cells placed to 46,971 routed,
-       12,064 of them hold cells. The delay cells in place of buffers for
+       12,064 of them hold cells, and the release layout (t72) to 46,933,
+       12,028 of them hold cells. The delay cells in place of buffers for
        every hold repair changed the count little (13,021 against 13,275,
        run t38), since each chain hop takes one cell either way.
      - partly: the repair on the routed top; the chain hops stay

@@ -436,11 +436,11 @@ below earlier, inverted where the table says so. The longest chain takes
      - Lockup latches
      - ``scan_out``
    * - 0
-     - 5,937
-     - 1,395
-     - 757
+     - 5,932
+     - 1,396
+     - 756
      - 7
-     - inverted
+     - true
    * - 1
      - 5,937
      - 1,395
@@ -454,15 +454,15 @@ below earlier, inverted where the table says so. The longest chain takes
      - 7
      - inverted
    * - 3
+     - 5,937
+     - 1,395
+     - 757
+     - 7
+     - inverted
+   * - 4
      - 5,938
      - 1,396
      - 757
-     - 7
-     - true
-   * - 4
-     - 5,932
-     - 1,396
-     - 756
      - 7
      - true
    * - 5
@@ -484,11 +484,11 @@ below earlier, inverted where the table says so. The longest chain takes
      - 8
      - inverted
 
-The slice figures are the chain report of run r08 (756 to 757 flops, spread
-0.13%), and the top figures the chain report of run t21 on the slice of r08
-(5,931 to 5,938 shifts, spread 0.12%, top segments spread 0.07%). The scan
-shift simulation passed on the final netlists of both runs (Scan chains and
-scan shift on the top netlist, and Scan shift on the final slice netlist).
+The figures are the chain reports of the release layouts (slice s14: 756
+to 757 flops, spread 0.13%; top t72: 5,931 to 5,938 shifts, spread 0.12%,
+top segments spread 0.07%), as the release run wrote them. The scan shift
+simulation passed on the final netlists of both levels in that run
+(``runs/release_1.0.rst``).
 
 MBIST
 -----

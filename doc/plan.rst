@@ -1083,17 +1083,18 @@ padded or cut to meet an estimate.
    * - Top, own
      - 16,000
      - 34,600
-     - 32,368 placed, 46,971 routed
-     - t53, top flow at ``1a41e86`` (run t12 placed 34,963; the channels'
-       5,916 taps and fewer repair buffers make the difference)
+     - 32,368 placed, 46,933 routed
+     - release layout (run t72, rebuilt by the release run of ``921c6ba``;
+       run t12 placed 34,963; the channels' 5,916 taps and fewer repair
+       buffers make the difference)
    * - All levels
      - 160,000, with 42 SRAMs
      - 223,000
-     - 235,947 routed (6 x 31,496 + 46,971), with 42 SRAMs
-     - s14 and t53
+     - 235,909 routed (6 x 31,496 + 46,933), with 42 SRAMs
+     - s14 and t72
 
 Tap, fill and decap cells are not counted. The top's growth from placement
-to routing is mostly hold buffers (12,064 in run t53), which
+to routing is mostly hold buffers (12,028 in run t72), which
 ``checks/cell_growth.py`` counts by kind.
 
 The top's first estimate did not count the two-chunk TX buffers (7,530
