@@ -159,32 +159,38 @@ SCAN_SHIFT_TIMED_BUILD ?= $(CHECKS_BUILD)/scan_shift_timed
 SLICE_FINAL_SPEF ?= $(ROOT)/build/wtp_slice/final/wtp_slice.spef
 SCAN_SHIFT_TIMED_CORNERS ?= SS:max FF:min
 
-scan-shift-slice-timed: scan-shift-slice
-	@mkdir -p $(SCAN_SHIFT_TIMED_BUILD)
-	@if [ ! -r $(SLICE_FINAL_SPEF) ]; then echo "scan-shift wtp_slice timed: FAIL (cannot read $(SLICE_FINAL_SPEF))"; exit 1; fi
-	@cd $(SCAN_SHIFT_TIMED_BUILD) && failed=0; \
+# $(call scan_shift_timed,LEVEL,BENCH_TOP,RUN_FILE,THREADS,SDF_SETTINGS)
+# One run of the level's zero-delay file list at each corner, with the
+# delays that checks/final_sdf.tcl writes from SDF_SETTINGS.
+define scan_shift_timed
+@mkdir -p $(SCAN_SHIFT_TIMED_BUILD)
+@cd $(SCAN_SHIFT_TIMED_BUILD) && failed=0; \
 	for corner in $(SCAN_SHIFT_TIMED_CORNERS); do \
 		name=$${corner%%:*}; \
 		delays=$${corner##*:}; \
 		start=$$(date +%s); \
-		if ! SDF_CORNER=$$name SDF_NETLIST=$(abspath $(SCAN_SHIFT_NETLIST)) SDF_SPEF=$(SLICE_FINAL_SPEF) \
-				SDF_FILE=$(SCAN_SHIFT_TIMED_BUILD)/wtp_slice_$$name.sdf \
-				sta -exit -no_splash $(ROOT)/checks/final_sdf.tcl > sdf_$$name.log 2>&1 || \
-				! grep -q '^final sdf: wrote' sdf_$$name.log; then \
-			echo "scan-shift wtp_slice timed: FAIL (no SDF at $$name, log in $(SCAN_SHIFT_TIMED_BUILD)/sdf_$$name.log)"; exit 1; fi; \
-		echo "scan-shift wtp_slice timed: $$name delays at their $$delays"; \
-		$(call simulate_timed,$(SCAN_SHIFT_BUILD)/run.f,wtp_slice_scan_shift_tb,1,$(SCAN_SHIFT_THREADS),$$delays,wtp_slice_scan_shift_tb.u_dut,$(SCAN_SHIFT_TIMED_BUILD)/wtp_slice_$$name.sdf) \
-			> run_$$name.log 2>&1; \
+		if ! SDF_CORNER=$$name $(5) SDF_FILE=$(SCAN_SHIFT_TIMED_BUILD)/$(1)_$$name.sdf \
+				sta -exit -no_splash $(ROOT)/checks/final_sdf.tcl > sdf_$(1)_$$name.log 2>&1 || \
+				! grep -q '^final sdf: wrote' sdf_$(1)_$$name.log; then \
+			echo "scan-shift $(1) timed: FAIL (no SDF at $$name, log in $(SCAN_SHIFT_TIMED_BUILD)/sdf_$(1)_$$name.log)"; exit 1; fi; \
+		echo "scan-shift $(1) timed: $$name delays at their $$delays"; \
+		$(call simulate_timed,$(3),$(2),1,$(4),$$delays,$(2).u_dut,$(SCAN_SHIFT_TIMED_BUILD)/$(1)_$$name.sdf) \
+			> run_$(1)_$$name.log 2>&1; \
 		status=$$?; \
-		grep -E 'bits compared|^ERROR' run_$$name.log | head -4 | sed 's/^/  /'; \
-		if [ $$status = 0 ] && grep -qx 'scan-shift wtp_slice: PASS' run_$$name.log; then \
+		grep -E 'bits compared|^ERROR' run_$(1)_$$name.log | head -4 | sed 's/^/  /'; \
+		if [ $$status = 0 ] && grep -qx 'scan-shift $(1): PASS' run_$(1)_$$name.log; then \
 			echo "  PASS at $$name in $$(( $$(date +%s) - start )) s"; \
 		else \
 			failed=$$(( failed + 1 )); \
-			echo "  FAIL at $$name, simulator status $$status, log in $(SCAN_SHIFT_TIMED_BUILD)/run_$$name.log"; \
+			echo "  FAIL at $$name, simulator status $$status, log in $(SCAN_SHIFT_TIMED_BUILD)/run_$(1)_$$name.log"; \
 		fi; \
 	done; \
-	if [ $$failed = 0 ]; then echo "scan-shift wtp_slice timed: PASS"; else echo "scan-shift wtp_slice timed: FAIL"; exit 1; fi
+	if [ $$failed = 0 ]; then echo "scan-shift $(1) timed: PASS"; else echo "scan-shift $(1) timed: FAIL"; exit 1; fi
+endef
+
+scan-shift-slice-timed: scan-shift-slice
+	@if [ ! -r $(SLICE_FINAL_SPEF) ]; then echo "scan-shift wtp_slice timed: FAIL (cannot read $(SLICE_FINAL_SPEF))"; exit 1; fi
+	$(call scan_shift_timed,wtp_slice,wtp_slice_scan_shift_tb,$(SCAN_SHIFT_BUILD)/run.f,$(SCAN_SHIFT_THREADS),SDF_NETLIST=$(abspath $(SCAN_SHIFT_NETLIST)) SDF_SPEF=$(SLICE_FINAL_SPEF))
 
 # MBIST runs of the slice bench on the final netlist
 # The runs and their faults are the bench's own entries for test=mbist and
@@ -289,6 +295,17 @@ scan-shift-top: four-state-models slice-final-netlist top-final-netlist top-scan
 		echo "scan-shift wtp_top: simulation took $$(( $$(date +%s) - start )) s"
 	@cd $(SCAN_SHIFT_TOP_BUILD) && if [ "$$(cat status)" = 0 ] && grep -qx 'scan-shift wtp_top: PASS' run.log; then :; \
 		else echo "scan-shift wtp_top: FAIL (simulator status $$(cat status), log in $(SCAN_SHIFT_TOP_BUILD)/run.log)"; exit 1; fi
+
+# Scan shift of the final top netlist with delays
+# The zero-delay run's file list is reused, with the delays of the top and
+# of every slice instance read flat, each from its final extracted wires.
+SCAN_SHIFT_TOP_SPEF ?= $(TOP_FINAL).spef
+
+.PHONY: scan-shift-top-timed
+scan-shift-top-timed: scan-shift-top
+	@for file in $(SCAN_SHIFT_TOP_SPEF) $(SLICE_FINAL_SPEF); do \
+		if [ ! -r $$file ]; then echo "scan-shift wtp_top timed: FAIL (cannot read $$file)"; exit 1; fi; done
+	$(call scan_shift_timed,wtp_top,wtp_top_scan_shift_tb,$(SCAN_SHIFT_TOP_BUILD)/run.f,$(TOP_CHECK_THREADS),SDF_DESIGN=wtp_top SDF_NETLIST=$(abspath $(SCAN_SHIFT_TOP_NETLIST)) SDF_SPEF=$(SCAN_SHIFT_TOP_SPEF) SDF_SLICE_NETLIST=$(abspath $(SLICE_FINAL_NETLIST)) SDF_SLICE_SPEF=$(SLICE_FINAL_SPEF))
 
 # MBIST runs of the top bench on the final top netlist
 # The runs and their faults are the top bench's own entries for test=mbist
