@@ -222,10 +222,12 @@ stated target is missed, and low where a contract was left unstated.
        gave 883 and 697 ps against 781 and 576 ps, and missed setup by 217
        ps at global route (run t47). A trunk to the die's middle with
        matched branches to the six slices has been derived but not built.
-       The port paths meet setup without it in the flow (+15.4 ps, run
-       t53) since the extraction matches sign-off's and hold is repaired
-       only where it misses.
-     - open: the trunk; sign-off of the top
+       The port paths meet setup without it (+15.1 ps at sign-off in the
+       release run; the top's registers are clocked 684 ps after ``clk``
+       on average at SS) since the extraction matches sign-off's and hold
+       is repaired only where it misses.
+     - open: the trunk. The release run's sign-off of the top passes
+       (``runs/release_1.0.rst``)
    * - C2
      - With a least delay of 0 on ``in_*``, the slice put three or four hold
        buffers, about 40 ps each at the slow corner, on most ingress pins,
@@ -238,9 +240,9 @@ stated target is missed, and low where a contract was left unstated.
        Ingress hold budget). The top repairs the rest of the hold on its
        routed and extracted wires, at the ends that miss only (181 cells in
        run t53, against 1,634 when every narrow end was padded).
-     - Slice sign-off of s14; the whole sign-off of top run t53: setup
-       +15.3 ps and hold +10.8 ps in every mode and corner
-       (``runs/t53_signoff.txt``)
+     - Slice sign-off of s14 and of the release run; the release run's
+       sign-off of the top: setup +15.1 ps and hold +9.7 ps in every mode
+       and corner (``runs/release_1.0.rst``)
    * - C3
      - The top's slew misses are repair buffers in the rows kept at the
        upper slices' ``clk`` pins, fed over 330 to 454 um of wire, and the
@@ -256,8 +258,8 @@ stated target is missed, and low where a contract was left unstated.
        now frees it (336.6 ps at sign-off on t36, 156 ps in the flow's
        timer on t39). Setup and hold are repaired once more on the routed
        and extracted wires.
-     - The whole sign-off of top run t53: slack and electrical pass in
-       every mode and corner (``runs/t53_signoff.txt``)
+     - The release run's sign-off of the top: slack and electrical pass in
+       every mode and corner (``runs/release_1.0.rst``)
    * - C4
      - The slice's abstract obstructs M4 and M5 up to each edge pin, so
        every top wire that ends on a pin breaks the end-of-line keep-out
@@ -301,10 +303,11 @@ stated target is missed, and low where a contract was left unstated.
        nearest M7 strap of its net. From run t35 an M7 strap of each net
        stands within 0.9 um of each column's pin middle. With each slice's
        61.1 mW counted, the top drops 1.41% on VDD and 1.63% on VSS, worst
-       at its own clock buffers by the north edge (run t53); with the
-       slice's 0.65%, 2.28% of the 3% in all.
+       at its own clock buffers by the north edge (run t53, and the same in
+       the release run); with the slice's 0.65%, 2.28% of the 3% in all.
      - Sign-off ``--only levels,power,ir`` of t53
-       (``runs/t53_signoff.txt``)
+       (``runs/t53_signoff.txt``); the release run's whole sign-off
+       (``runs/release_1.0.rst``)
    * - C6
      - The bump map that the IR figures assume was not written down for the
        package.

@@ -571,9 +571,10 @@ To run MBIST through AXI4-Lite:
 
 A start from AXI4-Lite and one from the TAP that reach ``clk`` in the same
 cycle start the union of their masks. The MBIST runs on the final netlists
-of both levels passed, with injected faults reported at the expected SRAM
-and address (MBIST on the top netlist, run t21, and MBIST on the final
-slice netlist).
+of both levels passed in the release run, with injected faults reported
+at the expected SRAM and address: in the slice SRAM 2 at address 93 and
+SRAM 5 at address 37; in the top SRAM 5 at address 20 and SRAM 2 at
+address 201 of all six slices (``runs/release_1.0.rst``).
 
 Supply
 ======
@@ -672,24 +673,26 @@ supply pin shapes per rail, so along the slice's north-south centre line.
      - Run
    * - Slice
      - 1.0%
-     - 0.748% (5.23 mV)
-     - 0.777% (5.44 mV)
-     - s11 sign-off, met
-   * - Top
+     - 0.602%
+     - 0.649% (4.54 mV)
+     - release run, sign-off, met
+   * - Top, with each slice drawing its 61.1 mW
      - 2.0%
-     - 2.254% (15.8 mV)
-     - 2.439% (17.1 mV)
-     - t32 sign-off, not met
+     - 1.41% (9.88 mV)
+     - 1.63% (11.4 mV)
+     - release run, sign-off, met
    * - Sum
      - 3.0%
-     - 3.002%
-     - 3.216%
-     - not met
+     - 2.014%
+     - 2.276%
+     - met (``make ir-split``)
 
-The top's worst points are the middles of the slices' supply strips. Its
-own cells drop 1.31% on VDD and 1.44% on VSS at most, at the north edge
-(run t32), against 1.76% and 2.41% before the bump rows were centred and
-the M8 and M9 straps widened (run t21).
+The figures are those that ``make ir-split`` read from both levels'
+sign-off reports. The top's worst points are its own clock buffers by the north edge
+(``clkbuf_0__13303_`` on VDD, ``clkbuf_leaf_11__13303_`` on VSS), not the
+slices' supply strips, since an M7 strap of each rail stands within 0.9 um
+of the middle of each slice's supply pins. Before that the strips' middles
+were the worst points (2.25% and 2.44% in run t32).
 
 Timing views
 ============
@@ -743,31 +746,27 @@ without it cannot read them.
 Known limits and open items
 ===========================
 
-The slice is signed off (run s11). The top is not. Its whole sign-off of run
-t32 fails on the items below, each of which stands in ``signoff/pending``
-with its figure.
+Both levels are signed off in release 1.0 (``SIGNOFF PASS``, release run
+of commit ``921c6ba``, ``runs/release_1.0.rst``). The project's own checks
+fail on these items, each listed in ``signoff/pending`` as a row of the
+project's own:
 
-- Setup misses by 72.1 ps at the slow corner in ``func``, ``capture`` and
-  ``mbist``, at 88 ends on the upper row's ingress (``in4_sop`` into
-  ``u_slice4``). Flat timing across the levels gives -69.3 ps.
-- Hold misses by 8.2 ps at the fast corner at 57 ends on the lower row's
-  ingress (``in0_data[53]`` into ``u_slice0``), and by under 1 ps at the
-  slow and typical corners on ``in2_valid``.
-- Slew exceeds its limit at 12 pins at the slow corner, worst 352.7 ps
-  against 320 ps, on the scan enable's fan-out to the merge's clock gates.
-  The clock-pin slew check of the project finds 319 pins over 60 ps at the
-  slow corner in the merge's gated trees (worst 76.3 ps).
-- Static IR drop is 2.25% on VDD and 2.44% on VSS against the top's 2.0%,
-  at the slices' supply pins; the top's own cells drop 1.31% and 1.44%.
-- DRC shows 39 V4 spacing markers in the sampled windows, at slice pins,
-  where the top's vias meet the slices' own vias.
+- Clock-pin slew against the constraints' 60 ps: at the top 3 pins at SS,
+  up to 70.7 ps at ``clkbuf_7_1_0_clk/A``, and that pin at TT (66.5 ps)
+  and FF (64.9 ps); in the slice 5 pins at SS, up to 62.9 ps. Sign-off's
+  own clock checks pass, and the timing of both levels is signed off with
+  these slews.
+- Flat timing across the levels misses setup by 0.1 ps at SS at one end,
+  ``tx_ready`` into ``u_inv_fanout``'s drain counter, where sign-off with
+  the slices' timing views passes with +15.1 ps. The budget of ``tx_ready``
+  (423 ps before the clock) should be kept.
 
 These limits also apply:
 
-- The scan shift and MBIST simulations of the top run without delays.
-  Shift-mode hold rests on sign-off and flat timing, which gives +7.8 ps at
-  the fast corner (run t32). The slice's shift run was also timed at SS and
-  FF.
+- The scan shift and MBIST simulations of the top ran without delays in
+  the release run. Shift-mode hold rests on sign-off (+9.7 ps at FF, the
+  worst of every mode) and flat timing (+12.9 ps at FF in ``shift``). The
+  slice's shift run was also timed at SS and FF.
 - Captured scan values are not predicted, since there is no ATPG.
 - The SRAMs have typical-only timing views and estimated power, so figures
   near them, the power and the IR drops are estimates.
