@@ -763,10 +763,13 @@ project's own:
 
 These limits also apply:
 
-- The scan shift and MBIST simulations of the top ran without delays in
-  the release run. Shift-mode hold rests on sign-off (+9.7 ps at FF, the
-  worst of every mode) and flat timing (+12.9 ps at FF in ``shift``). The
-  slice's shift run was also timed at SS and FF.
+- The MBIST simulations of the top ran without delays. The top's scan
+  shift passed without delays in the release run, and with the final
+  delays at SS and FF in runs of the commands of ``make
+  scan-shift-top-timed`` on the release netlists; shift-mode hold also
+  rests on sign-off (+9.7 ps at FF, the worst of every mode) and flat
+  timing (+12.9 ps at FF in ``shift``). The slice's shift run was timed
+  at SS and FF in the release run.
 - Captured scan values are not predicted, since there is no ATPG.
 - The SRAMs have typical-only timing views and estimated power, so figures
   near them, the power and the IR drops are estimates.

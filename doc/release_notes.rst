@@ -124,8 +124,9 @@ What is open
 - The three project-check misses above.
 - The top's clock trunk (design review C1) is derived but not built.
 - The scan shift of the top's final netlist with delays at SS and FF, a
-  target added after the release run, had not finished when these notes
-  were written; see ``runs/release_1.0.rst``.
+  target added after the release run, passed when its commands were run
+  by hand on the release netlists (``runs/release_1.0.rst``); the target
+  itself has not yet run through make.
 - Captured scan values are not predicted, since there is no ATPG.
 - The SRAMs have typical-only timing views and estimated power, so figures
   near them, the power and the IR drops are estimates.

@@ -119,7 +119,7 @@ checks that set X) were run by hand on the release run's netlists:
 - SS, delays at their maximum: PASS, 47,505 cycles, 190,088 bits compared,
   0 errors; all 235,875 cells of the SDF matched, 0 timing-check
   violations. The simulation took about two hours.
-- FF, delays at their minimum: still running when this record was written; it had reached the last of its four phases (cycle 35,629 of 47,505) after about 100 minutes.
+- FF, delays at their minimum: PASS, 47,505 cycles, 190,088 bits compared, 0 errors; all 235,875 cells matched, 0 timing-check violations. The simulation took about two hours (08:27 to 10:20).
 
 
 Release bars

@@ -57,7 +57,7 @@ of the same run, unless another run is named.
 | Power, all-hit workload | | 61.1 mW, most of it in SRAMs (estimate on typical-only SRAM views, sign-off) | 384.7 mW with the six slices (sign-off) |
 | DRC, LVS | no error beyond a stock block's | pass (sign-off) | pass (sign-off; DRC on 519 of 2,592 windows, as the command samples them) |
 | Equivalence with the synthesized netlist and the RTL | pass | pass | pass |
-| Scan shift and MBIST on the final netlist | pass | pass (all 8 chains, also timed at SS and FF; MBIST with injected faults) | pass (all 8 chains, 190,088 bits, without delays; MBIST through the TAP and AXI4-Lite with injected faults in all six slices) |
+| Scan shift and MBIST on the final netlist | pass | pass (all 8 chains, also timed at SS and FF; MBIST with injected faults) | pass (all 8 chains, 190,088 bits, without delays and with the final delays at SS and FF; MBIST through the TAP and AXI4-Lite with injected faults in all six slices) |
 | Flat timing across the hierarchy | no negative slack | | setup -0.1 ps at SS, 1 end (`tx_ready` into `u_inv_fanout`'s drain counter); hold +12.9 ps at FF |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches (sign-off) | 99.6% of lines, 97.2% of branches (sign-off) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (sign-off) | 29 of 30, 20 of 20 (sign-off) |
@@ -105,7 +105,9 @@ Closed:
   of clock pins near the slew limit in SLVT, and keeps its vias off the
   slices' west and east pins; the slice's abstract shows its own cuts at
   the north and south pins. Its chain report, scan shift, MBIST, four-state
-  check and layout report pass on its final layout.
+  check and layout report pass on its final layout, and its scan shift
+  also with the final delays at SS and FF (190,088 bits each, no
+  timing-check violation).
 - `make handoff`: GDS, LEF, Liberty and SPEF at three corners, simulation
   and LVS netlists, an SDC per mode and the chain reports of both levels,
   with a manifest and checks of both levels' abstracts and timing views
@@ -134,9 +136,9 @@ Open:
   20 ps setup margin.
 - The top's clock latency (C1): a trunk with matched branches is derived
   but not built; the top's registers are clocked 684 ps after `clk` at SS.
-- The scan shift of the top's final netlist with delays
-  (`make scan-shift-top-timed`, added after the release run): its
-  commands passed at SS on the release netlists; the FF run was still going when this was written.
+- `make scan-shift-top-timed` was added after the release run; its
+  commands passed when run by hand on the release netlists (below), but
+  the target itself has not run through make.
 - `signoff run --release` passed for the slice; the top's (about two and
   a half hours) was not run in this session.
 - The abstract's pin script extends only every second net's pins over
