@@ -47,6 +47,10 @@ ROUTING_ADJUSTMENT = 0.25
 ROUTE_SEED = 1
 ROUTE_SETTINGS = ROUTING_ADJUSTMENT ROUTE_SEED
 
+# Clock drivers in SLVT for clock pins over this slew at the slow corner
+# (clock_drivers.tcl); the constraints' limit is 60 ps.
+CLOCK_SLEW_TARGET = 54
+
 # Fill
 # Fill goes in after routing, so only the plain fillers are used: the decap
 # cells hold M1 shapes that could meet routed M1 wires. Each gap takes the

@@ -9,6 +9,21 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# Put the listed clock drivers in SLVT (clock_drivers.tcl)
+set input [open $build_dir/clock_drivers.txt]
+set swaps [split [string trim [read $input]] "\n"]
+close $input
+foreach line $swaps {
+    if {$line eq ""} continue
+    lassign $line name master faster
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+        error "final: clock driver $name is not a $master"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    puts "final: clock driver $name $master to $faster"
+}
+
 # Fill every gap in the rows
 filler_placement $::env(FILL_CELLS)
 global_connect

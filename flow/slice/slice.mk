@@ -18,7 +18,7 @@ SLICE_VIEWS = $(SLICE_BUILD)/views
 export FLOW_HOME
 export DESIGN_NAME THREADS
 export CTS_OPTIONS CLOCK_TREE_HOOK
-export $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FILL_SETTINGS)
+export $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FILL_SETTINGS) CLOCK_SLEW_TARGET
 SLICE_ENV = BUILD_DIR=$(SLICE_BUILD) SDC_FILE=$(SLICE_SDC) NETLIST=$(SLICE_NETLIST)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-global-route slice-route slice-final slice-gds slice-views slice-ci slice-picture slice-final-picture slice-force
@@ -78,6 +78,9 @@ $(SLICE_STAMPS)/global_route.sha: slice-force
 $(SLICE_STAMPS)/detail_route.sha: slice-force
 	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl detail_route.tcl report.tcl) $(SLICE_SDC),ROUTE_SEED,$(PNR_VERSION))
 
+$(SLICE_STAMPS)/clock_drivers.sha: slice-force
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl clock_drivers.tcl) $(ROOT)/flow/common/clock_drivers.tcl $(SLICE_SDC),CLOCK_SLEW_TARGET,$(PNR_VERSION))
+
 $(SLICE_STAMPS)/final.sha: slice-force
 	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl final.tcl report.tcl) $(SLICE_SDC),$(FILL_SETTINGS),$(PNR_VERSION))
 
@@ -104,7 +107,7 @@ define layout_stage
 	@echo "slice: $(1)"
 	cd $(ROOT) && $(SLICE_ENV) $(call place_and_route,$(SLICE_FLOW)/$(1).tcl) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(SLICE_BUILD)/logs/$(1).log; exit 1; }
-	@grep -aE "^(floorplan|power|repair|scan swap|scan stitch|clock tree|abstract|stage|standard_cells|instances|slvt_share|utilization|setup_wns|setup_tns|hold_wns|chain)" $(SLICE_BUILD)/logs/$(1).log || true
+	@grep -aE "^(floorplan|power|repair|scan swap|scan stitch|clock tree|abstract|stage|standard_cells|instances|slvt_share|utilization|setup_wns|setup_tns|hold_wns|chain|clock drivers|final)" $(SLICE_BUILD)/logs/$(1).log || true
 endef
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_NETLIST) $(SLICE_STAMPS)/floorplan.sha
@@ -134,7 +137,10 @@ $(SLICE_BUILD)/global_route.odb: $(SLICE_BUILD)/clock_tree.odb $(SLICE_STAMPS)/g
 $(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/global_route.odb $(SLICE_STAMPS)/detail_route.sha
 	$(call layout_stage,detail_route)
 
-$(SLICE_FINAL).odb: $(SLICE_BUILD)/routed.odb $(SLICE_STAMPS)/final.sha
+$(SLICE_BUILD)/clock_drivers.txt: $(SLICE_BUILD)/routed.odb $(SLICE_STAMPS)/clock_drivers.sha
+	$(call layout_stage,clock_drivers)
+
+$(SLICE_FINAL).odb: $(SLICE_BUILD)/routed.odb $(SLICE_BUILD)/clock_drivers.txt $(SLICE_STAMPS)/final.sha
 	$(call layout_stage,final)
 
 # Stream the final DEF with the kit's cell layouts
