@@ -86,6 +86,9 @@ TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 # Clock pins above this slew at the slow corner get their driver in SLVT,
 # 6 ps under the constraints' 60 ps for the final route's changes
 TOP_CLOCK_SLEW_TARGET = 54
+# Leaf clock drivers, already in SLVT, whose register clock pins stay above
+# this slew at the slow corner are sized up once in the hold repair stage
+TOP_CLOCK_UPSIZE_TARGET = 58
 
 # Fill
 # Fill goes in after routing, so only the plain fillers are used: the decap

@@ -3,10 +3,7 @@
 set flow_dir [file dirname [info script]]
 set corners {slow fast}
 source $flow_dir/setup.tcl
-read_db $build_dir/routed.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_db $build_dir/clock_drivers.odb
 set_dont_use $::env(TOP_DONT_USE_CELLS)
 source $platform/setRC.tcl
 
@@ -23,43 +20,19 @@ proc extract_as_signoff {def spef} {
     exec $::env(OPENROAD_EXE) -no_splash -exit $::flow_dir/extract.tcl >@ stdout 2>@ stderr
     read_spef $spef
 }
-write_def $build_dir/eco_hold_input.def
-extract_as_signoff $build_dir/eco_hold_input.def $build_dir/eco_hold_input.spef
-puts [format "eco_hold: hold_wns %.1f ps, setup_wns %.1f ps on the routed wires" [worst_slack -min] [worst_slack -max]]
 
-# Clock drivers in SLVT where a clock pin's slew is near the limit
-# The constraints limit clock-path slew to 60 ps. On the routed top the
-# first buffers behind the merge's clock gates and a few trunk buffers read
-# up to 68 ps at the slow corner (run t53), each fed over 120 to 190 um by a
-# BUFx12. Larger drivers loaded the buffers ahead of them and made the
-# registers' mean clock 30 ps later (runs t40 to t56). The SLVT cell of the
-# same size drives harder with 3.5% more input capacitance, and has the same
-# layout, so its wires stay as routed. On run t66 this left 3 pins of 12
-# over 60 ps at the slow corner (64.1 ps at most) and none at the typical
-# one, for 3.8 ps of setup (run t67). Sizing the 5 drivers still over
-# the target to BUFx24 (t68), or routing their nets at double width (t69),
-# cost 21 and 20 ps of setup on the ingress and in*_ready ports, and is
-# not done.
-set clock_slew_target $::env(TOP_CLOCK_SLEW_TARGET)
-set swapped {}
-foreach pin [get_pins -hierarchical *] {
-    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
-    set slew [get_property $pin slew_max]
-    if {$slew <= $clock_slew_target} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        set cell [get_cells -of_objects $driver]
-        set master [get_property $cell ref_name]
-        if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster]} continue
-        set name [get_full_name $cell]
-        if {[dict exists $swapped $name]} continue
-        replace_cell $cell [get_lib_cells $faster]
-        dict set swapped $name [format "%s to %s for %s at %.1f ps" $master $faster [get_full_name $pin] $slew]
-    }
-}
-dict for {name reason} $swapped {
-    puts "eco_hold: clock driver $name, $reason"
-}
-puts "eco_hold: [dict size $swapped] clock drivers to SLVT for clock pins over $clock_slew_target ps"
+# Read the routed wires, then the constraints
+# The constraints pick the register nearest the mean clock arrival as the
+# ports' reference when they are read. Read before the wires, they picked it
+# on unloaded wires and before the clock drivers' swap: on run t73 the
+# repair met setup with 5.6 ps against a reference 15 ps earlier than the
+# one that the final report, with the same wires, read -9.5 ps against.
+# Sign-off reads its wires first.
+read_spef $build_dir/clock_drivers.spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+puts [format "eco_hold: hold_wns %.1f ps, setup_wns %.1f ps on the routed wires" [worst_slack -min] [worst_slack -max]]
 
 # Record the cells as routed
 set block [ord::get_db_block]
@@ -68,6 +41,46 @@ foreach inst [$block getInsts] {
     dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Leaf clock drivers one size up where a register's clock pin stays slow
+# After the swap to SLVT (clock_drivers.tcl) one register's clock pin of
+# run t74 still read 66.8 ps at the slow corner: a BUFx4 leaf driver fed it
+# over 103 um of M6, beside two registers next to the driver. The driver
+# of a leaf net, whose loads are all registers, is sized up here; its
+# registers' clock comes a few picoseconds earlier and the repairs below
+# see it. Trunk drivers are left as they are: larger ones loaded the
+# buffers ahead of them and cost 20 ps or more of setup (runs t40 to t69).
+set clock_upsize_target $::env(TOP_CLOCK_UPSIZE_TARGET)
+set next_size {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12 BUFx8 BUFx16f BUFx10 BUFx16f BUFx12 BUFx24 BUFx12f BUFx24}
+set upsized [dict create]
+foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_upsize_target} continue
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set leaf 1
+    foreach load $loads {
+        if {[regexp {^(BUF|INV|CKINV|ICG)} [get_property [get_cells -of_objects $load] ref_name]]} {
+            set leaf 0
+        }
+    }
+    if {!$leaf} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[dict exists $upsized $name]} continue
+        set master [get_property $cell ref_name]
+        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_[LRS]+$} $master -> size] || ![dict exists $next_size $size]} continue
+        set larger [dict get $next_size $size]_ASAP7_75t_SL
+        replace_cell $cell [get_lib_cells $larger]
+        dict set upsized $name [format "%s to %s for %s at %.1f ps" $master $larger [get_full_name $pin] $slew]
+    }
+}
+dict for {name reason} $upsized {
+    puts "eco_hold: leaf clock driver $name, $reason"
+}
+puts "eco_hold: [dict size $upsized] leaf clock drivers sized up for register clock pins over $clock_upsize_target ps"
 
 # Repair slew and capacitance on the extracted wires
 # The layout mode holds the scan enable and the test mode at 0, and the timer

@@ -4,9 +4,6 @@ set flow_dir [file dirname [info script]]
 set corners {slow fast}
 source $flow_dir/setup.tcl
 read_db $build_dir/eco_hold.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # Read the router's own settings
@@ -36,5 +33,10 @@ set ::env(EXTRACT_DEF) $build_dir/final/wtp_top.def
 set ::env(EXTRACT_SPEF) $build_dir/final/wtp_top.spef
 exec $::env(OPENROAD_EXE) -no_splash -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
 read_spef $build_dir/final/wtp_top.spef
+
+# Read the constraints after the wires, as sign-off does (eco_hold.tcl)
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set stage final
 source $flow_dir/report.tcl
