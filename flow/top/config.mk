@@ -89,6 +89,12 @@ TOP_CLOCK_SLEW_TARGET = 54
 # Leaf clock drivers, already in SLVT, whose register clock pins stay above
 # this slew at the slow corner are sized up once in the hold repair stage
 TOP_CLOCK_UPSIZE_TARGET = 58
+# Hold buffers on input paths under this setup slack are given back where
+# the worst hold through them stays above the second figure, in ps; a
+# target of 0 gives none back (release 1.1; trials t79 and t80 used 45 ps
+# with 40 and 30 ps)
+TOP_ECO_GIVEBACK_SETUP = 0
+TOP_ECO_GIVEBACK_HOLD = 30
 
 # Fill
 # Fill goes in after routing, so only the plain fillers are used: the decap

@@ -82,6 +82,60 @@ dict for {name reason} $upsized {
 }
 puts "eco_hold: [dict size $upsized] leaf clock drivers sized up for register clock pins over $clock_upsize_target ps"
 
+# Hold buffers given back on the core inputs' setup-critical paths
+# The flat timing check counts the core ports from the mean clock arrival
+# of all registers, the slices' included, about 25 ps later than the top's
+# own reference (run t74), and the repair below cannot shorten those paths
+# by sizing (t76). Their ends kept 35 to 74 ps of hold at the fast corner
+# (t77): the hold repair of the global route stage padded them on
+# estimated wires with a 15 ps margin. On the worst path into each end
+# under the target that starts at an input port, the hold buffer nearest
+# the end goes where the worst hold through it keeps the given margin; the
+# hold repair below mends any end that then misses. A target of 0 gives
+# none back, as in release 1.1: trial runs t79 and t80 (targets 45 ps,
+# margins 40 and 30 ps) took the flat check from 14 failing ends to 4 and
+# 2, and are not signed off.
+set giveback_setup $::env(TOP_ECO_GIVEBACK_SETUP)
+set giveback_hold $::env(TOP_ECO_GIVEBACK_HOLD)
+set given_back [dict create]
+set merged_nets {}
+set giveback_ends {}
+if {$giveback_setup > 0} {
+    set giveback_ends [find_timing_paths -path_delay max -slack_max $giveback_setup -group_path_count 5000 -endpoint_path_count 1]
+}
+foreach path_end $giveback_ends {
+    set start [get_property $path_end startpoint]
+    if {[llength [get_ports -quiet [get_full_name $start]]] == 0} continue
+    set buffers {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[string match hold* [get_full_name $cell]] && [get_property $pin direction] eq "output"} {
+            lappend buffers [list $cell $pin]
+        }
+    }
+    foreach entry [lreverse $buffers] {
+        lassign $entry cell pin
+        set name [get_full_name $cell]
+        if {[dict exists $given_back $name]} break
+        set hold [get_property $pin slack_min]
+        if {$hold <= $giveback_hold} continue
+        dict set given_back $name [format "hold %.1f ps, setup %.1f ps at %s" $hold [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+        foreach net [get_nets -of_objects $cell] {
+            lappend merged_nets [get_full_name $net]
+        }
+        break
+    }
+}
+dict for {name reason} $given_back {
+    puts "eco_hold: hold buffer $name given back, $reason"
+}
+if {[dict size $given_back] > 0} {
+    remove_buffers {*}[dict keys $given_back]
+}
+puts "eco_hold: [dict size $given_back] hold buffers given back on input paths under $giveback_setup ps of setup"
+
 # Repair slew and capacitance on the extracted wires
 # The layout mode holds the scan enable and the test mode at 0, and the timer
 # gives a net held constant no slew, so the scan enable's tree to the
@@ -159,6 +213,16 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+    }
+}
+foreach name $merged_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $touched $name]} {
+        dict set touched $name $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
 puts "eco_hold: $added cells added, $resized resized, [dict size $touched] nets routed again"
