@@ -7,7 +7,8 @@ requirements and the plan alone, worked concrete cases through it and
 reported the faults that it could show. A second reading of
 the plan later added the cases D1 to D6, the top's layout runs added T1,
 which changes the architecture and waits for its own review, and the
-reading of the top's closure runs added C1 to C9. This table keeps each finding, the
+reading of the top's closure runs added C1 to C9, and the closure of the
+project's own checks after release 1.0 added C10 to C12. This table keeps each finding, the
 fix that the specification now carries, and the test or run that covers it.
 Where the last column says *open*, that test or run does not exist or has not passed yet.
 
@@ -223,11 +224,12 @@ stated target is missed, and low where a contract was left unstated.
        ps at global route (run t47). A trunk to the die's middle with
        matched branches to the six slices has been derived but not built.
        The port paths meet setup without it (+15.1 ps at sign-off in the
-       release run; the top's registers are clocked 684 ps after ``clk``
-       on average at SS) since the extraction matches sign-off's and hold
-       is repaired only where it misses.
-     - open: the trunk. The release run's sign-off of the top passes
-       (``runs/release_1.0.rst``)
+       release 1.0 run and +15.8 ps in the release 1.1 run; the top's
+       registers are clocked 684 and 701 ps after ``clk`` on average at
+       SS) since the extraction matches sign-off's and hold is repaired
+       only where it misses.
+     - open: the trunk. The release runs' sign-off of the top passes
+       (``runs/release_1.0.rst``, ``runs/release_1.1.rst``)
    * - C2
      - With a least delay of 0 on ``in_*``, the slice put three or four hold
        buffers, about 40 ps each at the slow corner, on most ingress pins,
@@ -325,8 +327,9 @@ stated target is missed, and low where a contract was left unstated.
        repair on the routed top added 1,390 to 1,948 cells while it padded
        ends that met hold narrowly, and 181 since it takes only the ends
        that miss; run t53 grew from 32,368 cells placed to 46,971 routed,
-       12,064 of them hold cells, and the release layout (t72) to 46,933,
-       12,028 of them hold cells. The delay cells in place of buffers for
+       12,064 of them hold cells, release 1.0's layout (t72) to 46,933,
+       12,028 of them hold cells, and release 1.1's (t75) from 30,566 to
+       49,328, 14,236 of them hold cells. The delay cells in place of buffers for
        every hold repair changed the count little (13,021 against 13,275,
        run t38), since each chain hop takes one cell either way.
      - partly: the repair on the routed top; the chain hops stay
@@ -350,3 +353,37 @@ stated target is missed, and low where a contract was left unstated.
      - ``make test-slice`` and ``make test-top`` run coverage with the bench
        and mutants.
      - CI steps function-slice and function-top
+   * - C10
+     - Clock pins over the constraints' 60 ps at the slow corner in release
+       1.0: five in the slice (62.9 ps, behind one BUFx12 over long wires)
+       and three in the top (70.7 ps, a BUFx12 fed over 120 um).
+     - medium
+     - The routed slice's drivers of clock pins over 54 ps go to the SLVT
+       cell of the same size before fill (run s23); the top does the same
+       in a stage of its own, and its repair stage sizes a leaf driver up
+       once where a register's clock pin stays over 58 ps (run t75).
+     - The slice's and the top's clock-slew checks in the release 1.1 run
+       (``runs/release_1.1.rst``)
+   * - C11
+     - The top's repair stage and final report read the constraints before
+       the extracted wires, so the ports' reference register, picked when
+       they are read, differed from sign-off's: on run t73 the repair
+       closed a path at +5.6 ps that the final report read at -9.5 ps.
+     - medium
+     - Both read the constraints after the wires, and the swap of clock
+       drivers runs before, in a stage of its own (run t74): the repair and
+       the final report agree, and sign-off read +15.8 ps on t75 where the
+       flow read +15.7 ps.
+     - Sign-off ``--only slack,electrical`` of t75
+       (``runs/t73_slew_and_reference.rst``) and the release 1.1 run
+   * - C12
+     - Flat timing across the levels misses setup on core inputs where the
+       top's own sign-off passes: the flat run counts the ports from the
+       mean clock arrival of all registers, the slices' included, about
+       24.5 ps later than the top's own reference (run t74).
+     - medium
+     - Not fixed. The repair stage cannot shorten those paths by sizing
+       (t76), and a 25 ps flow margin on the core inputs in every stage
+       closed them only to about -4 ps against the budget and broke an
+       output (t78).
+     - open: the flat timing check (``signoff/pending``, flat-timing)

@@ -89,7 +89,8 @@ Pin map
 
 The pin sides are fixed by the top's pin script, and the positions within
 each side come from the placer. The positions below are those of the final
-DEF of the release layout (run t72, which the release run rebuilt), in um
+DEF of the release 1.1 layout (run t75, which the release run rebuilt; the
+pins stand as in release 1.0's t72), in um
 from the south-west corner of the 715.500 x 357.750 um die, as
 ``flow/handoff/pin_map.py`` lists them. The east edge has no pins.
 
@@ -484,11 +485,13 @@ below earlier, inverted where the table says so. The longest chain takes
      - 8
      - inverted
 
-The figures are the chain reports of the release layouts (slice s14: 756
-to 757 flops, spread 0.13%; top t72: 5,931 to 5,938 shifts, spread 0.12%,
-top segments spread 0.07%), as the release run wrote them. The scan shift
-simulation passed on the final netlists of both levels in that run
-(``runs/release_1.0.rst``).
+The figures are the chain reports of the release 1.1 layouts (slice s23:
+756 to 757 flops, spread 0.13%; top t75: 5,931 to 5,938 shifts, spread
+0.12%, top segments spread 0.07%, the same as release 1.0's), as the
+release run wrote them. The scan shift
+simulation passed on the final netlists of both levels in that run, and
+on the top's also with the final delays at SS and FF
+(``runs/release_1.1.rst``).
 
 MBIST
 -----
@@ -574,7 +577,8 @@ cycle start the union of their masks. The MBIST runs on the final netlists
 of both levels passed in the release run, with injected faults reported
 at the expected SRAM and address: in the slice SRAM 2 at address 93 and
 SRAM 5 at address 37; in the top SRAM 5 at address 20 and SRAM 2 at
-address 201 of all six slices (``runs/release_1.0.rst``).
+address 201 of all six slices (``runs/release_1.1.rst``; the same in
+release 1.0).
 
 Supply
 ======
@@ -675,22 +679,22 @@ supply pin shapes per rail, so along the slice's north-south centre line.
      - 1.0%
      - 0.602%
      - 0.649% (4.54 mV)
-     - release run, sign-off, met
+     - release 1.1 run, sign-off, met
    * - Top, with each slice drawing its 61.1 mW
      - 2.0%
-     - 1.41% (9.88 mV)
-     - 1.63% (11.4 mV)
-     - release run, sign-off, met
+     - 1.465% (10.3 mV)
+     - 1.565% (11.0 mV)
+     - release 1.1 run, sign-off, met
    * - Sum
      - 3.0%
-     - 2.014%
-     - 2.276%
+     - 2.067%
+     - 2.214%
      - met (``make ir-split``)
 
 The figures are those that ``make ir-split`` read from both levels'
-sign-off reports. The top's worst points are its own clock buffers by the north edge
-(``clkbuf_0__13303_`` on VDD, ``clkbuf_leaf_11__13303_`` on VSS), not the
-slices' supply strips, since an M7 strap of each rail stands within 0.9 um
+sign-off reports. The top's worst points are its own cells by the north
+edge (``max_length3099`` at (506.5, 311.9) um on VDD, ``_24868_`` at
+(452.5, 356.4) um on VSS), not the slices' supply strips, since an M7 strap of each rail stands within 0.9 um
 of the middle of each slice's supply pins. Before that the strips' middles
 were the worst points (2.25% and 2.44% in run t32).
 
@@ -746,30 +750,31 @@ without it cannot read them.
 Known limits and open items
 ===========================
 
-Both levels are signed off in release 1.0 (``SIGNOFF PASS``, release run
-of commit ``921c6ba``, ``runs/release_1.0.rst``). The project's own checks
-fail on these items, each listed in ``signoff/pending`` as a row of the
-project's own:
+Both levels give ``SIGNOFF PASS`` in release 1.1 (release run of commit
+``9b6b26e``, ``runs/release_1.1.rst``), but the design is not signed off:
+the project's flat timing check fails, and stands in ``signoff/pending``
+as a row of the project's own:
 
-- Clock-pin slew against the constraints' 60 ps: at the top 3 pins at SS,
-  up to 70.7 ps at ``clkbuf_7_1_0_clk/A``, and that pin at TT (66.5 ps)
-  and FF (64.9 ps); in the slice 5 pins at SS, up to 62.9 ps. Sign-off's
-  own clock checks pass, and the timing of both levels is signed off with
-  these slews.
-- Flat timing across the levels misses setup by 0.1 ps at SS at one end,
-  ``tx_ready`` into ``u_inv_fanout``'s drain counter, where sign-off with
-  the slices' timing views passes with +15.1 ps. The budget of ``tx_ready``
-  (423 ps before the clock) should be kept.
+- Flat timing across the levels misses setup by 8.1 ps at SS at 14 core
+  inputs (``tx_ready`` into ``u_inv_fanout``, ``in4_data`` into
+  ``u_slice4``'s ingress registers), where sign-off with the slices'
+  timing views passes with +15.8 ps. The flat run counts the ports from the
+  mean clock arrival of all registers, the slices' included (726.9 ps
+  after ``clk`` at SS), and the top's sign-off from the top's own (701.3
+  ps). The inputs' budgets (518 ps before the clock for the ingress, 423 ps
+  for ``tx_ready``) should be kept against the earlier reference, or the
+  inputs given about 8 ps more.
+- The top's clock-pin slew passes with 0.03 ps to spare at SS (59.97 ps
+  at ``clkbuf_2_3__f__13352_/A``).
 
 These limits also apply:
 
 - The MBIST simulations of the top ran without delays. The top's scan
-  shift passed without delays in the release run, and with the final
-  delays at SS and FF in runs of the commands of ``make
-  scan-shift-top-timed`` on the release netlists; shift-mode hold also
-  rests on sign-off (+9.7 ps at FF, the worst of every mode) and flat
-  timing (+12.9 ps at FF in ``shift``). The slice's shift run was timed
-  at SS and FF in the release run.
+  shift passed without delays and with the final delays at SS and FF
+  (``make scan-shift-top-timed``) in the release run; shift-mode hold also
+  rests on sign-off (+5.1 ps at FF, the worst of every mode) and flat
+  timing (+10.6 ps at FF in ``shift``). The slice's shift run was timed at SS and FF in the
+  release run.
 - Captured scan values are not predicted, since there is no ATPG.
 - The SRAMs have typical-only timing views and estimated power, so figures
   near them, the power and the IR drops are estimates.

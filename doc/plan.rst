@@ -1079,23 +1079,27 @@ padded or cut to meet an estimate.
      - 24,000
      - 31,400
      - 31,496 placed and routed, 7 of them SRAMs
-     - s14, sign-off of the layout of ``8388b48``, ``MISS_ENTRIES`` 4
+     - release 1.1 layout (run s23: s14's route with one clock driver in
+       SLVT), ``MISS_ENTRIES`` 4
    * - Top, own
      - 16,000
      - 34,600
-     - 32,368 placed, 46,933 routed
-     - release layout (run t72, rebuilt by the release run of ``921c6ba``;
-       run t12 placed 34,963; the channels' 5,916 taps and fewer repair
-       buffers make the difference)
+     - 30,566 placed, 49,328 routed
+     - release 1.1 layout (run t75, rebuilt by the release run of
+       ``9b6b26e``; release 1.0's t72 placed 32,368 and routed 46,933; run
+       t12 placed 34,963, before the channels' 5,916 taps and fewer repair
+       buffers)
    * - All levels
      - 160,000, with 42 SRAMs
      - 223,000
-     - 235,909 routed (6 x 31,496 + 46,933), with 42 SRAMs
-     - s14 and t72
+     - 238,304 routed (6 x 31,496 + 49,328), with 42 SRAMs
+     - s23 and t75
 
 Tap, fill and decap cells are not counted. The top's growth from placement
-to routing is mostly hold buffers (12,028 in run t72), which
-``checks/cell_growth.py`` counts by kind.
+to routing is mostly hold buffers (14,236 in run t75, 12,028 in t72),
+which ``checks/cell_growth.py`` counts by kind. The top's count moves by
+a few thousand cells from one placement to the next, since its placement
+changes with any input and its repairs with the placement.
 
 The top's first estimate did not count the two-chunk TX buffers (7,530
 flops) or the per-slice copies of the invalidation fields. Its count moves

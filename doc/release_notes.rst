@@ -2,6 +2,131 @@
 IKARIA-WTP release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 hands over the same slice ``wtp_slice`` and top ``wtp_top``
+as release 1.0, with the clock-pin slew of both levels within the
+constraints' 60 ps at every corner and mode. The RTL, the ports, the pins
+and the chain reports are those of release 1.0. **The design is not
+signed off:** both levels give ``SIGNOFF PASS``, but the project's flat
+timing check across the levels still misses setup, and the requirements
+sign the design off only when those checks pass too.
+
+Layouts
+-------
+
+The released layouts are those that commit ``0108530`` builds; the release
+run used a fresh clone of ``9b6b26e``, whose flows are the same. The slice
+is the layout of run s23 and the top that of run t75 (both final DEFs
+rebuilt byte for byte by the release run).
+
+- The slice: release 1.0's placement and route (s14), with the one clock
+  driver whose leaf pins read up to 62.9 ps at SS put in the SLVT cell of
+  the same size, whose layout is the same. Its timing views change with
+  it, so the top was placed again.
+- The top: a new placement on those views. Its repair stage and final
+  report now read the constraints after the extracted wires, as sign-off
+  does, so that they time the ports against sign-off's reference register
+  (design review C11); the swap of clock drivers to SLVT runs in a stage of
+  its own ahead of it, and the repair stage sizes up a leaf clock driver
+  whose register still reads over 58 ps (C10).
+- Commits after ``9b6b26e`` change documents and records, and add the
+  repair stage's give-back of hold buffers switched off, which rebuilt the
+  released top byte for byte (run t81).
+
+Sign-off from a clean checkout
+------------------------------
+
+``make -k signoff SIGNOFF_OPTIONS=--record`` ran on a fresh clone of
+``9b6b26e`` with an empty ``build/``, and ``make handoff`` in the same
+clone; the record of the run is ``runs/release_1.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off verdict
+     - Project's own checks
+   * - ``wtp_slice``
+     - ``SIGNOFF PASS``, 27 checks passed (``--release``: 28); lock,
+       frozen, antenna, rebuilt, levels, faults and record not applicable
+     - clock-pin slew (worst 59.4 ps at SS), scan shift at zero delay and
+       timed at SS and FF, MBIST on the final netlist and the layout report
+       pass
+   * - ``wtp_top``
+     - ``SIGNOFF PASS``, 28 checks passed; lock, frozen, antenna, rebuilt,
+       faults and record not applicable; not run with ``--release``
+     - clock-pin slew (worst 59.97 ps at SS), four-state simulation, chain
+       report, scan shift at zero delay and with the final delays at SS
+       and FF, MBIST on the final netlist, the layout report and the IR
+       split pass; flat timing misses setup by 8.1 ps at 14 ends at SS
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wtp_slice``
+     - ``wtp_top``
+   * - Setup slack, worst of every mode and corner
+     - +21.5 ps
+     - +15.8 ps
+   * - Hold slack, worst of every mode and corner
+     - +10.3 ps
+     - +5.1 ps
+   * - Static IR drop (limit 1.0% slice, 2.0% top)
+     - 0.65%
+     - VDD 1.47%, VSS 1.56%; with the slice's, 2.21% of 3%
+   * - Power, all-hit workload
+     - 61.1 mW
+     - 384.7 mW, the six slices included
+   * - Throughput
+     - 16 bytes per cycle of hits
+     - 64 bytes per cycle on TX
+   * - Clock-pin slew at SS, TT, FF (limit 60 ps)
+     - 59.4, 53.6, 52.0 ps
+     - 59.97, 52.7, 50.5 ps
+   * - Instances as routed (tap, fill and decap aside)
+     - 31,496 with 7 SRAMs
+     - 49,328 own; 238,304 in all with 42 SRAMs
+   * - SLVT share
+     - 6.1%
+     - 14.5%
+   * - Scan chains
+     - 8 of 756 to 757 flops
+     - 8 of 5,931 to 5,938 shifts (0.12%)
+   * - DRC, LVS, equivalence, coverage, mutants
+     - pass
+     - pass
+
+Pending rows
+------------
+
+``signoff/pending`` holds no row for a sign-off check. It holds the one
+miss of the project's own checks, under a key without a colon, with its
+figure, cause and attempts:
+
+- ``flat-timing``: setup -8.1 ps at SS at 14 ends across the levels.
+
+What is open
+------------
+
+- Flat timing across the levels (above). Its cause is the port reference:
+  the flat run counts the core inputs from the mean clock arrival of all
+  registers, the slices' included (726.9 ps after ``clk`` at SS), and the
+  top's own sign-off from its own registers (701.3 ps).
+- The top's ``signoff run --release``, which runs only in a run of its own
+  after the recording run (about two and a half hours).
+- The top's clock trunk (design review C1) is derived but not built.
+- Captured scan values are not predicted, since there is no ATPG.
+- The SRAMs have typical-only timing views and estimated power, so figures
+  near them, the power and the IR drops are estimates.
+- The integration notes (section Known limits and open items) list the
+  limits that chip integration must observe.
+
 Release 1.0
 ===========
 

@@ -89,3 +89,21 @@ t69,2026-12-26,t67 with 8 clock nets at double width,final (flow),-8.7,,9.4,,0,,
 t70,2026-12-26,repair stage of the commit that keeps t67's change,final (flow),11.8,0,5.5,,0,,46946
 t71,2026-12-26,t66 with west and east pin cuts drawn as pin shapes (s22),final (flow),-20.8,,2.4,,0,,
 t72,2026-12-26,t70 with M5 blocked over the slices' west and east pins before the detailed route,final (flow),11.9,0,5.2,,0,,46933
+s23,2026-12-26,3ea1105 (s14's routed slice with clkbuf_4_6__f_clk in SLVT),final (flow),17.8,0,10.1,,0,,31496
+s23,2026-12-26,3ea1105,sign-off (whole run without --record),21.5,0,10.3,,0,,31496
+t73,2026-12-26,flow of 8be52ec on s23,final (flow; the repair stage read +5.6 ps against another reference),-9.5,-9.5,10.6,,0,,49327
+t74,2026-12-26,t73 with the constraints read after the extracted wires in the repair and final stages,final (flow),15.7,0,5.3,,0,,49328
+t75,2026-12-26,t74 with the leaf clock drivers over 58 ps sized up,final (flow),15.7,0,5.3,,0,,49328
+t75,2026-12-26,0108530 (t75 layout),sign-off (slack electrical),15.8,0,5.1,,,,49328
+t76,2026-12-26,t75 with the repair stage's setup margin at 40 ps,final (flow),15.7,0,5.3,,0,,49328
+t77,2026-12-26,0108530 (t75 rebuilt from the committed stage; same final DEF),final (flow),15.7,0,5.3,,0,,49328
+t78,2026-12-26,trial: flow of 9b6b26e with a 25 ps flow margin on the core inputs (not committed),final (flow; against the margin),-29.0,,5.2,,0,,52178
+t79,2026-12-26,t77 with hold buffers given back on input paths (setup target 45 ps; hold margin 40 ps),final (flow),15.7,0,5.3,,0,,49283
+t79,2026-12-26,t79 layout,flat timing check (SS func),-8.0,,27.7,,,,49283
+t80,2026-12-26,t77 with hold buffers given back on input paths (setup target 45 ps; hold margin 30 ps),final (flow),15.7,0,5.3,,0,,49148
+t80,2026-12-26,t80 layout,flat timing check (SS func),-3.6,,27.7,,,,49148
+t81,2026-12-26,fc92a01 (give-back off) on t77's routed top; same final DEF as t77,final (flow),15.7,0,5.3,,0,,49328
+t74,2026-12-26,t74 layout,flat timing check (SS and FF; fast shift and mbist not finished),-8.1,,10.6,,,,49328
+s23,2026-12-26,9b6b26e (s23 layout rebuilt byte for byte by the release 1.1 run),sign-off with --record,21.5,0,10.3,,0,,31496
+t75,2026-12-26,9b6b26e (t75 layout rebuilt byte for byte by the release 1.1 run),sign-off with --record,15.8,0,5.1,,0,,49328
+t75,2026-12-26,9b6b26e (release 1.1 run),flat timing check (SS and FF),-8.1,,10.6,,,,49328

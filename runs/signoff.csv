@@ -11,10 +11,10 @@ wtp_slice,core_area_um2,26543.5
 wtp_slice,die_area_um2,27982.4
 wtp_slice,excepted_endpoints,0
 wtp_slice,exceptions,6
-wtp_slice,hold_slack_ns,0.010905
+wtp_slice,hold_slack_ns,0.010302
 wtp_slice,period_ns,0.941
-wtp_slice,power_mw,61.114
-wtp_slice,setup_slack_ns,0.020557
+wtp_slice,power_mw,61.1156
+wtp_slice,setup_slack_ns,0.021518
 wtp_slice,synth_cells,25611
 wtp_slice,timed_endpoints,54700
 wtp_slice,wire_length_um,286163
@@ -28,17 +28,17 @@ wtp_top,bench_tx_bytes_per_cycle_1_active,16
 wtp_top,bench_tx_bytes_per_cycle_2_active,32
 wtp_top,bench_tx_bytes_per_cycle_4_active,64
 wtp_top,bench_tx_bytes_per_cycle_6_active,64
-wtp_top,cell_area_um2,7846.88
+wtp_top,cell_area_um2,7928.14
 wtp_top,core_area_um2,253196
 wtp_top,die_area_um2,255970
 wtp_top,excepted_endpoints,68618
 wtp_top,exceptions,18
-wtp_top,hold_slack_ns,0.009738
+wtp_top,hold_slack_ns,0.005104
 wtp_top,max_delays_ns,42.823
 wtp_top,multicycles,19
 wtp_top,period_ns,0.941
-wtp_top,power_mw,384.735
-wtp_top,setup_slack_ns,0.015067
+wtp_top,power_mw,384.745
+wtp_top,setup_slack_ns,0.015774
 wtp_top,synth_cells,23555
 wtp_top,timed_endpoints,102540
-wtp_top,wire_length_um,1.13402e+06
+wtp_top,wire_length_um,1.12081e+06

@@ -11,54 +11,60 @@ the ATS request, completion and invalidation traffic, a 32-bit AXI4-Lite
 register block and a JTAG TAP. It is built as six copies of the hardened
 slice `wtp_slice` (7 SRAMs each) under the top `wtp_top`.
 
-![Routed top, release 1.0](doc/wtp_top.png)
+![Routed top, release 1.1](doc/wtp_top.png)
 
-*The released top (run t72, rebuilt by the release run): six slices in two
+*The released top (run t75, rebuilt by the release run): six slices in two
 rows, the merge, ATS and invalidation logic in the north strip, AXI4-Lite,
 TAP and MBIST control in the west, and the ingress pins on the south edge.
 The upper row's ingress and the lower row's outputs cross the slices on M6
 and M7. The routed slice is in `doc/wtp_slice.png`.*
 
-**Release 1.0.** Both levels are signed off: the sign-off command gave `SIGNOFF PASS`
-for `wtp_slice` (27 checks passed) and for `wtp_top` (28 checks passed,
-setup +15.1 ps and hold +9.7 ps at worst over every mode and corner, DRC,
-LVS, IR and power with the slices' current included), with the figures
-recorded. Three of the project's own checks still fail, by 0.1 to 10.7 ps:
-clock-pin slew at both levels and flat timing across the levels (below,
-and `signoff/pending`, rows `checks:*`). The released layouts are those that commit
-`921c6ba` builds; `make -k signoff SIGNOFF_OPTIONS=--record` and `make
-handoff` ran on a fresh clone of that commit with an empty `build/`
-(`runs/release_1.0.rst`), and `doc/release_notes.rst` lists what the
-release holds. The figures below are from that run unless another run is
+**Release 1.1. The design is not signed off.** The sign-off command gave
+`SIGNOFF PASS` for `wtp_slice` (27 checks passed) and for `wtp_top` (28
+checks passed: setup +15.8 ps and hold +5.1 ps at worst over every mode and
+corner, DRC, LVS, IR and power with the slices' current included), with the
+figures recorded. Of the project's own checks, all pass but one: flat timing
+across the levels misses setup by 8.1 ps at 14 core inputs at SS (below,
+and `signoff/pending`, row `flat-timing`). The requirements sign the design
+off only when every level passes and those checks pass, so it is not signed
+off. Release 1.1 closes release 1.0's clock-pin slew misses at both levels.
+The released layouts are those that commit `0108530` builds; `make -k
+signoff SIGNOFF_OPTIONS=--record` and `make handoff` ran on a fresh clone
+of `9b6b26e` (the same flows) with an empty `build/`
+(`runs/release_1.1.rst`), and `doc/release_notes.rst` lists what the
+release holds. The commits after `9b6b26e` change documents and records,
+and add an optional give-back of hold buffers to the top's repair stage,
+switched off, with which the top's flow rebuilt the released top byte for
+byte (run t81). The figures below are from that run unless another run is
 named. The RTL is frozen at commit 173342c (see the plan document, section
 RTL freeze).
 
 ## Targets and results
 
 Slice figures are the release run's sign-off of `wtp_slice` (the layout of
-run s14, rebuilt byte for byte); top figures are its sign-off of `wtp_top`
-(the layout of run t72, rebuilt byte for byte), and the project's checks
+run s23, rebuilt byte for byte); top figures are its sign-off of `wtp_top`
+(the layout of run t75, rebuilt byte for byte), and the project's checks
 of the same run, unless another run is named.
 
 | Item | Target | Slice | Top |
 |---|---|---|---|
-| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +20.6 ps, all four modes (sign-off) | +15.1 ps, the worst of every mode and corner (sign-off); flat across the hierarchy -0.1 ps at SS, 1 end, in `func`, `capture` and `mbist` |
-| Hold slack | 8 ps uncertainty, SS and FF | +10.9 ps (sign-off) | +9.7 ps at FF, the worst of every mode and corner (sign-off); flat +12.9 ps at FF |
+| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +21.5 ps, all four modes (sign-off) | +15.8 ps, the worst of every mode and corner (sign-off); flat across the hierarchy -8.1 ps at SS, 14 ends, in `func`, `capture` and `mbist` |
+| Hold slack | 8 ps uncertainty, SS and FF | +10.3 ps (sign-off) | +5.1 ps at FF, the worst of every mode and corner (sign-off); flat: see the flat timing row |
 | Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off) | |
 | TX throughput | 64 bytes per cycle | | 64 (bench workload, sign-off) |
 | Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 (CI build of 006a7f4) | |
-| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.65% (sign-off) | VDD 1.41%, VSS 1.63%, worst at the top's clock buffers by the north edge, with each slice drawing its own 61.1 mW (sign-off). Split: VSS 0.65% + 1.63% = 2.28% against 3% |
+| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.65% (sign-off) | VDD 1.47%, VSS 1.56%, worst by the north edge, with each slice drawing its own 61.1 mW (sign-off). Split: VSS 0.65% + 1.56% = 2.21% against 3% |
 | Utilization at start | 54% | 53.9% (layout report) | |
 | Channels | 12 um at most | 10.8 um (layout report) | 9.936 um between columns (layout report) |
-| SLVT share | 32% of cells at most | 6.1% (layout report) | 14.0% (layout report) |
+| SLVT share | 32% of cells at most | 6.1% (layout report) | 14.5% (layout report) |
 | Scan chains | within 2% at each level | 756 to 757 flops, 0.13% | 5,931 to 5,938 shifts, 0.12%; top segments 1,395 to 1,396 |
-| Clock-pin slew | 60 ps, every corner and mode | worst 62.9 ps at SS, 5 pins over; 55.2 ps at TT; 52.8 ps at FF | worst 70.7 ps at SS, 3 pins over; 66.5 ps at TT and 64.9 ps at FF, 1 pin each (`clkbuf_7_1_0_clk/A`) |
-| Instances as routed | first estimated 24,000 and 16,000; 160,000 in all with 42 SRAMs | 31,496 with 7 SRAMs, `MISS_ENTRIES` 4 | 32,368 own placed, 46,933 routed; all levels 6 x 31,496 + 46,933 = 235,909 routed, with 42 SRAMs |
+| Clock-pin slew | 60 ps, every corner and mode | worst 59.4 ps at SS, 53.6 ps at TT, 52.0 ps at FF | worst 59.97 ps at SS (`clkbuf_2_3__f__13352_/A`), 52.7 ps at TT, 50.5 ps at FF |
+| Instances as routed | first estimated 24,000 and 16,000; 160,000 in all with 42 SRAMs | 31,496 with 7 SRAMs, `MISS_ENTRIES` 4 | 30,566 own placed, 49,328 routed; all levels 6 x 31,496 + 49,328 = 238,304 routed, with 42 SRAMs |
 | Power, all-hit workload | | 61.1 mW, most of it in SRAMs (estimate on typical-only SRAM views, sign-off) | 384.7 mW with the six slices (sign-off) |
 | DRC, LVS | no error beyond a stock block's | pass (sign-off) | pass (sign-off; DRC on 519 of 2,592 windows, as the command samples them) |
 | Equivalence with the synthesized netlist and the RTL | pass | pass | pass |
-| Scan shift and MBIST on the final netlist | pass | pass (all 8 chains, also timed at SS and FF; MBIST with injected faults) | pass (all 8 chains, 190,088 bits, without delays and with the final delays at SS and FF; MBIST through the TAP and AXI4-Lite with injected faults in all six slices) |
-| Flat timing across the hierarchy | no negative slack | | setup -0.1 ps at SS, 1 end (`tx_ready` into `u_inv_fanout`'s drain counter); hold +12.9 ps at FF |
+| Scan shift and MBIST on the final netlist | pass | pass (all 8 chains, also timed at SS and FF; MBIST with injected faults) | pass (all 8 chains, 190,088 bits, without delays and with the final delays at SS and FF through `make scan-shift-top-timed`; MBIST through the TAP and AXI4-Lite with injected faults in all six slices) |
+| Flat timing across the hierarchy | no negative slack | | setup -8.1 ps at SS, 14 ends (`tx_ready` into `u_inv_fanout`, `in4_data` into `u_slice4`'s ingress registers), in `func`, `capture` and `mbist`; `shift` +315.4 ps; hold +27.7 ps at SS and +10.6 ps at FF in every mode |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches (sign-off) | 99.6% of lines, 97.2% of branches (sign-off) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (sign-off) | 29 of 30, 20 of 20 (sign-off) |
 | Sign-off | SIGNOFF PASS at every level | PASS | PASS |
@@ -67,9 +73,10 @@ The instance count is the routed one, tap, fill and decap cells aside; the
 plan's estimate of 160,000 for all levels was corrected to the measured
 sizes (plan document, section Size). Figures near the SRAMs rest on their
 typical-only timing views and power estimates, so they are estimates. The
-closure runs behind the release are recorded in
-`runs/t35_top_closure_by_class.rst` (runs t35 to t72), and the earlier
-layouts' checks in `runs/t53_project_checks.rst`,
+runs behind release 1.1 are recorded in `runs/t73_slew_and_reference.rst`
+(s23 and t73 to t81), those behind release 1.0 in
+`runs/t35_top_closure_by_class.rst` (t35 to t72) and `runs/release_1.0.rst`,
+and the earlier layouts' checks in `runs/t53_project_checks.rst`,
 `runs/t32_project_checks.rst`, `runs/layout_checks.rst`,
 `runs/flat_timing.rst`, `runs/scan_shift_slice.rst`,
 `runs/scan_shift_top.rst`, `runs/mbist_slice_netlist.rst`,
@@ -82,7 +89,7 @@ Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), integration
   notes with the bump map, the pin map and the test floor's sequences, and
   the design review record with a test or run for each finding (R1 to R18,
-  D1 to D6, T1, C1 to C9).
+  D1 to D6, T1, C1 to C12).
 - The ordering and invalidation protocol, model-checked in Murphi
   (`make model`, three runs, about 6 minutes).
 - RTL of both levels, frozen at 173342c with each level's die outline as a
@@ -92,55 +99,48 @@ Closed:
   their TAP and reset runs flush every scan chain. CI runs coverage with the
   bench and mutants.
 - The slice: floorplan, scan, clock tree, routing, GDS, hand-off views and
-  SIGNOFF PASS with recorded figures, with a 40 ps least ingress delay so
-  that the top repairs the ingress hold where its paths are short. Its
-  chain shift (also timed at SS and FF), MBIST and layout report pass on
-  its final layout.
+  SIGNOFF PASS with recorded figures (and with `--release`), with a 40 ps
+  least ingress delay so that the top repairs the ingress hold where its
+  paths are short. Its routed clock drivers near the slew limit go to SLVT
+  before fill. Its clock-pin slew, chain shift (also timed at SS and FF),
+  MBIST and layout report pass on its final layout.
 - The top: floorplan, scan, clock tree, routing, GDS and SIGNOFF PASS with
   recorded figures: setup, hold, slew and load in every mode and corner,
   the clock checks and constraint audits, routing, DRC, LVS, equivalence,
   static IR and power with the slices' current. Its flow extracts as
-  sign-off does for its last repair and its final report, repairs slew,
-  setup and hold on the routed top only where they miss, puts the drivers
-  of clock pins near the slew limit in SLVT, and keeps its vias off the
-  slices' west and east pins; the slice's abstract shows its own cuts at
-  the north and south pins. Its chain report, scan shift, MBIST, four-state
-  check and layout report pass on its final layout, and its scan shift
-  also with the final delays at SS and FF (190,088 bits each, no
-  timing-check violation).
+  sign-off does and reads the constraints after the extracted wires for
+  its last repair and its final report, repairs slew, setup and hold on
+  the routed top only where they miss, puts the drivers of clock pins near
+  the slew limit in SLVT and sizes up slow leaf drivers, and keeps its
+  vias off the slices' west and east pins; the slice's abstract shows its
+  own cuts at the north and south pins. Its clock-pin slew, chain report,
+  scan shift (also with the final delays at SS and FF), MBIST, four-state
+  check and layout report pass on its final layout.
 - `make handoff`: GDS, LEF, Liberty and SPEF at three corners, simulation
   and LVS netlists, an SDC per mode and the chain reports of both levels,
   with a manifest and checks of both levels' abstracts and timing views
   (release run).
-- Release 1.0 (`doc/release_notes.rst`), from a clean checkout of its
-  layouts' commit.
+- Releases 1.0 and 1.1 (`doc/release_notes.rst`), each from a clean
+  checkout of its layouts' flows.
 
 Open:
 
-- Clock-pin slew against the constraints' 60 ps (the project's check;
-  sign-off's clock checks pass). Top: 3 pins over at SS, up to 70.7 ps at
-  `clkbuf_7_1_0_clk/A`, a BUFx12 fed over 120 um by an SLVT BUFx12, and
-  that pin at TT (66.5 ps) and FF (64.9 ps). Larger drivers (t40 to t56,
-  t68) and wide wires (t69) cost 20 to 50 ps of setup; the SLVT drivers of
-  t67 are kept. On the released route that net runs 4 um more on M2 to M4
-  than on t70, where it read 63.6 ps; the cause of the rest is not
-  analysed. Slice: 5 pins at SS, up to 62.9 ps, behind one BUFx12; trees
-  built to 50 and 45 ps (s16, s17) and an SLVT driver (59.4 ps, a scratch
-  session) pass the check but change the slice's views, so the top would
-  have to close again on them.
-- Flat timing across the levels misses setup by 0.1 ps at 1 end at SS
-  (`tx_ready` into `u_inv_fanout`'s drain counter), where sign-off, which
-  times the slices by their views, passes with +15.1 ps; the flat run
-  counts the port's delay from a clock arrival among all registers, the
-  slices' included (744 ps there at SS). No attempt has targeted it beyond the repair stage's
-  20 ps setup margin.
+- Flat timing across the levels misses setup at SS on core inputs
+  (`tx_ready` into `u_inv_fanout`, `in4_data` into `u_slice4`'s ingress),
+  where the top's own sign-off passes with +15.8 ps. The flat run counts
+  the ports from the mean clock arrival of all registers, the slices'
+  included: its reference register is clocked 726.9 ps after `clk` at SS,
+  the top's own sign-off's 701.3 ps (release run). Four
+  attempts are listed in `signoff/pending`; the best, a give-back of hold
+  buffers on those paths in the repair stage (t80, committed switched
+  off), left -3.6 ps at 2 ends and has not been signed off.
+- The top's clock-pin slew passes with 0.03 ps to spare at SS.
 - The top's clock latency (C1): a trunk with matched branches is derived
-  but not built; the top's registers are clocked 684 ps after `clk` at SS.
-- `make scan-shift-top-timed` was added after the release run; its
-  commands passed when run by hand on the release netlists (below), but
-  the target itself has not run through make.
+  but not built; the top's registers are clocked 701 ps after `clk` on
+  average at SS (the sign-off's port reference, release run).
 - `signoff run --release` passed for the slice; the top's (about two and
-  a half hours) was not run in this session.
+  a half hours, and only in a run of its own after the recording run) was
+  not run.
 - The abstract's pin script extends only every second net's pins over
   their own wires (a known weakness, kept since reading every net moved
   the top's placement, t62). The flows' final netlists still carry fill
