@@ -36,9 +36,10 @@ What ran
   ``CHECKS_BUILD`` of its own, beside the top's sign-off.
 - The top's clock-slew, layout-report and IR-split targets ran once more
   in the same clone with a ``CHECKS_BUILD`` of their own while the flat
-  timing sessions of the main run were still going; the figures below
-  are theirs, and the main run's own sessions of the same targets are in
-  its log.
+  timing sessions of the main run were still going; the main run's own
+  sessions of the same targets gave the same figures. Make ended at
+  15:27:54 with ``Target 'signoff' not remade because of errors``, flat
+  timing being the one failing target.
 - About 13:40 the disk filled with trial builds beside the run; they were
   deleted. The sign-off's DRC had written its last window at 13:09, no
   log of the run reports a write error, and every check reached a verdict.
