@@ -490,3 +490,36 @@ ir-split:
 		--slice-report $(IR_SPLIT_SLICE_REPORT) --top-report $(IR_SPLIT_TOP_REPORT) \
 		--slice-limits $(ROOT)/signoff/wtp_slice.limits.toml --top-limits $(ROOT)/signoff/wtp_top.limits.toml \
 		--total $(IR_SPLIT_TOTAL)
+
+# Hold buffers of the top by the class of path that they repair
+# Each hold buffer is followed through buffers and inverters to the driver
+# and the loads of its path, and the classes are timed at the fast corner.
+# The total must equal the hold buffers of the cell growth count of the
+# same DEF.
+HOLD_CLASSES_BUILD ?= $(CHECKS_BUILD)/hold_classes
+HOLD_CLASSES_DEF ?= $(TOP_FINAL).def
+HOLD_CLASSES_SPEF ?= $(TOP_FINAL).spef
+HOLD_CLASSES_SDC ?= $(ROOT)/flow/constraints/wtp_top.sdc
+HOLD_CLASSES_VIEWS ?= $(ROOT)/build/wtp_slice/views
+
+.PHONY: hold-classes
+
+hold-classes:
+	@mkdir -p $(HOLD_CLASSES_BUILD)
+	@if [ ! -r $(HOLD_CLASSES_DEF) ]; then echo "hold-classes: FAIL (cannot read $(HOLD_CLASSES_DEF))"; exit 1; fi
+	@echo "hold-classes: $(HOLD_CLASSES_DEF) with $(HOLD_CLASSES_SPEF)"
+	@cd $(HOLD_CLASSES_BUILD) && rm -f status run.log growth.log paths.rpt && \
+		{ FLOW_HOME=$(FLOW_HOME) HOLD_LAYOUT=$(abspath $(HOLD_CLASSES_DEF)) HOLD_SPEF=$(abspath $(HOLD_CLASSES_SPEF)) \
+			HOLD_SDC=$(abspath $(HOLD_CLASSES_SDC)) HOLD_SLICE_VIEWS=$(abspath $(HOLD_CLASSES_VIEWS)) \
+			HOLD_REPORT=$(HOLD_CLASSES_BUILD)/paths.rpt $(call place_and_route,$(ROOT)/checks/hold_classes.tcl) 2>&1; \
+		echo $$? > status; } | tee run.log | grep -a --line-buffered '^hold-classes'
+	@cd $(HOLD_CLASSES_BUILD) && python3 $(ROOT)/checks/cell_growth.py $(HOLD_CLASSES_DEF) $(HOLD_CLASSES_DEF) > growth.log 2>&1; \
+		expected=$$(awk '$$1 == "hold" && $$2 == "buffers" { print $$4 }' growth.log); \
+		found=$$(sed -n 's/^hold-classes: total \([0-9]*\) hold buffers.*/\1/p' run.log); \
+		echo "hold-classes: $${found:-no} hold buffers traced, $${expected:-no} in the cell growth count"; \
+		failed=0; \
+		if [ "$$(cat status)" != 0 ] || ! grep -qa '^hold-classes: [0-9]* hold buffers classified' run.log; then \
+			echo "hold-classes: FAIL (the script stopped with status $$(cat status), log in $(HOLD_CLASSES_BUILD)/run.log)"; failed=1; fi; \
+		if [ -z "$$expected" ] || [ "$$found" != "$$expected" ]; then \
+			echo "hold-classes: FAIL (the totals differ, cell growth count in $(HOLD_CLASSES_BUILD)/growth.log)"; failed=1; fi; \
+		if [ $$failed = 0 ]; then echo "hold-classes: PASS"; else exit 1; fi
