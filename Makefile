@@ -12,6 +12,7 @@ include $(ROOT)/tools/equiv.mk
 -include $(ROOT)/flow/top/top.mk
 -include $(ROOT)/model/murphi/model.mk
 include $(ROOT)/checks/checks.mk
+include $(ROOT)/tests/mutant_proof/mutant_proof.mk
 include $(ROOT)/handoff.mk
 
 .PHONY: all test test-slice test-top ci

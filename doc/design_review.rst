@@ -343,10 +343,16 @@ stated target is missed, and low where a contract was left unstated.
        slice 29 of 30). Top 0 and slice 14, 90, 94, 102, 103 and 104 were
        each run against the whole bench with monitors on the mutated value:
        none changes a value the design reads (bit 4 of the chunk
-       reservation counter never rises above 7, for example). Top 0 was also
-       run through a bounded proof outside the repository.
+       reservation counter never rises above 7, for example).
+       ``make mutant-proof`` proves, for every cycle from reset and again by
+       a bounded check of 36 cycles, that the original and the mutated
+       fan-out started in one power-up state give equal outputs in every
+       cycle except slice 0's address bit 23, which is equal in every cycle
+       in which slice 0 reads it (the cycle after ``inv_valid``, when the
+       slice raises ``inv_start``).
      - Top bench ``test=tap``, slice bench ``test=resets``, the scan shift
-       simulation of the final netlist (chain 7 stuck X with the mutant)
+       simulation of the final netlist (chain 7 stuck X with the mutant),
+       ``make mutant-proof`` for top 0
    * - C9
      - Coverage was not in CI.
      - low
