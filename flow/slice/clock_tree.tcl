@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
 # Build the tree to the constraints' clock slew limit
 # The router's own options, such as its skew bound, come from the tools
 # folder.
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_OPTIONS)
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_OPTIONS)
 
 # Find the leaf nets of the ungated register tree
 # A leaf is driven by a buffer of the tree and clocks scan flops. It serves

@@ -35,12 +35,18 @@ SETUP_MARGIN = 0
 REPAIR_SETTINGS = SLEW_MARGIN CAP_MARGIN SETUP_MARGIN DONT_USE_CELLS
 
 # Clock tree
-CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-CTS_SRAM_BUFFER = BUFx12_ASAP7_75t_L
+# Each level of the tree costs about 30 ps at the slow corner, so the tree
+# is built of the strongest buffers, in SLVT, and a leaf may drive up to 64
+# registers. With BUFx4 to BUFx12 in LVT it took eight levels and reached
+# the registers 253 to 271 ps after clk (run s23). The SRAM buffers are of
+# the same kind as the leaf drivers beside them.
+CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+CTS_CLUSTER_SIZE = 64
+CTS_SRAM_BUFFER = BUFx16f_ASAP7_75t_SL
 CTS_MAX_SKEW = 30
 HOLD_MARGIN = 15
-CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_MAX_SKEW HOLD_MARGIN
+CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_SRAM_BUFFER CTS_MAX_SKEW HOLD_MARGIN
 
 # Routing
 ROUTING_ADJUSTMENT = 0.25
