@@ -27,7 +27,12 @@ simulate_timed = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(4) --build
 # The tree builder spends skew on data paths unless a bound is given, and
 # sign-off holds the registers on port paths to 30 ps of their mean arrival.
 # The hook evens out the tree once the SRAMs hang on it.
-CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+# laypnr copies each clock gate whose registers lie far apart, so that a
+# copy drives its own group of registers like a leaf buffer. A gate of the
+# output queue clocks 228 registers over 120 by 95 um, and without copies
+# its own tree lay three levels deep below it, which the tree builder then
+# matched on every other register (run s23).
+CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
 CLOCK_TREE_HOOK = $(ROOT)/tools/clock_tree_settings.tcl
 
 # Top clock tree
