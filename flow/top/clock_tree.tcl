@@ -9,37 +9,43 @@ set_dont_use $::env(TOP_DONT_USE_CELLS)
 read_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Build the trees below the constraints' clock slew limit
+# Build the trunk of clk
+source $flow_dir/clock_trunk.tcl
+
+# Build the leaf trees below the constraints' clock slew limit
 # The routed tree of run t12 ran 14 pins over the 60 ps limit at the slow
 # corner, up to 73.7 ps, where its wires went round crowded channels. The
 # tree is built to a tighter limit, and the constraints read again below
-# restore the limit itself.
+# restore the limit itself. The tree builder grows a tree on each net that
+# it is given and on nothing else, so the nets behind the clock gates are
+# listed with the taps, and axil_aclk and tck from their ports.
 set_max_transition -clock_path $::env(TOP_CTS_SLEW_TARGET) [all_clocks]
-# The tree builder takes the slices' insertion delay from the
-# max_clock_tree_path arc of their timing view, so the top's registers are
-# clocked with the slices' own. Its skew bound comes from the tools folder.
-clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT_BUFFER) {*}$::env(TOP_CTS_OPTIONS)
+set gated_nets {}
+foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend gated_nets [[$gated getNet] getName]
+    }
+}
+set port_nets [lmap port {axil_aclk tck} {[[$block findBTerm $port] getNet] getName}]
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $port_nets] \
+    -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT_BUFFER) {*}$::env(TOP_CTS_OPTIONS)
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $flow_dir/clock_arrival.tcl
+source $flow_dir/clock_balance.tcl
 report_clock_arrival "after the tree"
+set tap_groups [clock_tap_groups]
+report_clock_taps $tap_groups "after the tree"
 
-# Delay axil_aclk to the arrival of clk
-# The two clocks are timed as one system, so a register tree that is
-# clocked early on either side costs hold buffers at every crossing. Each
-# buffer goes on the port's net, ahead of the whole axil_aclk tree.
-set block [ord::get_db_block]
-set step 0
-while {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_aclk slow] > $::env(TOP_CLOCK_BALANCE_TOLERANCE)} {
-    set root [[$block findBTerm axil_aclk] getNet]
-    insert_buffer -net [get_nets [$root getName]] -buffer_cell $::env(TOP_CLOCK_DELAY_BUFFER) \
-        -buffer_name clkbuf_axil_delay_$step -net_name clknet_axil_delay_$step
-    incr step
-    estimate_parasitics -placement
-}
-puts "clock tree: $step delay buffers on axil_aclk"
+# Delay the early taps, the early leaves and axil_aclk
+puts "clock tree: [balance_clock_trees $tap_groups -placement]"
+
+# Reorder the scan chains by leaf
+source $flow_dir/scan_reorder.tcl
 detailed_placement
 estimate_parasitics -placement
+report_clock_taps $tap_groups "after balancing"
 report_clock_arrival "after balancing"
 
 # Read the constraints again behind the tree

@@ -30,6 +30,11 @@ TOP_FLOORPLAN_SETTINGS = TOP_CHANNEL_X TOP_CHANNEL_Y TOP_SOUTH_STRIP TOP_CORE_IN
 # Each top segment is stitched behind the last slice of its chain.
 TOP_SCAN_CHAINS = 8
 TOP_SCAN_LAST_SLICE = u_slice3
+# Flops taken together when the chains are reordered by leaf clock driver
+# after the tree; 0 keeps the stitched order. Windows of 32 flops kept 84%
+# of the hops between leaves, and whole runs 18% for 50% more chain wire
+# (run t82's tree), so the runs are taken whole.
+TOP_SCAN_REORDER_WINDOW = 4096
 TOP_SCAN_SETTINGS = TOP_SCAN_CHAINS TOP_SCAN_LAST_SLICE
 
 # Placement
@@ -54,15 +59,36 @@ TOP_HOLD_SETTINGS = TOP_HOLD_MARGIN TOP_DONT_USE_CELLS
 # Clock tree
 # The delay buffer brings axil_aclk's tree to the mean arrival of clk's, to
 # within the tolerance, in ps.
-TOP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-TOP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+TOP_CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+TOP_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 TOP_CTS_MAX_SKEW = 30
 TOP_CTS_SLEW_TARGET = 50
-TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 TOP_CLOCK_BALANCE_TOLERANCE = 10
 TOP_CLOCK_HOLD_MARGIN = 15
+# The trunk's repeaters stand at most a pitch apart, in um, and the top's
+# leaf trees hang off every step of the north spine. On run t82's routes a
+# 100 um step at the least width read 68 ps of slew at SS, and the 50 um
+# steps of run t86 took 35 ps each, so the trunk is routed wide and steps
+# 110 um, which reaches a lower slice's pin from the channel between the
+# rows in one step.
+TOP_TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+TOP_TRUNK_TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+TOP_TRUNK_PITCH = 110
+TOP_TRUNK_TAP_STEP = 1
+TOP_TRUNK_WIDTH = M4 0.12 M5 0.12 M6 0.16 M7 0.16
+TOP_TRUNK_PIN_OFFSET = 4
+TOP_TRUNK_BALANCE_ROUNDS = 20
+# A delay buffer ahead of a tap adds about this much at SS, in ps, and a tap
+# gets one while it leads the latest slice by more than half of it.
+TOP_TRUNK_DELAY_STEP = 25
+# The spine's own delay buffers stand by turns at its head and this far
+# along the north strip, in um.
+TOP_TRUNK_DELAY_REACH = 60
 TOP_CTS_SETTINGS = TOP_CTS_BUFFERS TOP_CTS_ROOT_BUFFER TOP_CTS_MAX_SKEW TOP_CTS_SLEW_TARGET TOP_CLOCK_DELAY_BUFFER \
-    TOP_CLOCK_BALANCE_TOLERANCE TOP_CLOCK_HOLD_MARGIN
+    TOP_CLOCK_BALANCE_TOLERANCE TOP_CLOCK_HOLD_MARGIN TOP_SCAN_REORDER_WINDOW TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_TAP_BUFFER \
+    TOP_TRUNK_PITCH TOP_TRUNK_TAP_STEP TOP_TRUNK_WIDTH TOP_TRUNK_PIN_OFFSET TOP_TRUNK_BALANCE_ROUNDS TOP_TRUNK_DELAY_STEP TOP_TRUNK_DELAY_REACH
 
 # Routing
 TOP_ROUTING_ADJUSTMENT = 0.3

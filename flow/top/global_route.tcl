@@ -55,24 +55,20 @@ estimate_parasitics -global_routing
 puts [format "global_route: setup_wns %.1f ps, setup_tns %.1f ps before repair" [worst_slack -max] [total_negative_slack -max]]
 
 # Balance the clocks on the routes
-# The tree is balanced on the placement's estimate, where the top's deep
-# tree in the north strip runs about 200 ps faster than on its routes, while
-# the rest of the top and the slices' short branches hardly change. The
-# early leaves of the top, each slice's branch and the axil_aclk chain are
-# delayed here until their registers meet the mean of clk's at the slow
-# corner, then routed.
+# The trunk's taps and the slices' branches are delayed to the latest tap,
+# then the top's early leaves to the mean of clk's registers and the
+# axil_aclk chain to that mean, at the slow corner, then routed.
 source $flow_dir/clock_arrival.tcl
 source $flow_dir/clock_balance.tcl
+set tap_groups [clock_tap_groups]
+report_clock_taps $tap_groups "routed tree"
 report_slice_balance "routed tree"
 global_route -start_incremental
-set leaf_buffers [delay_early_leaves $::env(TOP_CLOCK_DELAY_BUFFER) $::env(TOP_CTS_MAX_SKEW) \
-    $::env(TOP_CLOCK_BALANCE_TOLERANCE) $::env(TOP_CLOCK_LEAF_ROUNDS)]
-set slice_buffers [delay_slice_clocks slow $::env(TOP_CLOCK_DELAY_BUFFER) $::env(TOP_CLOCK_BALANCE_TOLERANCE)]
-set register_buffers [delay_register_clock slow $::env(TOP_CLOCK_DELAY_BUFFER) $::env(TOP_CLOCK_BALANCE_TOLERANCE)]
-puts "global_route: $leaf_buffers delay buffers on the top's early leaves, $slice_buffers on the slices' clk, $register_buffers on axil_aclk"
+puts "global_route: [balance_clock_trees $tap_groups -global_routing]"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+report_clock_taps $tap_groups "balanced"
 report_slice_balance "balanced"
 report_clock_arrival "balanced"
 puts [format "global_route: setup_wns %.1f ps, setup_tns %.1f ps after balance" [worst_slack -max] [total_negative_slack -max]]

@@ -37,8 +37,24 @@ set east_side [format "top:%.3f-%.3f" $middle_right [expr {$middle_right + $ats_
 set_io_pin_constraint -pin_names [get_ports {ats_req_* ats_cpl_*}] -region $west_side
 set_io_pin_constraint -pin_names [get_ports {ats_inv_* ats_invcpl_*}] -region $east_side
 
-# Register bus, JTAG, test, clocks and resets on the west edge
-set west_ports [get_ports {s_axil_* tck tms tdi tdo trst_n scan_en scan_in* scan_out* clk axil_aclk por_n rst_n axil_aresetn}]
+# Put clk on the north edge over the column channel nearest the die's middle
+# The clock trunk runs down that channel to the channel between the slice
+# rows, and along the north strip, so that no slice's clk pin or top
+# register lies more than about 500 um of trunk from the pin.
+set die [$block getDieArea]
+set die_middle [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}]
+set column_order [lsort -real -index 1 [lmap {index bounds} $columns {list $index [lindex $bounds 0]}]]
+set channel_x ""
+foreach left [lrange $column_order 0 end-1] right [lrange $column_order 1 end] {
+    set x [expr {([lindex [dict get $columns [lindex $left 0]] 1] + [lindex $right 1]) / 2}]
+    if {$channel_x eq "" || abs($x - $die_middle) < abs($channel_x - $die_middle)} {
+        set channel_x $x
+    }
+}
+place_pin -pin_name clk -layer M5 -location [list $channel_x [expr {double([$die yMax]) / $dbu}]] -force_to_die_boundary
+
+# Register bus, JTAG, test, the register clock and resets on the west edge
+set west_ports [get_ports {s_axil_* tck tms tdi tdo trst_n scan_en scan_in* scan_out* axil_aclk por_n rst_n axil_aresetn}]
 set_io_pin_constraint -pin_names $west_ports -region left:*
 
 # Spread the pins

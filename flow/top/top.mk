@@ -89,7 +89,7 @@ $(TOP_STAMPS)/detail_place.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl detail_place.tcl report.tcl) $(TOP_SDC),$(TOP_PLACE_SETTINGS),$(PNR_VERSION))
 
 $(TOP_STAMPS)/clock_tree.sha: top-force
-	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl clock_tree.tcl clock_arrival.tcl report.tcl) $(TOP_SDC) $(SLICE_FAST_LIB) $(TOP_REPAIR_HOOK),$(TOP_CTS_SETTINGS) TOP_CTS_OPTIONS $(TOP_REPAIR_VARIABLES),$(PNR_VERSION))
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl clock_tree.tcl clock_trunk.tcl clock_arrival.tcl clock_balance.tcl scan_reorder.tcl report.tcl) $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_REPAIR_HOOK),$(TOP_CTS_SETTINGS) TOP_CTS_OPTIONS $(TOP_REPAIR_VARIABLES),$(PNR_VERSION))
 
 $(TOP_STAMPS)/clock_shift_hold.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl clock_shift_hold.tcl) $(TOP_SDC),$(TOP_CTS_SETTINGS) TOP_DONT_USE_CELLS,$(PNR_VERSION))
