@@ -196,6 +196,32 @@ foreach {side name} $checks {
 }
 puts "$label: timed in [elapsed]"
 
+# Report the clock arrival at the registers of clk
+# The late arrival of the rising edge is averaged over the top's own
+# registers, the slices' and all of them, with the spread of each set.
+set arrivals {top {} slices {}}
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e29} {
+        continue
+    }
+    dict lappend arrivals [expr {[string match u_slice* [get_full_name $pin]] ? "slices" : "top"}] $arrival
+}
+set arrival_lines {}
+foreach {name values} [list top [dict get $arrivals top] slices [dict get $arrivals slices] \
+    all [concat [dict get $arrivals top] [dict get $arrivals slices]]] {
+    if {![llength $values]} {
+        lappend failures "no clock arrival at the $name registers"
+        continue
+    }
+    set sorted [lsort -real $values]
+    lappend arrival_lines [format "clk arrival at %s registers: mean %.1f ps, %d registers, earliest %.1f ps, latest %.1f ps" \
+        $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values] [lindex $sorted 0] [lindex $sorted end]]
+}
+foreach line $arrival_lines {
+    puts "$label: $line"
+}
+
 # Count the unconstrained endpoints
 with_output_to_variable unconstrained_text { check_setup -verbose -unconstrained_endpoints }
 set reported 0
@@ -222,6 +248,7 @@ puts $report "Slice SPEF     $::env(FLAT_SLICE_SPEF), read at [join $slices {, }
 puts $report "Constraints    $::env(FLAT_SDC), mode $mode"
 puts $report ""
 puts $report [join $results \n]
+puts $report [join $arrival_lines \n]
 puts $report "loaded drivers unannotated [llength $unannotated], partially annotated $partial, unloaded $unloaded"
 puts $report "unconstrained endpoints [llength $unconstrained]"
 puts $report "clock gates held open by SE [llength $held_gates], scan flops held on SI [dict size $held_scan_data]"
