@@ -14,9 +14,11 @@ source $flow_dir/clock_trunk.tcl
 
 # Build the leaf trees below the constraints' clock slew limit
 # The routed tree of run t12 ran 14 pins over the 60 ps limit at the slow
-# corner, up to 73.7 ps, where its wires went round crowded channels. The
-# tree is built to a tighter limit, and the constraints read again below
-# restore the limit itself. The tree builder grows a tree on each net that
+# corner, up to 73.7 ps, where its wires went round crowded channels, and a
+# tree of the strong SLVT cells read up to 78 ps on its routes when built to
+# 50 ps (run t94) and 66 ps when built to 42 ps (run t95). Built to 36 ps,
+# its gated trees came later than the slices (run t96). The tree is built to a tighter limit, and the
+# constraints read again below restore the limit itself. The tree builder grows a tree on each net that
 # it is given and on nothing else, so the nets behind the clock gates are
 # listed with the taps, and axil_aclk and tck from their ports.
 set_max_transition -clock_path $::env(TOP_CTS_SLEW_TARGET) [all_clocks]

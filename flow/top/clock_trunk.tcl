@@ -164,8 +164,12 @@ set centre_net [add_clock_chain clk_trunk $root_net $pin_x $root_y \
 # Branch to each slice column along the channel between the rows
 # Each column's node stands west of its slices' clk pins, and a final buffer
 # beside each pin drives it alone, so that each slice can be delayed alone.
+# The node drives the slices' buffers and one buffer beside it, which feeds
+# the top's registers near the column, so that the long wires to the slices'
+# pins carry little else.
 set offset [expr {round($::env(TOP_TRUNK_PIN_OFFSET) * $dbu)}]
 set column_nodes {}
+set column_sides {}
 set tap_anchors {}
 foreach slice $slices {
     lassign [[$slice findITerm clk] getAvgXY] ok x y
@@ -174,7 +178,9 @@ foreach slice $slices {
         set index [dict size $column_nodes]
         set net [add_clock_chain clk_column$index $centre_net $pin_x $channel_y [list $node_x $channel_y] $trunk_buffer]
         dict set column_nodes $node_x $net
-        lappend tap_anchors [list $net $node_x $channel_y]
+        set side [add_clock_buffer clk_column${index}_side $trunk_buffer $node_x $channel_y $net]
+        dict set column_sides $node_x $side
+        lappend tap_anchors [list $side $node_x $channel_y]
     }
     set net [add_clock_buffer clk_[$slice getName] $trunk_buffer $node_x $y [dict get $column_nodes $node_x]]
     [$slice findITerm clk] connect $net
@@ -182,15 +188,17 @@ foreach slice $slices {
 
 # Run the north spine both ways from a head beside the root
 # The root then drives two short wires, so that the slice trunk starts with
-# a sharp edge.
+# a sharp edge. The spine keeps the default rule in the crowded north strip,
+# so it steps at half the trunk's pitch.
 set head_net [add_clock_buffer clk_spine $trunk_buffer $pin_x $north_y $root_net]
 set spine_nets [list [list $head_net $pin_x]]
+set spine_pitch [expr {$::env(TOP_TRUNK_SPINE_PITCH) * $dbu}]
 foreach direction {-1 1} {
     set net $head_net
     set index 0
-    for {set x [expr {$pin_x + $direction * $trunk_pitch}]} \
-        {$x > [$core xMin] + $trunk_pitch / 2 && $x < [$core xMax] - $trunk_pitch / 2} \
-        {set x [expr {$x + $direction * $trunk_pitch}]} {
+    for {set x [expr {$pin_x + $direction * $spine_pitch}]} \
+        {$x > [$core xMin] + $spine_pitch / 2 && $x < [$core xMax] - $spine_pitch / 2} \
+        {set x [expr {$x + $direction * $spine_pitch}]} {
         set side [expr {$direction < 0 ? "west" : "east"}]
         set net [add_clock_buffer clk_spine_${side}$index $trunk_buffer $x $north_y $net]
         incr index
@@ -211,7 +219,7 @@ foreach node $spine_nets {
 set south_y [expr {([$core yMin] + [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] yMin}]]) / 2}]
 set west_x [expr {([$core xMin] + $slices_left) / 2}]
 set index 0
-dict for {node_x net} $column_nodes {
+dict for {node_x net} $column_sides {
     set anchor_x [expr {$node_x < $slices_left + $trunk_pitch ? $west_x : $node_x}]
     lappend tap_anchors [list "south $index $net $node_x" $anchor_x $south_y]
     incr index

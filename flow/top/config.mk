@@ -62,21 +62,25 @@ TOP_HOLD_SETTINGS = TOP_HOLD_MARGIN TOP_DONT_USE_CELLS
 TOP_CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 TOP_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 TOP_CTS_MAX_SKEW = 30
-TOP_CTS_SLEW_TARGET = 50
+TOP_CTS_SLEW_TARGET = 42
 TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 TOP_CLOCK_BALANCE_TOLERANCE = 10
 TOP_CLOCK_HOLD_MARGIN = 15
-# The trunk's repeaters stand at most a pitch apart, in um, and the top's
-# leaf trees hang off every step of the north spine. On run t82's routes a
-# 100 um step at the least width read 68 ps of slew at SS, and the 50 um
-# steps of run t86 took 35 ps each, so the trunk is routed wide and steps
-# 110 um, which reaches a lower slice's pin from the channel between the
-# rows in one step.
+# The trunk's repeaters stand at most a pitch apart, in um. On run t82's
+# routes a 100 um step at the least width read 68 ps of slew at SS, and the
+# 50 um steps of run t86 took 35 ps each, so the trunk is routed wide and
+# steps 110 um, which reaches a lower slice's pin from the channel between
+# the rows in one step. The spine keeps the default rule and steps 55 um,
+# and the top's leaf trees hang off every second step of it. The clock
+# cells are SLVT like the slice's, since a top tree of LVT cells lost a
+# larger share of its delay from SS to FF than the slices' branches did,
+# and the slices' registers came 85 ps after the top's at FF (run t92).
 TOP_TRUNK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
-TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+TOP_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 TOP_TRUNK_TAP_BUFFER = BUFx12f_ASAP7_75t_SL
 TOP_TRUNK_PITCH = 110
-TOP_TRUNK_TAP_STEP = 1
+TOP_TRUNK_SPINE_PITCH = 55
+TOP_TRUNK_TAP_STEP = 2
 TOP_TRUNK_WIDTH = M4 0.12 M5 0.12 M6 0.16 M7 0.16
 TOP_TRUNK_PIN_OFFSET = 4
 TOP_TRUNK_BALANCE_ROUNDS = 20
@@ -88,7 +92,7 @@ TOP_TRUNK_DELAY_STEP = 25
 TOP_TRUNK_DELAY_REACH = 60
 TOP_CTS_SETTINGS = TOP_CTS_BUFFERS TOP_CTS_ROOT_BUFFER TOP_CTS_MAX_SKEW TOP_CTS_SLEW_TARGET TOP_CLOCK_DELAY_BUFFER \
     TOP_CLOCK_BALANCE_TOLERANCE TOP_CLOCK_HOLD_MARGIN TOP_SCAN_REORDER_WINDOW TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_TAP_BUFFER \
-    TOP_TRUNK_PITCH TOP_TRUNK_TAP_STEP TOP_TRUNK_WIDTH TOP_TRUNK_PIN_OFFSET TOP_TRUNK_BALANCE_ROUNDS TOP_TRUNK_DELAY_STEP TOP_TRUNK_DELAY_REACH
+    TOP_TRUNK_PITCH TOP_TRUNK_SPINE_PITCH TOP_TRUNK_TAP_STEP TOP_TRUNK_WIDTH TOP_TRUNK_PIN_OFFSET TOP_TRUNK_BALANCE_ROUNDS TOP_TRUNK_DELAY_STEP TOP_TRUNK_DELAY_REACH
 
 # Routing
 TOP_ROUTING_ADJUSTMENT = 0.3
@@ -113,8 +117,9 @@ TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 # 6 ps under the constraints' 60 ps for the final route's changes
 TOP_CLOCK_SLEW_TARGET = 54
 # Leaf clock drivers, already in SLVT, whose register clock pins stay above
-# this slew at the slow corner are sized up once in the hold repair stage
-TOP_CLOCK_UPSIZE_TARGET = 58
+# this slew at the slow corner are sized up once in the hold repair stage,
+# so that the pins keep 3 ps under the constraints' limit of 60 ps
+TOP_CLOCK_UPSIZE_TARGET = 54
 # Hold buffers on input paths under this setup slack are given back where
 # the worst hold through them stays above the second figure, in ps; a
 # target of 0 gives none back (release 1.1; trials t79 and t80 used 45 ps

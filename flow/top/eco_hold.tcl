@@ -42,14 +42,18 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Leaf clock drivers one size up where a register's clock pin stays slow
+# Clock drivers one size up where a pin of theirs stays slow
 # After the swap to SLVT (clock_drivers.tcl) one register's clock pin of
 # run t74 still read 66.8 ps at the slow corner: a BUFx4 leaf driver fed it
 # over 103 um of M6, beside two registers next to the driver. The driver
-# of a leaf net, whose loads are all registers, is sized up here; its
-# registers' clock comes a few picoseconds earlier and the repairs below
-# see it. Trunk drivers are left as they are: larger ones loaded the
-# buffers ahead of them and cost 20 ps or more of setup (runs t40 to t69).
+# of a leaf net, whose loads are all registers, is sized up here, and so is
+# a buffer of a tree below a tap or a clock gate, whose next level stood up
+# to 79 um away at 66.2 ps (run t95); the registers behind it are clocked a
+# few picoseconds earlier and the repairs below see it. The trunk's own
+# buffers are left as they are: larger ones loaded the buffers ahead of
+# them and cost 20 ps or more of setup (runs t40 to t69). A BUFx16f stays
+# too: sized up, with its net routed again, a gated tree's pin went from
+# 59 to 98 ps (run t98).
 set clock_upsize_target $::env(TOP_CLOCK_UPSIZE_TARGET)
 set next_size {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12 BUFx8 BUFx16f BUFx10 BUFx16f BUFx12 BUFx24 BUFx12f BUFx24}
 set upsized [dict create]
@@ -58,18 +62,10 @@ foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
     if {$slew <= $clock_upsize_target} continue
     set net [get_nets -of_objects $pin]
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    set leaf 1
-    foreach load $loads {
-        if {[regexp {^(BUF|INV|CKINV|ICG)} [get_property [get_cells -of_objects $load] ref_name]]} {
-            set leaf 0
-        }
-    }
-    if {!$leaf} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
         set cell [get_cells -of_objects $driver]
         set name [get_full_name $cell]
-        if {[dict exists $upsized $name]} continue
+        if {[dict exists $upsized $name] || [string match clk_* $name]} continue
         set master [get_property $cell ref_name]
         if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_[LRS]+$} $master -> size] || ![dict exists $next_size $size]} continue
         set larger [dict get $next_size $size]_ASAP7_75t_SL
@@ -78,9 +74,9 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 dict for {name reason} $upsized {
-    puts "eco_hold: leaf clock driver $name, $reason"
+    puts "eco_hold: clock driver $name, $reason"
 }
-puts "eco_hold: [dict size $upsized] leaf clock drivers sized up for register clock pins over $clock_upsize_target ps"
+puts "eco_hold: [dict size $upsized] clock drivers sized up for clock pins over $clock_upsize_target ps"
 
 # Hold buffers given back on the core inputs' setup-critical paths
 # The flat timing check counts the core ports from the mean clock arrival
