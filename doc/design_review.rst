@@ -8,7 +8,9 @@ reported the faults that it could show. A second reading of
 the plan later added the cases D1 to D6, the top's layout runs added T1,
 which changes the architecture and waits for its own review, and the
 reading of the top's closure runs added C1 to C9, and the closure of the
-project's own checks after release 1.0 added C10 to C12. This table keeps each finding, the
+project's own checks after release 1.0 added C10 to C12. The top clock
+trunk, which changes the clocking plan, had a review of its own from the
+requirements and the plan alone, which added K1 to K7. This table keeps each finding, the
 fix that the specification now carries, and the test or run that covers it.
 Where the last column says *open*, that test or run does not exist or has not passed yet.
 
@@ -228,8 +230,9 @@ stated target is missed, and low where a contract was left unstated.
        registers are clocked 684 and 701 ps after ``clk`` on average at
        SS) since the extraction matches sign-off's and hold is repaired
        only where it misses.
-     - open: the trunk. The release runs' sign-off of the top passes
-       (``runs/release_1.0.rst``, ``runs/release_1.1.rst``)
+     - The trunk is built from ``f690b58`` and reviewed in K1 to K7
+       (``runs/t82_clock_trunk.rst``: all registers 463.4 ps after ``clk``
+       at SS on run t97); open: no release run on it yet
    * - C2
      - With a least delay of 0 on ``in_*``, the slice put three or four hold
        buffers, about 40 ps each at the slow corner, on most ingress pins,
@@ -392,4 +395,83 @@ stated target is missed, and low where a contract was left unstated.
        (t76), and a 25 ps flow margin on the core inputs in every stage
        closed them only to about -4 ps against the budget and broke an
        output (t78).
-     - open: the flat timing check (``signoff/pending``, flat-timing)
+     - open: the flat timing check (``signoff/pending``, flat-timing).
+       With the clock trunk it passes at SS on run t94 (+18.1 ps) and
+       misses by 0.5 ps at one end on t97
+   * - K1
+     - With the trunk at the least width in 50 um steps, the farthest slice
+       pin is reached 362 to 370 ps after ``clk`` at SS, so with the slice's
+       225 ps the mean register arrival is 555 to 610 ps, over the 500 ps
+       target; even ideal wires give 468 ps.
+     - medium
+     - The trunk, the column and the slice branches are routed at five
+       times the least width and step 110 um (the plan's Top clock trunk),
+       and the slice's tree is rebuilt of SLVT cells with gate copies, which
+       takes its mean register clock from 251 to 175 ps at SS (run s30).
+     - Flat check of run t97 (``runs/t82_clock_trunk.rst``): all
+       registers 463.4 ps after ``clk`` at SS, against 727.1 ps in release
+       1.1; no release run yet
+   * - K2
+     - A tree balanced at SS does not stay balanced at FF: the trunk's
+       stages lose a third of their delay from SS to FF and a chain of
+       ``BUFx4`` delay cells half, so the top's registers, delayed to the
+       slices at SS, come early at FF, and hold between top and slices and
+       on the ingress ports pays for it.
+     - high
+     - The delay common to the north spine's taps is made of trunk buffers
+       placed by turns 60 um apart, ahead of the spine's head, so that it is
+       partly wire like the slices' branches. The flow reports the balance
+       of each slice at SS and FF on the routes.
+     - open: the top's registers lead the slices' by 16.0 ps at SS and
+       24.5 ps at FF on run t97, 6.2 and 15.3 ps on t94 (flat check),
+       against a target of 10 ps
+   * - K3
+     - A delay buffer adds about 29 ps at SS, so a rule that adds one while
+       a tap leads by more than 10 ps leaves taps up to 19 ps late, and 12
+       rounds leave the spine's taps short.
+     - medium
+     - A tap gets a buffer while it leads by more than half a buffer's
+       delay (12.5 ps), the spine's common delay comes first, and the rounds
+       are 20.
+     - The global route stage's tap report of run t97; the slices'
+       registers were measured from the middle of the view's earliest and
+       latest, which left the top's registers 16 ps early (K2)
+   * - K4
+     - The phase of ``axil_aclk`` at its pin is not stated: an edge that
+       comes later than ``clk``'s comes out of the hold margin of paths from
+       ``clk`` to ``axil_aclk``, and an earlier one out of the paths back,
+       and a divider flop outside the block lags by its clock to output.
+     - high
+     - The integration notes (Clocks) state that the two rising edges must
+       meet at the pins within the constraints' 8 ps hold uncertainty, with
+       the divider's clock to output matched on the ``clk`` route.
+     - Integration notes, section Clocks
+   * - K5
+     - A tap placed at the middle of its registers was driven from its
+       anchor over one wire of any length, up to 197 um in the south strip,
+       against about 88 um for 57 ps of slew at SS.
+     - medium
+     - A tap further than a pitch from its anchor gets repeaters on the way
+       (``clk_feed*``).
+     - ``make top-clock-slew`` on run t97: every trunk and feed pin under
+       60 ps at SS; open: one pin of a clock gate's tree at 66.3 ps
+   * - K6
+     - Chain hops between taps pay the derates on the unshared clock path
+       below the split, and the plan counted hops between leaves without
+       those between taps.
+     - medium
+     - The chains are reordered by leaf driver after the tree, and the
+       common delay of the spine's taps stands ahead of the spine's head.
+       ``make hold-classes`` counts the hold buffers on chain hops.
+     - ``make hold-classes`` on run t97: 1,883 hold buffers on chain hops,
+       against 7,831 in release 1.1; 10,057 of 11,154 hops share a leaf
+       driver (t94)
+   * - K7
+     - A chain that passes from ``clk`` to ``axil_aclk`` without a lockup
+       latch would need 38 ps of hold at SS.
+     - low
+     - No fix needed: each top segment stitches its ``axil_aclk`` flops
+       first, behind the last slice's lockup latch, and then passes to its
+       ``clk`` flops through a lockup latch, so no chain passes from
+       ``clk`` to ``axil_aclk`` at the top (scan stitch script).
+     - ``make top-scan-chains`` on the final netlist

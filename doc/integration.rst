@@ -20,7 +20,14 @@ rising edge on a rising edge of ``clk`` at the block's pins. The constraints
 create it with the waveform ``{0 941}`` and time the two clocks as one
 synchronous family, so the skew between them at the pins must be balanced
 like any clock skew, and the divider must never be replaced by an
-independent source. ``tck`` runs at 25 MHz (40 ns) at most, is asynchronous
+independent source. The constraints take both rising edges at the pins at
+the same time, and the block's paths between the two clocks keep only the
+8 ps of hold uncertainty that the constraints give every path. An
+``axil_aclk`` edge that reaches its pin later than the ``clk`` edge comes
+straight out of the hold margin of the paths from ``clk`` to ``axil_aclk``,
+and an earlier one out of the paths back, so the divider's own clock to
+output must be matched on the ``clk`` route outside the block to within
+that uncertainty at every corner. ``tck`` runs at 25 MHz (40 ns) at most, is asynchronous
 and may stop at any time. A start of MBIST from the TAP is one ``tck`` period
 long and is synchronized on ``clk``, so ``tck`` must stay at or below a
 quarter of the frequency of ``clk`` in every mode.
@@ -31,6 +38,50 @@ that ``clk`` and ``axil_aclk`` pulse together, once per shift cycle, at
 passes from a ``clk`` flop through a lockup latch into an ``axil_aclk`` flop
 would drop or repeat bits. In capture mode the divider is back in place and
 both clocks run at their functional periods.
+
+Clock insertion delay
+---------------------
+
+The chip's clock tree must deliver ``clk`` to the block's pin, and the
+block's own tree then takes the time below to reach its registers. In
+release 1.1 the ``clk`` pin stands on the west edge, 249.0 um from the
+south-west corner. The flows after release 1.1 move it to the north edge,
+316.428 um from the west edge, on M5, over the column channel nearest the
+die's middle, and build the top's clock trunk from there (plan document,
+section Top clock trunk). No release has been made on those flows yet, so
+the table gives release 1.1's figures and those of the flows' trial run
+t97. Each figure is the mean late arrival, with the constraints' 5%
+derate, over the registers named, as ``make flat-timing`` reports it on
+both final netlists; the spread is the earliest and latest register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.1: all registers (spread)
+     - Release 1.1: top's, slices'
+     - Run t97: all registers (spread)
+     - Run t97: top's, slices'
+   * - SS
+     - 727.1 ps (678.7 to 762.1)
+     - 701.9, 734.8 ps
+     - 463.4 ps (413.9 to 526.3)
+     - 451.1, 467.1 ps
+   * - TT
+     - not measured
+     - not measured
+     - 369.2 ps (325.7 to 417.7)
+     - 353.2, 374.0 ps
+   * - FF
+     - 444.6 ps (412.8 to 473.3)
+     - 429.3, 449.3 ps
+     - 319.7 ps (274.5 to 360.8)
+     - 300.9, 325.4 ps
+
+The block's ports are timed against the register nearest the mean arrival
+of each clock, so a chip that balances its own registers with the block
+should treat the mean as the block's insertion delay, and the spread as
+its skew.
 
 Resets
 ======

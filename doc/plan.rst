@@ -268,23 +268,180 @@ Slice clock tree
 ----------------
 
 The slice's tree is built from the ``clk`` port after placement, with
-``BUFx4``, ``BUFx8`` and ``BUFx12`` cells of the L flavour. The constraints
-limit the slew on clock paths to 60 ps at every corner, the sign-off limit at
-the typical corner, so the tree is built to meet it at the slow one. Its skew
-is bounded at 30 ps, since sign-off holds the registers on port paths to
-within 30 ps of their mean arrival. The seven SRAMs stay off the tree while
-it is built, because the tree builder would clock them on a tree of their
-own, well ahead of the registers, and every SRAM input would then need hold
-buffers. Each SRAM then gets a ``BUFx12`` of its own, fed from the same net
-as the nearest leaf driver with no clock gate above it, so that the SRAM is
-clocked with that leaf's registers. Hold is repaired at the slow and fast
-corners with a margin of 15 ps, which leaves room for extraction and for the
-top's flat timing.
+``BUFx12f``, ``BUFx16f`` and ``BUFx24`` cells of the SL flavour and leaves of
+up to 64 registers. Each level of the tree costs about 30 ps at the slow
+corner, and the 22 clock gates set its depth: a gate of the output queue
+clocks 228 registers over 120 by 95 um, and with its own tree below it the
+tree builder padded every other register to match. The tree builder
+therefore copies a gate whose registers lie far apart, so that each copy
+drives a local group like a leaf buffer. The constraints limit the slew on
+clock paths to 60 ps at every corner, the sign-off limit at the typical
+corner, so the tree is built to meet it at the slow one. Its skew is bounded
+at 30 ps, since sign-off holds the registers on port paths to within 30 ps
+of their mean arrival. The seven SRAMs stay off the tree while it is built,
+because the tree builder would clock them on a tree of their own, well ahead
+of the registers, and every SRAM input would then need hold buffers. Each
+SRAM then gets a ``BUFx16f`` of its own, of the leaf drivers' kind, fed from
+the same net as the nearest leaf driver with no clock gate above it, so that
+the SRAM is clocked with that leaf's registers. Hold is repaired at the slow
+and fast corners with a margin of 15 ps, which leaves room for extraction
+and for the top's flat timing.
 
-In run r07 the clock latency was 244.8 ps at SS and the skew 27.1 ps. The
-worst clock slew at a register was 34.8 ps at TT (sign-off), and at any pin
-of the clock network 52.2 ps at SS (``make -f flow/slice/slice.mk
-slice-clock-slew``). The hold slack at FF was +9.9 ps.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Latency at SS
+     - View ``clk`` min and max at SS
+     - Worst clock-pin slew at SS
+   * - s23 (release 1.1)
+     - ``BUFx4`` to ``BUFx12`` L, 8 levels
+     - 252.8 to 271.1 ps
+     - 210.8 and 254.8 ps
+     - 59.4 ps
+   * - s30
+     - ``BUFx12f`` to ``BUFx24`` SL, gate copies, 7 levels
+     - 179.2 to 203.1 ps
+     - 144.4 and 186.0 ps
+     - 53.5 ps
+
+The latency is the tree builder's, the view figures are the rise arcs of the
+slow timing view at 0 ps input slew, and the slew is that of ``make -f
+flow/slice/slice.mk slice-clock-slew``. Sign-off's slack and electrical
+checks pass on s30, with setup +40.2 ps and hold +12.1 ps.
+
+Top clock trunk
+---------------
+
+Every port path at the top starts at the reference register of its clock,
+the register clocked nearest the mean arrival, and ends at another register,
+and the two share only the clock's port. The 5% derates on launch and
+capture therefore take about a tenth of the clock latency from every port
+path, and hold between registers whose clock paths split near the root pays
+the same derate on the unshared part. Release 1.1 clocked the top from a
+root on the west edge through up to 26 buffers: the top's own registers 701
+ps after ``clk`` on average at SS, and all registers, the slices' included,
+727 ps. The trunk cuts that latency and puts the slices and the top's own
+registers at one time, so that the top's sign-off and flat timing count the
+ports from the same reference.
+
+About 77% of the registers are in the slices (6 x 6,062 against the top's
+11,104), which the slice clocks about 175 ps behind its ``clk`` pin at SS
+(run s30, 251 ps in release 1.1).
+The slices' pins therefore set the trunk's length. They stand on the slices'
+west edges, 57.2 um up a lower slice and 212.7 um up an upper one, so each is
+reached through the channel between the slice rows and a column channel.
+The ``clk`` pin stands on the north edge over the column channel nearest the
+die's middle (316.4 um from the west edge), since the north strip holds
+the top's registers and the trunk must also reach them. From there the way
+to the farthest slice pin is 502 um: 198 um down the column channel to the
+channel between the slice rows, 201 um along it to the east column and
+103 um down to the lower slice's pin. A pin on the west edge at the height
+of the row channel would leave 625 um to the east column's lower pin and
+891 um to the north strip's east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Path
+     - Buffers
+   * - Root
+     - ``clk`` pin to ``clk_root`` in the north strip
+     - 1
+   * - Slice trunk
+     - down the column channel under the pin, with repeaters at the north
+       strip's edge, beside the upper slice's pin and in the channel between
+       the slice rows
+     - 3
+   * - Column branches
+     - along the channel between the slice rows to a node west of each
+       column's pins
+     - 1 or 2
+   * - Slice branches
+     - from each column node to a buffer beside each slice's ``clk`` pin;
+       a second buffer beside the node feeds the top's registers near the
+       column, so that the long wires to the slices' pins carry little else
+     - 1
+   * - North spine
+     - both ways along the north strip in 55 um steps, a tap at every
+       second step
+     - up to 12
+   * - South and west taps
+     - from each column node down past the lower slice's pin to the south
+       strip, and to the west logic's corner
+     - 2 or 3
+
+The repeater pitch is set by slew. On the routes of run t82, a 100 um step
+of ``BUFx16f`` at the least width read 68 ps of slew at the next buffer at
+SS, over the constraints' 60 ps limit, and 50 um steps (run t86) cost 35 ps
+each at SS, so that the farthest slice pin came 370 ps after ``clk``. The
+kit's width tables allow five times the least width, so the trunk, the
+column branches and the slice branches are routed at 0.16 um on M6 and M7
+and 0.12 um on M4 and M5, with double spacing, and step 110 um
+(``TOP_TRUNK_PITCH``). That reaches a lower slice's pin from the channel
+between the rows, 103 um, in one step, and no repeater stands where the
+column channels have no rows. The spine, the branches to the south strip
+and the feeds to the taps keep the default rule, since wide wires along the
+south strip crowded the ingress wires there, so the spine steps 55 um: at
+110 um it read 77 ps of slew at SS (run t94). The trunk's buffers
+stand on free sites at their planned places before the rest of the tree is
+built.
+
+Below each tap the tree builder grows a leaf tree over the top registers
+nearest the tap, and a tree below each clock gate, to a slew of 42 ps on the
+placement's estimate, since its routes add about half. Every clock cell of
+the top is SLVT, like the slice's: a top tree of LVT cells lost half its
+delay from SS to FF while the slices' branches lost a third, so that the
+slices' registers, balanced with the top's at SS, came 85 ps after them at
+FF (run t92), and every lower ingress bit took about five hold buffers.
+
+The slices' branches are the latest, so the north spine as a whole, then
+every tap and every earlier slice branch, is delayed by buffers ahead of
+its last buffer until its registers are within half a delay buffer
+(12.5 ps) of the latest slice's, first on the placement and again on the
+global routes. Registers are taken midway between their early and late
+arrival at SS, and a slice's registers at the middle of its timing view's
+earliest and latest. The delay that all the spine's taps need goes ahead of
+the spine's head, so that they share it and pay no derate on it between
+them; it is made of the trunk's own buffers, placed by turns at the head
+and 60 um along the strip, so that like the slices' branches it is partly
+wire. The top's leaves that still lead the mean by more than the tree's
+skew bound are then delayed alone. ``axil_aclk``,
+whose registers stand in the west strip next to its pin, is delayed at its
+port to the mean of ``clk``'s registers, as before, so that the two clocks
+keep one phase at the registers.
+
+Once the tree stands, the scan chains are reordered so that neighbours
+share a leaf clock driver. A hop between two leaves sees their skew and the
+derates on their unshared clock paths in shift mode, and such hops held
+most of release 1.1's hold buffers. Each run of core clock flops keeps its
+flops, its first and its last flop, so the chains keep their lengths and
+lockup latches; on run t82's tree this took the hops between leaves from
+6,978 to 1,260 for 15,000 um more chain wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat check, mean late arrival of ``clk``
+     - Release 1.1 (t75)
+     - Run t97
+   * - All registers at SS
+     - 727.1 ps
+     - 463.4 ps
+   * - Top's and slices' registers at SS
+     - 701.9 and 734.8 ps
+     - 451.1 and 467.1 ps
+   * - Top's and slices' registers at FF
+     - 429.3 and 449.3 ps
+     - 300.9 and 325.4 ps
+
+The trunk meets the 500 ps target, but the top's registers still lead the
+slices' by more than 10 ps. The middle of a slice's view lies about 10 ps
+before the mean of its registers, most of which sit near the latest, and
+the top's tree still loses a larger share of its delay from SS to FF
+(``runs/t82_clock_trunk.rst``).
 
 Slice
 =====
@@ -1094,6 +1251,11 @@ padded or cut to meet an estimate.
      - 223,000
      - 238,304 routed (6 x 31,496 + 49,328), with 42 SRAMs
      - s23 and t75
+
+On the flows after release 1.1, with the clock trunk, the slice routes
+29,750 cells (run s30) and the top 40,341 (run t97), 6,306 of them hold
+buffers: 218,841 in all levels. The corrected plan stands until a release
+run measures them.
 
 Tap, fill and decap cells are not counted. The top's growth from placement
 to routing is mostly hold buffers (14,236 in run t75, 12,028 in t72),

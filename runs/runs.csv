@@ -107,3 +107,8 @@ t74,2026-12-26,t74 layout,flat timing check (SS and FF; fast shift and mbist not
 s23,2026-12-26,9b6b26e (s23 layout rebuilt byte for byte by the release 1.1 run),sign-off with --record,21.5,0,10.3,,0,,31496
 t75,2026-12-26,9b6b26e (t75 layout rebuilt byte for byte by the release 1.1 run),sign-off with --record,15.8,0,5.1,,0,,49328
 t75,2026-12-26,9b6b26e (release 1.1 run),flat timing check (SS and FF),-8.1,,10.6,,,,49328
+s30,2026-12-26,4718e7a and d77d4dc (slice tree of strong SLVT buffers with gate copies),sign-off --only slack and electrical,40.2,0,12.1,,,,29750
+t94,2026-12-26,f690b58 (top clock trunk) on s30,flat timing check (SS and FF in func),18.1,,7.6,,,,39673
+t97,2026-12-26,01df775 on s30,final (flow),13.7,0,6.9,,0,,40341
+t97,2026-12-26,01df775 on s30,flat timing check (every mode at SS and FF),-0.5,,6.9,,,,40341
+t99,2026-12-26,01df775 with the slices' mean taken three quarters of the way to the latest register (not kept),flat timing check (SS func),-7.8,,,,,,40817

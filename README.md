@@ -39,6 +39,38 @@ byte (run t81). The figures below are from that run unless another run is
 named. The RTL is frozen at commit 173342c (see the plan document, section
 RTL freeze).
 
+**Since release 1.1 the flows on main rebuild the clocking of both levels,
+and no release run has been made on them yet.** From commit `4718e7a` the
+slice's tree is built of strong SLVT buffers with copies of its clock gates,
+and from `f690b58` the top is clocked from a trunk: `clk` on the north edge
+over the column channel nearest the die's middle, a wide buffered trunk to
+a buffer beside each slice's `clk` pin, a north spine with taps for the
+top's own leaf trees, all of them delayed to the latest slice, and the scan
+chains reordered by leaf clock driver (plan document, sections Slice clock
+tree and Top clock trunk). `make` on main therefore no longer builds the
+released layouts; check out `9b6b26e` for those. The trial runs on these
+flows are in `runs/t82_clock_trunk.rst`, and the table below sets their
+figures beside release 1.1's.
+
+| Item | Target | Release 1.1 (`9b6b26e`, s23 and t75) | Flows of `01df775` (slice s30, top t97) |
+|---|---|---|---|
+| Mean `clk` arrival at all registers, SS and FF | at most 500 ps at SS | 727.1 and 444.6 ps | 463.4 and 319.7 ps (flat check) |
+| Top's registers against the slices', SS and FF | within 10 ps | 32.9 and 20.0 ps | 16.0 and 24.5 ps, the top's earlier (flat check; run t94 on the flows of `f690b58`: 6.2 and 15.3 ps) |
+| Clock-pin slew, top, every corner and mode | 57 ps at SS | 59.97 ps at SS | 66.3 ps at SS at one pin of a clock gate's tree (`clkbuf_1_0_0__13379_/A`), 64.9 ps at TT and 65.6 ps at FF there; every other pin under 60 ps (check) |
+| Clock-pin slew at SS, slice | 57 ps | 59.4 ps | 53.5 ps |
+| Buffers from `clk` to a slice pin, to a top register | | 12 to 14; 19 to 26 (mean 20.2) | 7 to 8; 13 to 20 (mean 15.1) |
+| Slice insertion delay (view, SS, min and max) | | 210.8 and 254.8 ps | 144.4 and 186.0 ps |
+| Hold buffers of the top (`make hold-classes`) | at most 7,000 | 14,236 | 6,306 |
+| Top's own cells as routed | | 49,328 (1,598 clock tree) | 40,341 (1,144 clock tree) |
+| Flat timing, setup at SS and hold at FF, every mode | no negative slack | -8.1 ps at 14 ends; +10.6 ps | -0.5 ps at 1 end (`in3_pasid[0]` into `u_slice3`) in `func`, `capture` and `mbist`; `shift` +331.6 ps; hold +6.9 ps at FF (check; run t94: +18.1 ps and +7.6 ps in `func`) |
+| Setup and hold of the top (flow's final report) | | +15.7 and +5.3 ps | +13.7 and +6.9 ps |
+| Power with the slices, all-hit workload | | 384.7 mW (sign-off) | POWER_TEXT |
+
+The arrival figures are the late arrivals at SS, with the constraints' 5%
+derate, as `make flat-timing` reports them on both final netlists. The
+trial sign-off of run t94 (the same flows before `01df775`'s slew changes)
+is summarized in the run record.
+
 ## Targets and results
 
 Slice figures are the release run's sign-off of `wtp_slice` (the layout of
@@ -122,6 +154,12 @@ Closed:
   (release run).
 - Releases 1.0 and 1.1 (`doc/release_notes.rst`), each from a clean
   checkout of its layouts' flows.
+- On main's flows (trial runs, no release yet): the top's clock trunk and
+  the slice's faster tree, with the trunk's own design review (K1 to K7);
+  the top's mean clock arrival under 500 ps at SS; the scan chains
+  reordered by leaf clock driver; the top's hold buffers counted by class
+  (`make hold-classes`) and under 7,000; the surviving top mutant's
+  bounded proof in CI (`make mutant-proof`).
 
 Open:
 
@@ -130,14 +168,25 @@ Open:
   where the top's own sign-off passes with +15.8 ps. The flat run counts
   the ports from the mean clock arrival of all registers, the slices'
   included: its reference register is clocked 726.9 ps after `clk` at SS,
-  the top's own sign-off's 701.3 ps (release run). Four
-  attempts are listed in `signoff/pending`; the best, a give-back of hold
-  buffers on those paths in the repair stage (t80, committed switched
-  off), left -3.6 ps at 2 ends and has not been signed off.
-- The top's clock-pin slew passes with 0.03 ps to spare at SS.
-- The top's clock latency (C1): a trunk with matched branches is derived
-  but not built; the top's registers are clocked 701 ps after `clk` on
-  average at SS (the sign-off's port reference, release run).
+  the top's own sign-off's 701.3 ps (release run). The attempts are
+  listed in `signoff/pending`. At the cause, the clock trunk on main's
+  flows clocks all registers about 460 ps after `clk` at SS: flat timing
+  passed at SS on run t94 (+18.1 ps) and misses by 0.5 ps at one end on
+  run t97, the layout of main's flows, where the top's registers lead the
+  slices' by 16.0 ps at SS and 24.5 ps at FF (target 10 ps). The slices'
+  mean is estimated from the middle of their view's earliest and latest
+  register, which lies about 10 ps before the true mean; a trial that
+  weighted it toward the latest (t99) closed the gap to 10.5 ps but missed
+  by 7.8 ps elsewhere.
+- The top's clock-pin slew passes with 0.03 ps to spare at SS in release
+  1.1. On main's flows one pin of a clock gate's tree reads 66.3 ps at SS
+  (run t97), over the limit; sizing its driver up and routing it again
+  made it worse (t98).
+- Release 1.2 on main's flows: `make -k signoff SIGNOFF_OPTIONS=--record`
+  and `make handoff` from a clean checkout, then `signoff run --release`
+  on each level, have not been run. Main's slice (s30) has passed sign-off's
+  slack, electrical, equivalence, structure, clock, placement and routing
+  checks in trial runs; the top's trial sign-off is in the run record.
 - `signoff run --release` passed for the slice; the top's (about two and
   a half hours, and only in a run of its own after the recording run) was
   not run.
