@@ -65,12 +65,20 @@ LVT cells cost 35 to 45 ps a level.
      - 53.5 ps
      - +39.4 / +11.5 ps
 
-s30 is the slice of ``4718e7a`` and ``d77d4dc``. ``signoff run --only
-slack,electrical`` passed on it (setup +40.2 ps, hold +12.1 ps at FF), as
-did ``--only equiv,structure,clocks,placement,routing``; it has 29,750
-instances against 31,496. Its scan shift and MBIST on the final netlist and
-its layout report pass (``make -f checks/checks.mk`` in build folder
-``t94_pc``). The rest of its sign-off has not been run on it.
+s30 is the slice of ``4718e7a`` and ``d77d4dc``, with 29,750 instances
+against 31,496. A whole ``signoff run`` on it, without ``--record``, passed
+27 checks (setup +40.2 ps, hold +12.1 ps, 61.6 mW) and failed only
+``record``, since its cell area (4,593.9 um2) lies 2.2% under the figure
+recorded for s23:
+
+.. code-block:: text
+
+   FAIL  record       20 of 21 items passed, 0 s
+           fail cell_area_um2: 4593.9, recorded as 4696.2 (within 93.9)
+   SIGNOFF FAIL wtp_slice (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its scan shift and MBIST on the final netlist and its layout report pass
+(``make -f checks/checks.mk`` in build folder ``t94_pc``).
 
 Top trunk (t82 to t96)
 ======================
@@ -280,8 +288,10 @@ On t94 and s30 (``make -f checks/checks.mk``, build folder ``t94_pc``):
 four-state, the top's chain report (5,931 to 5,938 shifts, 0.12%), scan
 shift through every chain at both levels, MBIST through the TAP and
 AXI4-Lite with injected faults at both levels, and both layout reports
-pass. On t97 the flat check ran in every mode at SS and FF and in func at
-TT; its only miss is the one end above.
+pass. On t97 (build folder ``t97_pc``) four-state, the chain report, scan
+shift, MBIST and the layout report pass as well. The flat check ran on t97
+in every mode at SS and FF and in func at TT; its only miss is the one end
+above. ``doc/wtp_top_trunk.png`` is t97's routed top.
 
 What failed or was not checked
 ==============================
