@@ -112,3 +112,6 @@ t94,2026-12-26,f690b58 (top clock trunk) on s30,flat timing check (SS and FF in 
 t97,2026-12-26,01df775 on s30,final (flow),13.7,0,6.9,,0,,40341
 t97,2026-12-26,01df775 on s30,flat timing check (every mode at SS and FF),-0.5,,6.9,,,,40341
 t99,2026-12-26,01df775 with the slices' mean taken three quarters of the way to the latest register (not kept),flat timing check (SS func),-7.8,,,,,,40817
+s30,2026-12-26,d77d4dc (scratch checkout),whole sign-off without --record: 27 pass; record fails on cell area,40.2,0,12.1,,0,4593.9,29750
+t94,2026-12-26,f690b58 on s30 (scratch checkout of d77d4dc),whole sign-off without --record: 27 pass; levels and record fail,18.2,0,5.3,,0,7263.5,39673
+t94,2026-12-26,f690b58 on s30,flat timing check (every mode at SS and FF),18.1,,7.6,,,,39673

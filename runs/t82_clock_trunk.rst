@@ -281,6 +281,38 @@ class: each bit needs its hold at FF behind a slice whose view asks about
 109 ps of hold at its pins, and only the shift mode's repair, where setup
 is loose, can add the buffers.
 
+Trial sign-off of t94
+=====================
+
+A whole ``signoff run signoff/wtp_top.toml -j 8`` on t94 and s30, without
+``--record``, in a scratch checkout of ``d77d4dc`` with its own ``--out``
+(7,618 s):
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 3901 s
+   PASS  drc          3 of 3 items passed, 2037 s
+   PASS  lvs          7 of 7 items passed, 926 s
+   PASS  ir           2 of 2 items passed, 3706 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail wtp_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       23 of 26 items passed, 0 s
+           fail cell_area_um2: 7263.5, recorded as 7928.1 (within 159)
+           fail power_mw: 18.347, recorded as 384.75 (within 7.69)
+           fail wire_length_um: 1.154e+06, recorded as 1.1208e+06 (within 2.24e+04)
+   SIGNOFF FAIL wtp_top (not signed off): 27 passed; failed: levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup +18.2 ps and hold +5.3 ps at worst over every mode and corner, TX 64
+bytes per cycle. Without a sign-off of the slice's GDS in place the run did
+not count the slices' current, so its power (18.3 mW) and static IR (VDD
+1.33%, VSS 1.48%) are the top's own cells alone; release 1.1's 384.7 mW
+held about 18.1 mW of the top's own. ``levels`` and ``record`` need the
+release run, which records both levels in turn.
+
+Flat timing on t94 passed in every mode at SS (setup +18.1 ps in func,
+capture and mbist, +368.4 ps in shift, hold +31.4 ps) and at FF (hold
++7.6 ps).
+
 Checks on the final layouts
 ===========================
 

@@ -64,12 +64,18 @@ figures beside release 1.1's.
 | Top's own cells as routed | | 49,328 (1,598 clock tree) | 40,341 (1,144 clock tree) |
 | Flat timing, setup at SS and hold at FF, every mode | no negative slack | -8.1 ps at 14 ends; +10.6 ps | -0.5 ps at 1 end (`in3_pasid[0]` into `u_slice3`) in `func`, `capture` and `mbist`; `shift` +331.6 ps; hold +6.9 ps at FF (check; run t94: +18.1 ps and +7.6 ps in `func`) |
 | Setup and hold of the top (flow's final report) | | +15.7 and +5.3 ps | +13.7 and +6.9 ps |
-| Power with the slices, all-hit workload | | 384.7 mW (sign-off) | POWER_TEXT |
+| Power, all-hit workload | | 384.7 mW with the six slices, about 18.1 mW of it the top's own (sign-off) | the top's own 18.3 mW (trial sign-off of t94, which did not count the slices); each slice 61.6 mW (s30) |
 
 The arrival figures are the late arrivals at SS, with the constraints' 5%
-derate, as `make flat-timing` reports them on both final netlists. The
-trial sign-off of run t94 (the same flows before `01df775`'s slew changes)
-is summarized in the run record.
+derate, as `make flat-timing` reports them on both final netlists. A whole
+`signoff run` without `--record` on run t94 (the flows of `f690b58`, before
+`01df775`'s slew changes) passed 27 checks, setup +18.2 ps and hold
++5.3 ps at worst over every mode and corner, DRC and LVS included, and
+failed `levels` (the trial slice had no sign-off run of its own in place)
+and `record` (its figures differ from release 1.1's). Flat timing passed on
+t94 in every mode at SS and FF. On s30, the slice of main's flows, a whole
+run without `--record` passed 27 checks and failed only `record` on its
+smaller cell area.
 
 ## Targets and results
 
@@ -184,9 +190,8 @@ Open:
   made it worse (t98).
 - Release 1.2 on main's flows: `make -k signoff SIGNOFF_OPTIONS=--record`
   and `make handoff` from a clean checkout, then `signoff run --release`
-  on each level, have not been run. Main's slice (s30) has passed sign-off's
-  slack, electrical, equivalence, structure, clock, placement and routing
-  checks in trial runs; the top's trial sign-off is in the run record.
+  on each level, have not been run. The trial sign-offs of s30 and t94
+  above are the nearest.
 - `signoff run --release` passed for the slice; the top's (about two and
   a half hours, and only in a run of its own after the recording run) was
   not run.
