@@ -168,6 +168,11 @@ Runs that share a placement started from a copy of the earlier run.
      - top and slices 10.5 ps apart at SS, but flat setup -7.8 ps at 2
        ends, 2 clock pins over 60 ps (72.1 ps), setup +1.2 ps (flow); not
        kept
+   * - t100
+     - s30
+     - t97 with the tree builder's buffers at most 60 um apart, against the
+       79 um wire behind the slow pin
+     - global-route setup -349.4 ps after its repair; stopped, not kept
 
 Before and after
 ================
