@@ -32,10 +32,10 @@ The released layouts are those that commit `0108530` builds; `make -k
 signoff SIGNOFF_OPTIONS=--record` and `make handoff` ran on a fresh clone
 of `9b6b26e` (the same flows) with an empty `build/`
 (`runs/release_1.1.rst`), and `doc/release_notes.rst` lists what the
-release holds. The commits after `9b6b26e` change documents and records,
-and add an optional give-back of hold buffers to the top's repair stage,
-switched off, with which the top's flow rebuilt the released top byte for
-byte (run t81). The figures below are from that run unless another run is
+release holds. The commits after `9b6b26e` up to `edd6422` change
+documents and records, and add an optional give-back of hold buffers to the
+top's repair stage, switched off, with which the top's flow rebuilt the
+released top byte for byte (run t81). The figures below are from that run unless another run is
 named. The RTL is frozen at commit 173342c (see the plan document, section
 RTL freeze).
 
