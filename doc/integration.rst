@@ -444,7 +444,8 @@ mask) belongs to slice 0.
      - slice mask
    * - 9:7
      - fail of slices 0 to 2
-     - selected slice, read at the next Capture-DR
+     - selected slice, read at the next Capture-DR. A selection of 6 or 7
+       captures 0 in bits 24:14.
    * - 12:10
      - fail of slices 3 to 5
      - ignored

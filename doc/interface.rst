@@ -71,8 +71,11 @@ through a two-stage synchronizer on ``clk``. ``axil_aresetn`` is released
 through a synchronizer on ``axil_aclk``. ``trst_n`` clears the TAP registers
 asynchronously, so ``test_mode`` is 0 from the moment ``trst_n`` is low, with
 no ``tck`` edge. The integration must assert ``trst_n`` and ``por_n`` with the
-chip's power-on reset. At the slice, ``rst_n`` is synchronous to ``clk``. The slice acts on its pulse
-inputs (``inv_valid``, ``atscpl_valid``, ``mbist_start``) in every cycle in which
+chip's power-on reset. At the slice, ``rst_n`` is synchronous to ``clk``.
+``in_ready`` is 0 from the first ``clk`` edge at which ``rst_n`` is 0, and
+``out_valid``, ``atsreq_valid``, ``inv_done``, ``evt_*`` and the MBIST outputs
+from the second at the latest. The slice acts on its pulse inputs
+(``inv_valid``, ``atscpl_valid``, ``mbist_start``) in every cycle in which
 ``rst_n`` is 1 at its port, the first cycle after a reset included, and
 ignores them while ``rst_n`` is 0.
 
@@ -81,7 +84,8 @@ No port accepts a transfer while the logic behind it is in reset:
 - ``inN_ready``, ``tx_valid``, ``ats_req_valid`` and ``ats_invcpl_valid`` are 0
   while ``rst_n`` or ``por_n`` is asserted and for at least one cycle after the
   synchronized reset is released.
-- ``ats_inv_ready`` is 0 while ``por_n`` is asserted. It stays usable during a
+- ``ats_inv_ready`` is 0 while ``por_n`` is asserted and rises within four
+  ``clk`` cycles after ``por_n`` is released. It stays usable during a
   core reset alone, because the invalidation queue is link state.
 - ``ats_cpl_*`` has no ready. A completion that arrives while ``por_n`` is
   asserted is ignored. During a core reset alone it clears its tag's
@@ -416,7 +420,8 @@ through. Every slice port is on ``clk``.
    * - ``mbist_busy``, ``mbist_done``, ``mbist_fail``
      - out
      - 1 each
-     - levels; done and fail hold until the next start or reset
+     - levels. Busy rises at the ``clk`` edge after the one that takes
+       ``mbist_start``. Done and fail hold until the next start or reset.
    * - ``mbist_fail_ram``, ``mbist_fail_addr``
      - out
      - 3, 8
@@ -463,9 +468,10 @@ for any mix of lengths.
 
 A write leaves untranslated (``out_translated`` 0, ``out_addr`` equal to ``va``)
 when its translation was refused, has W equal to 0, has U equal to 1, or
-``cfg_ats_enable`` is 0. Otherwise it leaves translated, with ``out_addr`` equal to
-the 4 KB frame of its page followed by ``va[11:0]``. Every other field leaves
-as it entered.
+``cfg_ats_enable`` is 0. A held write whose release starts while
+``cfg_ats_enable`` is 0 leaves untranslated as well. Otherwise a write leaves
+translated, with ``out_addr`` equal to the 4 KB frame of its page followed by
+``va[11:0]``. Every other field leaves as it entered.
 
 Misses and the miss table
 -------------------------
@@ -518,7 +524,9 @@ of a queue's held writes have their translations, the slice drains them
 before it accepts another write, so the queue returns to the direct path
 at one beat per cycle.
 
-The write buffer holds 256 chunks of 64 bytes. A held write takes one chunk
+The write buffer holds 256 chunks of 64 bytes. Every miss-table entry, free
+or in use, keeps one chunk reserved as the first chunk of its next write, so
+256 minus ``MISS_ENTRIES`` chunks hold writes. A held write takes one chunk
 for each 64 bytes and reserves one more as the first chunk of its entry's
 next write. Ingress stalls while fewer than five chunks are free after the
 reservations of the writes already accepted.
@@ -526,10 +534,13 @@ reservations of the writes already accepted.
 Invalidation
 ------------
 
-``inv_valid`` starts an invalidation of every page in the range
-``[inv_addr, inv_addr + size)``, where size is 4 KB when ``inv_s`` is 0 and is
-encoded in ``inv_addr`` as for completions when it is 1. It matches cache ways
-and miss-table entries whose key is in the range and whose ``pasid_valid`` and
+``inv_valid`` starts an invalidation of every page in the range that
+``inv_addr`` and ``inv_s`` encode as for completions. The range is the 4 KB
+page ``inv_addr`` when ``inv_s`` is 0. When ``inv_s`` is 1, it is the
+``2^(k+13)`` bytes from ``inv_addr`` with the bits below position k + 1
+cleared, where k is the position of the lowest 0 bit in ``inv_addr``, or the
+whole address space when ``inv_addr`` has no 0 bit. It matches cache ways and
+miss-table entries whose key is in the range and whose ``pasid_valid`` and
 ``pasid`` equal the invalidation's (the PASID is compared only when
 ``pasid_valid`` is 1); ``priv`` is not compared. Matching cache ways are cleared,
 sweeping every set that the range covers. A matching entry whose request is
@@ -560,8 +571,9 @@ Event counters
 
 Each accepted write pulses exactly one of ``evt_hit`` (found its key and left
 on the direct path), ``evt_miss`` (did not find its key) or ``evt_held`` (found
-its key but was held for ordering). The pulse comes within 8 cycles of
-acceptance.
+its key but was held for ordering). While ``cfg_ats_enable`` is 0, every write
+counts as finding its key (``evt_hit``, or ``evt_held`` behind held writes of
+its queue). The pulse comes within 8 cycles of acceptance.
 
 Top behaviour
 =============
@@ -587,8 +599,10 @@ ATS arbiter
 Requests from the six slices are sent one at a time on ``ats_req_*``,
 round-robin, with ``ats_req_tag`` equal to the slice and entry. The tag's
 outstanding bit is set when the request is transferred and cleared when a
-completion with that tag arrives. A completion is routed to its slice by
-``ats_cpl_tag``. A completion whose tag is not outstanding is dropped.
+completion with that tag arrives. A completion that arrives at the edge that
+transfers a request with its tag may be taken as that request's answer. A
+completion is routed to its slice by ``ats_cpl_tag``. A completion whose tag
+is not outstanding is dropped.
 
 Invalidations
 -------------
@@ -611,10 +625,11 @@ AXI4-Lite registers
 ===================
 
 One transfer at a time. A write takes effect when both its address and data
-have been accepted, in either order, and ``bresp`` is OKAY. ``wstrb`` and the
-``prot`` inputs are ignored. Reads of unlisted addresses return 0 with OKAY,
-and writes to them are ignored. Read data is taken on ``axil_aclk`` from the
-``clk`` registers directly, which is timed as a synchronous crossing.
+have been accepted, in either order, and ``bresp`` is OKAY. ``wstrb``, the
+``prot`` inputs and address bits 1:0 are ignored. Reads of unlisted addresses
+return 0 with OKAY, and writes to them are ignored. Read data is taken on
+``axil_aclk`` from the ``clk`` registers directly, which is timed as a
+synchronous crossing.
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +659,9 @@ and writes to them are ignored. Read data is taken on ``axil_aclk`` from the
      - MBIST_STATUS
      - RO, W1C
      - bits 5:0 busy, 13:8 done, 21:16 fail, bit 24 ``start_ignored`` (sticky,
-       write 1 to clear)
+       write 1 to clear). ``start_ignored`` is held on ``axil_aclk``, so
+       ``axil_aresetn`` clears it. Busy, done and fail are the slices' and keep
+       their values.
    * - 0x020 + 4 s
      - MBIST_RESULT s (s = 0 to 5)
      - RO
@@ -701,12 +718,13 @@ MBIST
 A start in a slice first lowers ``in_ready`` and waits until the slice is
 idle: nothing in the pipeline, no write held and no request outstanding. It
 then runs March C- on all seven SRAMs with solid backgrounds, and clears the
-cache and miss table afterwards. ``mbist_busy`` is 1 from the start pulse
-until ``mbist_done`` rises. The first failing SRAM is numbered 0 to 3 for the
-data banks, 4 for the header store, 5 for the tag SRAM and 6 for the
-translation SRAM; when several fail in one cycle, the lowest number is
-reported, with its address. Invalidations are completed during a run,
-and completions cannot arrive, since none is outstanding.
+cache and miss table afterwards. ``mbist_busy`` rises at the ``clk`` edge
+after the one that takes ``mbist_start`` and stays 1 until ``mbist_done``
+rises. The first failing SRAM is numbered 0 to 3 for the data banks, 4 for
+the header store, 5 for the tag SRAM and 6 for the translation SRAM; when
+several fail in one cycle, the lowest number is reported, with its address.
+Invalidations are completed during a run, and completions cannot arrive,
+since none is outstanding.
 
 A start that reaches the core clock from AXI4-Lite and one from the TAP in
 the same cycle start the union of their masks.

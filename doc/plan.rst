@@ -1069,8 +1069,9 @@ Layers and supply
        5.376 um pitch, supply pins on M6
    * - Top
      - M1 to M7, one of every three M6 tracks over the slices
-     - M7 straps of 0.544 um and M8 straps of 1.6 um at a 10.8 um pitch, M9
-       straps of 4.0 um under the bump columns, bumps at a 50 um pitch
+     - M7 straps of 0.544 um at a 10.8 um pitch, M8 straps of 2.0 um, 1.0 um
+       apart, at a 6.0 um pitch for each rail, M9 straps of 4.0 um under the
+       bump columns, bumps at a 50 um pitch
 
 The slice leaves every third M6 track to the top. A reserved track keeps
 0.072 um from the M6 supply straps, the spacing that the M6 rules ask beside
