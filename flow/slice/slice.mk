@@ -52,13 +52,13 @@ $(SLICE_STAMPS)/synth.sha: slice-force
 	$(call stamp,$(SLICE_FILE_LIST) $(SLICE_SOURCES) $(SLICE_SDC) $(SYNTH_SCRIPT),THREADS,$(SYNTH_VERSION))
 
 $(SLICE_STAMPS)/floorplan.sha: slice-force
-	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl floorplan.tcl pins.tcl power.tcl) $(SLICE_SDC),$(FLOORPLAN_SETTINGS),$(PNR_VERSION))
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl floorplan.tcl pins.tcl pin_positions.tcl power.tcl) $(SLICE_SDC),$(FLOORPLAN_SETTINGS),$(PNR_VERSION))
 
 $(SLICE_STAMPS)/scan_swap.sha: slice-force
 	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl scan_swap.tcl),,$(PNR_VERSION))
 
 $(SLICE_STAMPS)/global_place.sha: slice-force
-	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl global_place.tcl pins.tcl report.tcl) $(SLICE_SDC),$(PLACE_SETTINGS) MACRO_HALO,$(PNR_VERSION))
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl global_place.tcl pins.tcl pin_positions.tcl report.tcl) $(SLICE_SDC),$(PLACE_SETTINGS) MACRO_HALO,$(PNR_VERSION))
 
 $(SLICE_STAMPS)/scan_stitch.sha: slice-force
 	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl scan_stitch.tcl),$(SCAN_SETTINGS),$(PNR_VERSION))
