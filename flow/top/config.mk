@@ -118,7 +118,7 @@ TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 TOP_CLOCK_SLEW_TARGET = 54
 # Leaf clock drivers, already in SLVT, whose register clock pins stay above
 # this slew at the slow corner are sized up once in the hold repair stage,
-# so that the pins keep 3 ps under the constraints' limit of 60 ps
+# so that the pins keep 6 ps under the constraints' limit of 60 ps
 TOP_CLOCK_UPSIZE_TARGET = 54
 # Hold buffers on input paths under this setup slack are given back where
 # the worst hold through them stays above the second figure, in ps; a

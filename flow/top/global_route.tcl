@@ -63,9 +63,25 @@ source $flow_dir/clock_balance.tcl
 set tap_groups [clock_tap_groups]
 report_clock_taps $tap_groups "routed tree"
 report_slice_balance "routed tree"
+# Only the new delay buffers are legalized: the cells already placed are
+# held while the legalizer runs. Legalizing everything moved 46,000 cells by
+# 6.8 um on average round a hundred new buffers, and the 13,484 nets that it
+# rerouted overflowed the south strip (run t106).
+set placed_before {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed_before $inst
+    }
+}
 global_route -start_incremental
 puts "global_route: [balance_clock_trees $tap_groups -global_routing]"
+foreach inst $placed_before {
+    $inst setPlacementStatus FIRM
+}
 detailed_placement
+foreach inst $placed_before {
+    $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_taps $tap_groups "balanced"
