@@ -10,6 +10,7 @@ module wtp_slice_miss_table
     input  logic         pin_rst_n,
     input  logic         scan_en,
     input  logic         clear_tables,
+    input  logic         ats_enable,
 
     // Search for the write in stage 1, used in cycle 3, and for the park-queue head
     input  logic                    search,
@@ -129,6 +130,7 @@ module wtp_slice_miss_table
     logic [MISS_ENTRIES-1:0] payload_clk;
     logic                    request_any;
     logic                    request_load;
+    logic                    drop_transfer;
 
     // Compare keys a cycle ahead, taking an entry that is joined now from the join.
     // The park head is compared only while the head stays, when no unpark joins,
@@ -247,6 +249,17 @@ module wtp_slice_miss_table
             end else begin
                 if (request_load && request_pick[entry]) begin
                     request[entry] <= 1'b0;
+                end
+
+                // With ATS off, drop the requests not yet offered, and the one
+                // offered that transfers now, which the top does not send. No
+                // completion will come, so the entry is taken as completed and
+                // releases its writes untranslated.
+                if ((request[entry] && !ats_enable) || (drop_transfer && atsreq_entry == 4'(entry))) begin
+                    request[entry] <= 1'b0;
+                    state[entry] <= DISCARDED;
+                    completed[entry] <= 1'b1;
+                    fill[entry] <= 1'b0;
                 end
 
                 if (cpl_valid && cpl_entry == 4'(entry)) begin
@@ -388,8 +401,10 @@ module wtp_slice_miss_table
         end
     end
 
+    // Load no request while ATS is off
     assign request_any = |request_pick;
-    assign request_load = request_any && (!atsreq_valid || atsreq_ready);
+    assign request_load = ats_enable && request_any && (!atsreq_valid || atsreq_ready);
+    assign drop_transfer = atsreq_valid && atsreq_ready && !ats_enable;
 
     always_ff @(posedge clk) begin
         if (!rst_n || !pin_rst_n || clear_tables) begin

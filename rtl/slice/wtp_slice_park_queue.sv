@@ -8,6 +8,7 @@ module wtp_slice_park_queue
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
+    input  logic         ats_enable,
 
     // Held writes from cycle 3
     input  logic                    decide,
@@ -88,6 +89,7 @@ module wtp_slice_park_queue
     logic       free_any;
     logic [MISS_ENTRIES-1:0] waiting_pick;
     logic [MISS_ENTRIES-1:0] free_pick;
+    logic                    head_found;
     logic [MISS_ENTRIES-1:0] unpark_allocate;
     logic [MISS_ENTRIES-1:0] unpark_merge;
     logic [7:0] target_reserved;
@@ -147,12 +149,16 @@ module wtp_slice_park_queue
     assign waiting_any = |park_waiting;
     assign free_any = |entry_free;
 
-    // A parked miss merges into a waiting entry of its key, anything else allocates
+    // A parked miss merges into a waiting entry of its key, anything else
+    // allocates. With ATS off, a parked miss counts as found and cleared, so
+    // its entry sends no request and its write leaves untranslated.
+    assign head_found = head.found || !ats_enable;
+
     always_comb begin
         unpark_allocate = '0;
         unpark_merge = '0;
         if (quiet && head_settled && !park_empty) begin
-            if (!head.found && waiting_any) begin
+            if (!head_found && waiting_any) begin
                 unpark_merge = waiting_pick;
             end else if (free_any) begin
                 unpark_allocate = free_pick;
@@ -194,8 +200,8 @@ module wtp_slice_park_queue
         end else begin
             join_allocate = unpark_allocate;
             join_merge = unpark_merge;
-            join_loaded = head.found;
-            join_cleared = head_cleared;
+            join_loaded = head_found;
+            join_cleared = head_cleared || !ats_enable;
             join_marked = head_marked;
             join_key = head.key;
             join_translation = head.translation;

@@ -6,6 +6,7 @@ module wtp_ats_arbiter (
     input  logic             link_rst_n,
     input  logic             port_enable,
     input  logic             scan_en,
+    input  logic             ats_enable,
 
     // Requests from the slices
     input  logic [5:0]       slice_req_valid,
@@ -62,6 +63,8 @@ module wtp_ats_arbiter (
     logic              take_priv;
     logic [2:0]        take_slice;
     logic              request_clk;
+    logic              slice_ats_enable;
+    logic              request_keep;
 
     logic [95:0]       outstanding;
     logic [95:0]       stale;
@@ -123,11 +126,28 @@ module wtp_ats_arbiter (
         end
     end
 
+    // Follow the slices' own register of ats_enable
+    // Each slice registers cfg_ats_enable once, with the same reset value, and
+    // takes a request that transfers while its copy is 0 as dropped. This copy
+    // changes at the same edges, so both sides agree on each transfer; around
+    // a core reset, where they may differ, no slice offers a request.
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            slice_ats_enable <= 1'b1;
+        end else begin
+            slice_ats_enable <= ats_enable;
+        end
+    end
+
+    // Drop a request taken while ATS is off. Only the request already in the
+    // output register, on ats_req_valid, still goes to the host.
+    assign request_keep = request_take & slice_ats_enable;
+
     // Load the request output register
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
             request_valid <= 1'b0;
-        end else if (request_take) begin
+        end else if (request_keep) begin
             request_valid <= 1'b1;
         end else if (request_transfer) begin
             request_valid <= 1'b0;
@@ -136,7 +156,7 @@ module wtp_ats_arbiter (
 
     wtp_clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (request_take),
+        .enable      (request_keep),
         .test_enable (scan_en),
         .gclk        (request_clk)
     );

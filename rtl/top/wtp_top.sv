@@ -785,6 +785,7 @@ module wtp_top
         .link_rst_n            (link_state_rst_n),
         .port_enable           (north_core_rst_n),
         .scan_en               (scan_en),
+        .ats_enable            (cfg_ats_enable),
         .slice_req_valid       (atsreq_valid),
         .slice_req_ready       (atsreq_ready),
         .slice_req_entry       (atsreq_entry),
