@@ -90,20 +90,26 @@ module wtp_tap (
         end
     end
 
-    // Capture, shift and update the instruction
+    // Capture and shift the instruction on the rising edge
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             ir_shift <= 4'd0;
+        end else if (state == CAPTURE_IR) begin
+            ir_shift <= 4'b0101;
+        end else if (state == SHIFT_IR) begin
+            ir_shift <= {tdi, ir_shift[3:1]};
+        end
+    end
+
+    // Update the instruction on the falling edge in Update-IR, and reset it
+    // on the falling edge in Test-Logic-Reset, as IEEE 1149.1 asks
+    always_ff @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
             instruction <= IDCODE;
-        end else begin
-            case (state)
-                TEST_LOGIC_RESET: instruction <= IDCODE;
-                CAPTURE_IR:       ir_shift <= 4'b0101;
-                SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-                UPDATE_IR:        instruction <= ir_shift;
-                default: begin
-                end
-            endcase
+        end else if (state == TEST_LOGIC_RESET) begin
+            instruction <= IDCODE;
+        end else if (state == UPDATE_IR) begin
+            instruction <= ir_shift;
         end
     end
 
@@ -160,8 +166,13 @@ module wtp_tap (
         end
     end
 
-    // Update the data registers. The start request stays high for one tck period, which the synchronizer on clk always sees because clk is at least four times faster than tck in every mode.
-    always_ff @(posedge tck or negedge trst_n) begin
+    // Update the data registers on the falling edge in Update-DR, and reset
+    // them on the falling edge in Test-Logic-Reset, as IEEE 1149.1 asks, so
+    // that an update takes effect even if tck stops low after that edge. The
+    // start request stays high from one falling edge to the next, a full tck
+    // period, which the synchronizer on clk always sees because clk is at
+    // least four times faster than tck in every mode.
+    always_ff @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             test_mode <= 1'b0;
             mbist_mask <= 6'd0;
