@@ -265,21 +265,29 @@ module wtp_top
     logic [5:0][7:0]     slice_scan_out;
 
     // Synchronize the resets. A core reset is asserted while either por_n or rst_n is.
+    // rst_n alone reaches the core reset at the first clk edge after it falls,
+    // so that the ports that the core reset closes change only at clk edges
+    // and a transfer at that edge counts on both sides of a port; the logic
+    // behind the ports takes a registered copy and is reset later. por_n
+    // closes them at once.
     wtp_reset_sync u_por_sync (
         .clk    (clk),
         .arst_n (por_n),
+        .hold_n (por_n),
         .rst_n  (link_rst_n)
     );
 
     wtp_reset_sync u_core_sync (
         .clk    (clk),
         .arst_n (rst_n),
+        .hold_n (link_rst_n),
         .rst_n  (core_request_rst_n)
     );
 
     wtp_reset_sync u_axil_sync (
         .clk    (axil_aclk),
         .arst_n (axil_aresetn),
+        .hold_n (axil_aresetn),
         .rst_n  (axil_rst_n)
     );
 
@@ -287,7 +295,8 @@ module wtp_top
 
     // Pipeline the resets to the top's own logic and to each slice
     // The direct synchronizer outputs only close the ports, so that no port
-    // waits behind the wide reset fan-out. The event counters spread along
+    // waits behind the wide reset fan-out, and the logic behind the ports is
+    // reset one edge after they close. The event counters spread along
     // the west and north strips by the slices whose events they count, so
     // they take a copy of the core reset of their own, placed among them.
     always_ff @(posedge clk) begin
@@ -298,24 +307,26 @@ module wtp_top
     end
 
     // Synchronize the resets again by the north ports
-    // The TX, ATS and invalidation ports also close at once on a reset, and
-    // stand across the die from the central synchronizers by the ingress
-    // ports.
+    // The TX, ATS and invalidation ports close on a reset as the ingress
+    // ports do, and stand across the die from the central synchronizers by
+    // the ingress ports.
     wtp_reset_sync u_north_por_sync (
         .clk    (clk),
         .arst_n (por_n),
+        .hold_n (por_n),
         .rst_n  (north_link_rst_n)
     );
 
     wtp_reset_sync u_north_core_sync (
         .clk    (clk),
         .arst_n (rst_n),
+        .hold_n (north_link_rst_n),
         .rst_n  (north_request_rst_n)
     );
 
     assign north_core_rst_n = north_link_rst_n & north_request_rst_n;
 
-    // Close ingress at once when a reset is asserted, before the slices see it
+    // Close ingress when the core reset is asserted, before the slices see it
     assign in0_ready = slice_in_ready[0] & core_rst_n;
     assign in1_ready = slice_in_ready[1] & core_rst_n;
     assign in2_ready = slice_in_ready[2] & core_rst_n;
