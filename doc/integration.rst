@@ -89,7 +89,11 @@ Resets
 Assert ``por_n`` and ``trst_n`` with the chip's power-on reset. ``por_n``
 clears the link state (outstanding ATS tags and queued invalidations), so
 assert it also on a link reset, and never on a core reset alone. ``rst_n`` is
-the core reset and may be asserted alone while the link stays up.
+the core reset and may be asserted alone while the link stays up. On
+``rst_n`` alone, ``inN_ready``, ``tx_valid``, ``ats_req_valid`` and
+``ats_invcpl_valid`` close at the first ``clk`` edge after ``rst_n`` falls,
+so the partners see each transfer at a clock edge, as the block counts it;
+``por_n`` closes them at once.
 ``trst_n`` clears the TAP without any ``tck`` edge, so ``test_mode`` is 0 from
 power-up even with no tester attached. What each reset clears is specified
 in IKARIA-WTP interfaces, section Clocks and resets.
@@ -367,8 +371,8 @@ To enter scan mode, take these steps in order:
 
 #. Pulse ``trst_n`` for at least 40 ns, then move the TAP to Run-Test/Idle.
 #. Load the instruction SCAN_MODE (``1001``) and shift a 1 into its register.
-   ``test_mode`` rises at Update-DR. You can read the value back in the next
-   data register scan.
+   ``test_mode`` rises at the falling edge of ``tck`` in Update-DR. You can
+   read the value back in the next data register scan.
 #. Assert ``por_n``, ``rst_n`` and ``axil_aresetn`` for at least 4 clock
    pulses and release them. Keep them released for the rest of the test,
    because the ten flops of the reset synchronizers are not on the chains
@@ -400,7 +404,9 @@ least significant bit first. ``tdo`` changes on the falling edge of ``tck``
 and drives 0, not high impedance, outside Shift-IR and Shift-DR.
 Test-Logic-Reset, entered by ``trst_n`` or by five ``tck`` cycles with ``tms``
 at 1, selects IDCODE and clears SCAN_MODE and the MBIST register's slice mask
-and selection. The TAP has no boundary-scan register.
+and selection, at the falling edge of ``tck`` in that state (at once with
+``trst_n``). Update-IR and Update-DR take effect at the falling edge of
+``tck`` in those states, so ``tck`` may stop low after it. The TAP has no boundary-scan register.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +588,8 @@ To run MBIST through the TAP:
 
 #. Load the instruction MBIST (``1000``).
 #. Shift the MBIST register with bit 0 at 1, the slices to test in bits 6:1
-   and the slice to read in bits 9:7. The run starts at Update-DR if none of
+   and the slice to read in bits 9:7. The run starts from the falling edge of
+   ``tck`` in Update-DR if none of
    the named slices is busy. A TAP start that names a busy slice is dropped
    without a flag.
 #. Scan the register again with bit 0 at 0 and the same bits 9:7, until

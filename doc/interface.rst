@@ -81,9 +81,12 @@ ignores them while ``rst_n`` is 0.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-- ``inN_ready``, ``tx_valid``, ``ats_req_valid`` and ``ats_invcpl_valid`` are 0
-  while ``rst_n`` or ``por_n`` is asserted and for at least one cycle after the
-  synchronized reset is released.
+- ``inN_ready``, ``tx_valid``, ``ats_req_valid`` and ``ats_invcpl_valid`` close
+  at the first ``clk`` edge after ``rst_n`` falls: they keep their values
+  until that edge, a transfer at it counts on both sides, and they are 0 from
+  it. The registered copy of the reset that the logic behind them takes falls
+  one edge later. ``por_n`` closes them at once. They stay 0 until at least
+  one cycle after the synchronized reset is released.
 - ``ats_inv_ready`` is 0 while ``por_n`` is asserted and rises within four
   ``clk`` cycles after ``por_n`` is released. It stays usable during a
   core reset alone, because the invalidation queue is link state.
@@ -408,7 +411,12 @@ through. Every slice port is on ``clk``.
    * - ``cfg_ats_enable``
      - in
      - 1
-     - 0: every write leaves untranslated and no request is sent
+     - 0: every write leaves untranslated and no request is sent. The slice
+       registers it once; from then on no request is loaded into
+       ``atsreq_*``, a request already on ``atsreq_valid`` stays until it
+       transfers, a request that transfers while the registered copy is 0 is
+       taken as dropped (the top does not send it), and every entry whose
+       request is not sent releases its writes untranslated and is freed
    * - ``evt_hit``, ``evt_miss``, ``evt_held``
      - out
      - 1 each
@@ -599,7 +607,10 @@ ATS arbiter
 Requests from the six slices are sent one at a time on ``ats_req_*``,
 round-robin, with ``ats_req_tag`` equal to the slice and entry. The tag's
 outstanding bit is set when the request is transferred and cleared when a
-completion with that tag arrives. A completion that arrives at the edge that
+completion with that tag arrives. While ``CTRL.ats_enable`` is 0 only the
+request already on ``ats_req_valid`` when it fell is sent; requests that the
+slices offer after it are taken and dropped, and their entries release their
+writes untranslated, so no tag of theirs is outstanding. A completion that arrives at the edge that
 transfers a request with its tag may be taken as that request's answer. A
 completion is routed to its slice by ``ats_cpl_tag``. A completion whose tag
 is not outstanding is dropped.
@@ -682,6 +693,11 @@ JTAG TAP
 
 IEEE 1149.1 state machine, 4-bit instruction register, captured value
 ``0101``. Test-Logic-Reset selects IDCODE. Data registers shift LSB first.
+Capture and shift act on the rising edge of ``tck``. The instruction and the
+data registers' parallel outputs (``test_mode``, the MBIST mask, selection
+and start) are updated on the falling edge of ``tck`` in Update-IR and
+Update-DR, and reset on the falling edge in Test-Logic-Reset, so an update
+takes effect even if ``tck`` stops low after that edge.
 
 .. list-table::
    :header-rows: 1

@@ -207,9 +207,14 @@ is asserted. ``por_n`` alone clears the link state that must survive a core
 reset: the 96 tag-outstanding bits of the ATS arbiter and the invalidation
 queue. These bits replace the epoch bit of the earlier plan, which two core
 resets could toggle back to its old value. ``axil_aresetn`` is synchronized on
-``axil_aclk``, and ``trst_n`` clears the TAP asynchronously. The synchronizer
-outputs close the ports at once, and a registered copy fans out to the top's
-logic and to each slice, so that no port waits behind the reset tree. The
+``axil_aclk``, and ``trst_n`` clears the TAP asynchronously. ``rst_n``
+clears only the first stage of its synchronizers at once; the second stage,
+cleared at once only by ``por_n``'s synchronizer, takes it at the first
+``clk`` edge. The synchronizer outputs close the ports, so on ``rst_n``
+alone a port closes at that edge, and on ``por_n`` at once. A registered copy
+fans out to the top's logic and to each slice, and falls one edge later, so
+that a transfer at the closing edge counts on both sides of a port and no
+port waits behind the reset tree. The
 slice takes ``rst_n`` as a synchronous input and registers it once more
 inside. Apart from the synchronizers and the TAP, registers reset
 synchronously, because the kit's scan flops have no asynchronous reset. What
@@ -660,7 +665,8 @@ slice's pins (run t08). The top sends ``ats_invcpl_*`` once all six
 
 The AXI4-Lite block runs on ``axil_aclk`` and serves one transfer at a time.
 The event counters count on ``clk``. MBIST is started from AXI4-Lite, with the
-strobe edge-detected on ``clk``, or from the TAP on an Update-DR, through a
+strobe edge-detected on ``clk``, or from the TAP at the falling edge of
+``tck`` in Update-DR, through a
 synchronizer from ``tck``. A reset does not start a run. The TAP has a 4-bit
 instruction register and the data registers BYPASS, IDCODE, MBIST and
 SCAN_MODE.
