@@ -134,7 +134,26 @@ proc clock_tap_arrival {members} {
 proc delay_clock_taps {groups buffer tolerance rounds estimate} {
     set block [ord::get_db_block]
     set slices [dict filter $groups key clk_u_slice*]
-    set latest [tcl::mathfunc::max {*}[lmap {name members} $slices {clock_tap_arrival $members}]]
+
+    # Aim at the latest slice within a delay step of the slices' median
+    # A branch further behind is a detour of the router's first pass through
+    # a crowded corner, which detailed routing undoes: in run t107 the first
+    # column read about 80 ps behind the median at global route, every tap
+    # was delayed to it, and after detailed routing its clk pins came 100 ps
+    # before the other columns' and its ingress missed setup by 74 ps.
+    set arrivals [lsort -real [lmap {name members} $slices {clock_tap_arrival $members}]]
+    set count [llength $arrivals]
+    set median [expr {($count % 2) ? [lindex $arrivals [expr {$count / 2}]]
+        : ([lindex $arrivals [expr {$count / 2 - 1}]] + [lindex $arrivals [expr {$count / 2}]]) / 2.0}]
+    set reach $::env(TOP_TRUNK_DELAY_STEP)
+    set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {$arrival - $median <= $reach ? $arrival : $median}}]]
+    dict for {name members} $slices {
+        set arrival [clock_tap_arrival $members]
+        if {$arrival - $median > $reach} {
+            puts [format "clock balance: %s at %.1f ps, %.1f ps behind the slices' median, not followed" \
+                $name $arrival [expr {$arrival - $median}]]
+        }
+    }
     set added 0
 
     # Delay the whole north spine first
