@@ -54,9 +54,7 @@
       "+test=mbist +seed=9",
       "+test=mbist_fault +seed=10 +sram_fault_path=bank2 +sram_fault_addr=93 +sram_fault_bit=77 +sram_fault_value=1 +expect_fail_ram=2",
       "+test=mbist_fault +seed=10 +sram_fault_path=tag_ram +sram_fault_addr=37 +sram_fault_bit=200 +sram_fault_value=0 +expect_fail_ram=5",
-      "+test=random +seed=11",
-      "+test=ats_off_parked +seed=12",
-      "+test=ats_off_queued +seed=13"
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

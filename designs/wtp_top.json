@@ -96,10 +96,7 @@
       "+test=mbist_fault +seed=9 +sram_fault_path=u_tag_ram +sram_fault_addr=20 +sram_fault_bit=7 +sram_fault_value=1",
       "+test=resets +seed=10",
       "+test=random +seed=11",
-      "+test=mbist_fault +seed=12 +sram_fault_path=u_bank2 +sram_fault_addr=201 +sram_fault_bit=100 +sram_fault_value=0",
-      "+test=ats_off +seed=13",
-      "+test=tap_update_edge +seed=14",
-      "+test=reset_ports +seed=15"
+      "+test=mbist_fault +seed=12 +sram_fault_path=u_bank2 +sram_fault_addr=201 +sram_fault_bit=100 +sram_fault_value=0"
     ]
   },
   "spec": "doc/interface.rst",
