@@ -113,8 +113,8 @@ reason = "power-on reset, asserted asynchronously and released through the two c
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_sync.first_stage", "u_core_sync.second_stage", "u_north_core_sync.first_stage", "u_north_core_sync.second_stage"]
-reason = "core reset, asserted asynchronously and released through the two clk synchronizers"
+to = ["u_core_sync.first_stage", "u_north_core_sync.first_stage"]
+reason = "core reset, asserted asynchronously into the first stage of the two clk synchronizers, whose second stage takes it at the next clk edge and releases it at the second"
 
 [[crossing]]
 scheme = "reset"
