@@ -506,8 +506,12 @@ module wtp_top_four_state_tb;
         if (core) begin
             rst_n = 1'b0;
         end
-        core_in_reset = 1'b1;
-        repeat (RESET_CYCLES) @(posedge clk);
+        // por_n closes the core ports at once, rst_n alone at the first clk edge
+        core_in_reset = link;
+        repeat (RESET_CYCLES) begin
+            @(posedge clk);
+            #1 core_in_reset = 1'b1;
+        end
         @(negedge clk);
         por_n = 1'b1;
         rst_n = 1'b1;
