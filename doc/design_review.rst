@@ -298,7 +298,8 @@ stated target is missed, and low where a contract was left unstated.
        row (run t21).
      - medium
      - Bump rows centred in the die, so each rail has a row within 42 um of
-       both edges; M8 at 2.0 um every 6.0 um for each rail; three M9 straps
+       both edges (28.875 um since both rails share every row); M8 at
+       2.0 um every 6.0 um for each rail; three M9 straps
        under each bump column. On run t30 (two M9 straps) the top's own
        cells dropped 1.29% on VDD and 1.49% on VSS. The check draws each
        slice's current at the middle of each of its 27 M6 supply pin
@@ -307,9 +308,11 @@ stated target is missed, and low where a contract was left unstated.
        of the 0.288 um pin, about 7 ohm, lay between a middle and the
        nearest M7 strap of its net. From run t35 an M7 strap of each net
        stands within 0.9 um of each column's pin middle. With each slice's
-       61.1 mW counted, the top drops 1.41% on VDD and 1.63% on VSS, worst
-       at its own clock buffers by the north edge (run t53, and the same in
-       the release run); with the slice's 0.65%, 2.28% of the 3% in all.
+       61.1 mW counted, the top dropped 1.41% on VDD and 1.63% on VSS, worst
+       at its own clock buffers by the north edge (run t53). Since the
+       bumps of both rails stand on one 50 um array, each rail has half the
+       bumps, so four M7 straps stand over each column of pin middles and a
+       pair of M6 straps along the core's north edge (run t109).
      - Sign-off ``--only levels,power,ir`` of t53
        (``runs/t53_signoff.txt``); the release run's whole sign-off
        (``runs/release_1.0.rst``)

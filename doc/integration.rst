@@ -658,9 +658,10 @@ Layers
    * - Top
      - M2 to M7, clocks on M4 to M7, one of every three M6 tracks and M7
        over the slices, pins on M4 and M5
-     - M7 straps of 0.544 um at a 10.8 um pitch, M8 straps of 2.0 um every
-       6.0 um for each rail, three M9 straps of 4.0 um under each bump
-       column, bumps on M9
+     - M6 straps also along the core's north edge, M7 straps of 0.544 um
+       5.4 um apart by turns and four over each column of slices' supply pin
+       middles, M8 straps of 2.0 um every 6.0 um for each rail, three M9
+       straps of 4.0 um under each bump column, bumps on M9
 
 The slice leaves every third M6 track over its core to the top. The top
 routes no signal on M8 or M9.
@@ -682,20 +683,21 @@ Layers and supply.
      - VDD
      - VSS
    * - Pattern
-     - square array
-     - square array, offset by 25 um in x and y from the VDD array
-   * - Pitch within the rail, in x and y
-     - 50 um
-     - 50 um
+     - one square array of both rails at a 50 um pitch, the rails by turns
+       from column to column
+     - the same array
+   * - Pitch within the rail
+     - 100 um in x, 50 um in y
+     - 100 um in x, 50 um in y
    * - Columns (x)
-     - 14, from 25 to 675 um
-     - 14, from 50 to 700 um
+     - 7, from 41.66 to 641.66 um
+     - 7, from 91.66 to 691.66 um
    * - Rows (y)
-     - 7, from 41.375 to 341.375 um
-     - 7, from 16.375 to 316.375 um
+     - 7, from 28.875 to 328.875 um
+     - 7, from 28.875 to 328.875 um
    * - Bumps
-     - 98
-     - 98
+     - 49
+     - 49
    * - Pad
      - 16 um
      - 16 um
@@ -703,14 +705,15 @@ Layers and supply.
      - three on M9, 4.0 um wide, at the bump's x and 7 um either side
      - three on M9, 4.0 um wide, at the bump's x and 7 um either side
 
-The nearest bumps stand 35.4 um apart, centre to centre, on the diagonal
-between a VDD and a VSS bump, so the package must support that spacing.
-Bumps of one rail stand 50 um apart. Each rail has a row 16.375 um from one
-edge and 41.375 um from the other.
+No two bumps stand closer than 50 um, centre to centre: a VDD and a VSS
+bump side by side in a row, or two bumps of one rail in a column. The rows
+stand 28.875 um from the south and the north edge, and the columns are
+placed so that each column of slices' supply pin middles lies between a
+VDD and a VSS column, 25 um from each.
 
 The IR figures below assume each bump to be an ideal supply, fed at five
 points on each of its three straps, at y - 6, y - 3, y, y + 3 and y + 6 um.
-These are 1,470 points for each rail, the ``[power]`` sources of the top's
+These are 735 points for each rail, the ``[power]`` sources of the top's
 sign-off configuration. The drop in the bumps and the package is not
 included, and the 3% per rail is already shared out between the slice and
 the top, so the chip's supply budget must carry the package's drop on its

@@ -1075,9 +1075,11 @@ Layers and supply
        5.376 um pitch, supply pins on M6
    * - Top
      - M1 to M7, one of every three M6 tracks over the slices
-     - M7 straps of 0.544 um at a 10.8 um pitch, M8 straps of 2.0 um, 1.0 um
-       apart, at a 6.0 um pitch for each rail, M9 straps of 4.0 um under the
-       bump columns, bumps at a 50 um pitch
+     - M6 straps also along the core's north edge, M7 straps of 0.544 um
+       5.4 um apart by turns and four over each column of slices' supply pin
+       middles, M8 straps of 2.0 um, 1.0 um apart, at a 6.0 um pitch for each
+       rail, M9 straps of 4.0 um under the bump columns, one array of bumps
+       of both rails at a 50 um pitch
 
 The slice leaves every third M6 track to the top. A reserved track keeps
 0.072 um from the M6 supply straps, the spacing that the M6 rules ask beside
@@ -1117,21 +1119,20 @@ and in the integration notes, section Static IR drop.
 Bump map
 ~~~~~~~~
 
-Each rail of the top is fed from its own array of bumps on M9, at a 50 um
-pitch in x and in y, as the specification asks. The VSS array is offset
-from the VDD array by half a pitch in both directions, so each inner VSS
-bump stands in the middle of four VDD bumps. The nearest bumps are a VDD
-and a VSS bump on the diagonal, sqrt(2) x 25 um = 35.4 um apart, and bumps
-of one rail stand 50 um apart.
+The top is fed from one array of bumps on M9 at a 50 um pitch in x and in
+y, as the specification asks, so no two bumps stand closer than 50 um. The
+rails take the columns by turns, so bumps of one rail stand 100 um apart in
+x and 50 um in y, and each rail has half the array's bumps.
 
 A bump is placed only where its 16 um pad lies inside the die, with its
-centre at least 8 um from each edge. The columns start at x = 25 um for VDD
-and 50 um for VSS. The rows are centred in the die height: the 14 rows of
-both rails, 25 um apart, span 325 um, so on the die of 715.500 x 357.750 um
-the first row stands at (357.75 - 325) / 2 = 16.375 um. VSS takes the rows
-from 16.375 um and VDD those from 41.375 um, so that each rail has a row
-within 42 um of both the north and the south edge. In run t21 the rows
-started at 25 and 50 um, the last VSS row stood 57.75 um from the north
+centre at least 8 um from each edge. Sign-off draws each slice's current
+along the slice's north-south centre line, so the columns are placed with
+those lines between a VDD and a VSS column, 25 um from each, and neither
+rail carries a slice's current further than the other: on the die of
+715.500 x 357.750 um the columns stand from x = 41.66 um. The rows are
+centred in the die height: 7 rows 50 um apart span 300 um, so the first
+stands at (357.75 - 16 - 300) / 2 + 8 = 28.875 um and the last as far from
+the north edge. In run t21 a rail's last row stood 57.75 um from the north
 edge, and the top's own cells there dropped 2.41% on VSS (The top's static
 IR drop: where it lies).
 
@@ -1143,13 +1144,13 @@ IR drop: where it lies).
      - Rows (y)
      - Bumps
    * - VDD
-     - 14, from 25 to 675 um
-     - 7, from 41.375 to 341.375 um
-     - 98
+     - 7, from 41.66 to 641.66 um
+     - 7, from 28.875 to 328.875 um
+     - 49
    * - VSS
-     - 14, from 50 to 700 um
-     - 7, from 16.375 to 316.375 um
-     - 98
+     - 7, from 91.66 to 691.66 um
+     - 7, from 28.875 to 328.875 um
+     - 49
 
 Each bump column stands over three M9 straps of its rail, 4.0 um wide, at
 the column's x and 7 um either side of it, running north to south. The
@@ -1158,8 +1159,16 @@ middle strap and 3 of the 4 um of each outer one, feeds three times the M9
 of the single strap of run t21. M8 runs east
 to west at the layer's widest, 2.0 um, with the wide-metal spacing of 1.0 um
 between the rails, so each rail has a strap every 6.0 um. The M7 straps
-(0.544 um at a 10.8 um pitch) carry the current on to the slices' M6 supply
-pins and the top's own rows.
+(0.544 um, 5.4 um apart, the rails by turns) carry the current on to the
+slices' M6 supply pins and the top's own rows. Sign-off draws each slice's
+current at the middle of each of its M6 supply pins, and the 0.288 um pin
+carries it to the nearest M7 strap of its rail; with a strap of a rail
+0.9 um to one side of the middle a slice dropped 1.8 mV more than with one
+on either side. So four M7 straps stand over each column of pin middles,
+0.9 um apart, each rail 0.45 um to one side and 1.35 um to the other, in
+place of the regular straps there. The regular M6 straps end 7 um short of
+the core's north edge, where the TX port buffers and the merge's output
+registers stand, so a pair of M6 straps also runs along that edge.
 
 The script writes the bumps to ``bumps_VDD.csv`` and ``bumps_VSS.csv`` in the
 top's build folder, one line per bump with its centre, its pad size and its
@@ -1167,7 +1176,7 @@ voltage (0.63 V for VDD, 0 V for VSS). The router's own drop analysis takes
 each bump from these files as one 16 um source. For sign-off, the script
 writes each bump as five feed points on each of its three straps, at
 y - 6, y - 3, y, y + 3 and y + 6 um, which spreads the bump over 12 um of
-the 16 um that its pad covers. That gives 1,470 points for each rail in
+the 16 um that its pad covers. That gives 735 points for each rail in
 ``power_sources.toml``. The ``[power]`` sources of ``signoff/wtp_top.toml``
 are a copy of that file, which must be copied again whenever the die, the
 bumps or the M9 straps change. Sign-off takes the points as ideal supplies,
