@@ -45,14 +45,13 @@ Clock insertion delay
 The chip's clock tree must deliver ``clk`` to the block's pin, and the
 block's own tree then takes the time below to reach its registers. In
 release 1.1 the ``clk`` pin stands on the west edge, 249.0 um from the
-south-west corner. The flows after release 1.1 move it to the north edge,
+south-west corner. From release 1.2 it stands on the north edge,
 316.428 um from the west edge, on M5, over the column channel nearest the
-die's middle, and build the top's clock trunk from there (plan document,
-section Top clock trunk). No release has been made on those flows yet, so
-the table gives release 1.1's figures and those of the flows' trial run
-t97. Each figure is the mean late arrival, with the constraints' 5%
-derate, over the registers named, as ``make flat-timing`` reports it on
-both final netlists; the spread is the earliest and latest register.
+die's middle, and the top's clock trunk starts there (plan document,
+section Top clock trunk). Each figure is the mean late arrival, with the
+constraints' 5% derate, over the registers named, as ``make flat-timing``
+reports it on both final netlists; the spread is the earliest and latest
+register.
 
 .. list-table::
    :header-rows: 1
@@ -60,23 +59,23 @@ both final netlists; the spread is the earliest and latest register.
    * - Corner
      - Release 1.1: all registers (spread)
      - Release 1.1: top's, slices'
-     - Run t97: all registers (spread)
-     - Run t97: top's, slices'
+     - Release 1.2 (run t109): all registers (spread)
+     - Release 1.2: top's, slices'
    * - SS
      - 727.1 ps (678.7 to 762.1)
      - 701.9, 734.8 ps
-     - 463.4 ps (413.9 to 526.3)
-     - 451.1, 467.1 ps
+     - 494.3 ps (445.2 to 520.4)
+     - 483.1, 497.7 ps
    * - TT
      - not measured
      - not measured
-     - 369.2 ps (325.7 to 417.7)
-     - 353.2, 374.0 ps
+     - not measured
+     - not measured
    * - FF
      - 444.6 ps (412.8 to 473.3)
      - 429.3, 449.3 ps
-     - 319.7 ps (274.5 to 360.8)
-     - 300.9, 325.4 ps
+     - 340.7 ps (299.8 to 364.4)
+     - 325.1, 345.4 ps
 
 The block's ports are timed against the register nearest the mean arrival
 of each clock, so a chip that balances its own registers with the block
@@ -144,8 +143,7 @@ Pin map
 
 The pin sides are fixed by the top's pin script, and the positions within
 each side come from the placer. The positions below are those of the final
-DEF of the release 1.1 layout (run t75, which the release run rebuilt; the
-pins stand as in release 1.0's t72), in um
+DEF of the release 1.2 layout (run t109), in um
 from the south-west corner of the 715.500 x 357.750 um die, as
 ``flow/handoff/pin_map.py`` lists them. The east edge has no pins.
 
@@ -161,12 +159,12 @@ from the south-west corner of the 715.500 x 357.750 um die, as
      - ``ats_req_*``, ``ats_cpl_*``
      - 122
      - M5
-     - x = 292.2 to 321.2 um
+     - x = 291.9 to 321.2 um
    * - North
      - ``tx_*``
      - 624
      - M5
-     - x = 351.2 to 511.8 um, over the middle column
+     - x = 353.6 to 511.8 um, over the middle column
    * - North
      - ``ats_inv_*``, ``ats_invcpl_*``
      - 104
@@ -176,7 +174,7 @@ from the south-west corner of the 715.500 x 357.750 um die, as
      - ``in0_*``, ``in3_*``
      - 450
      - M5
-     - x = 149.6 to 270.1 um, under the west column
+     - x = 149.1 to 270.1 um, under the west column
    * - South
      - ``in1_*``, ``in4_*``
      - 450
@@ -186,7 +184,7 @@ from the south-west corner of the 715.500 x 357.750 um die, as
      - ``in2_*``, ``in5_*``
      - 450
      - M5
-     - x = 540.3 to 670.9 um, under the east column
+     - x = 550.2 to 670.9 um, under the east column
    * - West
      - ``s_axil_*``
      - 112
@@ -196,25 +194,31 @@ from the south-west corner of the 715.500 x 357.750 um die, as
      - ``scan_in``
      - 8
      - M4
-     - y = 3.2 to 8.3 um
+     - y = 4.7 to 153.2 um
    * - West
      - ``scan_out``
      - 8
      - M4
      - y = 221.4 to 224.7 um
    * - West
-     - clocks, resets, JTAG and ``scan_en``
-     - 11
+     - resets, JTAG, ``axil_aclk`` and ``scan_en``
+     - 10
      - M4
      - listed below
+   * - North
+     - ``clk``
+     - 1
+     - M5
+     - x = 316.4 um
 
-From south to north, the single west pins stand at ``axil_aresetn`` 23.6 um,
-``tdo`` 43.8 um, ``axil_aclk`` 48.6 um, ``tms`` 151.3 um, ``rst_n`` 175.1 um,
-``por_n`` 175.3 um, ``clk`` 249.0 um, ``tdi`` 250.4 um, ``trst_n`` 251.9 um,
-``tck`` 308.3 um and ``scan_en`` 318.1 um.
+From south to north, the single west pins stand at ``axil_aresetn`` 13.5 um,
+``tdo`` 16.9 um, ``axil_aclk`` 42.8 um, ``tms`` 53.1 um, ``tdi`` 91.1 um,
+``rst_n`` 167.6 um, ``por_n`` 167.9 um, ``trst_n`` 175.3 um, ``tck``
+282.6 um and ``scan_en`` 318.3 um.
 
-Each slice has its pins on the sides below (final DEF of run s14, slice
-outline 190.512 x 146.880 um).
+Each slice has its pins on the sides below, at the fixed positions of
+``flow/slice/pin_positions.tcl`` (those of run s30; slice outline
+190.512 x 146.880 um).
 
 .. list-table::
    :header-rows: 1
@@ -507,11 +511,11 @@ below earlier, inverted where the table says so. The longest chain takes
      - 7
      - inverted
    * - 2
-     - 5,931
-     - 1,395
+     - 5,932
+     - 1,396
      - 756
      - 7
-     - inverted
+     - true
    * - 3
      - 5,937
      - 1,395
@@ -519,17 +523,17 @@ below earlier, inverted where the table says so. The longest chain takes
      - 7
      - inverted
    * - 4
-     - 5,938
-     - 1,396
-     - 757
-     - 7
-     - true
-   * - 5
      - 5,937
      - 1,395
      - 757
      - 7
      - inverted
+   * - 5
+     - 5,938
+     - 1,396
+     - 757
+     - 7
+     - true
    * - 6
      - 5,937
      - 1,395
@@ -543,13 +547,13 @@ below earlier, inverted where the table says so. The longest chain takes
      - 8
      - inverted
 
-The figures are the chain reports of the release 1.1 layouts (slice s23:
-756 to 757 flops, spread 0.13%; top t75: 5,931 to 5,938 shifts, spread
-0.12%, top segments spread 0.07%, the same as release 1.0's), as the
-release run wrote them. The scan shift
-simulation passed on the final netlists of both levels in that run, and
-on the top's also with the final delays at SS and FF
-(``runs/release_1.1.rst``).
+The figures are the chain reports of the release 1.2 layouts (slice s32:
+756 to 757 flops, spread 0.13%; top t109: 5,932 to 5,938 shifts, spread
+0.10%, top segments spread 0.07%), as ``make top-scan-chains`` wrote them.
+The scan shift simulation passed on the top's final netlist; on the
+slice's, every chain shifted, but the check's one capture changed no bit
+of chain 0, and the shifts with the final delays were not run on this
+release (``runs/t101_repairs.rst``).
 
 MBIST
 -----
