@@ -2,6 +2,143 @@
 IKARIA-WTP release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 repairs three faults of the RTL, restores the requirement on
+the supply bumps, settles the outcomes that the specification left open,
+and lays both levels out again on the flows of main, which clock the top
+from a trunk (plan document, sections Slice clock tree and Top clock
+trunk). **The design is not signed off:** ``wtp_slice`` gives ``SIGNOFF PASS``, but the whole sign-off run of ``wtp_top`` had not ended when these notes were written, and had already failed slack, electrical, clocks and (on its configuration) crossings; flat timing and other project checks miss (below).
+
+Repairs
+-------
+
+- **ATS requests with ATS off.** With ``cfg_ats_enable`` at 0 the slice
+  loads no request into ``atsreq_*``; a request already shown stays until
+  it transfers and is then taken as dropped, and every entry whose request
+  is not sent releases its writes untranslated and is freed. A miss that
+  was parked behind a full miss table unparks as found. The top's arbiter
+  drops every request taken while ATS is off, so only the request already
+  on ``ats_req_valid`` reaches the host. Tests: ``ats_off_parked`` and
+  ``ats_off_queued`` (slice), ``ats_off`` (top).
+- **The TAP's update edge.** The instruction register and the data
+  registers' parallel outputs (``test_mode``, the MBIST mask, selection and
+  start) are updated on the falling edge of ``tck`` in Update-IR and
+  Update-DR, and reset on the falling edge in Test-Logic-Reset, so an
+  update takes effect with ``tck`` stopped low after it. Test:
+  ``tap_update_edge``.
+- **The ports' reset edge.** ``rst_n`` clears only the first stage of its
+  synchronizers at once; their second stage takes it at the next ``clk``
+  edge. ``inN_ready``, ``tx_valid``, ``ats_req_valid`` and
+  ``ats_invcpl_valid`` therefore close at the first ``clk`` edge after
+  ``rst_n`` falls, and the logic behind them takes the reset one edge
+  later, so a transfer at the closing edge counts on both sides; ``por_n``
+  closes them at once. Test: ``reset_ports``.
+- Each test opens an existing bench run, so that each bench keeps to the
+  12 runs that sign-off allows, and fails on the RTL before its repair
+  (``runs/t101_repairs.rst``).
+
+Supply bumps
+------------
+
+The bumps of both rails stand on one array at a 50 um pitch, the rails by
+turns from column to column, so no two bumps are closer than 50 um (they
+stood 35.4 um apart on the diagonal before). Each rail has 49 bumps. To
+keep the top within its 2.0% share of the static IR drop, four M7 straps
+stand over each column of the slices' supply pin middles and a pair of M6
+straps runs along the core's north edge. The integration notes, section
+Supply bumps, give the map.
+
+Layouts
+-------
+
+Both levels were built from the committed files in a build folder that
+began empty (``runs/t101_repairs.rst``).
+
+- The slice (run s32): the repaired RTL on main's flows, with its pins at
+  the positions of run s30, which ``flow/slice/pin_positions.tcl`` now
+  fixes.
+- The top (run t109): the repaired RTL on s32. Two changes of the top's
+  flow came from its trials: only the clock balance's new buffers are
+  legalized at global route, and the balance aims at the latest slice
+  branch within a delay step of the slices' median.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off verdict
+     - Project's own checks
+   * - ``wtp_slice``
+     - ``SIGNOFF PASS``, 28 checks passed, figures recorded; frozen,
+       antenna, rebuilt, levels, faults and record not applicable
+     - clock-pin slew (worst 51.6 ps at SS), MBIST on the final netlist,
+       four-state and the layout report pass; scan shift passes on all 8
+       chains but its capture check fails on chain 0, and the timed shift
+       did not run behind it
+   * - ``wtp_top``
+     - no verdict yet: of the checks reported, 21 passed (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, placement, grid, power, parasitics, corners, the constraint checks and audits, macros) and four failed: slack, electrical, clocks, and crossings on its configuration; routing, IR, levels, goals and record had not reported
+     - four-state simulation, chain report, scan shift, MBIST on the final
+       netlist and the layout report pass; flat timing misses setup by
+       27.2 ps at 27 ends at SS; clock-pin slew misses (74.2 ps at SS at
+       18 pins); make handoff fails one arc of the slice's slow view by 3.37 ps and writes no manifest
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wtp_slice``
+     - ``wtp_top``
+   * - Setup slack, worst of every mode and corner
+     - +17.5 ps
+     - -15.8 ps (SS, 5 ends; miss)
+   * - Hold slack, worst of every mode and corner
+     - +12.1 ps
+     - +5.5 ps (FF)
+   * - Static IR drop (limit 1.0% slice, 2.0% top)
+     - 0.70%
+     - not reported yet (trial layouts with the same grid: 1.82% VDD, 1.77% VSS)
+   * - Power, all-hit workload
+     - 61.6 mW
+     - power check passed; figure not reported yet
+   * - Throughput
+     - 16 bytes per cycle of hits
+     - 64 bytes per cycle on TX
+   * - Clock-pin slew at SS, TT, FF (limit 60 ps)
+     - 51.6, 43.5, 41.0 ps
+     - 74.2, 72.6, 73.3 ps (18, 9 and 9 pins over 60 ps)
+   * - Instances as routed (tap, fill and decap aside)
+     - 30,228 with 7 SRAMs
+     - 42,098 own; 223,466 in all with 42 SRAMs
+   * - Coverage and mutants
+     - 99.7% of lines, 99.6% of branches; 29 of 30 and 15 of 20 mutants
+     - pass; one new surviving mutant (``drop_transfer`` stuck at 1 in ``u_slice3``)
+
+What is open
+------------
+
+- The rows of ``signoff/pending``: the top's setup at SS (-15.8 ps at 5
+  ingress ends of the first column), the top's data-pin slew (14 pins over
+  320 ps at SS), flat timing across the levels (-27.2 ps at 27 ends), the
+  top's clock-pin slew (74.2 ps at SS), the slice's scan capture check on
+  chain 0, and one arc of the slice's slow view in the hand-off check.
+- The whole sign-off run of the top failed ``crossings`` on its
+  configuration, which still named the second stages of the core reset's
+  synchronizers; the corrected configuration passes crossings on the same
+  layout in a run of its own.
+- No ``signoff run --release`` and no release run from a clean clone were
+  made on these layouts; the top's timed scan shift was not run.
+- The integration notes (section Known limits and open items) list the
+  limits that chip integration must observe.
+
+
 Release 1.1
 ===========
 

@@ -115,3 +115,18 @@ t99,2026-12-26,01df775 with the slices' mean taken three quarters of the way to 
 s30,2026-12-26,d77d4dc (scratch checkout),whole sign-off without --record: 27 pass; record fails on cell area,40.2,0,12.1,,0,4593.9,29750
 t94,2026-12-26,f690b58 on s30 (scratch checkout of d77d4dc),whole sign-off without --record: 27 pass; levels and record fail,18.2,0,5.3,,0,7263.5,39673
 t94,2026-12-26,f690b58 on s30,flat timing check (every mode at SS and FF),18.1,,7.6,,,,39673
+s31,2026-12-27,repaired RTL on the flows of 345e689 (pins placed by the cells; 554 of 686 moved),final (flow),44.4,0,10.9,,0,,29621
+s32,2026-12-27,3485fba (repaired RTL; pins at s30's positions),final (flow),24.7,0,12.1,,0,4631.1,30228
+s32,2026-12-27,886083d (scratch out folder; slice sign-off of the final layout),whole sign-off without --record: 27 pass; mutants and record fail before the new bench runs,17.5,0,12.1,,0,4631.1,30228
+s32,2026-12-27,886083d,whole sign-off with --record: SIGNOFF PASS (28 checks),17.5,0,12.1,,0,4631.1,30228
+t101,2026-12-27,repaired RTL with a separate port flop on s31,global route,-669.4,,,,,,
+t103,2026-12-27,t101 with the reset chain fixed in the south strip (not kept),routed,-455.2,,,,,,
+t104,2026-12-27,port-closing synchronizer RTL on s31,global route,-1063.5,,,,,,
+t105,2026-12-27,port-closing synchronizer RTL on s30 rebuilt,global route,-46.4,,,,,,
+t106,2026-12-27,port-closing synchronizer RTL on s32,global route,-568.2,,,,,,
+t107,2026-12-27,b475808 (only the balance's buffers legalized) on s32,final (flow),-74.0,,4.8,,0,,
+t108,2026-12-27,b0a4c6a (balance near the slices' median) on s32,final (flow),-14.8,-876.7,2.9,,0,,42869
+t108,2026-12-27,b0a4c6a on s32,sign-off --only slack (func at SS; stopped after every mode and corner had reported),-14.0,,,,,,42869
+t109,2026-12-27,f813788 (bumps on one 50 um array; M7 straps over the slices' pin middles; M6 along the north edge) on s32,final (flow),-15.1,,5.2,,0,,42098
+t110,2026-12-27,f813788 with the M6 north straps left out (not kept),final (flow),-18.2,,6.6,,0,,
+t109,2026-12-27,c15a4ba layout,flat timing check (every mode at SS and FF),-27.2,,12.4,,,,42098

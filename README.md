@@ -11,114 +11,95 @@ the ATS request, completion and invalidation traffic, a 32-bit AXI4-Lite
 register block and a JTAG TAP. It is built as six copies of the hardened
 slice `wtp_slice` (7 SRAMs each) under the top `wtp_top`.
 
-![Routed top, release 1.1](doc/wtp_top.png)
+![Routed top, release 1.2](doc/wtp_top.png)
 
-*The released top (run t75, rebuilt by the release run): six slices in two
-rows, the merge, ATS and invalidation logic in the north strip, AXI4-Lite,
-TAP and MBIST control in the west, and the ingress pins on the south edge.
-The upper row's ingress and the lower row's outputs cross the slices on M6
-and M7. The routed slice is in `doc/wtp_slice.png`.*
+*The top of release 1.2 (run t109): six slices in two rows, the merge,
+ATS and invalidation logic in the north strip, AXI4-Lite, TAP and MBIST
+control in the west, and the ingress pins on the south edge. The upper
+row's ingress and the lower row's outputs cross the slices on M6 and M7.
+The routed slice is in `doc/wtp_slice.png`. Both pictures are written by
+`make top-final-picture` and `make slice-final-picture`.*
 
-**Release 1.1. The design is not signed off.** The sign-off command gave
-`SIGNOFF PASS` for `wtp_slice` (27 checks passed) and for `wtp_top` (28
-checks passed: setup +15.8 ps and hold +5.1 ps at worst over every mode and
-corner, DRC, LVS, IR and power with the slices' current included), with the
-figures recorded. Of the project's own checks, all pass but one: flat timing
-across the levels misses setup by 8.1 ps at 14 core inputs at SS (below,
-and `signoff/pending`, row `flat-timing`). The requirements sign the design
-off only when every level passes and those checks pass, so it is not signed
-off. Release 1.1 closes release 1.0's clock-pin slew misses at both levels.
-The released layouts are those that commit `0108530` builds; `make -k
-signoff SIGNOFF_OPTIONS=--record` and `make handoff` ran on a fresh clone
-of `9b6b26e` (the same flows) with an empty `build/`
-(`runs/release_1.1.rst`), and `doc/release_notes.rst` lists what the
-release holds. The commits after `9b6b26e` up to `edd6422` change
-documents and records, and add an optional give-back of hold buffers to the
-top's repair stage, switched off, with which the top's flow rebuilt the
-released top byte for byte (run t81). The figures below are from that run unless another run is
-named. The RTL is frozen at commit 173342c (see the plan document, section
-RTL freeze).
+**Release 1.2. The design is not signed off.** Release 1.2 repairs three
+faults of the RTL and puts the supply bumps on one 50 um array, and lays
+both levels out again on the flows of main, which clock the top from a
+trunk. The sign-off command gave `SIGNOFF PASS` for `wtp_slice` (28 checks
+passed, figures recorded) and no verdict yet (the whole run had not ended when these figures were written; see below) for `wtp_top`. Of the
+project's own checks, flat timing across the levels misses setup by
+27.2 ps at 27 ends at SS, and the top's clock-pin slew, the slice's scan
+capture check and one arc of the hand-off's view check miss (rows in
+`signoff/pending`). The requirements sign the design off only when every
+level passes and those checks pass, so it is not signed off. The layouts
+are those that the flows of `f813788` build (the later commits change a
+project check, the sign-off configuration's crossing entry, documents and
+records). They were built in a build folder that began empty
+on this machine, signed off with `make signoff-slice
+SIGNOFF_OPTIONS=--record` and `make signoff-top SIGNOFF_OPTIONS=--record`,
+and checked with `make project-checks-top`, `make project-checks-slice`
+and `make handoff` on the same build; no release run from a clean clone
+was made (`runs/t101_repairs.rst`). `doc/release_notes.rst` lists what the
+release holds.
 
-**Since release 1.1 the flows on main rebuild the clocking of both levels,
-and no release run has been made on them yet.** From commit `4718e7a` the
-slice's tree is built of strong SLVT buffers with copies of its clock gates,
-and from `f690b58` the top is clocked from a trunk: `clk` on the north edge
-over the column channel nearest the die's middle, a wide buffered trunk to
-a buffer beside each slice's `clk` pin, a north spine with taps for the
-top's own leaf trees, all of them delayed to the latest slice, and the scan
-chains reordered by leaf clock driver (plan document, sections Slice clock
-tree and Top clock trunk). `make` on main therefore no longer builds the
-released layouts; check out `9b6b26e` for those. The trial runs on these
-flows are in `runs/t82_clock_trunk.rst`, and the table below sets their
-figures beside release 1.1's.
+What release 1.2 changes:
 
-| Item | Target | Release 1.1 (`9b6b26e`, s23 and t75) | Flows of `01df775` (slice s30, top t97) |
-|---|---|---|---|
-| Mean `clk` arrival at all registers, SS and FF | at most 500 ps at SS | 727.1 and 444.6 ps | 463.4 and 319.7 ps (flat check) |
-| Top's registers against the slices', SS and FF | within 10 ps | 32.9 and 20.0 ps | 16.0 and 24.5 ps, the top's earlier (flat check; run t94 on the flows of `f690b58`: 6.2 and 15.3 ps) |
-| Clock-pin slew, top, every corner and mode | 57 ps at SS | 59.97 ps at SS | 66.3 ps at SS at one pin of a clock gate's tree (`clkbuf_1_0_0__13379_/A`), 64.9 ps at TT and 65.6 ps at FF there; every other pin under 60 ps (check) |
-| Clock-pin slew at SS, slice | 57 ps | 59.4 ps | 53.5 ps |
-| Buffers from `clk` to a slice pin, to a top register | | 12 to 14; 19 to 26 (mean 20.2) | 7 to 8; 13 to 20 (mean 15.1) |
-| Slice insertion delay (view, SS, min and max) | | 210.8 and 254.8 ps | 144.4 and 186.0 ps |
-| Hold buffers of the top (`make hold-classes`) | at most 7,000 | 14,236 | 6,306 |
-| Top's own cells as routed | | 49,328 (1,598 clock tree) | 40,341 (1,144 clock tree) |
-| Flat timing, setup at SS and hold at FF, every mode | no negative slack | -8.1 ps at 14 ends; +10.6 ps | -0.5 ps at 1 end (`in3_pasid[0]` into `u_slice3`) in `func`, `capture` and `mbist`; `shift` +331.6 ps; hold +6.9 ps at FF (check; run t94: +18.1 ps and +7.6 ps in `func`) |
-| Setup and hold of the top (flow's final report) | | +15.7 and +5.3 ps | +13.7 and +6.9 ps |
-| Power, all-hit workload | | 384.7 mW with the six slices, about 18.1 mW of it the top's own (sign-off) | the top's own 18.3 mW (trial sign-off of t94, which did not count the slices); each slice 61.6 mW (s30) |
-
-The arrival figures are the late arrivals at SS, with the constraints' 5%
-derate, as `make flat-timing` reports them on both final netlists. A whole
-`signoff run` without `--record` on run t94 (the flows of `f690b58`, before
-`01df775`'s slew changes) passed 27 checks, setup +18.2 ps and hold
-+5.3 ps at worst over every mode and corner, DRC and LVS included, and
-failed `levels` (the trial slice had no sign-off run of its own in place)
-and `record` (its figures differ from release 1.1's). Flat timing passed on
-t94 in every mode at SS and FF. On s30, the slice of main's flows, a whole
-run without `--record` passed 27 checks and failed only `record` on its
-smaller cell area.
+- With `cfg_ats_enable` (CTRL.ats_enable) at 0 no translation request
+  leaves the block but the one already on `ats_req_valid`; the entries
+  whose requests are dropped release their writes untranslated.
+- The TAP updates its registers, and applies Test-Logic-Reset, on the
+  falling edge of `tck`, as IEEE 1149.1 asks.
+- On `rst_n` alone, `inN_ready`, `tx_valid`, `ats_req_valid` and
+  `ats_invcpl_valid` close at the first `clk` edge after `rst_n` falls,
+  and the logic behind them takes the reset one edge later, so a transfer
+  at the closing edge counts on both sides of the port; `por_n` closes
+  them at once.
+- Each repair has its test in the benches (slice: `ats_off_parked`,
+  `ats_off_queued`; top: `ats_off`, `tap_update_edge`, `reset_ports`),
+  which fails on the RTL before the repair and passes after it.
+- The bumps of both rails stand on one array at a 50 um pitch, so no two
+  bumps are closer than 50 um; each rail has 49 bumps (98 before).
+- The specification settles the outcomes that it left open (the
+  invalidated range with `inv_s`, the reserved chunks, the reset edges,
+  `mbist_busy`'s edge and others).
+- The slice's pins stand at fixed positions (those of run s30),
+  and the top's flow legalizes only the clock balance's new buffers and
+  balances toward the slices' median branch.
 
 ## Targets and results
 
-Slice figures are the release run's sign-off of `wtp_slice` (the layout of
-run s23, rebuilt byte for byte); top figures are its sign-off of `wtp_top`
-(the layout of run t75, rebuilt byte for byte), and the project's checks
-of the same run, unless another run is named.
+Slice figures are the sign-off of `wtp_slice` with `--record` (run s32);
+top figures are the sign-off of `wtp_top` with `--record` (run t109) and
+the project's checks on the same final layouts, unless another run is
+named. Release 1.1's figures are in `doc/release_notes.rst`.
 
 | Item | Target | Slice | Top |
 |---|---|---|---|
-| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +21.5 ps, all four modes (sign-off) | +15.8 ps, the worst of every mode and corner (sign-off); flat across the hierarchy -8.1 ps at SS, 14 ends, in `func`, `capture` and `mbist` |
-| Hold slack | 8 ps uncertainty, SS and FF | +10.3 ps (sign-off) | +5.1 ps at FF, the worst of every mode and corner (sign-off); flat: see the flat timing row |
+| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +17.5 ps, all four modes (sign-off) | -15.8 ps at SS in `func`, `capture` and `mbist`, `in3_sop` to `u_slice3/in_sop`, 5 of 24,807 ends (sign-off; miss); flat across the hierarchy -27.2 ps at SS, 27 ends, in `func`, `capture` and `mbist` (`in3_sop`, `in0_valid` and `in4_valid` into the slices' ingress header clock gate) |
+| Hold slack | 8 ps uncertainty, SS and FF | +12.1 ps (sign-off) | +5.5 ps at FF (`in2_va` into `u_slice2`), the worst of every mode and corner (sign-off); flat: +30.2 ps at SS and +12.4 ps at FF in every mode |
 | Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off) | |
 | TX throughput | 64 bytes per cycle | | 64 (bench workload, sign-off) |
-| Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 (CI build of 006a7f4) | |
-| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.65% (sign-off) | VDD 1.47%, VSS 1.56%, worst by the north edge, with each slice drawing its own 61.1 mW (sign-off). Split: VSS 0.65% + 1.56% = 2.21% against 3% |
-| Utilization at start | 54% | 53.9% (layout report) | |
-| Channels | 12 um at most | 10.8 um (layout report) | 9.936 um between columns (layout report) |
-| SLVT share | 32% of cells at most | 6.1% (layout report) | 14.5% (layout report) |
-| Scan chains | within 2% at each level | 756 to 757 flops, 0.13% | 5,931 to 5,938 shifts, 0.12%; top segments 1,395 to 1,396 |
-| Clock-pin slew | 60 ps, every corner and mode | worst 59.4 ps at SS, 53.6 ps at TT, 52.0 ps at FF | worst 59.97 ps at SS (`clkbuf_2_3__f__13352_/A`), 52.7 ps at TT, 50.5 ps at FF |
-| Instances as routed | first estimated 24,000 and 16,000; 160,000 in all with 42 SRAMs | 31,496 with 7 SRAMs, `MISS_ENTRIES` 4 | 30,566 own placed, 49,328 routed; all levels 6 x 31,496 + 49,328 = 238,304 routed, with 42 SRAMs |
-| Power, all-hit workload | | 61.1 mW, most of it in SRAMs (estimate on typical-only SRAM views, sign-off) | 384.7 mW with the six slices (sign-off) |
+| Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 | |
+| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.70% (sign-off) | not reported when this was written (on trial layouts with the same grid: 1.82% on VDD and 1.77% on VSS, each slice drawing its own current) |
+| Supply bumps | 50 um pitch over the whole block | | one array at 50 um, 49 VDD and 49 VSS bumps, none closer than 50 um |
+| Clock-pin slew | 60 ps, every corner and mode | worst 51.6 ps at SS, 43.5 ps at TT, 41.0 ps at FF (check) | worst 74.2 ps at SS at `clkbuf_1_0_0__13339_/A`, 18 pins over 60 ps; 72.6 ps at TT, 73.3 ps at FF (check; miss) |
+| Mean `clk` arrival at all registers, SS and FF (flat check) | | | 494.3 and 340.7 ps; the top's own 483.1 and 325.1 ps, the slices' 497.7 and 345.4 ps |
+| Instances as routed | first estimated 24,000 and 16,000 | 30,228 with 7 SRAMs, `MISS_ENTRIES` 4 | 42,098 routed; all levels 6 x 30,228 + 42,098 = 223,466 with 42 SRAMs |
+| Power, all-hit workload | | 61.6 mW, most of it in SRAMs (estimate on typical-only SRAM views, sign-off) | the power check passed (sign-off); its figure was not reported when this was written |
 | DRC, LVS | no error beyond a stock block's | pass (sign-off) | pass (sign-off; DRC on 519 of 2,592 windows, as the command samples them) |
 | Equivalence with the synthesized netlist and the RTL | pass | pass | pass |
-| Scan shift and MBIST on the final netlist | pass | pass (all 8 chains, also timed at SS and FF; MBIST with injected faults) | pass (all 8 chains, 190,088 bits, without delays and with the final delays at SS and FF through `make scan-shift-top-timed`; MBIST through the TAP and AXI4-Lite with injected faults in all six slices) |
-| Flat timing across the hierarchy | no negative slack | | setup -8.1 ps at SS, 14 ends (`tx_ready` into `u_inv_fanout`, `in4_data` into `u_slice4`'s ingress registers), in `func`, `capture` and `mbist`; `shift` +315.4 ps; hold +27.7 ps at SS and +10.6 ps at FF in every mode |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches (sign-off) | 99.6% of lines, 97.2% of branches (sign-off) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (sign-off) | 29 of 30, 20 of 20 (sign-off) |
-| Sign-off | SIGNOFF PASS at every level | PASS | PASS |
+| Scan shift and MBIST on the final netlist | pass | shift passes on all 8 chains, but the capture check fails on chain 0 and the timed shift did not run behind it; MBIST with injected faults passes | pass (all 8 chains; MBIST through the TAP and AXI4-Lite with injected faults in all six slices); not run with the final delays (`make scan-shift-top-timed`) |
+| Four-state simulation from an unknown start | pass | pass (RTL and final netlist) | pass (RTL); pass (final netlist) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches (sign-off) | pass (sign-off) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (sign-off) | pass (sign-off); one new survivor (open, below) |
+| Sign-off | SIGNOFF PASS at every level | PASS | no verdict yet (the whole run had not ended when these figures were written; see below) |
 
-The instance count is the routed one, tap, fill and decap cells aside; the
-plan's estimate of 160,000 for all levels was corrected to the measured
-sizes (plan document, section Size). Figures near the SRAMs rest on their
-typical-only timing views and power estimates, so they are estimates. The
-runs behind release 1.1 are recorded in `runs/t73_slew_and_reference.rst`
-(s23 and t73 to t81), those behind release 1.0 in
-`runs/t35_top_closure_by_class.rst` (t35 to t72) and `runs/release_1.0.rst`,
-and the earlier layouts' checks in `runs/t53_project_checks.rst`,
-`runs/t32_project_checks.rst`, `runs/layout_checks.rst`,
-`runs/flat_timing.rst`, `runs/scan_shift_slice.rst`,
-`runs/scan_shift_top.rst`, `runs/mbist_slice_netlist.rst`,
-`runs/mbist_top_netlist.rst` and `runs/four_state.rst`.
+The instance count is the routed one, tap, fill and decap cells aside.
+Figures near the SRAMs rest on their typical-only timing views and power
+estimates, so they are estimates. The runs behind release 1.2 are recorded
+in `runs/t101_repairs.rst`, those behind the clock trunk in
+`runs/t82_clock_trunk.rst`, those behind release 1.1 in
+`runs/t73_slew_and_reference.rst` and `runs/release_1.1.rst`, and those
+behind release 1.0 in `runs/t35_top_closure_by_class.rst` and
+`runs/release_1.0.rst`.
 
 ## What is closed and what is open
 
@@ -127,79 +108,63 @@ Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), integration
   notes with the bump map, the pin map and the test floor's sequences, and
   the design review record with a test or run for each finding (R1 to R18,
-  D1 to D6, T1, C1 to C12).
+  D1 to D6, T1, C1 to C12, K1 to K7).
 - The ordering and invalidation protocol, model-checked in Murphi
   (`make model`, three runs, about 6 minutes).
-- RTL of both levels, frozen at 173342c with each level's die outline as a
-  sign-off goal on `die_area_um2` from the locked limits.
+- RTL of both levels, with the three repairs of release 1.2 and each
+  level's die outline as a sign-off goal on `die_area_um2` from the locked
+  limits.
 - Self-checking benches that pass on the RTL, on both mutant bars, and on
   the synthesized and final netlists of both levels (sign-off gatesim);
-  their TAP and reset runs flush every scan chain. CI runs coverage with the
-  bench and mutants.
-- The slice: floorplan, scan, clock tree, routing, GDS, hand-off views and
-  SIGNOFF PASS with recorded figures (and with `--release`), with a 40 ps
-  least ingress delay so that the top repairs the ingress hold where its
-  paths are short. Its routed clock drivers near the slew limit go to SLVT
-  before fill. Its clock-pin slew, chain shift (also timed at SS and FF),
-  MBIST and layout report pass on its final layout.
-- The top: floorplan, scan, clock tree, routing, GDS and SIGNOFF PASS with
-  recorded figures: setup, hold, slew and load in every mode and corner,
-  the clock checks and constraint audits, routing, DRC, LVS, equivalence,
-  static IR and power with the slices' current. Its flow extracts as
-  sign-off does and reads the constraints after the extracted wires for
-  its last repair and its final report, repairs slew, setup and hold on
-  the routed top only where they miss, puts the drivers of clock pins near
-  the slew limit in SLVT and sizes up slow leaf drivers, and keeps its
-  vias off the slices' west and east pins; the slice's abstract shows its
-  own cuts at the north and south pins. Its clock-pin slew, chain report,
-  scan shift (also with the final delays at SS and FF), MBIST, four-state
-  check and layout report pass on its final layout.
-- `make handoff`: GDS, LEF, Liberty and SPEF at three corners, simulation
-  and LVS netlists, an SDC per mode and the chain reports of both levels,
-  with a manifest and checks of both levels' abstracts and timing views
-  (release run).
+  each of release 1.2's repairs has a test that fails without it. CI runs
+  coverage with the bench and mutants, and the surviving top mutant's
+  bounded proof (`make mutant-proof`).
+- The slice: floorplan with fixed pins, scan, clock tree, routing, GDS,
+  hand-off views and SIGNOFF PASS with recorded figures.
+- The top: floorplan, scan, clock trunk and trees, routing and GDS, with
+  the bumps on one 50 um array; of its whole sign-off run, 21 checks had passed when this was written (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, placement, grid, power, parasitics, corners, constraints and audits, macros) and four had failed (slack, electrical, clocks, and crossings on its configuration); routing, IR, levels, goals and record had not reported.
+- `make handoff`: GDS, LEF, Liberty and SPEF at three corners, simulation and LVS netlists, an SDC per mode and the chain reports of both levels, with checks of both levels' abstracts and timing views; on this release one arc of the slice's slow view is 3.37 ps off its layout, so the target fails and writes no manifest (open, below).
 - Releases 1.0 and 1.1 (`doc/release_notes.rst`), each from a clean
   checkout of its layouts' flows.
-- On main's flows (trial runs, no release yet): the top's clock trunk and
-  the slice's faster tree, with the trunk's own design review (K1 to K7);
-  the top's mean clock arrival under 500 ps at SS; the scan chains
-  reordered by leaf clock driver; the top's hold buffers counted by class
-  (`make hold-classes`) and under 7,000; the surviving top mutant's
-  bounded proof in CI (`make mutant-proof`).
 
 Open:
 
-- Flat timing across the levels misses setup at SS on core inputs
-  (`tx_ready` into `u_inv_fanout`, `in4_data` into `u_slice4`'s ingress),
-  where the top's own sign-off passes with +15.8 ps. The flat run counts
-  the ports from the mean clock arrival of all registers, the slices'
-  included: its reference register is clocked 726.9 ps after `clk` at SS,
-  the top's own sign-off's 701.3 ps (release run). The attempts are
-  listed in `signoff/pending`. At the cause, the clock trunk on main's
-  flows clocks all registers about 460 ps after `clk` at SS: flat timing
-  passed at SS on run t94 (+18.1 ps) and misses by 0.5 ps at one end on
-  run t97, the layout of main's flows, where the top's registers lead the
-  slices' by 16.0 ps at SS and 24.5 ps at FF (target 10 ps). The slices'
-  mean is estimated from the middle of their view's earliest and latest
-  register, which lies about 10 ps before the true mean; a trial that
-  weighted it toward the latest (t99) closed the gap to 10.5 ps but missed
-  by 7.8 ps elsewhere.
-- The top's clock-pin slew passes with 0.03 ps to spare at SS in release
-  1.1. On main's flows one pin of a clock gate's tree reads 66.3 ps at SS
-  (run t97), over the limit; sizing its driver up and routing it again
-  made it worse (t98).
-- Release 1.2 on main's flows: `make -k signoff SIGNOFF_OPTIONS=--record`
-  and `make handoff` from a clean checkout, then `signoff run --release`
-  on each level, have not been run. The trial sign-offs of s30 and t94
-  above are the nearest.
-- `signoff run --release` passed for the slice; the top's (about two and
-  a half hours, and only in a run of its own after the recording run) was
+- The top's setup at SS misses by 15.8 ps at 5 ingress ends of the first
+  column (`in3_sop` into `u_slice3`), and flat timing across the levels by
+  27.2 ps at 27 ends, on the same ingress: the rebuilt slice asks about
+  13 ps more hold at its ingress pins than run s30, and the top pads the
+  lower row's short paths. `signoff/pending`, rows `wtp_top:slack` and
+  `flat-timing`.
+- Data-pin slew at the top: 14 pins over the 320 ps limit at SS, worst
+  413 ps in the merge's header registers (`wtp_top:electrical`); not yet
+  analysed.
+- The top's clock-pin slew: 18 pins over 60 ps at SS, worst 74.2 ps in a
+  clock gate's tree, then the trunk's first column buffer and the TAP's
+  falling-edge registers (`top-clock-slew`); sign-off's clocks check,
+  which judges it at TT, fails at 7 pins, worst 66.1 ps at the TAP's
+  `mbist_mask[1]` (`wtp_top:clocks`).
+- The whole sign-off run of the top failed `crossings` because the
+  configuration it ran with still named the core reset synchronizers'
+  second stages as `rst_n`'s crossing; `c15a4ba` names the first stages,
+  and a run of `--only crossings` on the same layout passes (12 of 12).
+- The slice's scan shift passes on every chain, but its capture check
+  fails on chain 0 (`scan-shift-slice`), and the timed shift did not run
+  behind it; `make handoff` fails one arc of the slice's slow view by
+  3.37 ps (`handoff`), so its manifest was not written.
+- No `signoff run --release` and no clean-clone release run of these
+  layouts; the top's timed scan shift (`make scan-shift-top-timed`) was
   not run.
-- The abstract's pin script extends only every second net's pins over
-  their own wires (a known weakness, kept since reading every net moved
-  the top's placement, t62). The flows' final netlists still carry fill
-  and tap cells (the checks and the hand-off write their own without
-  them); repeated code in the benches.
+- The slices' and the top's mean clock arrivals stand 14.6 ps apart at SS
+  and 20.3 ps at FF (target 10 ps), and the top's hold buffers were not
+  counted on this layout (`make hold-classes`).
+- The top's mutant check passes its bars, but a new mutant survives:
+  `drop_transfer` stuck at 1 in `u_slice3`'s miss table, which drops the
+  entry of the last request offered every cycle while ATS is off. A test
+  that holds that request's completion until ATS is on again, and then
+  writes its page, would catch it; it is not written yet.
+- As before: the abstract's pin script extends only every second net's
+  pins; the flows' final netlists carry fill and tap cells; repeated code
+  in the benches.
 
 ## Building and checking
 
