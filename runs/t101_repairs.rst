@@ -178,14 +178,16 @@ Sign-off of the layouts
   inside existing runs, failed ``design`` on 14 bench runs (at most 12).
 - ``make signoff-top SIGNOFF_OPTIONS=--record`` on t109 (``f813788``'s
   flows, started at ``f813788``): the run had not ended when this record was
-  written (about 8,900 s in). It had passed 21 checks and failed four:
+  written (about 9,300 s in). It had passed 22 checks, IR among them
+  (VDD 1.82% and VSS 1.77%, each slice drawing its own current), and
+  failed four:
   ``slack`` (setup -15.8 ps at SS in ``func``, ``capture`` and ``mbist``,
   ``in3_sop`` to ``u_slice3/in_sop``, 5 of 24,807 endpoints; hold +5.5 ps
   at FF, ``in2_va`` into ``u_slice2``), ``electrical`` (max slew at 14 data
   pins at SS, worst 413 ps against 320 ps in the merge's header registers),
   ``clocks`` (clock-pin slew at TT, 7 of 11,406 pins over 60 ps, worst
   66.1 ps at the TAP's ``mbist_mask[1]``) and ``crossings`` (below);
-  routing, IR, levels, goals and record had not reported.
+  routing, levels, goals and record had not reported.
 - The configuration of that run still named the second stages of the core
   reset's synchronizers as ``rst_n``'s crossing, so ``crossings`` failed;
   with ``c15a4ba``'s configuration, ``signoff run signoff/wtp_top.toml
