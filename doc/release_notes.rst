@@ -9,7 +9,7 @@ Release 1.2 repairs three faults of the RTL, restores the requirement on
 the supply bumps, settles the outcomes that the specification left open,
 and lays both levels out again on the flows of main, which clock the top
 from a trunk (plan document, sections Slice clock tree and Top clock
-trunk). **The design is not signed off:** ``wtp_slice`` gives ``SIGNOFF PASS``, but the whole sign-off run of ``wtp_top`` had not ended when these notes were written, and had already failed slack, electrical, clocks and (on its configuration) crossings; flat timing and other project checks miss (below).
+trunk). **The design is not signed off:** ``wtp_slice`` gives ``SIGNOFF PASS``, but ``wtp_top`` gives ``SIGNOFF FAIL`` on slack, electrical, clocks and, on the configuration it ran with, crossings, and flat timing and other project checks miss (below).
 
 Repairs
 -------
@@ -81,11 +81,11 @@ Sign-off
        chains but its capture check fails on chain 0, and the timed shift
        did not run behind it
    * - ``wtp_top``
-     - no verdict yet: of the checks reported, 22 passed (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, placement, grid, power, IR, parasitics, corners, the constraint checks and audits, macros) and four failed: slack, electrical, clocks, and crossings on its configuration; routing, levels, goals and record had not reported
+     - ``SIGNOFF FAIL``, 25 checks passed (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, routing, placement, grid, power, IR, parasitics, corners, the constraint checks and audits, macros, levels, goals), figures recorded; failed: slack, electrical, clocks, and crossings on its configuration (the corrected configuration passes crossings on the same layout)
      - four-state simulation, chain report, scan shift, MBIST on the final
        netlist and the layout report pass; flat timing misses setup by
        27.2 ps at 27 ends at SS; clock-pin slew misses (74.2 ps at SS at
-       18 pins); make handoff fails one arc of the slice's slow view by 3.37 ps and writes no manifest
+       18 pins); the IR split passes; make handoff fails one arc of the slice's slow view by 3.37 ps and writes no manifest
 
 Figures
 -------
@@ -107,7 +107,7 @@ Figures
      - VDD 1.82%, VSS 1.77%; with the slice's, 2.52% of 3%
    * - Power, all-hit workload
      - 61.6 mW
-     - power check passed; figure not reported yet
+     - 390.3 mW, the six slices included
    * - Throughput
      - 16 bytes per cycle of hits
      - 64 bytes per cycle on TX
@@ -119,7 +119,7 @@ Figures
      - 42,098 own; 223,466 in all with 42 SRAMs
    * - Coverage and mutants
      - 99.7% of lines, 99.6% of branches; 29 of 30 and 15 of 20 mutants
-     - pass; one new surviving mutant (``drop_transfer`` stuck at 1 in ``u_slice3``)
+     - 99.8% of lines, 98.1% of branches; 28 of 30 and 20 of 20 mutants; one new survivor (``drop_transfer`` stuck at 1 in ``u_slice3``)
 
 What is open
 ------------

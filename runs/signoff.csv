@@ -28,17 +28,17 @@ wtp_top,bench_tx_bytes_per_cycle_1_active,16
 wtp_top,bench_tx_bytes_per_cycle_2_active,32
 wtp_top,bench_tx_bytes_per_cycle_4_active,64
 wtp_top,bench_tx_bytes_per_cycle_6_active,64
-wtp_top,cell_area_um2,7928.14
+wtp_top,cell_area_um2,7528.06
 wtp_top,core_area_um2,253196
 wtp_top,die_area_um2,255970
-wtp_top,excepted_endpoints,68618
+wtp_top,excepted_endpoints,68608
 wtp_top,exceptions,18
-wtp_top,hold_slack_ns,0.005104
+wtp_top,hold_slack_ns,0.005486
 wtp_top,max_delays_ns,42.823
 wtp_top,multicycles,19
 wtp_top,period_ns,0.941
-wtp_top,power_mw,384.745
-wtp_top,setup_slack_ns,0.015774
-wtp_top,synth_cells,23555
-wtp_top,timed_endpoints,102540
-wtp_top,wire_length_um,1.12081e+06
+wtp_top,power_mw,390.318
+wtp_top,setup_slack_ns,-0.015822
+wtp_top,synth_cells,23124
+wtp_top,timed_endpoints,102548
+wtp_top,wire_length_um,1.22548e+06

@@ -177,17 +177,17 @@ Sign-off of the layouts
   windows, LVS, equivalence. A first run, before the new tests were put
   inside existing runs, failed ``design`` on 14 bench runs (at most 12).
 - ``make signoff-top SIGNOFF_OPTIONS=--record`` on t109 (``f813788``'s
-  flows, started at ``f813788``): the run had not ended when this record was
-  written (about 9,300 s in). It had passed 22 checks, IR among them
-  (VDD 1.82% and VSS 1.77%, each slice drawing its own current), and
-  failed four:
-  ``slack`` (setup -15.8 ps at SS in ``func``, ``capture`` and ``mbist``,
-  ``in3_sop`` to ``u_slice3/in_sop``, 5 of 24,807 endpoints; hold +5.5 ps
-  at FF, ``in2_va`` into ``u_slice2``), ``electrical`` (max slew at 14 data
-  pins at SS, worst 413 ps against 320 ps in the merge's header registers),
+  flows, started at ``f813788``): ``SIGNOFF FAIL``, 25 checks passed, 24
+  figures recorded, in 9,644 s. IR passed (VDD 1.82% and VSS 1.77%, each
+  slice drawing its own current), power 390.3 mW, coverage 99.8% of lines
+  and 98.1% of branches, 28 of 30 and 20 of 20 mutants, DRC on 519 of
+  2,592 windows, LVS, routing and levels. Failed: ``slack`` (setup
+  -15.8 ps at SS in ``func``, ``capture`` and ``mbist``, ``in3_sop`` to
+  ``u_slice3/in_sop``, 5 of 24,807 endpoints; hold +5.5 ps at FF,
+  ``in2_va`` into ``u_slice2``), ``electrical`` (max slew at 14 data pins
+  at SS, worst 413 ps against 320 ps in the merge's header registers),
   ``clocks`` (clock-pin slew at TT, 7 of 11,406 pins over 60 ps, worst
-  66.1 ps at the TAP's ``mbist_mask[1]``) and ``crossings`` (below);
-  routing, levels, goals and record had not reported.
+  66.1 ps at the TAP's ``mbist_mask[1]``) and ``crossings`` (below).
 - The configuration of that run still named the second stages of the core
   reset's synchronizers as ``rst_n``'s crossing, so ``crossings`` failed;
   with ``c15a4ba``'s configuration, ``signoff run signoff/wtp_top.toml
@@ -210,7 +210,7 @@ Sign-off of the layouts
      scan-shift wtp_slice: every chain shifts; the capture changed no bit of chain 0: FAIL
      mbist-slice-netlist: PASS; layout-report wtp_slice: PASS (10 checks)
      four-state wtp_slice: PASS; four-state wtp_top: PASS (final netlists, after 53707be)
-     ir-split: not judged: it needs the top's sign-off report, which the run had not written
+     ir-split: PASS, VDD 0.704% + 1.820% = 2.52% of 3%
 
 - ``make -k handoff``: the abstract checks of both levels and five of the
   six timing-view checks pass; the slice's slow view differs from its

@@ -24,7 +24,7 @@ The routed slice is in `doc/wtp_slice.png`. Both pictures are written by
 faults of the RTL and puts the supply bumps on one 50 um array, and lays
 both levels out again on the flows of main, which clock the top from a
 trunk. The sign-off command gave `SIGNOFF PASS` for `wtp_slice` (28 checks
-passed, figures recorded) and no verdict yet (the whole run had not ended when these figures were written; see below) for `wtp_top`. Of the
+passed, figures recorded) and `SIGNOFF FAIL` (25 checks passed; slack, electrical, clocks and, on the configuration it ran with, crossings failed) for `wtp_top`. Of the
 project's own checks, flat timing across the levels misses setup by
 27.2 ps at 27 ends at SS, and the top's clock-pin slew, the slice's scan
 capture check and one arc of the hand-off's view check miss (rows in
@@ -83,14 +83,14 @@ named. Release 1.1's figures are in `doc/release_notes.rst`.
 | Clock-pin slew | 60 ps, every corner and mode | worst 51.6 ps at SS, 43.5 ps at TT, 41.0 ps at FF (check) | worst 74.2 ps at SS at `clkbuf_1_0_0__13339_/A`, 18 pins over 60 ps; 72.6 ps at TT, 73.3 ps at FF (check; miss) |
 | Mean `clk` arrival at all registers, SS and FF (flat check) | | | 494.3 and 340.7 ps; the top's own 483.1 and 325.1 ps, the slices' 497.7 and 345.4 ps |
 | Instances as routed | first estimated 24,000 and 16,000 | 30,228 with 7 SRAMs, `MISS_ENTRIES` 4 | 42,098 routed; all levels 6 x 30,228 + 42,098 = 223,466 with 42 SRAMs |
-| Power, all-hit workload | | 61.6 mW, most of it in SRAMs (estimate on typical-only SRAM views, sign-off) | the power check passed (sign-off); its figure was not reported when this was written |
+| Power, all-hit workload | | 61.6 mW, most of it in SRAMs (estimate on typical-only SRAM views, sign-off) | 390.3 mW with the six slices (sign-off) |
 | DRC, LVS | no error beyond a stock block's | pass (sign-off) | pass (sign-off; DRC on 519 of 2,592 windows, as the command samples them) |
 | Equivalence with the synthesized netlist and the RTL | pass | pass | pass |
 | Scan shift and MBIST on the final netlist | pass | shift passes on all 8 chains, but the capture check fails on chain 0 and the timed shift did not run behind it; MBIST with injected faults passes | pass (all 8 chains; MBIST through the TAP and AXI4-Lite with injected faults in all six slices); not run with the final delays (`make scan-shift-top-timed`) |
 | Four-state simulation from an unknown start | pass | pass (RTL and final netlist) | pass (RTL); pass (final netlist) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches (sign-off) | pass (sign-off) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (sign-off) | pass (sign-off); one new survivor (open, below) |
-| Sign-off | SIGNOFF PASS at every level | PASS | no verdict yet (the whole run had not ended when these figures were written; see below) |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches (sign-off) | 99.8% of lines, 98.1% of branches (sign-off) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (sign-off) | 28 of 30, 20 of 20 (sign-off); one new survivor (open, below) |
+| Sign-off | SIGNOFF PASS at every level | PASS | FAIL: slack, electrical, clocks, and crossings on its configuration (25 checks passed; rows in `signoff/pending`) |
 
 The instance count is the routed one, tap, fill and decap cells aside.
 Figures near the SRAMs rest on their typical-only timing views and power
@@ -122,7 +122,7 @@ Closed:
 - The slice: floorplan with fixed pins, scan, clock tree, routing, GDS,
   hand-off views and SIGNOFF PASS with recorded figures.
 - The top: floorplan, scan, clock trunk and trees, routing and GDS, with
-  the bumps on one 50 um array; of its whole sign-off run, 22 checks had passed when this was written (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, placement, grid, power, IR, parasitics, corners, constraints and audits, macros) and four had failed (slack, electrical, clocks, and crossings on its configuration); routing, levels, goals and record had not reported.
+  the bumps on one 50 um array; its whole sign-off run with `--record` passed 25 checks (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, routing, placement, grid, power, IR, parasitics, corners, constraints and audits, macros, levels, goals) and failed four (slack, electrical, clocks, and crossings on its configuration); the IR split between the levels passes (`make ir-split`).
 - `make handoff`: GDS, LEF, Liberty and SPEF at three corners, simulation and LVS netlists, an SDC per mode and the chain reports of both levels, with checks of both levels' abstracts and timing views; on this release one arc of the slice's slow view is 3.37 ps off its layout, so the target fails and writes no manifest (open, below).
 - Releases 1.0 and 1.1 (`doc/release_notes.rst`), each from a clean
   checkout of its layouts' flows.
