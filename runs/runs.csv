@@ -130,4 +130,4 @@ t108,2026-12-27,b0a4c6a on s32,sign-off --only slack (func at SS; stopped after 
 t109,2026-12-27,f813788 (bumps on one 50 um array; M7 straps over the slices' pin middles; M6 along the north edge) on s32,final (flow),-15.1,,5.2,,0,,42098
 t110,2026-12-27,f813788 with the M6 north straps left out (not kept),final (flow),-18.2,,6.6,,0,,
 t109,2026-12-27,c15a4ba layout,flat timing check (every mode at SS and FF),-27.2,,12.4,,,,42098
-t109,2026-12-27,f813788 flows (build at c15a4ba-era files; configuration before c15a4ba),whole sign-off with --record: SIGNOFF FAIL (25 pass; slack, electrical, clocks, crossings fail),-15.8,,5.5,,0,7528.1,42098
+t109,2026-12-27,f813788 flows; configuration before c15a4ba,"whole sign-off with --record: SIGNOFF FAIL (25 pass; slack, electrical, clocks and crossings fail)",-15.8,,5.5,,0,7528.1,42098
