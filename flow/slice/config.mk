@@ -24,7 +24,11 @@ SCAN_SETTINGS = SCAN_CHAINS
 
 # Placement
 PLACE_DENSITY = 0.60
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*
+# The clock gates of the DC kind need about 107 ps of setup at their enable
+# at the slow corner, against 60 ps for the plain gates of like drive; one
+# sized up to ICGx5p33DC behind the ingress pins made the slice ask 21 ps
+# more setup there (run s32).
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICGx*DC_ASAP7*
 PLACE_SETTINGS = PLACE_DENSITY DONT_USE_CELLS
 
 # Repair
