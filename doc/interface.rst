@@ -607,10 +607,14 @@ ATS arbiter
 Requests from the six slices are sent one at a time on ``ats_req_*``,
 round-robin, with ``ats_req_tag`` equal to the slice and entry. The tag's
 outstanding bit is set when the request is transferred and cleared when a
-completion with that tag arrives. While ``CTRL.ats_enable`` is 0 only the
-request already on ``ats_req_valid`` when it fell is sent; requests that the
-slices offer after it are taken and dropped, and their entries release their
-writes untranslated, so no tag of theirs is outstanding. A completion that arrives at the edge that
+completion with that tag arrives. The slices and the arbiter take
+``CTRL.ats_enable`` at the second ``clk`` edge after it changes, so a request
+taken until then is still sent; the last can first show on
+``ats_req_valid`` one ``clk`` cycle after the write's response is
+transferred. While their copy is 0 only the request already on
+``ats_req_valid`` when it fell is sent; requests that the slices offer after it are taken
+and dropped, and their entries release their writes untranslated, so no tag
+of theirs is outstanding. A completion that arrives at the edge that
 transfers a request with its tag may be taken as that request's answer. A
 completion is routed to its slice by ``ats_cpl_tag``. A completion whose tag
 is not outstanding is dropped.

@@ -19,8 +19,9 @@ Repairs
   it transfers and is then taken as dropped, and every entry whose request
   is not sent releases its writes untranslated and is freed. A miss that
   was parked behind a full miss table unparks as found. The top's arbiter
-  drops every request taken while ATS is off, so only the request already
-  on ``ats_req_valid`` reaches the host. Tests: ``ats_off_parked`` and
+  drops every request taken while its copy of ``CTRL.ats_enable``, taken at
+  the second ``clk`` edge after the bit changes, is 0, so from then on only
+  the request already on ``ats_req_valid`` reaches the host. Tests: ``ats_off_parked`` and
   ``ats_off_queued`` (slice), ``ats_off`` (top).
 - **The TAP's update edge.** The instruction register and the data
   registers' parallel outputs (``test_mode``, the MBIST mask, selection and

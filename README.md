@@ -42,9 +42,10 @@ release holds.
 
 What release 1.2 changes:
 
-- With `cfg_ats_enable` (CTRL.ats_enable) at 0 no translation request
-  leaves the block but the one already on `ats_req_valid`; the entries
-  whose requests are dropped release their writes untranslated.
+- Once the slices and the arbiter have taken `CTRL.ats_enable` at 0, at
+  the second `clk` edge after it changes, no translation request leaves
+  the block but the one already on `ats_req_valid`; the entries whose
+  requests are dropped release their writes untranslated.
 - The TAP updates its registers, and applies Test-Logic-Reset, on the
   falling edge of `tck`, as IEEE 1149.1 asks.
 - On `rst_n` alone, `inN_ready`, `tx_valid`, `ats_req_valid` and
