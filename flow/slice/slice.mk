@@ -91,7 +91,7 @@ $(SLICE_STAMPS)/abstract.sha: slice-force
 	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl abstract.tcl abstract_pins.py),,$(PNR_VERSION))
 
 $(SLICE_STAMPS)/timing_view.sha: slice-force
-	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl timing_view.tcl) $(SLICE_SDC),,$(PNR_VERSION))
+	$(call stamp,$(addprefix $(SLICE_FLOW)/,setup.tcl timing_view.tcl) $(ROOT)/flow/common/linked_arcs.tcl $(SLICE_SDC),,$(PNR_VERSION))
 
 # Synthesize the slice with scan left to layout
 $(SLICE_NETLIST): $(SLICE_STAMPS)/synth.sha

@@ -31,5 +31,7 @@ read_spef $build_dir/views/${design}_$corner.spef
 
 # Write the model in a session of this corner alone
 # With several corners loaded, every view would get the slow clock to output.
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
-puts "timing view: $corner in $build_dir/views/${design}_$corner.lib"
+set model_file $build_dir/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model_file
+source $flow_dir/../common/linked_arcs.tcl
+puts "timing view: $corner in $model_file"

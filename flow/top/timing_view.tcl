@@ -40,5 +40,7 @@ read_spef $view_dir/wtp_top_$corner.spef
 
 # Write the model in a session of this corner alone
 # With several corners loaded, every view would get the slow clock to output.
-write_timing_model -library_name wtp_top_$corner -cell_name wtp_top $view_dir/wtp_top_$corner.lib
-puts "timing view: $corner in $view_dir/wtp_top_$corner.lib"
+set model_file $view_dir/wtp_top_$corner.lib
+write_timing_model -library_name wtp_top_$corner -cell_name wtp_top $model_file
+source $flow_dir/../common/linked_arcs.tcl
+puts "timing view: $corner in $model_file"
