@@ -8,6 +8,7 @@ module wtp_slice_scan_shift_tb;
     localparam int SHIFT_PERIOD = 10000;
     localparam int MAX_LENGTH = 4096;
     localparam int ERROR_LIMIT = 40;
+    localparam int CAPTURES = 16;
 
     logic         clk = 1'b0;
     logic         rst_n = 1'b1;
@@ -100,6 +101,12 @@ module wtp_slice_scan_shift_tb;
     int errors = 0;
     int compared [CHAINS];
     int cycle = 0;
+
+    // Capture results of each chain
+    int captures_changed [CHAINS];
+    int captured [CHAINS];
+    int captured_unshifted [CHAINS];
+    bit flop_changed [CHAINS][MAX_LENGTH];
 
     bit finished = 1'b0;
 
@@ -233,10 +240,125 @@ module wtp_slice_scan_shift_tb;
         end
     endtask
 
+    // Draw the next 32 bits of a pseudo-random stream
+    function automatic logic [31:0] random_word(inout logic [31:0] state);
+        for (int step = 0; step < 32; step++) begin
+            state = lfsr_next(state);
+        end
+        return state;
+    endfunction
+
+    // Load every chain with ones at a density of weight in 16
+    task automatic load_weighted(int weight, logic [31:0] seed);
+        logic [31:0] state [CHAINS];
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            state[chain] = seed ^ (32'h9E37_79B9 * (chain + 1));
+        end
+        for (int shift = 0; shift < longest; shift++) begin
+            logic [CHAINS-1:0] bits;
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                bits[chain] = random_word(state[chain]) % 16 < weight;
+            end
+            shift_cycle(bits);
+        end
+    endtask
+
+    // Drive every functional input from a seed, or back to idle
+    // Reset stays released, so that what a capture changes comes from the
+    // functional logic and not from a reset branch.
+    task automatic drive_inputs(logic [31:0] seed);
+        logic [31:0] state;
+        logic [31:0] word;
+        state = seed;
+        in_data = {random_word(state), random_word(state), random_word(state), random_word(state)};
+        word = random_word(state);
+        {in_valid, in_sop, in_eop, in_priv, in_ro, in_pasid_valid, out_ready, atsreq_ready} = word[7:0];
+        {in_first_be, in_last_be, in_queue} = word[20:8];
+        in_len = word[29:21];
+        in_va = {random_word(state), random_word(state)};
+        word = random_word(state);
+        in_pasid = word[19:0];
+        {atscpl_valid, atscpl_refused, atscpl_s, atscpl_r, atscpl_w, atscpl_u} = word[25:20];
+        {inv_valid, inv_pasid_valid, inv_s, cfg_ats_enable, mbist_start} = word[30:26];
+        word = random_word(state);
+        atscpl_entry = word[3:0];
+        atsreq_pending = word[31:16];
+        atscpl_addr = {random_word(state), random_word(state)} >> 24;
+        word = random_word(state);
+        inv_pasid = word[19:0];
+        inv_addr = {random_word(state), random_word(state)} >> 28;
+    endtask
+
+    task automatic idle_inputs();
+        {in_valid, in_sop, in_eop, in_priv, in_ro, in_pasid_valid} = '0;
+        {in_data, in_queue, in_va, in_pasid, in_len, in_first_be, in_last_be} = '0;
+        out_ready = 1'b1;
+        atsreq_ready = 1'b0;
+        atsreq_pending = '0;
+        {atscpl_valid, atscpl_entry, atscpl_refused, atscpl_addr, atscpl_s, atscpl_r, atscpl_w, atscpl_u} = '0;
+        {inv_valid, inv_pasid_valid, inv_pasid, inv_addr, inv_s} = '0;
+        cfg_ats_enable = 1'b1;
+        mbist_start = 1'b0;
+    endtask
+
+    // Give one capture clock with scan_en at 0, with the inputs idle or driven
+    task automatic capture_clock(bit drive, logic [31:0] input_seed);
+        #(SHIFT_PERIOD / 4);
+        scan_en = 1'b0;
+        if (drive) drive_inputs(input_seed);
+        #(SHIFT_PERIOD / 4);
+        clk = 1'b1;
+        cycle++;
+        #(SHIFT_PERIOD / 2);
+        clk = 1'b0;
+        #(SHIFT_PERIOD / 4);
+        scan_en = 1'b1;
+        idle_inputs();
+        #(SHIFT_PERIOD / 4);
+    endtask
+
+    // Compare each chain's unload after a capture with its load
+    // A flop that misses scan_en at 0 takes its neighbour's loaded bit, which
+    // changes it only where the two loaded bits differ. A change where they
+    // are equal is therefore a capture that no shift can explain.
+    task automatic check_capture(int capture, int capture_shift, int weight, bit driven);
+        string line;
+        line = "";
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            int changed;
+            int unknown;
+            changed = 0;
+            unknown = 0;
+            for (int index = 0; index < length[chain]; index++) begin
+                logic held;
+                logic unloaded;
+                held = sent[chain][capture_shift + index - length[chain]] ^ invert[chain];
+                unloaded = seen[chain][capture_shift + index];
+                if ($isunknown(unloaded)) begin
+                    unknown++;
+                end else if (unloaded !== held) begin
+                    changed++;
+                    flop_changed[chain][index] = 1'b1;
+                    if (index + 1 < length[chain] &&
+                        sent[chain][capture_shift + index + 1 - length[chain]] === sent[chain][capture_shift + index - length[chain]]) begin
+                        captured_unshifted[chain]++;
+                    end
+                end
+            end
+            line = {line, $sformatf(" %4d", changed)};
+            captured[chain] += changed;
+            if (changed > 0) captures_changed[chain]++;
+            if (unknown > 0) begin
+                fail($sformatf("capture %0d: chain %0d shifted out %0d unknown bits", capture, chain, unknown));
+            end
+        end
+        $display("  %7d  %5d/16  %s %s", capture, weight, driven ? "driven" : "idle  ", line);
+    endtask
+
     initial begin
         int capture_shift;
-        int changed;
-        int unknown;
+        int weight;
+        int next_weight;
 
         $display("shift mode: test_mode 1, scan_en 1, shift clock %0d ps", SHIFT_PERIOD);
         read_chains();
@@ -246,40 +368,41 @@ module wtp_slice_scan_shift_tb;
         shift_pattern("walking zero", 1, 32'h0);
         shift_pattern("pseudo-random", 2, 32'h1D87_2B41);
 
-        // Capture once with scan_en at 0
-        #(SHIFT_PERIOD / 4);
-        scan_en = 1'b0;
-        #(SHIFT_PERIOD / 4);
-        clk = 1'b1;
-        cycle++;
-        #(SHIFT_PERIOD / 2);
-        clk = 1'b0;
-        #(SHIFT_PERIOD / 4);
-        scan_en = 1'b1;
-        #(SHIFT_PERIOD / 4);
-        $display("cycle %0d: one capture clock with scan_en 0", cycle);
-
-        // Shift the captured state out behind a new pattern
-        capture_shift = sent[0].size();
-        shift_pattern("pseudo-random after capture", 2, 32'h5EED_0C0D);
-
-        // Check only that the capture left known values and changed some
-        // No expected capture values are computed, as that needs ATPG.
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            changed = 0;
-            unknown = 0;
-            for (int index = 0; index < length[chain]; index++) begin
-                logic held;
-                held = sent[chain][capture_shift + index - length[chain]] ^ invert[chain];
-                if ($isunknown(seen[chain][capture_shift + index])) begin
-                    unknown++;
-                end else if (seen[chain][capture_shift + index] !== held) begin
-                    changed++;
-                end
+        // Capture from loads of varied density, each shifted in behind the last unload
+        // The first load is the end of the pseudo-random pattern, and its
+        // capture keeps the inputs idle. Captured values are not predicted,
+        // since that needs ATPG, so every chain must change in at least one
+        // capture where a shift would not.
+        $display("cycle %0d: %0d capture clocks with scan_en 0, each between a load and an unload", cycle, CAPTURES);
+        $display("  capture  ones    inputs  changed bits in chains 0 to 7");
+        weight = 8;
+        for (int capture = 0; capture < CAPTURES; capture++) begin
+            capture_clock(capture > 0, 32'hC0DE_0001 + 32'h0101_0101 * capture);
+            capture_shift = sent[0].size();
+            if (capture + 1 < CAPTURES) begin
+                next_weight = capture % 3 == 0 ? 8 : capture % 3 == 1 ? 3 : 13;
+                load_weighted(next_weight, 32'h5EED_0C0D + 32'h1000_0001 * capture);
+            end else begin
+                shift_pattern("pseudo-random after the captures", 2, 32'h5EED_0C0D);
             end
-            $display("  chain %0d: capture changed %0d of %0d bits, %0d unknown", chain, changed, length[chain], unknown);
-            if (unknown > 0) fail($sformatf("chain %0d shifted out %0d unknown bits after the capture", chain, unknown));
-            if (changed == 0) fail($sformatf("the capture changed no bit of chain %0d", chain));
+            check_capture(capture, capture_shift, weight, capture > 0);
+            weight = next_weight;
+        end
+
+        // Require in every chain a change that no shift explains
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            int flops;
+            flops = 0;
+            for (int index = 0; index < length[chain]; index++) begin
+                flops += flop_changed[chain][index];
+            end
+            $display("  chain %0d: changed in %0d of %0d captures, %0d bits, %0d where no shift could, %0d of %0d flops at least once",
+                     chain, captures_changed[chain], CAPTURES, captured[chain], captured_unshifted[chain], flops, length[chain]);
+            if (captured[chain] == 0) begin
+                fail($sformatf("no capture of %0d changed a bit of chain %0d", CAPTURES, chain));
+            end else if (captured_unshifted[chain] == 0) begin
+                fail($sformatf("chain %0d changed only where a shift would, so scan_en 0 did not reach its flops", chain));
+            end
         end
 
         finish_run();
