@@ -103,6 +103,14 @@ set from_top [get_ports -filter "direction == input" {rst_n out_ready atsreq_* a
 set_input_delay {*}$outside -max 220 $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
+# Output ready from the merge
+# The merge's beat_ready register stands in the middle of the north strip,
+# and its path to the outer columns' out_ready took 345 ps of clock to output
+# and wire at global route, and missed by 16 ps after routing, while the
+# slice met its side with 80 ps to spare (run t111). The top's side takes
+# 300 ps.
+set_input_delay {*}$outside -max 300 [get_ports out_ready]
+
 # Ports to the top's registers
 # The outer columns' outputs cross up to 400 um of the top, partly over the
 # upper slice row, to the merge and the ATS arbiter in the middle of the
