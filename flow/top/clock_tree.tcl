@@ -30,9 +30,58 @@ foreach inst [$block getInsts] {
     }
 }
 set port_nets [lmap port {axil_aclk tck} {[[$block findBTerm $port] getNet] getName}]
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $port_nets] \
+
+# List the inverted clocks as well
+# The TAP's update registers take tck through an inverter of the netlist.
+# Left to that one cell, 16 of them were driven over 100 um and read 66 ps
+# of clock slew at TT (run t109).
+set inverted_nets {}
+foreach name [concat $tap_nets $port_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match *INV* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend inverted_nets [$output getName]
+        }
+    }
+}
+puts "clock tree: [llength $inverted_nets] inverted clock nets"
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $port_nets $inverted_nets] \
     -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT_BUFFER) {*}$::env(TOP_CTS_OPTIONS)
 set ::clock_tree_built 1
+
+# Split the long single hops of the trees
+# A tree buffer whose only load stood 71 um away read 74 ps of slew at that
+# pin at SS on the routes (run t109). Such a hop gets a buffer of the same
+# cell midway. The routed top's repair (eco_hold.tcl) mends the few clock
+# pins that stay slow.
+set hop_limit [expr {$::env(TOP_CLOCK_HOP_LIMIT) * $dbu}]
+set split 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]] || [string match clknet_clk_* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] != 1} continue
+    set master [[$driver getInst] getMaster]
+    set load [lindex $loads 0]
+    if {![string match BUF* [$master getName]] || ![string match BUF* [[[$load getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] - x0 y0
+    lassign [[lindex $loads 0] getAvgXY] - x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= $hop_limit} continue
+    insert_buffer -buffer_cell [$master getName] -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+        -buffer_name clkbuf_hop -net_name clknet_hop
+    incr split
+}
+puts "clock tree: $split long hops split"
 estimate_parasitics -placement
 source $flow_dir/clock_arrival.tcl
 source $flow_dir/clock_balance.tcl

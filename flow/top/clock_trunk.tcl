@@ -162,6 +162,9 @@ set centre_net [add_clock_chain clk_trunk $root_net $pin_x $root_y \
     [list $pin_x $north_bottom $pin_x $upper_pin_y $pin_x $channel_y] $trunk_buffer]
 
 # Branch to each slice column along the channel between the rows
+# Each column's wire has a driver of its own at the centre. With one buffer
+# driving all three, the far end of the first column's read 72 ps of slew
+# at SS (run t109).
 # Each column's node stands west of its slices' clk pins, and a final buffer
 # beside each pin drives it alone, so that each slice can be delayed alone.
 # The node drives the slices' buffers and one buffer beside it, which feeds
@@ -176,7 +179,8 @@ foreach slice $slices {
     set node_x [expr {$x - $offset}]
     if {![dict exists $column_nodes $node_x]} {
         set index [dict size $column_nodes]
-        set net [add_clock_chain clk_column$index $centre_net $pin_x $channel_y [list $node_x $channel_y] $trunk_buffer]
+        set drive [add_clock_buffer clk_column${index}_drive $trunk_buffer $pin_x $channel_y $centre_net]
+        set net [add_clock_chain clk_column$index $drive $pin_x $channel_y [list $node_x $channel_y] $trunk_buffer]
         dict set column_nodes $node_x $net
         set side [add_clock_buffer clk_column${index}_side $trunk_buffer $node_x $channel_y $net]
         dict set column_sides $node_x $side

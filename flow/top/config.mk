@@ -43,7 +43,9 @@ TOP_SCAN_SETTINGS = TOP_SCAN_CHAINS TOP_SCAN_LAST_SLICE
 TOP_PLACE_DENSITY = 0.65
 TOP_PIN_CORNER_AVOIDANCE = 2.0
 TOP_PIN_SPACING = 5
-TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*
+# No clock gate of the DC kind, as in the slice: its enable needs about
+# 107 ps of setup at the slow corner, against 60 ps for a plain gate.
+TOP_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICGx*DC_ASAP7*
 TOP_PLACE_SETTINGS = TOP_PLACE_DENSITY TOP_PIN_CORNER_AVOIDANCE TOP_PIN_SPACING TOP_DONT_USE_CELLS
 
 # Repair
@@ -66,6 +68,8 @@ TOP_CTS_SLEW_TARGET = 42
 TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 TOP_CLOCK_BALANCE_TOLERANCE = 10
 TOP_CLOCK_HOLD_MARGIN = 15
+# A tree buffer's single load further than this, in um, gets a buffer midway.
+TOP_CLOCK_HOP_LIMIT = 50
 # The trunk's repeaters stand at most a pitch apart, in um. On run t82's
 # routes a 100 um step at the least width read 68 ps of slew at SS, and the
 # 50 um steps of run t86 took 35 ps each, so the trunk is routed wide and
@@ -91,7 +95,7 @@ TOP_TRUNK_DELAY_STEP = 25
 # along the north strip, in um.
 TOP_TRUNK_DELAY_REACH = 60
 TOP_CTS_SETTINGS = TOP_CTS_BUFFERS TOP_CTS_ROOT_BUFFER TOP_CTS_MAX_SKEW TOP_CTS_SLEW_TARGET TOP_CLOCK_DELAY_BUFFER \
-    TOP_CLOCK_BALANCE_TOLERANCE TOP_CLOCK_HOLD_MARGIN TOP_SCAN_REORDER_WINDOW TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_TAP_BUFFER \
+    TOP_CLOCK_BALANCE_TOLERANCE TOP_CLOCK_HOLD_MARGIN TOP_CLOCK_HOP_LIMIT TOP_SCAN_REORDER_WINDOW TOP_TRUNK_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_TAP_BUFFER \
     TOP_TRUNK_PITCH TOP_TRUNK_SPINE_PITCH TOP_TRUNK_TAP_STEP TOP_TRUNK_WIDTH TOP_TRUNK_PIN_OFFSET TOP_TRUNK_BALANCE_ROUNDS TOP_TRUNK_DELAY_STEP TOP_TRUNK_DELAY_REACH
 
 # Routing
@@ -113,6 +117,16 @@ TOP_ECO_HOLD_MARGIN = 5
 TOP_ECO_SETUP_MARGIN = 20
 TOP_ECO_HOLD_OPTIONS = -hold_missed_only
 TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# After the hold repair, a data pin over the target on the routed wires, in
+# ps at SS (the 320 ps limit less the repair's 10%), gets its driver sized
+# up, in up to this many rounds.
+TOP_ECO_SLEW_TARGET = 288
+TOP_ECO_SLEW_ROUNDS = 2
+# A slice whose inputs miss on the routed wires gets up to this many delay
+# buffers ahead of its clk pin, each about this many ps at SS, while its
+# outputs keep more slack than its inputs.
+TOP_ECO_SKEW_STEPS = 2
+TOP_ECO_SKEW_STEP = 20
 # Clock pins above this slew at the slow corner get their driver in SLVT,
 # 6 ps under the constraints' 60 ps for the final route's changes
 TOP_CLOCK_SLEW_TARGET = 54

@@ -42,6 +42,43 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Delay a slice whose inputs miss while its outputs have room
+# The balance on the global routes reads the wide trunk up to 120 ps slower
+# than the router makes it, the first column most, so after routing the
+# first column's slices were clocked early and their ingress missed by up to
+# 14 ps while their outputs had up to 100 ps in hand (run t111). A delay
+# buffer goes ahead of such a slice's clk pin, one step at a time, while
+# the worse of its input and output slacks gains by it.
+proc slice_slacks {slice} {
+    set inputs [get_pins -of_objects $slice -filter "direction == input"]
+    set outputs [get_pins -of_objects $slice -filter "direction == output"]
+    set slacks {}
+    foreach ends [list [find_timing_paths -to $inputs -path_delay max] [find_timing_paths -through $outputs -path_delay max]] {
+        set worst 1e6
+        foreach end $ends {
+            set worst [expr {min($worst, [get_property $end slack])}]
+        }
+        lappend slacks $worst
+    }
+    return $slacks
+}
+set skew_buffer $::env(TOP_CLOCK_DELAY_BUFFER)
+foreach slice [get_cells u_slice*] {
+    set name [get_full_name $slice]
+    for {set step 0} {$step < $::env(TOP_ECO_SKEW_STEPS)} {incr step} {
+        lassign [slice_slacks $slice] input_slack output_slack
+        if {$input_slack >= 0 || $output_slack - $input_slack < 2 * $::env(TOP_ECO_SKEW_STEP)} break
+        set pin [$block findITerm $name/clk]
+        lassign [$pin getAvgXY] - x y
+        insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $name/clk] \
+            -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+            -buffer_name clkbuf_skew -net_name clknet_skew
+        lassign [slice_slacks $slice] input_after output_after
+        puts [format "eco_hold: %s delayed by a %s, inputs %.1f to %.1f ps, outputs %.1f to %.1f ps" \
+            $name $skew_buffer $input_slack $input_after $output_slack $output_after]
+    }
+}
+
 # Clock drivers one size up where a pin of theirs stays slow
 # After the swap to SLVT (clock_drivers.tcl) one register's clock pin of
 # run t74 still read 66.8 ps at the slow corner: a BUFx4 leaf driver fed it
@@ -51,9 +88,10 @@ global_route -start_incremental
 # to 79 um away at 66.2 ps (run t95); the registers behind it are clocked a
 # few picoseconds earlier and the repairs below see it. The trunk's own
 # buffers are left as they are: larger ones loaded the buffers ahead of
-# them and cost 20 ps or more of setup (runs t40 to t69). A BUFx16f stays
-# too: sized up, with its net routed again, a gated tree's pin went from
-# 59 to 98 ps (run t98).
+# them and cost 20 ps or more of setup (runs t40 to t69). A BUFx16f with
+# one load stays too: sized up, with its net routed again, a gated tree's
+# pin went from 59 to 98 ps (run t98). Where the driver cannot grow, a
+# buffer of its cell goes midway to the slow pin.
 set clock_upsize_target $::env(TOP_CLOCK_UPSIZE_TARGET)
 set next_size {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12 BUFx8 BUFx16f BUFx10 BUFx16f BUFx12 BUFx24 BUFx12f BUFx24}
 set upsized [dict create]
@@ -67,10 +105,24 @@ foreach pin [get_pins -hierarchical *] {
         set name [get_full_name $cell]
         if {[dict exists $upsized $name] || [string match clk_* $name]} continue
         set master [get_property $cell ref_name]
-        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_[LRS]+$} $master -> size] || ![dict exists $next_size $size]} continue
-        set larger [dict get $next_size $size]_ASAP7_75t_SL
-        replace_cell $cell [get_lib_cells $larger]
-        dict set upsized $name [format "%s to %s for %s at %.1f ps" $master $larger [get_full_name $pin] $slew]
+        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_[LRS]+$} $master -> size]} continue
+        set sizes $next_size
+        if {[llength [get_pins -of_objects $net -filter "direction==input"]] > 1} {
+            lappend sizes BUFx16f BUFx24
+        }
+        if {[dict exists $sizes $size]} {
+            set larger [dict get $sizes $size]_ASAP7_75t_SL
+            replace_cell $cell [get_lib_cells $larger]
+            dict set upsized $name [format "%s to %s for %s at %.1f ps" $master $larger [get_full_name $pin] $slew]
+            continue
+        }
+        lassign [[$block findInst $name] getLocation] x0 y0
+        lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x1 y1
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $master -load_pins $pin \
+            -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+            -buffer_name clkbuf_split -net_name clknet_split
+        dict set upsized $name [format "%s split midway to %s at %.1f ps" $master [get_full_name $pin] $slew]
     }
 }
 dict for {name reason} $upsized {
@@ -204,42 +256,117 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Route the changed nets again
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-foreach name $merged_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![dict exists $touched $name]} {
-        dict set touched $name $net
+# Route the changed nets again, in up to three detailed calls
+# A call that ends with violations left goes on from its wires in the next.
+proc route_again {touched} {
+    dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
+    global_route -end_incremental
+    for {set call 1} {$call <= 3} {incr call} {
+        set report $::build_dir/reports/eco_hold_drc.rpt
+        detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed $::env(TOP_ROUTE_SEED) -output_drc $report
+        set input [open $report]
+        set violations [regexp -all -line {^violation type:} [read $input]]
+        close $input
+        puts "eco_hold: detailed route call $call left $violations violations"
+        if {$violations == 0} break
+    }
+}
+
+foreach name $merged_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
 }
 puts "eco_hold: $added cells added, $resized resized, [dict size $touched] nets routed again"
-global_route -end_incremental
+route_again $touched
+write_def $build_dir/eco_hold.def
+extract_as_signoff $build_dir/eco_hold.def $build_dir/eco_hold.spef
 
-# Route until clean, in up to three calls
-# A call that ends with violations left goes on from its wires in the next.
-for {set call 1} {$call <= 3} {incr call} {
-    set report $build_dir/reports/eco_hold_drc.rpt
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed $::env(TOP_ROUTE_SEED) -output_drc $report
-    set input [open $report]
-    set violations [regexp -all -line {^violation type:} [read $input]]
-    close $input
-    puts "eco_hold: detailed route call $call left $violations violations"
-    if {$violations == 0} break
+# Size up the drivers of slow data pins on the routed wires
+# The buffers that repair_design adds above are sized on estimated wires.
+# Routed round the merge's crowded rows, a BUFx2 of run t109 fed two
+# registers 57 um away at 413 ps of slew at SS, over the 320 ps limit. Each
+# round takes such a pin's buffer or inverter one size up and routes its
+# nets again; the scan enable and the test mode are freed as for the repair.
+# A clock pin over the clock target gets its buffer sized up the same way,
+# since routing the hold buffers moved leaf nets: a leaf of run t112 read
+# 61 ps at SS after this stage, under 54 ps before it. A BUFx16f is sized
+# up only where it drives more than one pin.
+set larger_cell {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx8 BUFx8 BUFx12f BUFx10 BUFx12f
+    BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24 INVx1 INVx2 INVx2 INVx3 INVx3 INVx4 INVx4 INVx5 INVx5 INVx6 INVx6 INVx8 INVx8 INVx11}
+set slew_target $::env(TOP_ECO_SLEW_TARGET)
+for {set round 1} {$round <= $::env(TOP_ECO_SLEW_ROUNDS)} {incr round} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis $test_mode_pin
+    set sized [dict create]
+    set left 0
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} continue
+        set clock [sta::is_clock $pin]
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= ($clock ? $clock_upsize_target : $slew_target)} continue
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver]
+            set name [get_full_name $cell]
+            if {[dict exists $sized $name] || ($clock && [string match clk_* $name])} continue
+            set master [get_property $cell ref_name]
+            set sizes [expr {$clock ? $next_size : $larger_cell}]
+            if {$clock && [llength [get_pins -of_objects $net -filter "direction==input"]] > 1} {
+                lappend sizes BUFx16f BUFx24
+            }
+            if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_[LRS]+$} $master -> size] || ![dict exists $sizes $size]} {
+                puts [format "eco_hold: %s at %.1f ps, driver %s %s not sized" [get_full_name $pin] $slew $name $master]
+                incr left
+                continue
+            }
+            dict set sized $name [list $cell [dict get $sizes $size]_ASAP7_75t_SL \
+                [format "%s for %s at %.1f ps" $master [get_full_name $pin] $slew]]
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $test_mode_pin
+    puts "eco_hold: slew round $round, [dict size $sized] drivers to size up, $left pins over their target without one"
+    if {[dict size $sized] == 0} break
+
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    dict for {name entry} $sized {
+        lassign $entry cell larger reason
+        replace_cell $cell [get_lib_cells $larger]
+        [$block findInst $name] setPlacementStatus PLACED
+        puts "eco_hold: $name to $larger, $reason"
+    }
+    detailed_placement
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    dict for {name entry} $sized {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    route_again $touched
+    write_def $build_dir/eco_hold.def
+    extract_as_signoff $build_dir/eco_hold.def $build_dir/eco_hold.spef
 }
 
 write_db $build_dir/eco_hold.odb
-write_def $build_dir/eco_hold.def
-
-# Time the extracted wires
-extract_as_signoff $build_dir/eco_hold.def $build_dir/eco_hold.spef
 set stage eco_hold
 source $flow_dir/report.tcl
