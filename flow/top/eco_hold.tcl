@@ -88,10 +88,9 @@ foreach slice [get_cells u_slice*] {
 # to 79 um away at 66.2 ps (run t95); the registers behind it are clocked a
 # few picoseconds earlier and the repairs below see it. The trunk's own
 # buffers are left as they are: larger ones loaded the buffers ahead of
-# them and cost 20 ps or more of setup (runs t40 to t69). A BUFx16f with
-# one load stays too: sized up, with its net routed again, a gated tree's
-# pin went from 59 to 98 ps (run t98). Where the driver cannot grow, a
-# buffer of its cell goes midway to the slow pin.
+# them and cost 20 ps or more of setup (runs t40 to t69). A BUFx16f stays
+# too: sized up, with its net routed again, a gated tree's pin went from
+# 59 to 98 ps (run t98).
 set clock_upsize_target $::env(TOP_CLOCK_UPSIZE_TARGET)
 set next_size {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12 BUFx8 BUFx16f BUFx10 BUFx16f BUFx12 BUFx24 BUFx12f BUFx24}
 set upsized [dict create]
@@ -105,24 +104,10 @@ foreach pin [get_pins -hierarchical *] {
         set name [get_full_name $cell]
         if {[dict exists $upsized $name] || [string match clk_* $name]} continue
         set master [get_property $cell ref_name]
-        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_[LRS]+$} $master -> size]} continue
-        set sizes $next_size
-        if {[llength [get_pins -of_objects $net -filter "direction==input"]] > 1} {
-            lappend sizes BUFx16f BUFx24
-        }
-        if {[dict exists $sizes $size]} {
-            set larger [dict get $sizes $size]_ASAP7_75t_SL
-            replace_cell $cell [get_lib_cells $larger]
-            dict set upsized $name [format "%s to %s for %s at %.1f ps" $master $larger [get_full_name $pin] $slew]
-            continue
-        }
-        lassign [[$block findInst $name] getLocation] x0 y0
-        lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x1 y1
-        set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $master -load_pins $pin \
-            -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
-            -buffer_name clkbuf_split -net_name clknet_split
-        dict set upsized $name [format "%s split midway to %s at %.1f ps" $master [get_full_name $pin] $slew]
+        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_[LRS]+$} $master -> size] || ![dict exists $next_size $size]} continue
+        set larger [dict get $next_size $size]_ASAP7_75t_SL
+        replace_cell $cell [get_lib_cells $larger]
+        dict set upsized $name [format "%s to %s for %s at %.1f ps" $master $larger [get_full_name $pin] $slew]
     }
 }
 dict for {name reason} $upsized {
@@ -297,7 +282,10 @@ extract_as_signoff $build_dir/eco_hold.def $build_dir/eco_hold.spef
 # A clock pin over the clock target gets its buffer sized up the same way,
 # since routing the hold buffers moved leaf nets: a leaf of run t112 read
 # 61 ps at SS after this stage, under 54 ps before it. A BUFx16f is sized
-# up only where it drives more than one pin.
+# up only where it drives more than one pin, and where a clock driver
+# cannot grow, a buffer of its cell goes midway to the slow pin. Made
+# ahead of the setup repair, these changes took that repair from +16 to
+# -16 ps (run t112e), so they come last.
 set larger_cell {BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx8 BUFx8 BUFx12f BUFx10 BUFx12f
     BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24 INVx1 INVx2 INVx2 INVx3 INVx3 INVx4 INVx4 INVx5 INVx5 INVx6 INVx6 INVx8 INVx8 INVx11}
 set slew_target $::env(TOP_ECO_SLEW_TARGET)
@@ -305,6 +293,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_SLEW_ROUNDS)} {incr round} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis $test_mode_pin
     set sized [dict create]
+    set splits [dict create]
     set left 0
     foreach pin [get_pins -hierarchical *] {
         if {[get_property $pin direction] ne "input"} continue
@@ -321,6 +310,10 @@ for {set round 1} {$round <= $::env(TOP_ECO_SLEW_ROUNDS)} {incr round} {
             if {$clock && [llength [get_pins -of_objects $net -filter "direction==input"]] > 1} {
                 lappend sizes BUFx16f BUFx24
             }
+            if {$clock && [string match BUF* $master] && ![dict exists $sizes [lindex [split $master _] 0]]} {
+                dict set splits $name [list $pin $master [format "%s split midway to %s at %.1f ps" $master [get_full_name $pin] $slew]]
+                continue
+            }
             if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_[LRS]+$} $master -> size] || ![dict exists $sizes $size]} {
                 puts [format "eco_hold: %s at %.1f ps, driver %s %s not sized" [get_full_name $pin] $slew $name $master]
                 incr left
@@ -332,8 +325,9 @@ for {set round 1} {$round <= $::env(TOP_ECO_SLEW_ROUNDS)} {incr round} {
     }
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 $test_mode_pin
-    puts "eco_hold: slew round $round, [dict size $sized] drivers to size up, $left pins over their target without one"
-    if {[dict size $sized] == 0} break
+    puts "eco_hold: slew round $round, [dict size $sized] drivers to size up, [dict size $splits] clock pins to split off,\
+        $left pins over their target without one"
+    if {[dict size $sized] + [dict size $splits] == 0} break
 
     global_route -start_incremental
     foreach inst [$block getInsts] {
@@ -346,6 +340,17 @@ for {set round 1} {$round <= $::env(TOP_ECO_SLEW_ROUNDS)} {incr round} {
         replace_cell $cell [get_lib_cells $larger]
         [$block findInst $name] setPlacementStatus PLACED
         puts "eco_hold: $name to $larger, $reason"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name entry} $splits {
+        lassign $entry pin master reason
+        lassign [[$block findInst $name] getLocation] x0 y0
+        lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x1 y1
+        set buffer [insert_buffer -buffer_cell $master -load_pins $pin \
+            -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+            -buffer_name clkbuf_split -net_name clknet_split]
+        dict set sized [get_full_name $buffer] {}
+        puts "eco_hold: clock driver $name, $reason"
     }
     detailed_placement
     set touched [dict create]
