@@ -372,6 +372,43 @@ for {set round 1} {$round <= $::env(TOP_ECO_SLEW_ROUNDS)} {incr round} {
     extract_as_signoff $build_dir/eco_hold.def $build_dir/eco_hold.spef
 }
 
+# Repair the hold that the last rounds took
+# A clock pin split off or a clock driver sized up moves its registers'
+# clock by a few picoseconds: on the trial t112e, hold at FF went from
+# +5.3 to -0.9 ps. Only the ends that miss get hold buffers, and only
+# their nets are routed again.
+if {[worst_slack -min] < 0} {
+    global_route -start_incremental
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    unset_dont_use [get_lib_cells $::env(TOP_ECO_HOLD_CELLS)]
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_beyond 0 {*}$::env(TOP_ECO_HOLD_OPTIONS)
+    set_dont_use [get_lib_cells $::env(TOP_ECO_HOLD_CELLS)]
+    detailed_placement
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        if {[dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    puts "eco_hold: last hold repair, [dict size $touched] nets routed again"
+    route_again $touched
+    write_def $build_dir/eco_hold.def
+    extract_as_signoff $build_dir/eco_hold.def $build_dir/eco_hold.spef
+}
+
 write_db $build_dir/eco_hold.odb
 set stage eco_hold
 source $flow_dir/report.tcl
