@@ -59,13 +59,13 @@ register.
    * - Corner
      - Release 1.1: all registers (spread)
      - Release 1.1: top's, slices'
-     - Release 1.2 (run t109): all registers (spread)
+     - Release 1.2 (run t114): all registers (spread)
      - Release 1.2: top's, slices'
    * - SS
      - 727.1 ps (678.7 to 762.1)
      - 701.9, 734.8 ps
-     - 494.3 ps (445.2 to 520.4)
-     - 483.1, 497.7 ps
+     - 489.5 ps (437.8 to 551.6)
+     - 474.4, 494.1 ps
    * - TT
      - not measured
      - not measured
@@ -74,8 +74,8 @@ register.
    * - FF
      - 444.6 ps (412.8 to 473.3)
      - 429.3, 449.3 ps
-     - 340.7 ps (299.8 to 364.4)
-     - 325.1, 345.4 ps
+     - 338.3 ps (289.9 to 390.2)
+     - 318.9, 344.2 ps
 
 The block's ports are timed against the register nearest the mean arrival
 of each clock, so a chip that balances its own registers with the block
@@ -143,7 +143,7 @@ Pin map
 
 The pin sides are fixed by the top's pin script, and the positions within
 each side come from the placer. The positions below are those of the final
-DEF of the release 1.2 layout (run t109), in um
+DEF of the release 1.2 layout (run t114), in um
 from the south-west corner of the 715.500 x 357.750 um die, as
 ``flow/handoff/pin_map.py`` lists them. The east edge has no pins.
 
@@ -164,7 +164,7 @@ from the south-west corner of the 715.500 x 357.750 um die, as
      - ``tx_*``
      - 624
      - M5
-     - x = 353.6 to 511.8 um, over the middle column
+     - x = 353.4 to 511.8 um, over the middle column
    * - North
      - ``ats_inv_*``, ``ats_invcpl_*``
      - 104
@@ -194,7 +194,7 @@ from the south-west corner of the 715.500 x 357.750 um die, as
      - ``scan_in``
      - 8
      - M4
-     - y = 4.7 to 153.2 um
+     - y = 3.0 to 153.9 um
    * - West
      - ``scan_out``
      - 8
@@ -212,9 +212,9 @@ from the south-west corner of the 715.500 x 357.750 um die, as
      - x = 316.4 um
 
 From south to north, the single west pins stand at ``axil_aresetn`` 13.5 um,
-``tdo`` 16.9 um, ``axil_aclk`` 42.8 um, ``tms`` 53.1 um, ``tdi`` 91.1 um,
-``rst_n`` 167.6 um, ``por_n`` 167.9 um, ``trst_n`` 175.3 um, ``tck``
-282.6 um and ``scan_en`` 318.3 um.
+``tdo`` 18.3 um, ``axil_aclk`` 45.9 um, ``tms`` 55.3 um, ``tdi`` 91.5 um,
+``rst_n`` 167.1 um, ``por_n`` 167.4 um, ``trst_n`` 175.1 um, ``tck``
+283.3 um and ``scan_en`` 318.1 um.
 
 Each slice has its pins on the sides below, at the fixed positions of
 ``flow/slice/pin_positions.tcl`` (those of run s30; slice outline
@@ -547,13 +547,11 @@ below earlier, inverted where the table says so. The longest chain takes
      - 8
      - inverted
 
-The figures are the chain reports of the release 1.2 layouts (slice s32:
-756 to 757 flops, spread 0.13%; top t109: 5,932 to 5,938 shifts, spread
+The figures are the chain reports of the release 1.2 layouts (slice s34:
+756 to 757 flops, spread 0.13%; top t114: 5,932 to 5,938 shifts, spread
 0.10%, top segments spread 0.07%), as ``make top-scan-chains`` wrote them.
-The scan shift simulation passed on the top's final netlist; on the
-slice's, every chain shifted, but the check's one capture changed no bit
-of chain 0, and the shifts with the final delays were not run on this
-release (``runs/t101_repairs.rst``).
+The scan shift simulations pass on both levels' final netlists, also with
+the final delays at SS and FF (``runs/t111_signoff_restored.rst``).
 
 MBIST
 -----
@@ -743,26 +741,22 @@ supply pin shapes per rail, so along the slice's north-south centre line.
      - Run
    * - Slice
      - 1.0%
-     - 0.602%
-     - 0.649% (4.54 mV)
-     - release 1.1 run, sign-off, met
-   * - Top, with each slice drawing its 61.1 mW
+     - 0.68% (4.74 mV)
+     - 0.82% (5.72 mV)
+     - release 1.2 (run s34), sign-off, met
+   * - Top, with each slice drawing its 61.4 mW
      - 2.0%
-     - 1.465% (10.3 mV)
-     - 1.565% (11.0 mV)
-     - release 1.1 run, sign-off, met
+     - 1.82% (12.7 mV)
+     - 1.76% (12.3 mV)
+     - release 1.2 (run t114), sign-off, met
    * - Sum
      - 3.0%
-     - 2.067%
-     - 2.214%
+     - 2.49%
+     - 2.58%
      - met (``make ir-split``)
 
 The figures are those that ``make ir-split`` read from both levels'
-sign-off reports. The top's worst points are its own cells by the north
-edge (``max_length3099`` at (506.5, 311.9) um on VDD, ``_24868_`` at
-(452.5, 356.4) um on VSS), not the slices' supply strips, since an M7 strap of each rail stands within 0.9 um
-of the middle of each slice's supply pins. Before that the strips' middles
-were the worst points (2.25% and 2.44% in run t32).
+sign-off reports.
 
 Timing views
 ============
@@ -816,31 +810,30 @@ without it cannot read them.
 Known limits and open items
 ===========================
 
-Both levels give ``SIGNOFF PASS`` in release 1.1 (release run of commit
-``9b6b26e``, ``runs/release_1.1.rst``), but the design is not signed off:
-the project's flat timing check fails, and stands in ``signoff/pending``
-as a row of the project's own:
+Release 1.2 is not signed off. ``wtp_slice`` gives ``SIGNOFF PASS``;
+``wtp_top`` misses port skew at its scan lockup latches and flat timing
+misses by a few picoseconds, and both stand in ``signoff/pending``:
 
-- Flat timing across the levels misses setup by 8.1 ps at SS at 14 core
-  inputs (``tx_ready`` into ``u_inv_fanout``, ``in4_data`` into
-  ``u_slice4``'s ingress registers), where sign-off with the slices'
-  timing views passes with +15.8 ps. The flat run counts the ports from the
-  mean clock arrival of all registers, the slices' included (726.9 ps
-  after ``clk`` at SS), and the top's sign-off from the top's own (701.3
-  ps). The inputs' budgets (518 ps before the clock for the ingress, 423 ps
-  for ``tx_ready``) should be kept against the earlier reference, or the
-  inputs given about 8 ps more.
-- The top's clock-pin slew passes with 0.03 ps to spare at SS (59.97 ps
-  at ``clkbuf_2_3__f__13352_/A``).
+- Port skew at the top: the eight scan lockup latches that drive
+  ``scan_out`` are clocked 69.9 ps after the mean arrival of the ``clk``
+  ports' registers at SS, 57.7 ps at TT and 52.4 ps at FF, against 5% of
+  the period (47.05 ps). A chip that times ``scan_out`` from the mean
+  should allow for them; in shift mode, at 10 ns, they pass.
+- Flat timing across the levels misses setup by 5.0 ps at SS at 8 of the
+  upper row's ingress ends, where sign-off with the slices' timing views
+  passes with +7.1 ps. The flat run counts the ports from the mean clock
+  arrival of all registers, the slices' included (489.5 ps after ``clk``
+  at SS), and the top's sign-off from the top's own (474.4 ps). The
+  ingress budget (518 ps before the clock) should be kept against the
+  earlier reference, or the inputs given about 5 ps more.
 
 These limits also apply:
 
 - The MBIST simulations of the top ran without delays. The top's scan
-  shift passed without delays and with the final delays at SS and FF
-  (``make scan-shift-top-timed``) in the release run; shift-mode hold also
-  rests on sign-off (+5.1 ps at FF, the worst of every mode) and flat
-  timing (+10.6 ps at FF in ``shift``). The slice's shift run was timed at SS and FF in the
-  release run.
+  shift passed without delays, and with the final delays at SS (``make scan-shift-top-timed``, every bit right, 2 timing-check violations reported by the simulator and not traced); at FF it was not run on this release; shift-mode hold also rests
+  on sign-off (+10.5 ps at FF, the worst of every mode) and flat timing
+  (+13.1 ps at FF in ``shift``). The slice's shift ran with the final
+  delays at SS and FF.
 - Captured scan values are not predicted, since there is no ATPG.
 - The SRAMs have typical-only timing views and estimated power, so figures
   near them, the power and the IR drops are estimates.

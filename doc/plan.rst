@@ -33,12 +33,12 @@ Levels and names
    * - Slice partition
      - ``wtp_slice``
      - ``u_slice0`` to ``u_slice5`` in ``wtp_top``
-     - 31,400 instances (24,000 first estimated)
+     - 28,400 instances (24,000 first estimated)
      - 7
    * - Top
      - ``wtp_top``
      - one
-     - 34,600 instances of its own (16,000 first estimated)
+     - 31,100 instances of its own (16,000 first estimated)
      - none
 
 Instances are counted as placed: standard cells after global placement and
@@ -1235,9 +1235,9 @@ Size
 ``MISS_ENTRIES`` was set from the study in run r04, which synthesized the
 slice at 4, 8 and 16 entries (25,578, 29,093 and 36,901 cells). Each entry
 costs about 900 cells, and the smallest value, 4, brings the slice nearest
-its estimate. It is still about 30% over the estimate as placed, so the
-planned sizes below are corrected to the measured ones. The slice is not
-padded or cut to meet an estimate.
+its estimate. It is still about 18% over the estimate as placed, so the
+planned sizes below are corrected to the measured ones of release 1.2.
+The slice is not padded or cut to meet an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1250,28 +1250,21 @@ padded or cut to meet an estimate.
      - Run
    * - Slice
      - 24,000
-     - 31,400
-     - 31,496 placed and routed, 7 of them SRAMs
-     - release 1.1 layout (run s23: s14's route with one clock driver in
-       SLVT), ``MISS_ENTRIES`` 4
+     - 28,400
+     - 28,378 placed, 30,020 routed, 7 of them SRAMs
+     - release 1.2 layout (run s34), ``MISS_ENTRIES`` 4; release 1.1's s23
+       routed 31,496
    * - Top, own
      - 16,000
-     - 34,600
-     - 30,566 placed, 49,328 routed
-     - release 1.1 layout (run t75, rebuilt by the release run of
-       ``9b6b26e``; release 1.0's t72 placed 32,368 and routed 46,933; run
-       t12 placed 34,963, before the channels' 5,916 taps and fewer repair
-       buffers)
+     - 31,100
+     - 31,122 placed, 44,604 routed
+     - release 1.2 layout (run t114); release 1.1's t75 placed 30,566 and
+       routed 49,328, 14,236 of them hold buffers
    * - All levels
      - 160,000, with 42 SRAMs
-     - 223,000
-     - 238,304 routed (6 x 31,496 + 49,328), with 42 SRAMs
-     - s23 and t75
-
-On the flows after release 1.1, with the clock trunk, the slice routes
-29,750 cells (run s30) and the top 40,341 (run t97), 6,306 of them hold
-buffers: 218,841 in all levels. The corrected plan stands until a release
-run measures them.
+     - 224,700 routed
+     - 224,724 routed (6 x 30,020 + 44,604), with 42 SRAMs
+     - s34 and t114
 
 Tap, fill and decap cells are not counted. The top's growth from placement
 to routing is mostly hold buffers (14,236 in run t75, 12,028 in t72),

@@ -9,7 +9,7 @@ Release 1.2 repairs three faults of the RTL, restores the requirement on
 the supply bumps, settles the outcomes that the specification left open,
 and lays both levels out again on the flows of main, which clock the top
 from a trunk (plan document, sections Slice clock tree and Top clock
-trunk). **The design is not signed off:** ``wtp_slice`` gives ``SIGNOFF PASS``, but ``wtp_top`` gives ``SIGNOFF FAIL`` on slack, electrical, clocks and, on the configuration it ran with, crossings, and flat timing and other project checks miss (below).
+trunk). **The design is not signed off:** ``wtp_slice`` gives ``SIGNOFF PASS``, but ``wtp_top`` gives ``SIGNOFF FAIL``: ``electrical`` and ``slack`` failed only on release 1.2's first rows of ``signoff/pending``, which the run read at its start (every item passes), and ``clocks`` misses port skew at the scan lockup latches; flat timing misses by 5.0 ps (below).
 
 Repairs
 -------
@@ -54,16 +54,22 @@ Supply bumps, give the map.
 Layouts
 -------
 
-Both levels were built from the committed files in a build folder that
-began empty (``runs/t101_repairs.rst``).
+Both levels were built from the committed files of ``c2dc9c1`` in a build
+folder that began empty (``runs/t111_signoff_restored.rst``).
 
-- The slice (run s32): the repaired RTL on main's flows, with its pins at
-  the positions of run s30, which ``flow/slice/pin_positions.tcl`` now
-  fixes.
-- The top (run t109): the repaired RTL on s32. Two changes of the top's
-  flow came from its trials: only the clock balance's new buffers are
-  legalized at global route, and the balance aims at the latest slice
-  branch within a delay step of the slices' median.
+- The slice (run s34): the repaired RTL with its pins at the positions of
+  run s30, which ``flow/slice/pin_positions.tcl`` fixes. It uses no DC
+  clock gate, whose enable needs 107 ps of setup at SS, and leaves the top
+  300 ps of ``out_ready``.
+- The top (run t114): the repaired RTL on s34. Its clock balance at global
+  route legalizes only its own new buffers and aims at the latest slice
+  branch within a delay step of the slices' median. The tree builder also
+  covers the TAP's inverted ``tck``, single hops over 50 um get a buffer
+  midway, and each slice column's trunk wire has its own driver. On the
+  routed top, slow data and clock pins get their drivers sized up or a
+  buffer midway after the setup repair, with a last hold repair behind
+  them, and a slice whose inputs miss while its outputs have room may get
+  delay buffers ahead of its ``clk`` pin (none did on t114).
 
 Sign-off
 --------
@@ -77,16 +83,17 @@ Sign-off
    * - ``wtp_slice``
      - ``SIGNOFF PASS``, 28 checks passed, figures recorded; frozen,
        antenna, rebuilt, levels, faults and record not applicable
-     - clock-pin slew (worst 51.6 ps at SS), MBIST on the final netlist,
-       four-state and the layout report pass; scan shift passes on all 8
-       chains but its capture check fails on chain 0, and the timed shift
-       did not run behind it
+     - clock-pin slew (worst 58.0 ps at SS), scan shift on all 8 chains
+       with 16 captures, also with the final delays at SS and FF, MBIST on
+       the final netlist, four-state and the layout report pass
    * - ``wtp_top``
-     - ``SIGNOFF FAIL``, 25 checks passed (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, routing, placement, grid, power, IR, parasitics, corners, the constraint checks and audits, macros, levels, goals), figures recorded; failed: slack, electrical, clocks, and crossings on its configuration (the corrected configuration passes crossings on the same layout)
+     - ``SIGNOFF FAIL``, 26 checks passed (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, routing, placement, grid, power, IR, parasitics, corners, crossings, the constraint checks and audits, macros, levels, goals), figures recorded; ``electrical`` and ``slack`` failed on stale pending rows, every item of theirs passing; ``clocks`` open on port skew (the 8 scan lockup latches 69.9 ps after the mean at SS, at most 47.05 ps)
      - four-state simulation, chain report, scan shift, MBIST on the final
-       netlist and the layout report pass; flat timing misses setup by
-       27.2 ps at 27 ends at SS; clock-pin slew misses (74.2 ps at SS at
-       18 pins); the IR split passes; make handoff fails one arc of the slice's slow view by 3.37 ps and writes no manifest
+       netlist, the layout report and clock-pin slew (worst 54.1 ps at SS)
+       pass; the scan shift with the final delays passes at SS (the simulator reported 2 timing-check violations, not traced) and was not run at FF; flat timing misses setup by 5.0 ps at 8 ends
+       at SS (listed, within release 1.1's 8.1 ps); the IR split passes;
+       ``make handoff`` passes and writes its manifest
+       (``runs/release_1.2_manifest.tsv``)
 
 Figures
 -------
@@ -98,47 +105,41 @@ Figures
      - ``wtp_slice``
      - ``wtp_top``
    * - Setup slack, worst of every mode and corner
-     - +17.5 ps
-     - -15.8 ps (SS, 5 ends; miss)
+     - +38.9 ps
+     - +7.1 ps (SS, ``in5_valid`` into ``u_slice5``)
    * - Hold slack, worst of every mode and corner
-     - +12.1 ps
-     - +5.5 ps (FF)
+     - +12.5 ps
+     - +10.5 ps (FF)
    * - Static IR drop (limit 1.0% slice, 2.0% top)
-     - 0.70%
-     - VDD 1.82%, VSS 1.77%; with the slice's, 2.52% of 3%
+     - 0.82%
+     - VDD 1.82%, VSS 1.76%; with the slice's, 2.49% (VDD) and 2.58% (VSS) of 3%
    * - Power, all-hit workload
-     - 61.6 mW
-     - 390.3 mW, the six slices included
+     - 61.4 mW
+     - 390.5 mW, the six slices included
    * - Throughput
      - 16 bytes per cycle of hits
      - 64 bytes per cycle on TX
    * - Clock-pin slew at SS, TT, FF (limit 60 ps)
-     - 51.6, 43.5, 41.0 ps
-     - 74.2, 72.6, 73.3 ps (18, 9 and 9 pins over 60 ps)
+     - 58.0, 48.0, 44.9 ps
+     - 54.1, 51.1, 51.1 ps
    * - Instances as routed (tap, fill and decap aside)
-     - 30,228 with 7 SRAMs
-     - 42,098 own; 223,466 in all with 42 SRAMs
+     - 30,020 with 7 SRAMs
+     - 44,604 own; 224,724 in all with 42 SRAMs
    * - Coverage and mutants
      - 99.7% of lines, 99.6% of branches; 29 of 30 and 15 of 20 mutants
-     - 99.8% of lines, 98.1% of branches; 28 of 30 and 20 of 20 mutants; one new survivor (``drop_transfer`` stuck at 1 in ``u_slice3``)
+     - 99.8% of lines, 98.1% of branches; 28 of 30 and 20 of 20 mutants; one survivor (``drop_transfer`` stuck at 1 in ``u_slice3``)
 
 What is open
 ------------
 
-- The rows of ``signoff/pending``: the top's setup at SS (-15.8 ps at 5
-  ingress ends of the first column), the top's data-pin slew (14 pins over
-  320 ps at SS), flat timing across the levels (-27.2 ps at 27 ends), the
-  top's clock-pin slew (74.2 ps at SS), the slice's scan capture check on
-  chain 0, and one arc of the slice's slow view in the hand-off check.
-- The whole sign-off run of the top failed ``crossings`` on its
-  configuration, which still named the second stages of the core reset's
-  synchronizers; the corrected configuration passes crossings on the same
-  layout in a run of its own.
+- Flat timing across the levels: -5.0 ps at SS at 8 ends of the upper
+  row's ingress (``signoff/pending``, row ``flat-timing``).
+- Port skew at the top's scan lockup latches (``signoff/pending``, row ``wtp_top:clocks``); no sign-off run has been made with the corrected pending rows for ``electrical`` and ``slack``.
+- The top's scan shift with the final delays at FF was not run, and the 2 timing-check violations reported at SS were not traced.
 - No ``signoff run --release`` and no release run from a clean clone were
-  made on these layouts; the top's timed scan shift was not run.
+  made on these layouts.
 - The integration notes (section Known limits and open items) list the
   limits that chip integration must observe.
-
 
 Release 1.1
 ===========

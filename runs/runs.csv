@@ -131,3 +131,15 @@ t109,2026-12-27,f813788 (bumps on one 50 um array; M7 straps over the slices' pi
 t110,2026-12-27,f813788 with the M6 north straps left out (not kept),final (flow),-18.2,,6.6,,0,,
 t109,2026-12-27,c15a4ba layout,flat timing check (every mode at SS and FF),-27.2,,12.4,,,,42098
 t109,2026-12-27,f813788 flows; configuration before c15a4ba,"whole sign-off with --record: SIGNOFF FAIL (25 pass; slack, electrical, clocks and crossings fail)",-15.8,,5.5,,0,7528.1,42098
+s33,2026-12-27,5e6c278 (no DC clock gates),final (flow),37.8,0,12.1,,0,4696.6,30711
+s33,2026-12-27,5e6c278,whole sign-off with --record: SIGNOFF PASS (28 checks; superseded by s34),37.0,0,11.5,,0,4696.6,30711
+s34,2026-12-27,8cb5bde (out_ready at 300 ps),final (flow),26.2,0,11.9,,0,,30020
+t111,2026-12-27,8bb01e2's clock and slew mends without the routed slice delays on s33,final (flow),-17.4,-340.2,4.9,,0,,
+t111e,2026-12-27,t111's routes with the routed slice delays (trial),final (flow),-0.7,,5.1,,0,,
+t112,2026-12-27,t111's flows on s34,final (flow),8.4,0,10.6,,0,,44601
+t113,2026-12-27,t112 with far leaf loads split as well (not kept),global route,-797.3,,14.2,,,,
+t112e,2026-12-27,t112's routes with the last clock rounds ahead of the routed repair (trial),routed repair,-17.0,,5.2,,,,
+t112e,2026-12-27,t112's routes with the last clock rounds after the routed repair and a last hold repair (trial),routed repair,17.8,0,5.8,,,,
+t114,2026-12-27,c2dc9c1 on s34 (build folder begun empty),final (flow),7.7,0,10.6,,0,,44604
+s34,2026-12-27,c2dc9c1,whole sign-off with --record: SIGNOFF PASS (28 checks),38.9,0,12.5,,0,4627.0,30020
+t114,2026-12-27,c2dc9c1,flat timing check (every mode at SS and FF),-5.0,,13.1,,,,44604

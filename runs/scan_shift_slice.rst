@@ -16,11 +16,11 @@ kit's cell models and the SRAM models of ``tb/sram``.
 
 Three patterns of 1,514 shifts each go through every chain: a walking one,
 a walking zero, and a pseudo-random sequence with its own seed per chain.
-Then ``scan_en`` goes to 0 for one ``clk`` pulse, and a fourth pattern
-shifts the captured state out. After the capture the bench checks only that
-the chains still shift, that no captured bit is unknown, and that each
-chain holds at least one changed bit. It does not predict the captured
-values, since that needs ATPG, which is out of scope.
+Then the bench captures and unloads 16 times and shifts a last pattern
+(section Sixteen captures). It checks that the chains still shift, that no
+captured bit is unknown, and that each chain captures. It does not predict
+the captured values, since that needs ATPG, which is out of scope. The
+first runs below used one capture.
 
 The netlist is written from the final DEF
 (``build/wtp_slice/final/wtp_slice.def``) by ``checks/final_netlist.tcl``,
@@ -130,3 +130,34 @@ summary lists 6,044 negative timing checks as infeasible, and what it does
 with them was not examined. The top's chains, with their lockup latches at
 each slice entry and ``axil_aclk`` pulsing with every shift pulse, are not
 simulated yet.
+
+Sixteen captures
+================
+
+On run s32 the check failed although the design captures: its one
+pseudo-random load left all 27 output-queue clock gates closed (no slot
+held data, and the write pointer named no slot), so the capture changed no
+bit of chain 0, whose first flops are the queue's stored data. The bench now
+captures 16 times, each capture between a full load and an unload: the
+first load is the pseudo-random pattern with the inputs idle, the others
+have ones at 8, 3 or 13 in 16 with every functional input driven from a
+seed during the capture, and ``rst_n`` stays high. Each chain must change
+in some capture at a flop whose neighbour toward ``scan_in`` held the same
+value, which a flop that missed ``scan_en`` at 0 could not do. The shift
+patterns are as before. On the release 1.2 slice (run s34):
+
+.. code-block:: text
+
+   chain 0: changed in 14 of 16 captures, 1155 bits, 722 where no shift could, 329 of 756 flops at least once
+   chain 6: changed in 16 of 16 captures, 623 bits, 369 where no shift could, 211 of 757 flops at least once
+   17427 cycles, 24232 bits compared, 0 errors
+   scan-shift wtp_slice: PASS
+   scan-shift wtp_slice timed: PASS at SS in 389 s, at FF in 344 s
+
+The new criterion was seen to fail on two netlist copies of run s32: with
+the SE pins of chain 5's 757 flops tied to 1 (``chain 5 changed only where
+a shift would, so scan_en 0 did not reach its flops``), and with the clock
+of chain 6's flops gated by ``scan_en`` (``no capture of 16 changed a bit of
+chain 6``); in both the shift checks passed and make returned 2. Only a whole
+chain with a broken scan enable is caught this way, not a few of its flops,
+and the captured values are still not predicted, since there is no ATPG.

@@ -13,32 +13,38 @@ slice `wtp_slice` (7 SRAMs each) under the top `wtp_top`.
 
 ![Routed top, release 1.2](doc/wtp_top.png)
 
-*The top of release 1.2 (run t109): six slices in two rows, the merge,
+*The top of release 1.2 (run t114): six slices in two rows, the merge,
 ATS and invalidation logic in the north strip, AXI4-Lite, TAP and MBIST
 control in the west, and the ingress pins on the south edge. The upper
 row's ingress and the lower row's outputs cross the slices on M6 and M7.
-The routed slice is in `doc/wtp_slice.png`. Both pictures are written by
-`make top-final-picture` and `make slice-final-picture`.*
+The routed slice (run s34) is in `doc/wtp_slice.png`. Both pictures are
+written by `make top-final-picture` and `make slice-final-picture`.*
 
 **Release 1.2. The design is not signed off.** Release 1.2 repairs three
-faults of the RTL and puts the supply bumps on one 50 um array, and lays
-both levels out again on the flows of main, which clock the top from a
-trunk. The sign-off command gave `SIGNOFF PASS` for `wtp_slice` (28 checks
-passed, figures recorded) and `SIGNOFF FAIL` (25 checks passed; slack, electrical, clocks and, on the configuration it ran with, crossings failed) for `wtp_top`. Of the
-project's own checks, flat timing across the levels misses setup by
-27.2 ps at 27 ends at SS, and the top's clock-pin slew, the slice's scan
-capture check and one arc of the hand-off's view check miss (rows in
-`signoff/pending`). The requirements sign the design off only when every
-level passes and those checks pass, so it is not signed off. The layouts
-are those that the flows of `f813788` build (the later commits change a
-project check, the sign-off configuration's crossing entry, documents and
-records). They were built in a build folder that began empty
-on this machine, signed off with `make signoff-slice
-SIGNOFF_OPTIONS=--record` and `make signoff-top SIGNOFF_OPTIONS=--record`,
-and checked with `make project-checks-top`, `make project-checks-slice`
-and `make handoff` on the same build; no release run from a clean clone
-was made (`runs/t101_repairs.rst`). `doc/release_notes.rst` lists what the
-release holds.
+faults of the RTL, puts the supply bumps on one 50 um array, and lays both
+levels out again on the flows of main, which clock the top from a trunk.
+The layouts are those that the flows of `c2dc9c1` build (slice s34, top
+t114); the later commits change documents, records and `signoff/pending`.
+The sign-off command gave `SIGNOFF PASS` for `wtp_slice` (28 checks
+passed, figures recorded) and `SIGNOFF FAIL` (26 checks passed; `electrical` and `slack` failed, `clocks` open) for `wtp_top`. Every
+slack, slew and capacitance item of the top passes (setup +7.1 ps at SS,
+hold +10.5 ps at FF). Its `electrical` and `slack` checks failed only
+because `signoff/pending` still held release 1.2's first rows for them
+when the run began, and `clocks` misses port skew: the eight scan lockup
+latches at `scan_out` are clocked 69.9 ps after the ports' mean at SS
+(47.05 ps allowed). Of the project's own checks, flat timing across the
+levels misses by 5.0 ps at SS (within release 1.1's 8.1 ps); the others
+pass, `make handoff` writes its manifest, and the top's scan shift with
+the final delays passed at SS (190,084 bits, no error, though the
+simulator reported 2 timing-check violations on 2 instances that it did not
+name) and was not run at FF. The requirements sign the design off
+only when every level passes, so it is not signed off. Both levels were
+built in a build folder that began empty on this machine, signed off with
+`make signoff-slice SIGNOFF_OPTIONS=--record` and `make signoff-top
+SIGNOFF_OPTIONS=--record`, and checked with `make project-checks-slice`,
+the top's project checks one by one and `make handoff` on the same build;
+no release run from a clean clone was made (`runs/t111_signoff_restored.rst`).
+`doc/release_notes.rst` lists what the release holds.
 
 What release 1.2 changes:
 
@@ -64,39 +70,49 @@ What release 1.2 changes:
 - The slice's pins stand at fixed positions (those of run s30),
   and the top's flow legalizes only the clock balance's new buffers and
   balances toward the slices' median branch.
+- Neither level uses the DC clock gates, whose enable needs 107 ps of
+  setup at SS; the slice leaves the top 300 ps of `out_ready`.
+- The top's clock tree also covers the TAP's inverted `tck`, splits long
+  single hops, and gives each slice column's trunk wire its own driver.
+  On the routed top, slow data and clock pins get their drivers sized up
+  or a buffer midway, a slice whose inputs miss while its outputs have
+  room may get delay buffers ahead of its `clk` pin, and hold is repaired
+  again after the last changes.
+- The slice's scan check captures 16 patterns, and both levels' timing
+  views account for paths through cell arcs from one output to another.
 
 ## Targets and results
 
-Slice figures are the sign-off of `wtp_slice` with `--record` (run s32);
-top figures are the sign-off of `wtp_top` with `--record` (run t109) and
+Slice figures are the sign-off of `wtp_slice` with `--record` (run s34);
+top figures are the sign-off of `wtp_top` with `--record` (run t114) and
 the project's checks on the same final layouts, unless another run is
 named. Release 1.1's figures are in `doc/release_notes.rst`.
 
 | Item | Target | Slice | Top |
 |---|---|---|---|
-| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +17.5 ps, all four modes (sign-off) | -15.8 ps at SS in `func`, `capture` and `mbist`, `in3_sop` to `u_slice3/in_sop`, 5 of 24,807 ends (sign-off; miss); flat across the hierarchy -27.2 ps at SS, 27 ends, in `func`, `capture` and `mbist` (`in3_sop`, `in0_valid` and `in4_valid` into the slices' ingress header clock gate) |
-| Hold slack | 8 ps uncertainty, SS and FF | +12.1 ps (sign-off) | +5.5 ps at FF (`in2_va` into `u_slice2`), the worst of every mode and corner (sign-off); flat: +30.2 ps at SS and +12.4 ps at FF in every mode |
+| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +38.9 ps, all four modes (sign-off) | +7.1 ps at SS, `in5_valid` into `u_slice5`, the worst of every mode and corner (sign-off); flat across the hierarchy -5.0 ps at SS, 8 ends, in `func`, `capture` and `mbist` (the upper row's ingress; listed) |
+| Hold slack | 8 ps uncertainty, SS and FF | +12.5 ps (sign-off) | +10.5 ps at FF (`in0_data[126]` into `u_slice0`), the worst of every mode and corner (sign-off); flat: +32.7 ps at SS and +13.1 ps at FF in every mode |
 | Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off) | |
 | TX throughput | 64 bytes per cycle | | 64 (bench workload, sign-off) |
 | Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 | |
-| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.70% (sign-off) | VDD 1.82%, VSS 1.77%, with each slice drawing its own 61.6 mW (sign-off). Split: VDD 0.70% + 1.82% = 2.52% against 3% |
+| Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.82% (sign-off) | VDD 1.82%, VSS 1.76%, with each slice drawing its own current (sign-off). Split: VDD 0.68% + 1.82% = 2.49%, VSS 0.82% + 1.76% = 2.58%, against 3% (`make ir-split`) |
 | Supply bumps | 50 um pitch over the whole block | | one array at 50 um, 49 VDD and 49 VSS bumps, none closer than 50 um |
-| Clock-pin slew | 60 ps, every corner and mode | worst 51.6 ps at SS, 43.5 ps at TT, 41.0 ps at FF (check) | worst 74.2 ps at SS at `clkbuf_1_0_0__13339_/A`, 18 pins over 60 ps; 72.6 ps at TT, 73.3 ps at FF (check; miss) |
-| Mean `clk` arrival at all registers, SS and FF (flat check) | | | 494.3 and 340.7 ps; the top's own 483.1 and 325.1 ps, the slices' 497.7 and 345.4 ps |
-| Instances as routed | first estimated 24,000 and 16,000 | 30,228 with 7 SRAMs, `MISS_ENTRIES` 4 | 42,098 routed; all levels 6 x 30,228 + 42,098 = 223,466 with 42 SRAMs |
-| Power, all-hit workload | | 61.6 mW, most of it in SRAMs (estimate on typical-only SRAM views, sign-off) | 390.3 mW with the six slices (sign-off) |
-| DRC, LVS | no error beyond a stock block's | pass (sign-off) | pass (sign-off; DRC on 519 of 2,592 windows, as the command samples them) |
+| Clock-pin slew | 60 ps, every corner and mode | worst 58.0 ps at SS, 48.0 ps at TT (check) | worst 54.1 ps at SS, 51.1 ps at TT and FF, in every mode (check) |
+| Mean `clk` arrival at all registers, SS and FF (flat check) | | | 489.5 and 338.3 ps; the top's own 474.4 and 318.9 ps, the slices' 494.1 and 344.2 ps |
+| Instances as routed | first estimated 24,000 and 16,000 | 30,020 with 7 SRAMs, `MISS_ENTRIES` 4 | 44,604 routed; all levels 6 x 30,020 + 44,604 = 224,724 with 42 SRAMs |
+| Power, all-hit workload | | 61.4 mW, most of it in SRAMs (estimate on typical-only SRAM views, sign-off) | 390.5 mW with the six slices (sign-off) |
+| DRC, LVS | no error beyond a stock block's | pass (sign-off) | pass (sign-off; DRC on the windows that the command samples) |
 | Equivalence with the synthesized netlist and the RTL | pass | pass | pass |
-| Scan shift and MBIST on the final netlist | pass | shift passes on all 8 chains, but the capture check fails on chain 0 and the timed shift did not run behind it; MBIST with injected faults passes | pass (all 8 chains; MBIST through the TAP and AXI4-Lite with injected faults in all six slices); not run with the final delays (`make scan-shift-top-timed`) |
-| Four-state simulation from an unknown start | pass | pass (RTL and final netlist) | pass (RTL); pass (final netlist) |
+| Scan shift and MBIST on the final netlist | pass | pass on all 8 chains, with 16 captures, and with the final delays at SS and FF; MBIST with injected faults passes | pass (all 8 chains; MBIST through the TAP and AXI4-Lite with injected faults in all six slices); with the final delays at SS pass (2 timing-check violations reported, not named), at FF not run |
+| Four-state simulation from an unknown start | pass | pass (RTL and final netlist) | pass (RTL and final netlist) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches (sign-off) | 99.8% of lines, 98.1% of branches (sign-off) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (sign-off) | 28 of 30, 20 of 20 (sign-off); one new survivor (open, below) |
-| Sign-off | SIGNOFF PASS at every level | PASS | FAIL: slack, electrical, clocks, and crossings on its configuration (25 checks passed; rows in `signoff/pending`) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (sign-off) | 28 of 30, 20 of 20 (sign-off); one survivor (open, below) |
+| Sign-off | SIGNOFF PASS at every level | PASS | FAIL: 26 checks passed; `electrical` and `slack` failed only on stale rows of `signoff/pending` (every item passes), `clocks` open on port skew at the 8 scan lockup latches (69.9 ps at SS, at most 47.05 ps) |
 
 The instance count is the routed one, tap, fill and decap cells aside.
 Figures near the SRAMs rest on their typical-only timing views and power
 estimates, so they are estimates. The runs behind release 1.2 are recorded
-in `runs/t101_repairs.rst`, those behind the clock trunk in
+in `runs/t111_signoff_restored.rst` and `runs/t101_repairs.rst`, those behind the clock trunk in
 `runs/t82_clock_trunk.rst`, those behind release 1.1 in
 `runs/t73_slew_and_reference.rst` and `runs/release_1.1.rst`, and those
 behind release 1.0 in `runs/t35_top_closure_by_class.rst` and
@@ -121,51 +137,60 @@ Closed:
   coverage with the bench and mutants, and the surviving top mutant's
   bounded proof (`make mutant-proof`).
 - The slice: floorplan with fixed pins, scan, clock tree, routing, GDS,
-  hand-off views and SIGNOFF PASS with recorded figures.
+  hand-off views and SIGNOFF PASS with recorded figures (run s34).
 - The top: floorplan, scan, clock trunk and trees, routing and GDS, with
-  the bumps on one 50 um array; its whole sign-off run with `--record` passed 25 checks (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, routing, placement, grid, power, IR, parasitics, corners, constraints and audits, macros, levels, goals) and failed four (slack, electrical, clocks, and crossings on its configuration); the IR split between the levels passes (`make ir-split`).
-- `make handoff`: GDS, LEF, Liberty and SPEF at three corners, simulation and LVS netlists, an SDC per mode and the chain reports of both levels, with checks of both levels' abstracts and timing views; on this release one arc of the slice's slow view is 3.37 ps off its layout, so the target fails and writes no manifest (open, below).
+  the bumps on one 50 um array (run t114); its whole sign-off run with `--record` passed 26 checks (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, routing, placement, grid, power, IR, parasitics, corners, crossings, the constraint checks and audits, macros, levels, goals), and every slack, slew and capacitance item of `slack` and `electrical` passed.
+- The project's checks on the final layouts: clock-pin slew at both
+  levels in every corner and mode, the four-state simulation of both
+  final netlists, the chain reports, scan shift on every chain of both
+  levels (the slice's with 16 captures), the slice's scan shift with the final delays at SS and FF and the top's at SS, MBIST on both
+  final netlists, the layout reports and the IR split.
+- `make handoff`: GDS, LEF, Liberty and SPEF at three corners, simulation and LVS netlists, an SDC per mode and the chain reports of both levels, with checks of both levels' abstracts and timing views, all passing; the manifest is `runs/release_1.2_manifest.tsv`.
 - Releases 1.0 and 1.1 (`doc/release_notes.rst`), each from a clean
   checkout of its layouts' flows.
 
 Open:
 
-- The top's setup at SS misses by 15.8 ps at 5 ingress ends of the first
-  column (`in3_sop` into `u_slice3`), and flat timing across the levels by
-  27.2 ps at 27 ends, on the same ingress: the rebuilt slice asks about
-  13 ps more hold at its ingress pins than run s30, and the top pads the
-  lower row's short paths. `signoff/pending`, rows `wtp_top:slack` and
-  `flat-timing`.
-- Data-pin slew at the top: 14 pins over the 320 ps limit at SS, worst
-  413 ps in the merge's header registers (`wtp_top:electrical`); not yet
-  analysed.
-- The top's clock-pin slew: 18 pins over 60 ps at SS, worst 74.2 ps in a
-  clock gate's tree, then the trunk's first column buffer and the TAP's
-  falling-edge registers (`top-clock-slew`); sign-off's clocks check,
-  which judges it at TT, fails at 7 pins, worst 66.1 ps at the TAP's
-  `mbist_mask[1]` (`wtp_top:clocks`).
-- The whole sign-off run of the top failed `crossings` because the
-  configuration it ran with still named the core reset synchronizers'
-  second stages as `rst_n`'s crossing; `c15a4ba` names the first stages,
-  and a run of `--only crossings` on the same layout passes (12 of 12).
-- The slice's scan shift passes on every chain, but its capture check
-  fails on chain 0 (`scan-shift-slice`), and the timed shift did not run
-  behind it; `make handoff` fails one arc of the slice's slow view by
-  3.37 ps (`handoff`), so its manifest was not written.
-- No `signoff run --release` and no clean-clone release run of these
-  layouts; the top's timed scan shift (`make scan-shift-top-timed`) was
-  not run.
-- The slices' and the top's mean clock arrivals stand 14.6 ps apart at SS
-  and 20.3 ps at FF (target 10 ps), and the top's hold buffers were not
+- Flat timing across the levels misses setup by 5.0 ps at SS at 8 ends of
+  the upper row's ingress, within release 1.1's 8.1 ps (`signoff/pending`,
+  row `flat-timing`). The flat run counts the ports from the mean clock
+  arrival of all registers (489.5 ps at SS), the top's sign-off from the
+  top's own (474.4 ps).
+- The top's `clocks` check misses port skew: the eight scan lockup latches at `scan_out` hang on the west tap `clk_tap5`, which the balance delayed at the clock tree stage and which came out the latest tap, so they are clocked 69.9 ps after the ports' mean at SS (row `wtp_top:clocks`). `electrical` and `slack` failed in the same run only on the rows that `signoff/pending` still held for them when it began, since removed; no sign-off run has been made with the corrected file.
+- The top's scan shift with the final delays at FF was not run (the SS run took 6,660 s), and the 2 timing-check violations that the simulator reported at SS were not traced.
+- No `signoff run --release` and no release run from a clean clone of
+  these layouts; one `make signoff` was not run as a single command
+  (below, section Release 1.2's runs).
+- The slices' and the top's mean clock arrivals stand 19.7 ps apart at SS
+  and 25.3 ps at FF (target 10 ps), and the top's hold buffers were not
   counted on this layout (`make hold-classes`).
-- The top's mutant check passes its bars, but a new mutant survives:
+- The top's mutant check passes its bars, but a mutant survives:
   `drop_transfer` stuck at 1 in `u_slice3`'s miss table, which drops the
   entry of the last request offered every cycle while ATS is off. A test
   that holds that request's completion until ATS is on again, and then
   writes its page, would catch it; it is not written yet.
+- The balance of the top's clock on global routes reads the wide trunk
+  up to 120 ps slower than routed (the router's guides put a column wire
+  on M2); the routed top's slice delays mend its effect, and on t114 no
+  slice needed one.
 - As before: the abstract's pin script extends only every second net's
   pins; the flows' final netlists carry fill and tap cells; repeated code
   in the benches.
+
+## Release 1.2's runs
+
+| Run | Command | Result |
+|---|---|---|
+| s34 | `make signoff-slice SIGNOFF_OPTIONS=--record` | `SIGNOFF PASS`, 28 checks |
+| t114 | `make signoff-top SIGNOFF_OPTIONS=--record` | `SIGNOFF FAIL`, 26 checks passed, 9,622 s |
+| s34 | `make project-checks-slice` | clock slew, scan shift (also timed at SS and FF), MBIST, layout report pass |
+| t114 | `make four-state-netlist top-scan-chains scan-shift-top mbist-top-netlist layout-report-top top-clock-slew` | pass |
+| t114 | `make flat-timing` | fails setup at SS by 5.0 ps in `func`, `capture` and `mbist`; `shift` and FF pass |
+| t114 | `make scan-shift-top-timed` | SS pass in 6,660 s, 190,084 bits, 2 timing-check violations reported by the simulator; FF not run |
+| both | `make ir-split`, `make handoff` | pass; manifest of 30 files |
+| c2dc9c1 | `.ci/run` on a clean clone, empty home folder | 11 of 11 steps passed |
+
+The build folder began empty, and the slice was rebuilt by `make` byte for byte as trial s34 (same final DEF). The top's whole `make signoff` was not run as one command, and no run was made from a clean clone of the layouts.
 
 ## Building and checking
 
