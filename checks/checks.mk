@@ -174,10 +174,16 @@ define scan_shift_timed
 				! grep -q '^final sdf: wrote' sdf_$(1)_$$name.log; then \
 			echo "scan-shift $(1) timed: FAIL (no SDF at $$name, log in $(SCAN_SHIFT_TIMED_BUILD)/sdf_$(1)_$$name.log)"; exit 1; fi; \
 		echo "scan-shift $(1) timed: $$name delays at their $$delays"; \
-		$(call simulate_timed,$(3),$(2),1,$(4),$$delays,$(2).u_dut,$(SCAN_SHIFT_TIMED_BUILD)/$(1)_$$name.sdf) \
+		rm -f violations_$(1)_$$name.txt; \
+		$(call simulate_timed,$(3),$(2),1,$(4),$$delays,$(2).u_dut,$(SCAN_SHIFT_TIMED_BUILD)/$(1)_$$name.sdf,$(SCAN_SHIFT_TIMED_BUILD)/violations_$(1)_$$name.txt) \
 			> run_$(1)_$$name.log 2>&1; \
 		status=$$?; \
-		grep -E 'bits compared|^ERROR' run_$(1)_$$name.log | head -4 | sed 's/^/  /'; \
+		grep -E 'bits compared|^ERROR|violation' run_$(1)_$$name.log | head -4 | sed 's/^/  /'; \
+		if [ ! -r violations_$(1)_$$name.txt ]; then \
+			echo "  no timing-check report written"; status=1; \
+		elif [ $$(wc -l < violations_$(1)_$$name.txt) -gt 1 ]; then \
+			echo "  timing-check violations: $$(( $$(wc -l < violations_$(1)_$$name.txt) - 1 )) rows in $(SCAN_SHIFT_TIMED_BUILD)/violations_$(1)_$$name.txt"; \
+			head -13 violations_$(1)_$$name.txt | sed 's/^/    /'; fi; \
 		if [ $$status = 0 ] && grep -qx 'scan-shift $(1): PASS' run_$(1)_$$name.log; then \
 			echo "  PASS at $$name in $$(( $$(date +%s) - start )) s"; \
 		else \
