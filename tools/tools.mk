@@ -17,11 +17,12 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4)
 # RTL and raise no timing-check X in a netlist run.
 simulate_from_x = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(4) --build-threads $(4) -nospecify
 
-# Timed simulation from X: $(call simulate_timed,FILE_LIST,TOP,SEED,THREADS,MIN_OR_MAX,SCOPE,SDF)
+# Timed simulation from X: $(call simulate_timed,FILE_LIST,TOP,SEED,THREADS,MIN_OR_MAX,SCOPE,SDF,VIOLATIONS)
 # A timing-check violation of a cell sets its output to X, which the bench
-# then sees. The SRAM models' checks are only reported.
+# then sees. The SRAM models' checks are only reported. Every violation is
+# written to the file VIOLATIONS.
 simulate_timed = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(4) --build-threads $(4) \
-    -sdf $(5):$(6)=$(7) -tchk_xgen
+    -sdf $(5):$(6)=$(7) -tchk_xgen -tchk_report $(8)
 
 # Slice clock tree
 # The tree builder spends skew on data paths unless a bound is given, and
