@@ -43,17 +43,23 @@ early-top:
 # The slice runs first, since the top reads its views and its sign-off
 # report. Each step stops the target on failure; run make -k signoff to see
 # every check's verdict in one pass. A run that gives SIGNOFF OPEN lists its
-# misses in signoff/pending.
+# misses in signoff/pending. Within make signoff the top's sign-off waits for
+# the slice's, whose report it reads, and the IR split for both, so that
+# make -j runs the project's checks and the top's layout beside them.
 .PHONY: signoff signoff-slice signoff-top project-checks-slice project-checks-top
 signoff: signoff-slice project-checks-slice signoff-top project-checks-top
+
+signoff_order = $(if $(filter signoff,$(MAKECMDGOALS)),$(1))
 
 signoff-slice: slice-gds slice-views
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/wtp_slice
 
 project-checks-slice: slice-clock-slew scan-shift-slice scan-shift-slice-timed mbist-slice-netlist layout-report-slice
 
-signoff-top: top-gds
+signoff-top: top-gds $(call signoff_order,signoff-slice)
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/wtp_top
+
+ir-split: $(call signoff_order,signoff-slice signoff-top)
 
 project-checks-top: four-state-netlist top-scan-chains scan-shift-top mbist-top-netlist flat-timing \
     layout-report-top top-clock-slew ir-split
