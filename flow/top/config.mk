@@ -140,6 +140,11 @@ TOP_CLOCK_UPSIZE_TARGET = 54
 # with 40 and 30 ps)
 TOP_ECO_GIVEBACK_SETUP = 0
 TOP_ECO_GIVEBACK_HOLD = 30
+# A scan lockup latch on a port path whose active edge arrives more than
+# this many ps from the mean clock arrival at the registers, at SS, moves to
+# the net of its branch nearest the mean (lockup_clock.tcl); sign-off allows
+# 47.05 ps, 5% of the period
+TOP_LOCKUP_TOLERANCE = 20
 
 # Fill
 # Fill goes in after routing, so only the plain fillers are used: the decap

@@ -3,7 +3,7 @@
 set flow_dir [file dirname [info script]]
 set corners {slow fast}
 source $flow_dir/setup.tcl
-read_db $build_dir/eco_hold.odb
+read_db $build_dir/lockup_clock.odb
 source $platform/setRC.tcl
 
 # Read the router's own settings

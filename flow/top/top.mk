@@ -33,7 +33,7 @@ OPENROAD_EXE ?= openroad
 OPENROAD_VERSION := $(shell $(OPENROAD_EXE) -version 2>/dev/null)
 
 TOP_SETTINGS = $(sort TOP_THREADS $(TOP_FLOORPLAN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) $(TOP_REPAIR_VARIABLES) $(TOP_HOLD_SETTINGS) \
-    $(TOP_CTS_SETTINGS) TOP_CTS_OPTIONS $(TOP_ROUTE_SETTINGS) TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_OPTIONS TOP_ECO_HOLD_CELLS TOP_ECO_SLEW_TARGET TOP_ECO_SLEW_ROUNDS TOP_ECO_SKEW_STEPS TOP_ECO_SKEW_STEP TOP_CLOCK_SLEW_TARGET TOP_CLOCK_UPSIZE_TARGET TOP_ECO_GIVEBACK_SETUP TOP_ECO_GIVEBACK_HOLD $(TOP_FILL_SETTINGS))
+    $(TOP_CTS_SETTINGS) TOP_CTS_OPTIONS $(TOP_ROUTE_SETTINGS) TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_OPTIONS TOP_ECO_HOLD_CELLS TOP_ECO_SLEW_TARGET TOP_ECO_SLEW_ROUNDS TOP_ECO_SKEW_STEPS TOP_ECO_SKEW_STEP TOP_CLOCK_SLEW_TARGET TOP_CLOCK_UPSIZE_TARGET TOP_ECO_GIVEBACK_SETUP TOP_ECO_GIVEBACK_HOLD TOP_LOCKUP_TOLERANCE $(TOP_FILL_SETTINGS))
 TOP_REPAIR_HOOK = $(ROOT)/tools/repair_settings.tcl
 TOP_ROUTE_HOOK = $(ROOT)/tools/route_settings.tcl
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
@@ -106,6 +106,9 @@ $(TOP_STAMPS)/clock_drivers.sha: top-force
 $(TOP_STAMPS)/eco_hold.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl eco_hold.tcl extract.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_OPTIONS TOP_ECO_HOLD_CELLS TOP_ECO_SLEW_TARGET TOP_ECO_SLEW_ROUNDS TOP_ECO_SKEW_STEPS TOP_ECO_SKEW_STEP TOP_CLOCK_DELAY_BUFFER TOP_CLOCK_UPSIZE_TARGET TOP_ECO_GIVEBACK_SETUP TOP_ECO_GIVEBACK_HOLD TOP_SLEW_MARGIN TOP_CAP_MARGIN TOP_DONT_USE_CELLS,$(PNR_VERSION) $(OPENROAD_VERSION))
 
+$(TOP_STAMPS)/lockup_clock.sha: top-force
+	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl lockup_clock.tcl) $(TOP_SDC) $(SLICE_LIB) $(SLICE_FAST_LIB) $(TOP_ROUTE_HOOK),TOP_ROUTE_SEED TOP_LOCKUP_TOLERANCE,$(PNR_VERSION))
+
 $(TOP_STAMPS)/final.sha: top-force
 	$(call top_stamp,$(addprefix $(TOP_FLOW)/,setup.tcl final.tcl extract.tcl report.tcl) $(ROOT)/flow/common/cut_resistance.tcl $(TOP_SDC) $(TOP_ROUTE_HOOK),$(TOP_FILL_SETTINGS),$(PNR_VERSION) $(OPENROAD_VERSION))
 
@@ -127,7 +130,7 @@ define top_stage
 	@echo "top: $(1)"
 	cd $(ROOT) && $(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/$(1).tcl) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
-	@grep -aE "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|shift_hold|clock_drivers: [0-9]|eco_hold|clock tree|clock balance|global_route|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|utilization_outside_slices|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
+	@grep -aE "^(floorplan|place_slices|power_grid|scan_swap: [0-9]|scan_stitch|shift_hold|clock_drivers: [0-9]|eco_hold|lockup_clock|clock tree|clock balance|global_route|stage|standard_cells|flops|instances|cell_area|slvt_share|utilization|utilization_outside_slices|setup_wns|setup_tns|hold_wns)" $(TOP_BUILD)/logs/$(1).log || true
 endef
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_STAMPS)/floorplan.sha
@@ -169,7 +172,10 @@ $(TOP_BUILD)/clock_drivers.odb: $(TOP_BUILD)/routed.odb $(TOP_STAMPS)/clock_driv
 $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/clock_drivers.odb $(TOP_STAMPS)/eco_hold.sha
 	$(call top_stage,eco_hold)
 
-$(TOP_FINAL).odb: $(TOP_BUILD)/eco_hold.odb $(TOP_STAMPS)/final.sha
+$(TOP_BUILD)/lockup_clock.odb: $(TOP_BUILD)/eco_hold.odb $(TOP_STAMPS)/lockup_clock.sha
+	$(call top_stage,lockup_clock)
+
+$(TOP_FINAL).odb: $(TOP_BUILD)/lockup_clock.odb $(TOP_STAMPS)/final.sha
 	$(call top_stage,final)
 
 # Stream the final DEF with the kit's cell layouts and the slice's stream
