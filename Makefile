@@ -40,26 +40,33 @@ early-top:
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP_LAYOUT) --out $(CHECK_BUILD)/wtp_top.early
 
 # Rebuild every level to GDS and sign it off
-# The slice runs first, since the top reads its views and its sign-off
-# report. Each step stops the target on failure; run make -k signoff to see
-# every check's verdict in one pass. A run that gives SIGNOFF OPEN lists its
-# misses in signoff/pending. Within make signoff the top's sign-off waits for
-# the slice's, whose report it reads, and the IR split for both, so that
-# make -j runs the project's checks and the top's layout beside them.
-.PHONY: signoff signoff-slice signoff-top project-checks-slice project-checks-top
-signoff: signoff-slice project-checks-slice signoff-top project-checks-top
-
-signoff_order = $(if $(filter signoff,$(MAKECMDGOALS)),$(1))
+# The slice's layout and views come first, since the top reads them. The
+# slice's sign-off, its project checks and the top's layout then run side by
+# side under make -j; the top's sign-off, which reads the slice's report
+# (check levels), and the top's project checks follow, and the IR split,
+# which reads both reports, comes last. Each step runs even when one before
+# it failed, so that one pass gives every check's verdict, and the target
+# fails if any step did. A run that gives SIGNOFF OPEN lists its misses in
+# signoff/pending.
+.PHONY: signoff signoff-slice signoff-top project-checks-slice project-checks-top project-checks-top-layout
+signoff:
+	@failed=""; \
+	for step in "slice-gds slice-views" "signoff-slice project-checks-slice top-gds" \
+			"signoff-top project-checks-top-layout" "ir-split"; do \
+		$(MAKE) -k $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 signoff-slice: slice-gds slice-views
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/wtp_slice
 
 project-checks-slice: slice-clock-slew scan-shift-slice scan-shift-slice-timed mbist-slice-netlist layout-report-slice
 
-signoff-top: top-gds $(call signoff_order,signoff-slice)
+signoff-top: top-gds
 	cd $(ROOT) && $(SIGNOFF) run signoff/wtp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) --out build/signoff/wtp_top
 
-ir-split: $(call signoff_order,signoff-slice signoff-top)
+project-checks-top: project-checks-top-layout ir-split
 
-project-checks-top: four-state-netlist top-scan-chains scan-shift-top mbist-top-netlist flat-timing \
-    layout-report-top top-clock-slew ir-split
+project-checks-top-layout: four-state-netlist top-scan-chains scan-shift-top mbist-top-netlist flat-timing \
+    layout-report-top top-clock-slew
