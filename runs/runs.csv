@@ -143,3 +143,9 @@ t112e,2026-12-27,t112's routes with the last clock rounds after the routed repai
 t114,2026-12-27,c2dc9c1 on s34 (build folder begun empty),final (flow),7.7,0,10.6,,0,,44604
 s34,2026-12-27,c2dc9c1,whole sign-off with --record: SIGNOFF PASS (28 checks),38.9,0,12.5,,0,4627.0,30020
 t114,2026-12-27,c2dc9c1,flat timing check (every mode at SS and FF),-5.0,,13.1,,,,44604
+t115,2026-12-27,6929663 with the balance's tap delay buffers held beside their tap at the clock tree stage (uncommitted trial; not kept),final (flow),8.5,,6.3,,32,,45171
+t116,2026-12-27,2877e69 on s34 (clean clone; t114's routed repair with the lockup stage after it),final (flow),7.7,0,10.6,,0,,44604
+t116,2026-12-27,2877e69 (clean clone),flat timing check (every mode at SS and FF),-6.7,,13.1,,,,44604
+s34,2026-12-27,2877e69 (clean clone),whole sign-off with --record: SIGNOFF PASS (27 checks; lock not applicable in the clone),38.9,0,12.5,,0,4627.0,30020
+s34,2026-12-27,2877e69 (clean clone),whole sign-off with --release: SIGNOFF PASS (28 checks),38.9,0,12.5,,0,4627.0,30020
+t116,2026-12-27,2877e69 (clean clone),whole sign-off with --record: SIGNOFF PASS (28 checks),7.2,0,11.0,,0,7738.7,44604

@@ -33,12 +33,12 @@ wtp_top,core_area_um2,253196
 wtp_top,die_area_um2,255970
 wtp_top,excepted_endpoints,68608
 wtp_top,exceptions,18
-wtp_top,hold_slack_ns,0.010512
+wtp_top,hold_slack_ns,0.010991
 wtp_top,max_delays_ns,42.823
 wtp_top,multicycles,19
 wtp_top,period_ns,0.941
-wtp_top,power_mw,390.463
-wtp_top,setup_slack_ns,0.007066
+wtp_top,power_mw,390.466
+wtp_top,setup_slack_ns,0.007173
 wtp_top,synth_cells,23124
 wtp_top,timed_endpoints,102548
-wtp_top,wire_length_um,1.23829e+06
+wtp_top,wire_length_um,1.2383e+06
