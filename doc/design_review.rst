@@ -8,7 +8,8 @@ reported the faults that it could show. A second reading of
 the plan later added the cases D1 to D6, the top's layout runs added T1,
 which changes the architecture and waits for its own review, and the
 reading of the top's closure runs added C1 to C9, and the closure of the
-project's own checks after release 1.0 added C10 to C12. The top clock
+project's own checks after release 1.0 added C10 to C12, and release 1.2's
+layouts added C13. The top clock
 trunk, which changes the clocking plan, had a review of its own from the
 requirements and the plan alone, which added K1 to K7. This table keeps each finding, the
 fix that the specification now carries, and the test or run that covers it.
@@ -401,6 +402,20 @@ stated target is missed, and low where a contract was left unstated.
      - open: the flat timing check (``signoff/pending``, flat-timing).
        With the clock trunk it passes at SS on run t94 (+18.1 ps) and
        misses by 0.5 ps at one end on t97
+   * - C13
+     - A lockup latch on a port path opens on the falling edge of ``clk``,
+       which the tree's buffers pass about 45 ps later than the rising
+       edge at SS, so on a leaf among flip-flops it is clocked that much
+       after them: the top's eight latches behind ``scan_in`` came 62 to
+       70 ps after the registers' mean at SS, over sign-off's port skew of
+       47.05 ps (run t114).
+     - medium
+     - The routed top moves each such latch to the first net up its own
+       branch whose driver passes that edge within 20 ps of the mean
+       (``flow/top/lockup_clock.tcl``): 11.1 and 21.7 ps after the mean on
+       run t116.
+     - the sign-off's clocks check on run t116: port skew 24.8 ps at SS,
+       31.9 ps at TT, 36.0 ps at FF, no register over
    * - K1
      - With the trunk at the least width in 50 um steps, the farthest slice
        pin is reached 362 to 370 ps after ``clk`` at SS, so with the slice's

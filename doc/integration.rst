@@ -59,13 +59,13 @@ register.
    * - Corner
      - Release 1.1: all registers (spread)
      - Release 1.1: top's, slices'
-     - Release 1.2 (run t114): all registers (spread)
+     - Release 1.2 (run t116): all registers (spread)
      - Release 1.2: top's, slices'
    * - SS
      - 727.1 ps (678.7 to 762.1)
      - 701.9, 734.8 ps
      - 489.5 ps (437.8 to 551.6)
-     - 474.4, 494.1 ps
+     - 474.6, 494.1 ps
    * - TT
      - not measured
      - not measured
@@ -75,7 +75,7 @@ register.
      - 444.6 ps (412.8 to 473.3)
      - 429.3, 449.3 ps
      - 338.3 ps (289.9 to 390.2)
-     - 318.9, 344.2 ps
+     - 319.0, 344.2 ps
 
 The block's ports are timed against the register nearest the mean arrival
 of each clock, so a chip that balances its own registers with the block
@@ -143,7 +143,7 @@ Pin map
 
 The pin sides are fixed by the top's pin script, and the positions within
 each side come from the placer. The positions below are those of the final
-DEF of the release 1.2 layout (run t114), in um
+DEF of the release 1.2 layout (run t116), in um
 from the south-west corner of the 715.500 x 357.750 um die, as
 ``flow/handoff/pin_map.py`` lists them. The east edge has no pins.
 
@@ -477,7 +477,10 @@ Scan chains
 Each level has eight chains, and top chain k runs from ``scan_in[k]``
 through a lockup latch on ``clk``, chain k of slices 0, 1, 2, 5, 4 and 3,
 and the top's own segment k, to ``scan_out[k]``. Each slice ends every chain
-in a ``DLLx1`` lockup latch. The top's segment of chain 7 holds the 80
+in a ``DLLx1`` lockup latch. The top's lockup latch behind each ``scan_in``
+hangs on an upper net of its tap's clock tree, so that the falling edge
+that opens it comes near the registers' mean arrival (452.1 and 462.7 ps
+at SS, against a mean of 441.0 ps, run t116). The top's segment of chain 7 holds the 80
 ``axil_aclk`` flops first and passes to its ``clk`` flops through one more
 latch, on ``axil_aclk``. The SRAMs, the TAP and the reset synchronizers are
 not on any chain.
@@ -548,7 +551,7 @@ below earlier, inverted where the table says so. The longest chain takes
      - inverted
 
 The figures are the chain reports of the release 1.2 layouts (slice s34:
-756 to 757 flops, spread 0.13%; top t114: 5,932 to 5,938 shifts, spread
+756 to 757 flops, spread 0.13%; top t116: 5,932 to 5,938 shifts, spread
 0.10%, top segments spread 0.07%), as ``make top-scan-chains`` wrote them.
 The scan shift simulations pass on both levels' final netlists, also with
 the final delays at SS and FF (``runs/t111_signoff_restored.rst``).
@@ -748,7 +751,7 @@ supply pin shapes per rail, so along the slice's north-south centre line.
      - 2.0%
      - 1.82% (12.7 mV)
      - 1.76% (12.3 mV)
-     - release 1.2 (run t114), sign-off, met
+     - release 1.2 (run t116), sign-off, met
    * - Sum
      - 3.0%
      - 2.49%
@@ -810,30 +813,29 @@ without it cannot read them.
 Known limits and open items
 ===========================
 
-Release 1.2 is not signed off. ``wtp_slice`` gives ``SIGNOFF PASS``;
-``wtp_top`` misses port skew at its scan lockup latches and flat timing
-misses by a few picoseconds, and both stand in ``signoff/pending``:
+Release 1.2 is not signed off. Both levels give ``SIGNOFF PASS``, but
+flat timing across the levels misses by a few picoseconds, and it stands
+in ``signoff/pending``:
 
-- Port skew at the top: the eight scan lockup latches that drive
-  ``scan_out`` are clocked 69.9 ps after the mean arrival of the ``clk``
-  ports' registers at SS, 57.7 ps at TT and 52.4 ps at FF, against 5% of
-  the period (47.05 ps). A chip that times ``scan_out`` from the mean
-  should allow for them; in shift mode, at 10 ns, they pass.
-- Flat timing across the levels misses setup by 5.0 ps at SS at 8 of the
+- Flat timing across the levels misses setup by 6.7 ps at SS at 12 of the
   upper row's ingress ends, where sign-off with the slices' timing views
-  passes with +7.1 ps. The flat run counts the ports from the mean clock
-  arrival of all registers, the slices' included (489.5 ps after ``clk``
-  at SS), and the top's sign-off from the top's own (474.4 ps). The
+  passes with +7.2 ps. The flat run counts the ports from the register
+  nearest the mean clock arrival of all registers, the slices' included
+  (489.5 ps after ``clk`` at SS), and the top's sign-off from the mean of
+  the top's own registers (474.6 ps on the same measure). The
   ingress budget (518 ps before the clock) should be kept against the
-  earlier reference, or the inputs given about 5 ps more.
+  earlier reference, or the inputs given about 7 ps more.
 
 These limits also apply:
 
 - The MBIST simulations of the top ran without delays. The top's scan
-  shift passed without delays, and with the final delays at SS (``make scan-shift-top-timed``, every bit right, 2 timing-check violations reported by the simulator and not traced); at FF it was not run on this release; shift-mode hold also rests
-  on sign-off (+10.5 ps at FF, the worst of every mode) and flat timing
-  (+13.1 ps at FF in ``shift``). The slice's shift ran with the final
-  delays at SS and FF.
+  shift passed without delays, and with the final delays at SS and FF
+  (``make scan-shift-top-timed``, every bit right); the simulator reports
+  two timing-check rows in each run, on TAP registers in the first
+  0.33 ns while ``trst_n`` holds the TAP in reset. Shift-mode hold also
+  rests on sign-off (+11.0 ps at FF, the worst of every mode) and flat
+  timing (+13.1 ps at FF in ``shift``). The slice's shift ran with the
+  final delays at SS and FF.
 - Captured scan values are not predicted, since there is no ATPG.
 - The SRAMs have typical-only timing views and estimated power, so figures
   near them, the power and the IR drops are estimates.

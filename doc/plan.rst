@@ -1258,13 +1258,14 @@ The slice is not padded or cut to meet an estimate.
      - 16,000
      - 31,100
      - 31,122 placed, 44,604 routed
-     - release 1.2 layout (run t114); release 1.1's t75 placed 30,566 and
+     - release 1.2 layout (run t116, t114's with its lockup latches moved);
+       release 1.1's t75 placed 30,566 and
        routed 49,328, 14,236 of them hold buffers
    * - All levels
      - 160,000, with 42 SRAMs
      - 224,700 routed
      - 224,724 routed (6 x 30,020 + 44,604), with 42 SRAMs
-     - s34 and t114
+     - s34 and t116
 
 Tap, fill and decap cells are not counted. The top's growth from placement
 to routing is mostly hold buffers (14,236 in run t75, 12,028 in t72),

@@ -9,7 +9,10 @@ Release 1.2 repairs three faults of the RTL, restores the requirement on
 the supply bumps, settles the outcomes that the specification left open,
 and lays both levels out again on the flows of main, which clock the top
 from a trunk (plan document, sections Slice clock tree and Top clock
-trunk). **The design is not signed off:** ``wtp_slice`` gives ``SIGNOFF PASS``, but ``wtp_top`` gives ``SIGNOFF FAIL``: ``electrical`` and ``slack`` failed only on release 1.2's first rows of ``signoff/pending``, which the run read at its start (every item passes), and ``clocks`` misses port skew at the scan lockup latches; flat timing misses by 5.0 ps (below).
+trunk). Both levels give ``SIGNOFF PASS`` from one ``make signoff`` on a
+clean clone. **The design is not signed off:** the project's flat timing
+check across the levels misses setup by 6.7 ps at SS (below), and the
+requirements sign the design off only when the project's checks pass too.
 
 Repairs
 -------
@@ -54,8 +57,10 @@ Supply bumps, give the map.
 Layouts
 -------
 
-Both levels were built from the committed files of ``c2dc9c1`` in a build
-folder that began empty (``runs/t111_signoff_restored.rst``).
+Both levels were built by ``make -j3 signoff SIGNOFF_OPTIONS=--record`` on
+a clean clone of ``2877e69`` with an empty build folder
+(``runs/t116_lockup_clock.rst``; the earlier runs of this release in
+``runs/t111_signoff_restored.rst`` and ``runs/t101_repairs.rst``).
 
 - The slice (run s34): the repaired RTL with its pins at the positions of
   run s30, which ``flow/slice/pin_positions.tcl`` fixes. It uses no DC
@@ -69,10 +74,19 @@ folder that began empty (``runs/t111_signoff_restored.rst``).
   routed top, slow data and clock pins get their drivers sized up or a
   buffer midway after the setup repair, with a last hold repair behind
   them, and a slice whose inputs miss while its outputs have room may get
-  delay buffers ahead of its ``clk`` pin (none did on t114).
+  delay buffers ahead of its ``clk`` pin (none did).
+- The top (run t116) is t114's layout with one stage more after the
+  routed repair: the eight lockup latches behind ``scan_in``, which open on
+  the falling edge of ``clk`` and sat 62 to 70 ps after the registers'
+  mean at SS on their leaves, hang on upper nets of their taps' trees
+  (``flow/top/lockup_clock.tcl``), 11.1 and 21.7 ps after the mean.
 
 Sign-off
 --------
+
+``make -j3 signoff SIGNOFF_OPTIONS=--record`` on a clean clone of
+``2877e69`` with an empty build folder, then ``make handoff`` and
+``signoff run --release`` on the slice in the same clone.
 
 .. list-table::
    :header-rows: 1
@@ -81,19 +95,23 @@ Sign-off
      - Sign-off verdict
      - Project's own checks
    * - ``wtp_slice``
-     - ``SIGNOFF PASS``, 28 checks passed, figures recorded; frozen,
-       antenna, rebuilt, levels, faults and record not applicable
+     - ``SIGNOFF PASS``, 27 checks passed, figures recorded (the same as
+       run s34's); lock, frozen, antenna, rebuilt, levels, faults and
+       record not applicable. With ``--release``: ``SIGNOFF PASS``, 28
+       checks
      - clock-pin slew (worst 58.0 ps at SS), scan shift on all 8 chains
        with 16 captures, also with the final delays at SS and FF, MBIST on
        the final netlist, four-state and the layout report pass
    * - ``wtp_top``
-     - ``SIGNOFF FAIL``, 26 checks passed (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, routing, placement, grid, power, IR, parasitics, corners, crossings, the constraint checks and audits, macros, levels, goals), figures recorded; ``electrical`` and ``slack`` failed on stale pending rows, every item of theirs passing; ``clocks`` open on port skew (the 8 scan lockup latches 69.9 ps after the mean at SS, at most 47.05 ps)
+     - ``SIGNOFF PASS``, 28 checks passed, figures recorded; lock, frozen,
+       antenna, rebuilt, faults and record not applicable. With
+       ``--release``: started, not ended when this was written
      - four-state simulation, chain report, scan shift, MBIST on the final
        netlist, the layout report and clock-pin slew (worst 54.1 ps at SS)
-       pass; the scan shift with the final delays passes at SS (the simulator reported 2 timing-check violations, not traced) and was not run at FF; flat timing misses setup by 5.0 ps at 8 ends
-       at SS (listed, within release 1.1's 8.1 ps); the IR split passes;
-       ``make handoff`` passes and writes its manifest
-       (``runs/release_1.2_manifest.tsv``)
+       pass; the scan shift with the final delays passes at SS and FF;
+       flat timing misses setup by 6.7 ps at 12 ends at SS (listed, within
+       release 1.1's 8.1 ps); the IR split passes; ``make handoff`` passes
+       and writes its manifest (``runs/release_1.2_manifest.tsv``)
 
 Figures
 -------
@@ -106,10 +124,13 @@ Figures
      - ``wtp_top``
    * - Setup slack, worst of every mode and corner
      - +38.9 ps
-     - +7.1 ps (SS, ``in5_valid`` into ``u_slice5``)
+     - +7.2 ps (SS, ``in5_valid`` into ``u_slice5``)
    * - Hold slack, worst of every mode and corner
      - +12.5 ps
-     - +10.5 ps (FF)
+     - +11.0 ps (FF)
+   * - Port skew of ``clk`` at SS, TT, FF (limit 47.05 ps)
+     - pass
+     - 24.8, 31.9, 36.0 ps
    * - Static IR drop (limit 1.0% slice, 2.0% top)
      - 0.82%
      - VDD 1.82%, VSS 1.76%; with the slice's, 2.49% (VDD) and 2.58% (VSS) of 3%
@@ -124,7 +145,7 @@ Figures
      - 54.1, 51.1, 51.1 ps
    * - Instances as routed (tap, fill and decap aside)
      - 30,020 with 7 SRAMs
-     - 44,604 own; 224,724 in all with 42 SRAMs
+     - 44,604 own, 9,094 of them hold buffers; 224,724 in all with 42 SRAMs
    * - Coverage and mutants
      - 99.7% of lines, 99.6% of branches; 29 of 30 and 15 of 20 mutants
      - 99.8% of lines, 98.1% of branches; 28 of 30 and 20 of 20 mutants; one survivor (``drop_transfer`` stuck at 1 in ``u_slice3``)
@@ -132,12 +153,14 @@ Figures
 What is open
 ------------
 
-- Flat timing across the levels: -5.0 ps at SS at 8 ends of the upper
-  row's ingress (``signoff/pending``, row ``flat-timing``).
-- Port skew at the top's scan lockup latches (``signoff/pending``, row ``wtp_top:clocks``); no sign-off run has been made with the corrected pending rows for ``electrical`` and ``slack``.
-- The top's scan shift with the final delays at FF was not run, and the 2 timing-check violations reported at SS were not traced.
-- No ``signoff run --release`` and no release run from a clean clone were
-  made on these layouts.
+- Flat timing across the levels: -6.7 ps at SS at 12 ends of the upper
+  row's ingress (``signoff/pending``, row ``flat-timing``); the design is
+  therefore not signed off.
+- The top's ``signoff run --release``: started in the same clone after the ``--record`` run; its verdict is not in this record.
+- The timed scan shifts report two timing-check rows each on TAP
+  registers in the first 0.33 ns, with ``trst_n`` low; read, not traced.
+- The surviving top mutant needs a test that holds the dropped request's
+  completion until ATS is on again.
 - The integration notes (section Known limits and open items) list the
   limits that chip integration must observe.
 

@@ -13,37 +13,32 @@ slice `wtp_slice` (7 SRAMs each) under the top `wtp_top`.
 
 ![Routed top, release 1.2](doc/wtp_top.png)
 
-*The top of release 1.2 (run t114): six slices in two rows, the merge,
+*The top of release 1.2 (run t116): six slices in two rows, the merge,
 ATS and invalidation logic in the north strip, AXI4-Lite, TAP and MBIST
 control in the west, and the ingress pins on the south edge. The upper
 row's ingress and the lower row's outputs cross the slices on M6 and M7.
 The routed slice (run s34) is in `doc/wtp_slice.png`. Both pictures are
 written by `make top-final-picture` and `make slice-final-picture`.*
 
-**Release 1.2. The design is not signed off.** Release 1.2 repairs three
-faults of the RTL, puts the supply bumps on one 50 um array, and lays both
-levels out again on the flows of main, which clock the top from a trunk.
-The layouts are those that the flows of `c2dc9c1` build (slice s34, top
-t114); the later commits change documents, records and `signoff/pending`.
-The sign-off command gave `SIGNOFF PASS` for `wtp_slice` (28 checks
-passed, figures recorded) and `SIGNOFF FAIL` (26 checks passed; `electrical` and `slack` failed, `clocks` open) for `wtp_top`. Every
-slack, slew and capacitance item of the top passes (setup +7.1 ps at SS,
-hold +10.5 ps at FF). Its `electrical` and `slack` checks failed only
-because `signoff/pending` still held release 1.2's first rows for them
-when the run began, and `clocks` misses port skew: the eight scan lockup
-latches at `scan_out` are clocked 69.9 ps after the ports' mean at SS
-(47.05 ps allowed). Of the project's own checks, flat timing across the
-levels misses by 5.0 ps at SS (within release 1.1's 8.1 ps); the others
-pass, `make handoff` writes its manifest, and the top's scan shift with
-the final delays passed at SS (190,084 bits, no error, though the
-simulator reported 2 timing-check violations on 2 instances that it did not
-name) and was not run at FF. The requirements sign the design off
-only when every level passes, so it is not signed off. Both levels were
-built in a build folder that began empty on this machine, signed off with
-`make signoff-slice SIGNOFF_OPTIONS=--record` and `make signoff-top
-SIGNOFF_OPTIONS=--record`, and checked with `make project-checks-slice`,
-the top's project checks one by one and `make handoff` on the same build;
-no release run from a clean clone was made (`runs/t111_signoff_restored.rst`).
+**Release 1.2. Both levels give `SIGNOFF PASS`; the design is not signed
+off, since flat timing across the levels misses by 6.7 ps (listed).**
+Release 1.2 repairs three faults of the RTL, puts the supply bumps on one
+50 um array, and lays both levels out again on the flows of main, which
+clock the top from a trunk. The layouts are those that the flows of
+`2877e69` build (slice s34, top t116). One `make -j3 signoff
+SIGNOFF_OPTIONS=--record` on a clean clone of `2877e69`, with an empty build
+folder, gave `SIGNOFF PASS` for `wtp_slice` (27 checks passed, figures
+recorded; `lock` has nothing to compare with in a clone, and `signoff
+lock` in the working tree passes) and `SIGNOFF PASS` for `wtp_top` (28 checks passed,
+figures recorded), and ran the project's checks: all pass but flat timing,
+which misses setup by 6.7 ps at SS at 12 ends of the upper row's ingress
+(within release 1.1's 8.1 ps; `signoff/pending`, row `flat-timing`). In the
+same clone `make handoff` wrote its manifest and `signoff run --release`
+gave `SIGNOFF PASS` for the slice (28 checks, its figures within 2% of
+the record); the top's `--release` run had not ended when this was written. The top's
+scan shift with the final delays passed at SS and FF (190,084 bits each, no
+error). The requirements sign the design off only when the project's own
+checks pass too, so it is not signed off (`runs/t116_lockup_clock.rst`).
 `doc/release_notes.rst` lists what the release holds.
 
 What release 1.2 changes:
@@ -80,39 +75,48 @@ What release 1.2 changes:
   again after the last changes.
 - The slice's scan check captures 16 patterns, and both levels' timing
   views account for paths through cell arcs from one output to another.
+- The top's lockup latches behind `scan_in`, which open on the falling
+  edge of `clk`, hang on upper nets of their taps' trees, so that they are
+  clocked near the registers' mean (a stage after the routed repair,
+  `flow/top/lockup_clock.tcl`).
+- `make signoff` runs its steps in order, and under `make -j` the project's
+  checks beside the sign-off runs; the timed scan shifts name each
+  timing-check violation that the simulator reports.
 
 ## Targets and results
 
 Slice figures are the sign-off of `wtp_slice` with `--record` (run s34);
-top figures are the sign-off of `wtp_top` with `--record` (run t114) and
-the project's checks on the same final layouts, unless another run is
+top figures are the sign-off of `wtp_top` with `--record` (run t116) and
+the project's checks on the same final layouts, all from the one
+`make signoff` on a clean clone of `2877e69`, unless another run is
 named. Release 1.1's figures are in `doc/release_notes.rst`.
 
 | Item | Target | Slice | Top |
 |---|---|---|---|
-| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +38.9 ps, all four modes (sign-off) | +7.1 ps at SS, `in5_valid` into `u_slice5`, the worst of every mode and corner (sign-off); flat across the hierarchy -5.0 ps at SS, 8 ends, in `func`, `capture` and `mbist` (the upper row's ingress; listed) |
-| Hold slack | 8 ps uncertainty, SS and FF | +12.5 ps (sign-off) | +10.5 ps at FF (`in0_data[126]` into `u_slice0`), the worst of every mode and corner (sign-off); flat: +32.7 ps at SS and +13.1 ps at FF in every mode |
+| Core clock, setup slack | 941 ps, 28 ps uncertainty, 5% OCV, every mode at SS | +38.9 ps, all four modes (sign-off) | +7.2 ps at SS, `in5_valid` into `u_slice5`, the worst of every mode and corner (sign-off); flat across the hierarchy -6.7 ps at SS, 12 ends, in `func`, `capture` and `mbist` (the upper row's ingress; listed) |
+| Hold slack | 8 ps uncertainty, SS and FF | +12.5 ps (sign-off) | +11.0 ps at FF (`in0_data[126]` into `u_slice0`), the worst of every mode and corner (sign-off); flat: +32.7 ps at SS and +13.1 ps at FF in every mode |
 | Hit throughput | 16 bytes per cycle | 16.0 (bench workload, sign-off) | |
 | TX throughput | 64 bytes per cycle | | 64 (bench workload, sign-off) |
 | Hit latency | at most 6 cycles | 5 cycles; the bench run test=hits checks every direct hit against 6 | |
 | Static IR drop | 3% per rail, shared 1.0% slice and 2.0% top | 0.82% (sign-off) | VDD 1.82%, VSS 1.76%, with each slice drawing its own current (sign-off). Split: VDD 0.68% + 1.82% = 2.49%, VSS 0.82% + 1.76% = 2.58%, against 3% (`make ir-split`) |
 | Supply bumps | 50 um pitch over the whole block | | one array at 50 um, 49 VDD and 49 VSS bumps, none closer than 50 um |
 | Clock-pin slew | 60 ps, every corner and mode | worst 58.0 ps at SS, 48.0 ps at TT (check) | worst 54.1 ps at SS, 51.1 ps at TT and FF, in every mode (check) |
-| Mean `clk` arrival at all registers, SS and FF (flat check) | | | 489.5 and 338.3 ps; the top's own 474.4 and 318.9 ps, the slices' 494.1 and 344.2 ps |
+| Port skew, `clk` | 5% of the period (47.05 ps) from the mean, every corner | pass (sign-off) | 24.8 ps at SS, 31.9 ps at TT, 36.0 ps at FF (sign-off) |
+| Mean `clk` arrival at all registers, SS and FF (flat check) | | | 489.5 and 338.3 ps; the top's own 474.6 and 319.0 ps, the slices' 494.1 and 344.2 ps |
 | Instances as routed | first estimated 24,000 and 16,000 | 30,020 with 7 SRAMs, `MISS_ENTRIES` 4 | 44,604 routed; all levels 6 x 30,020 + 44,604 = 224,724 with 42 SRAMs |
 | Power, all-hit workload | | 61.4 mW, most of it in SRAMs (estimate on typical-only SRAM views, sign-off) | 390.5 mW with the six slices (sign-off) |
 | DRC, LVS | no error beyond a stock block's | pass (sign-off) | pass (sign-off; DRC on the windows that the command samples) |
 | Equivalence with the synthesized netlist and the RTL | pass | pass | pass |
-| Scan shift and MBIST on the final netlist | pass | pass on all 8 chains, with 16 captures, and with the final delays at SS and FF; MBIST with injected faults passes | pass (all 8 chains; MBIST through the TAP and AXI4-Lite with injected faults in all six slices); with the final delays at SS pass (2 timing-check violations reported, not named), at FF not run |
+| Scan shift and MBIST on the final netlist | pass | pass on all 8 chains, with 16 captures, and with the final delays at SS and FF; MBIST with injected faults passes | pass (all 8 chains; MBIST through the TAP and AXI4-Lite with injected faults in all six slices); with the final delays pass at SS and FF (two timing-check rows each, on TAP registers in the first 0.33 ns, below) |
 | Four-state simulation from an unknown start | pass | pass (RTL and final netlist) | pass (RTL and final netlist) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches (sign-off) | 99.8% of lines, 98.1% of branches (sign-off) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (sign-off) | 28 of 30, 20 of 20 (sign-off); one survivor (open, below) |
-| Sign-off | SIGNOFF PASS at every level | PASS | FAIL: 26 checks passed; `electrical` and `slack` failed only on stale rows of `signoff/pending` (every item passes), `clocks` open on port skew at the 8 scan lockup latches (69.9 ps at SS, at most 47.05 ps) |
+| Sign-off | SIGNOFF PASS at every level | PASS, 27 checks (`--record`); 28 with `--release` | PASS, 28 checks (`--record`) |
 
 The instance count is the routed one, tap, fill and decap cells aside.
 Figures near the SRAMs rest on their typical-only timing views and power
 estimates, so they are estimates. The runs behind release 1.2 are recorded
-in `runs/t111_signoff_restored.rst` and `runs/t101_repairs.rst`, those behind the clock trunk in
+in `runs/t116_lockup_clock.rst`, `runs/t111_signoff_restored.rst` and `runs/t101_repairs.rst`, those behind the clock trunk in
 `runs/t82_clock_trunk.rst`, those behind release 1.1 in
 `runs/t73_slew_and_reference.rst` and `runs/release_1.1.rst`, and those
 behind release 1.0 in `runs/t35_top_closure_by_class.rst` and
@@ -125,7 +129,7 @@ Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), integration
   notes with the bump map, the pin map and the test floor's sequences, and
   the design review record with a test or run for each finding (R1 to R18,
-  D1 to D6, T1, C1 to C12, K1 to K7).
+  D1 to D6, T1, C1 to C13, K1 to K7).
 - The ordering and invalidation protocol, model-checked in Murphi
   (`make model`, three runs, about 6 minutes).
 - RTL of both levels, with the three repairs of release 1.2 and each
@@ -139,31 +143,42 @@ Closed:
 - The slice: floorplan with fixed pins, scan, clock tree, routing, GDS,
   hand-off views and SIGNOFF PASS with recorded figures (run s34).
 - The top: floorplan, scan, clock trunk and trees, routing and GDS, with
-  the bumps on one 50 um array (run t114); its whole sign-off run with `--record` passed 26 checks (bench, coverage, mutants, design, equivalence with the netlist and the RTL, gatesim, DRC, LVS, routing, placement, grid, power, IR, parasitics, corners, crossings, the constraint checks and audits, macros, levels, goals), and every slack, slew and capacitance item of `slack` and `electrical` passed.
+  the bumps on one 50 um array and the scan lockup latches on their taps'
+  upper nets (run t116); `SIGNOFF PASS` with recorded figures, 28 checks.
+- One `make -j3 signoff SIGNOFF_OPTIONS=--record` from a clean clone of
+  `2877e69` with an empty build folder: both levels `SIGNOFF PASS`, every
+  project check but flat timing passing; the slice's `signoff run
+  --release` passes too.
 - The project's checks on the final layouts: clock-pin slew at both
   levels in every corner and mode, the four-state simulation of both
   final netlists, the chain reports, scan shift on every chain of both
-  levels (the slice's with 16 captures), the slice's scan shift with the final delays at SS and FF and the top's at SS, MBIST on both
-  final netlists, the layout reports and the IR split.
+  levels (the slice's with 16 captures), both levels' scan shift with
+  the final delays at SS and FF, MBIST on both final netlists, the layout
+  reports, the IR split and the count of the top's hold buffers by class
+  (`make hold-classes`, 9,094).
 - `make handoff`: GDS, LEF, Liberty and SPEF at three corners, simulation and LVS netlists, an SDC per mode and the chain reports of both levels, with checks of both levels' abstracts and timing views, all passing; the manifest is `runs/release_1.2_manifest.tsv`.
 - Releases 1.0 and 1.1 (`doc/release_notes.rst`), each from a clean
   checkout of its layouts' flows.
 
 Open:
 
-- Flat timing across the levels misses setup by 5.0 ps at SS at 8 ends of
-  the upper row's ingress, within release 1.1's 8.1 ps (`signoff/pending`,
-  row `flat-timing`). The flat run counts the ports from the mean clock
-  arrival of all registers (489.5 ps at SS), the top's sign-off from the
-  top's own (474.4 ps).
-- The top's `clocks` check misses port skew: the eight scan lockup latches at `scan_out` hang on the west tap `clk_tap5`, which the balance delayed at the clock tree stage and which came out the latest tap, so they are clocked 69.9 ps after the ports' mean at SS (row `wtp_top:clocks`). `electrical` and `slack` failed in the same run only on the rows that `signoff/pending` still held for them when it began, since removed; no sign-off run has been made with the corrected file.
-- The top's scan shift with the final delays at FF was not run (the SS run took 6,660 s), and the 2 timing-check violations that the simulator reported at SS were not traced.
-- No `signoff run --release` and no release run from a clean clone of
-  these layouts; one `make signoff` was not run as a single command
-  (below, section Release 1.2's runs).
-- The slices' and the top's mean clock arrivals stand 19.7 ps apart at SS
-  and 25.3 ps at FF (target 10 ps), and the top's hold buffers were not
-  counted on this layout (`make hold-classes`).
+- Flat timing across the levels misses setup by 6.7 ps at SS at 12 ends
+  of the upper row's ingress, within release 1.1's 8.1 ps
+  (`signoff/pending`, row `flat-timing`), so `make signoff` fails on that
+  step and the design is not signed off. The paths are t114's (-5.0 ps);
+  the flat run counts the ports from the register nearest the mean clock
+  arrival of all registers, which now arrives 1.6 ps later.
+- The top's `signoff run --release`: started in the same clone after the `--record` run; its verdict is not in this record.
+- The timed scan shifts report two timing-check rows each, on TAP
+  registers in the first 0.33 ns of the run, while `trst_n` holds the TAP
+  in reset; they were read, not traced (`runs/t116_lockup_clock.rst`).
+- The west tap's registers come about 50 ps late through the detour of its
+  delay buffer, which the legalizer moved 86 um at the clock tree stage;
+  holding the buffer beside its tap (trial t115) left route violations
+  after the routed repair, so t116 keeps t114's tree and moves only the
+  lockup latches.
+- The slices' and the top's mean clock arrivals stand 19.5 ps apart at SS
+  and 25.2 ps at FF (target 10 ps; `make flat-timing` on t116).
 - The top's mutant check passes its bars, but a mutant survives:
   `drop_transfer` stuck at 1 in `u_slice3`'s miss table, which drops the
   entry of the last request offered every cycle while ATS is off. A test
@@ -171,7 +186,7 @@ Open:
   writes its page, would catch it; it is not written yet.
 - The balance of the top's clock on global routes reads the wide trunk
   up to 120 ps slower than routed (the router's guides put a column wire
-  on M2); the routed top's slice delays mend its effect, and on t114 no
+  on M2); the routed top's slice delays mend its effect, and on t116 no
   slice needed one.
 - As before: the abstract's pin script extends only every second net's
   pins; the flows' final netlists carry fill and tap cells; repeated code
@@ -181,16 +196,18 @@ Open:
 
 | Run | Command | Result |
 |---|---|---|
-| s34 | `make signoff-slice SIGNOFF_OPTIONS=--record` | `SIGNOFF PASS`, 28 checks |
-| t114 | `make signoff-top SIGNOFF_OPTIONS=--record` | `SIGNOFF FAIL`, 26 checks passed, 9,622 s |
-| s34 | `make project-checks-slice` | clock slew, scan shift (also timed at SS and FF), MBIST, layout report pass |
-| t114 | `make four-state-netlist top-scan-chains scan-shift-top mbist-top-netlist layout-report-top top-clock-slew` | pass |
-| t114 | `make flat-timing` | fails setup at SS by 5.0 ps in `func`, `capture` and `mbist`; `shift` and FF pass |
-| t114 | `make scan-shift-top-timed` | SS pass in 6,660 s, 190,084 bits, 2 timing-check violations reported by the simulator; FF not run |
-| both | `make ir-split`, `make handoff` | pass; manifest of 30 files |
-| c2dc9c1 | `.ci/run` on a clean clone, empty home folder | 11 of 11 steps passed |
+| s34, t116 | `make -j3 signoff SIGNOFF_OPTIONS=--record` on a clean clone of `2877e69`, empty build folder | slice `SIGNOFF PASS`, 27 checks; top `SIGNOFF PASS`, 28 checks, 7,412 s; project checks pass but `flat-timing` (-6.7 ps at SS); `make signoff` fails on that step |
+| s34 | `signoff run signoff/wtp_slice.toml --release`, same clone | `SIGNOFF PASS`, 28 checks |
+| t116 | `signoff run signoff/wtp_top.toml --release`, same clone | started; not ended when this was written |
+| both | `make handoff`, same clone | pass; manifest of 30 files (`runs/release_1.2_manifest.tsv`) |
+| t116 | `make hold-classes`, same clone | pass, 9,094 hold buffers |
+| t116 | `make scan-shift-top-timed`, SS and FF each in a check folder of its own, working tree (same final DEF) | SS pass in 5,644 s, FF pass in 5,670 s, 190,084 bits each, 0 errors |
+| 2877e69 | `.ci/run` on a clean clone, empty home folder | 11 of 11 steps passed (940 s of steps) |
 
-The build folder began empty, and the slice was rebuilt by `make` byte for byte as trial s34 (same final DEF). The top's whole `make signoff` was not run as one command, and no run was made from a clean clone of the layouts.
+The clean clone rebuilt the slice byte for byte as s34 and the top's
+routed repair as t114's (same DEFs), and its final top DEF is the same as
+that of trial t116 in the working tree. Runs t114 and earlier are recorded
+in `runs/t111_signoff_restored.rst`.
 
 ## Building and checking
 
@@ -207,7 +224,7 @@ folder with space (for example `/var/cache`) before the first build.
 | `make early-slice`, `make early-top` | constraints of each level held to the limits before routing |
 | `make four-state` | four-state simulation of both levels from an unknown start |
 | `make slice-gds`, `make top-gds` | each level to GDS; `make slice-views` writes the slice's hand-off views |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the project's checks below; `make -k signoff` runs on past a failure |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's checks below, in four ordered steps, each step's targets side by side under `make -j`; every step runs, and the target fails if any did |
 | `make top-scan-chains`, `make scan-shift-top`, `make mbist-top-netlist` | the top's chain report, scan shift and MBIST on its final netlist (the slice's: `scan-shift-slice`, `mbist-slice-netlist`); `make scan-shift-slice-timed` and `make scan-shift-top-timed` shift with the final delays at SS and FF |
 | `make flat-timing` | both final netlists flat, each slice's SPEF by instance, every mode at the slow and fast corners |
 | `make layout-report-slice`, `make layout-report-top`, `make top-clock-slew`, `make ir-split` | start utilization, channels, SLVT share, chains, clock-pin slew and the IR split between the levels |
