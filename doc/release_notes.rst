@@ -86,7 +86,7 @@ Sign-off
 
 ``make -j3 signoff SIGNOFF_OPTIONS=--record`` on a clean clone of
 ``2877e69`` with an empty build folder, then ``make handoff`` and
-``signoff run --release`` on the slice in the same clone.
+``signoff run --release`` on each level in the same clone.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ Sign-off
    * - ``wtp_top``
      - ``SIGNOFF PASS``, 28 checks passed, figures recorded; lock, frozen,
        antenna, rebuilt, faults and record not applicable. With
-       ``--release``: started, not ended when this was written
+       ``--release``: ``SIGNOFF PASS``, 29 checks
      - four-state simulation, chain report, scan shift, MBIST on the final
        netlist, the layout report and clock-pin slew (worst 54.1 ps at SS)
        pass; the scan shift with the final delays passes at SS and FF;
@@ -156,7 +156,6 @@ What is open
 - Flat timing across the levels: -6.7 ps at SS at 12 ends of the upper
   row's ingress (``signoff/pending``, row ``flat-timing``); the design is
   therefore not signed off.
-- The top's ``signoff run --release``: started in the same clone after the ``--record`` run; its verdict is not in this record.
 - The timed scan shifts report two timing-check rows each on TAP
   registers in the first 0.33 ns, with ``trst_n`` low; read, not traced.
 - The surviving top mutant needs a test that holds the dropped request's

@@ -149,3 +149,4 @@ t116,2026-12-27,2877e69 (clean clone),flat timing check (every mode at SS and FF
 s34,2026-12-27,2877e69 (clean clone),whole sign-off with --record: SIGNOFF PASS (27 checks; lock not applicable in the clone),38.9,0,12.5,,0,4627.0,30020
 s34,2026-12-27,2877e69 (clean clone),whole sign-off with --release: SIGNOFF PASS (28 checks),38.9,0,12.5,,0,4627.0,30020
 t116,2026-12-27,2877e69 (clean clone),whole sign-off with --record: SIGNOFF PASS (28 checks),7.2,0,11.0,,0,7738.7,44604
+t116,2026-12-27,2877e69 (clean clone),whole sign-off with --release: SIGNOFF PASS (29 checks),7.2,0,11.0,,0,7738.7,44604

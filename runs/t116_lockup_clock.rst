@@ -73,7 +73,7 @@ Sign-off and checks
 
 ``make -j3 signoff SIGNOFF_OPTIONS=--record`` on a clean clone of
 ``2877e69`` with an empty build folder, then ``make handoff`` and
-``signoff run signoff/wtp_slice.toml --release`` in the same clone, and
+``signoff run --release`` on each level in the same clone, and
 ``make scan-shift-top-timed`` at SS and at FF, each in a check folder of
 its own, on t116 in the working tree (the same final DEF).
 
@@ -121,6 +121,10 @@ The top's port skew items (clocks check):
    * - ``wtp_slice`` sign-off, ``--release``
      - s34, clean clone
      - ``SIGNOFF PASS``, 28 checks (``record`` 21 of 21 figures within 2%)
+   * - ``wtp_top`` sign-off, ``--release``
+     - t116, clean clone
+     - ``SIGNOFF PASS``, 29 checks, 7,253 s (``record`` 26 of 26 figures
+       within 2%)
    * - ``wtp_top`` sign-off, ``--record``
      - t116, clean clone
      - ``SIGNOFF PASS``, 28 checks, 7,412 s; setup +7.2 ps at SS
@@ -265,7 +269,6 @@ What failed or was not checked
 
 - Flat timing misses setup by 6.7 ps at SS (listed), so ``make signoff``
   fails and the design is not signed off.
-- The top's ``signoff run --release``: started in the same clone; not ended when this record was written.
 - The four timing-check rows of the timed scan shifts were read from the
   simulator's files, not traced.
 - t115's placement of the tap delay buffers is not kept: the west tap's

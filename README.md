@@ -35,7 +35,8 @@ which misses setup by 6.7 ps at SS at 12 ends of the upper row's ingress
 (within release 1.1's 8.1 ps; `signoff/pending`, row `flat-timing`). In the
 same clone `make handoff` wrote its manifest and `signoff run --release`
 gave `SIGNOFF PASS` for the slice (28 checks, its figures within 2% of
-the record); the top's `--release` run had not ended when this was written. The top's
+the record) and `SIGNOFF PASS` for the top (29 checks, 26 figures within 2%
+of the record, 7,253 s). The top's
 scan shift with the final delays passed at SS and FF (190,084 bits each, no
 error). The requirements sign the design off only when the project's own
 checks pass too, so it is not signed off (`runs/t116_lockup_clock.rst`).
@@ -111,7 +112,7 @@ named. Release 1.1's figures are in `doc/release_notes.rst`.
 | Four-state simulation from an unknown start | pass | pass (RTL and final netlist) | pass (RTL and final netlist) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches (sign-off) | 99.8% of lines, 98.1% of branches (sign-off) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 15 of 20 (sign-off) | 28 of 30, 20 of 20 (sign-off); one survivor (open, below) |
-| Sign-off | SIGNOFF PASS at every level | PASS, 27 checks (`--record`); 28 with `--release` | PASS, 28 checks (`--record`) |
+| Sign-off | SIGNOFF PASS at every level | PASS, 27 checks (`--record`); 28 with `--release` | PASS, 28 checks (`--record`); 29 with `--release` |
 
 The instance count is the routed one, tap, fill and decap cells aside.
 Figures near the SRAMs rest on their typical-only timing views and power
@@ -147,8 +148,8 @@ Closed:
   upper nets (run t116); `SIGNOFF PASS` with recorded figures, 28 checks.
 - One `make -j3 signoff SIGNOFF_OPTIONS=--record` from a clean clone of
   `2877e69` with an empty build folder: both levels `SIGNOFF PASS`, every
-  project check but flat timing passing; the slice's `signoff run
-  --release` passes too.
+  project check but flat timing passing; `signoff run --release` passes
+  at both levels too.
 - The project's checks on the final layouts: clock-pin slew at both
   levels in every corner and mode, the four-state simulation of both
   final netlists, the chain reports, scan shift on every chain of both
@@ -168,7 +169,6 @@ Open:
   step and the design is not signed off. The paths are t114's (-5.0 ps);
   the flat run counts the ports from the register nearest the mean clock
   arrival of all registers, which now arrives 1.6 ps later.
-- The top's `signoff run --release`: started in the same clone after the `--record` run; its verdict is not in this record.
 - The timed scan shifts report two timing-check rows each, on TAP
   registers in the first 0.33 ns of the run, while `trst_n` holds the TAP
   in reset; they were read, not traced (`runs/t116_lockup_clock.rst`).
@@ -198,7 +198,7 @@ Open:
 |---|---|---|
 | s34, t116 | `make -j3 signoff SIGNOFF_OPTIONS=--record` on a clean clone of `2877e69`, empty build folder | slice `SIGNOFF PASS`, 27 checks; top `SIGNOFF PASS`, 28 checks, 7,412 s; project checks pass but `flat-timing` (-6.7 ps at SS); `make signoff` fails on that step |
 | s34 | `signoff run signoff/wtp_slice.toml --release`, same clone | `SIGNOFF PASS`, 28 checks |
-| t116 | `signoff run signoff/wtp_top.toml --release`, same clone | started; not ended when this was written |
+| t116 | `signoff run signoff/wtp_top.toml --release`, same clone | `SIGNOFF PASS`, 29 checks, 7,253 s |
 | both | `make handoff`, same clone | pass; manifest of 30 files (`runs/release_1.2_manifest.tsv`) |
 | t116 | `make hold-classes`, same clone | pass, 9,094 hold buffers |
 | t116 | `make scan-shift-top-timed`, SS and FF each in a check folder of its own, working tree (same final DEF) | SS pass in 5,644 s, FF pass in 5,670 s, 190,084 bits each, 0 errors |
